@@ -1,0 +1,369 @@
+.. ==================================================================
+.. interface.rst
+.. Ports, registers and port-level behaviour of dfa_engine
+.. ==================================================================
+
+======================================
+dfa_engine interface
+======================================
+
+1. Overview
+===========
+
+``dfa_engine`` scans byte streams of up to eight contexts against a position
+(Glushkov) NFA of ``NFA_STATES`` positions and reports the bytes at which an
+accepting state is reached. The NFA is given by tables that a host loads over
+a register ring. The engine caches the DFA states that the traffic reaches,
+so the answer it gives for every byte is exactly that of the NFA run below,
+while its timing depends on the cache.
+
+This document gives everything that can be seen at the ports. Verification
+works from it alone. Internal identifiers, cache contents and hash functions
+are not visible and are described in the specification.
+
+2. NFA semantics
+================
+
+2.1 Tables
+----------
+
+The NFA is defined by five tables. A set is a vector of 256 bits, bit *s* for
+position *s*. Bits at positions ``NFA_STATES`` and above must be loaded as
+zero and are ignored.
+
+The tables are listed below with their sizes.
+
+============  =====================  ==========================================
+table         size                   meaning
+============  =====================  ==========================================
+class map     256 x 6 bits           byte value to byte class (0 to 63)
+follow        ``NFA_STATES`` sets    follow[s], positions reachable after s
+reach         64 sets                reach[c], positions that class c can enter
+accept mask   one set                accepting positions
+start set     one set                the set at the start of every flow
+============  =====================  ==========================================
+
+2.2 Step
+--------
+
+Each context holds a current set S while it is in a flow. A flow starts with
+S equal to the start set. Each byte b of the flow, with class
+c = class_map[b], takes the context from S to
+
+    T = (OR of follow[s] over every s in S) AND reach[c]
+
+and the byte is reported when (T AND accept mask) is not zero. T then becomes
+the current set. When S is empty, T is empty.
+
+Unanchored search is a matter of the tables. For example a position 0 whose
+follow row contains itself and the first positions of every pattern, with bit
+0 set in every reach row, stays active for the whole flow.
+
+2.3 Match record
+----------------
+
+A reported byte gives one 32-bit match record, laid out as follows.
+
+=========  ======  ===========================================================
+bits       field   meaning
+=========  ======  ===========================================================
+31:29      context the context of the flow
+28:0       offset  the byte's position in its flow, 0 for the first byte,
+                   modulo 2^29
+=========  ======  ===========================================================
+
+3. Ports
+========
+
+All ports are listed below. Every output is driven from a register, at most
+followed by an AND with its domain's reset. Every input reaches its first
+register through no more logic than that register's load enable. No
+combinational path runs from an input to an output.
+
+=====================  =====  ========  =====================================
+port                   dir    clock     meaning
+=====================  =====  ========  =====================================
+``core_clk``           in               core clock, 850 MHz
+``core_rst_n``         in               core reset, active low, asynchronous
+``ring_clk``           in               ring clock, 100 MHz, asynchronous
+``ring_rst_n``         in               ring reset, active low, asynchronous
+``payload_valid``      in     core_clk  a payload word is offered
+``payload_ready``      out    core_clk  the engine takes the offered word
+``payload_data[63:0]`` in     core_clk  bytes, byte 0 in bits 7:0
+``payload_context``    in     core_clk  context 0 to 7, 3 bits
+``payload_count[3:0]`` in     core_clk  valid bytes, 1 to 8, from byte 0
+``payload_start``      in     core_clk  byte 0 is the first byte of a flow
+``payload_end``        in     core_clk  the last valid byte ends the flow
+``match_valid``        out    core_clk  a match record is offered
+``match_ready``        in     core_clk  the receiver takes the record
+``match_record[31:0]`` out    core_clk  match record (section 2.3)
+``ring_in_valid``      in     ring_clk  a flit arrives
+``ring_in_kind[1:0]``  in     ring_clk  flit kind (section 5.1)
+``ring_in_hop[3:0]``   in     ring_clk  nodes to pass before the target
+``ring_in_address``    in     ring_clk  register address, 16 bits
+``ring_in_data``       in     ring_clk  write data or response, 32 bits
+``ring_out_*``         out    ring_clk  the same five fields, to the next node
+``scan_en``            in               scan shift enable, 0 in operation
+``scan_mode``          in               test mode, 0 in operation
+``scan_in[7:0]``       in     core_clk  scan chain inputs
+``scan_out[7:0]``      out    core_clk  scan chain outputs
+=====================  =====  ========  =====================================
+
+A transfer on the payload port happens at a rising edge of ``core_clk`` at
+which ``payload_valid`` and ``payload_ready`` are both high, and likewise on
+the match port with ``match_valid`` and ``match_ready``. The ring has no back
+pressure: a flit is taken at every rising edge of ``ring_clk`` at which
+``ring_in_valid`` is high.
+
+4. Payload and match ports
+==========================
+
+4.1 Flows
+---------
+
+A word with ``payload_start`` high starts a new flow in its context at byte
+0. If a flow was open in that context, it ends before that byte. A word with
+``payload_end`` high ends the flow after its last valid byte. A word may
+carry both. Bytes of one context are processed in the order taken.
+
+A word whose context has no open flow and whose ``payload_start`` is low is
+taken and discarded. It makes no lookup and no record. A flow is closed at
+the port by a word with ``payload_end``, by a core reset and by setting the
+enable bit (section 6). A word with a count of 0 or above 8 is taken and
+discarded, and changes no flow.
+
+4.2 Payload flow control
+------------------------
+
+``payload_ready`` is low while the enable bit is clear, while the core is in
+reset, and while the engine cannot store the word. Each context buffers 32
+bytes. A word waits in a one-word input buffer until its context has room
+for it, and while it waits no other word is taken, whatever its context.
+
+4.3 Match flow control
+----------------------
+
+The engine holds up to eight records ahead of the port. While
+``match_ready`` is low and that store is full, lookups stop, the context
+buffers fill and ``payload_ready`` falls. No record is lost or repeated.
+Records of one context leave in byte order. The order between records of
+different contexts is free.
+
+4.4 Latency
+-----------
+
+A byte is looked up in the transition cache and either hits or misses. The
+figures below hold for a word of one byte, taken when no other byte is held
+and no lookup or miss is under way, with ``match_ready`` high.
+
+===========================  =================================================
+case                         ``match_valid`` of an accepting byte rises
+===========================  =================================================
+hit                          after the 6th rising edge after the edge that
+                             took the word (H = 6)
+uncontended miss             after at most 6 + 16 + A edges
+===========================  =================================================
+
+A is the number of positions in the context's current set S before the byte.
+The miss latency M is the edge count minus 6, and the bound is
+M <= 16 + A. A miss is uncontended when no other miss or flush is under way
+as it arrives and no other miss arrives before it completes. The miss slack
+is 16 + A - M.
+
+A context issues at most one lookup every four cycles, and the engine issues
+at most one lookup each cycle. Four or more busy contexts on a warm cache
+sustain one byte per cycle, 6.8 Gb/s at 1.176 ns.
+
+5. Ring
+=======
+
+5.1 Flits
+---------
+
+A flit has five fields. The kinds are listed below.
+
+====  ========  ==============================================================
+kind  name      meaning
+====  ========  ==============================================================
+0     write     write ``data`` to ``address`` of the node ``hop`` nodes on
+1     read      read ``address`` of the node ``hop`` nodes on
+2     response  read data of a node, in ``data``
+3     error     a refused command, with its reason in ``data``
+====  ========  ==============================================================
+
+5.2 Forwarding
+--------------
+
+A flit taken at edge k leaves on ``ring_out`` after edge k + 1, for one
+cycle. A write or read with ``hop`` above zero leaves with ``hop`` minus one.
+Responses and errors leave unchanged. A write or read with ``hop`` equal to
+zero is for this node: it is consumed, and its slot leaves empty unless an
+immediate error fills it.
+
+5.3 Commands for this node
+--------------------------
+
+The node holds one command at a time. It checks each command for it in the
+order below, and the first rule that applies decides.
+
+=====  =========================================  ===========================
+order  condition                                  answer
+=====  =========================================  ===========================
+1      the core is in reset (section 7.2)         error 2, core in reset
+2      the node holds a command                   error 1, busy
+3      the address is not in the map for that     error 3, no register
+       kind (section 6.1)
+4      a table write while the enable bit is set  error 4, table write while
+       or the engine is not idle                  active (late)
+5      a control write that sets enable from 0    error 5, enable while not
+       to 1 while the engine is not idle          idle (late)
+6      any other read                             response (late)
+7      any other write                            carried out, no answer
+=====  =========================================  ===========================
+
+Errors 1 to 3 are immediate. They leave in the command's own slot, after edge
+k + 1, with ``hop`` 0 and the command's address. Other commands are taken
+and the node is busy until the command is done. A late answer (a response or
+error 4 or 5) carries ``hop`` 0 and the command's address, and leaves in the
+first empty slot after it is ready. An empty slot is an edge at which no flit
+leaves by forwarding or by an immediate error. The core side takes a few core
+cycles and each crossing two ring cycles, so a command is done within ten
+ring cycles when the core clock runs.
+
+Every command for this node gets at most one answer. A read gets exactly one.
+
+6. Registers and tables
+=======================
+
+6.1 Address map
+---------------
+
+Addresses count 32-bit words. The map is listed below. Any other address,
+a read of a write-only address and a write of a read-only one give error 3.
+
+=================  ==========  ======  =======================================
+address            name        access  content
+=================  ==========  ======  =======================================
+0x0000             CONTROL     RW      bit 0 enable; other bits read 0
+0x0001             STATUS      RO      bit 0 enable, bit 1 idle
+0x0002             SNAPSHOT    WO      any write copies the six counters
+0x0010 to 0x0015   COUNTERS    RO      copies taken by the last SNAPSHOT write
+0x0100 to 0x01FF   CLASS_MAP   WO      class of byte (address - 0x100), bits
+                                       5:0
+0x0200 to 0x0207   ACCEPT      WO      accept mask, word w = bits 32w+31:32w
+0x0208 to 0x020F   START_SET   WO      start set, word w at 0x0208 + w
+0x1000 + 8s + w    FOLLOW      WO      follow[s] word w, s < ``NFA_STATES``
+0x1800 + 8c + w    REACH       WO      reach[c] word w, c < 64
+=================  ==========  ======  =======================================
+
+The counters are 32 bits wide and wrap. They are cleared by a core reset.
+
+==========  ========  ========================================================
+address     counter   counts
+==========  ========  ========================================================
+0x0010      bytes     bytes looked up
+0x0011      hits      lookups that hit
+0x0012      misses    lookups that missed
+0x0013      flushes   epoch flushes of the cache
+0x0014      matches   match records made
+0x0015      stalls    core cycles with ``payload_valid`` high and
+                      ``payload_ready`` low
+==========  ========  ========================================================
+
+6.2 Table rows
+--------------
+
+FOLLOW, REACH and START_SET are written as rows of eight words. A row takes
+effect when its word 7 is written, together with the words 0 to 6 written
+last to the same table. Write each row's words in the order 0 to 7. ACCEPT
+and CLASS_MAP words take effect one at a time.
+
+6.3 Enable and idle
+-------------------
+
+The enable bit gates the payload port. Clearing it stops new words. The
+engine then finishes the bytes it holds and its misses, and is idle when it
+holds no payload byte, no lookup or miss is under way and no miss result is
+waiting. Records already made leave as ``match_ready`` allows.
+
+Tables may be written only while the enable bit is clear and the engine is
+idle (rule 4). Setting the enable bit from 0 to 1 is refused unless the
+engine is idle (rule 5), because a miss still draining refers to cache
+entries of the old tables. An accepted write that sets enable from 0 to 1
+clears the transition cache, starts a new epoch with no held states, and
+closes the flow of every context. Writing enable = 1 while it is already 1
+and writing enable = 0 are always accepted.
+
+7. Resets
+=========
+
+7.1 Reset of both domains
+-------------------------
+
+Each reset is asserted asynchronously at its port and released inside the
+engine two rising edges of its own clock after the port rises. From the
+moment a reset is asserted, its domain's valid and ready outputs are low.
+
+7.2 Core reset alone
+--------------------
+
+A core reset clears every context, the context buffers, the cache and all
+counters, clears the class map and accept mask, and clears the enable bit.
+The contents of FOLLOW, REACH and START_SET are undefined after a core
+reset, because a reset that lands between two edges can corrupt a memory
+write in progress. The host must load every table again before it sets
+enable. Records not yet taken are lost.
+
+The ring keeps forwarding. A command for this node gets error 2 while the
+core is in reset as the ring side sees it. The ring side sees the core reset
+two ``ring_clk`` edges after ``core_rst_n`` falls, and sees its end four
+edges after ``core_rst_n`` rises: the first command for this node that is
+not refused is one taken at the fourth rising ``ring_clk`` edge after
+``core_rst_n`` rises. A command taken earlier whose answer has not left when
+the ring side sees the reset is answered by error 2. A pulse on
+``core_rst_n`` of any width is seen.
+
+7.3 Ring reset alone
+--------------------
+
+A ring reset clears the ring side: ``ring_out_valid`` falls at once, and a
+command in progress is abandoned without an answer. Payload and match
+traffic go on, and the tables, enable bit and counters keep their values. The
+first flit taken after a ring reset is the one at the third rising
+``ring_clk`` edge after ``ring_rst_n`` rises. A pulse on ``ring_rst_n`` of
+any width is seen by the core side's crossing logic.
+
+8. Requests that meet
+=====================
+
+The outcome wherever two requests meet on one resource is listed below.
+
+=======================================  ====================================
+case                                     outcome
+=======================================  ====================================
+two contexts miss on the same key        both get the state that the NFA
+                                         gives; records are as for two
+                                         separate misses
+a miss completes while another context   the lookup may miss again and is
+looks up the same cache set              answered correctly
+a ring command at a busy node            error 1
+a table write against a set enable       error 4, nothing written
+a table write while draining             error 4, nothing written
+enable set while draining                error 5, enable stays clear
+a command caught by a core reset         error 2, or its normal answer if
+                                         that had already left
+a flush with misses queued               each queued miss completes in the
+                                         new epoch with the correct state
+records of two contexts                  order free
+records of one context                   byte order
+=======================================  ====================================
+
+9. Test mode
+============
+
+In operation ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` high the
+ring-domain flops are clocked by ``core_clk``, the synchronized resets are
+held inactive and the memories are disabled. With ``scan_en`` high as well,
+the eight chains shift from ``scan_in`` to ``scan_out`` on ``core_clk``. The
+chains invert. The RTL drives ``scan_out`` low and leaves ``scan_in``
+unread, and the chains are stitched in the layout.
