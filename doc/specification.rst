@@ -1,0 +1,1096 @@
+.. ==================================================================
+.. specification.rst
+.. Design specification of the DFA state cache engine
+.. ==================================================================
+
+========================
+dfa_engine specification
+========================
+
+1. Design
+=========
+
+``dfa_engine`` is one DFA state cache engine of the inspection array of a
+network security processor. The array holds sixteen engines. Each carries
+6.8 Gb/s of payload, and sixteen together serve a 100 Gb/s line.
+
+The engine scans the byte streams of eight contexts against a position
+(Glushkov) NFA and reports the bytes at which an accepting state is reached.
+It does not step the NFA byte by byte. It builds the DFA states that the
+traffic reaches, gives each one a 9-bit id, and caches the transitions
+between them. A byte whose transition is cached costs one lookup, and the
+engine takes one such byte per core cycle. A byte whose transition is not
+cached is a miss. The miss engine then computes the next set of NFA
+positions, finds or allocates its id and fills the cache.
+
+The NFA has ``NFA_STATES`` positions. The block is built with 256, and any
+multiple of 32 from 192 to 256 is accepted. The set registers, the walk, the
+fold input, the compare and the accept mask are ``NFA_STATES`` bits wide,
+while the memories keep 256-bit rows whose upper bits are written as zero.
+The walk scans each follow bank in groups of eight rows, which is where the
+multiple of 32 comes from. The ring refuses FOLLOW rows at or above
+``NFA_STATES``. The NFA size moves the area and the miss time more than any
+other choice. The hit throughput does not depend on it.
+
+The block is hardened flat as one level, ``dfa_engine``, on ASAP7 with the
+approved cell list of section 11. It holds about 48,000 placed instances and
+ten SRAM macros. Port behaviour, the ring protocol, the address map and the
+resets as seen at the ports are given in the interface specification
+(dfa_engine interface) and are not repeated here.
+
+2. Targets
+==========
+
+The limits of this specification are listed below. Timing limits hold in
+both modes at the SS and FF corners.
+
+========================  ====================================================
+item                      limit
+========================  ====================================================
+core clock                850 MHz (1.176 ns) at SS, 0.63 V, 100 C
+core clock uncertainty    35 ps setup, 8 ps hold
+ring clock                100 MHz (10 ns), asynchronous to the core clock
+ring clock uncertainty    300 ps, setup and hold
+payload and match ports   input delay 530 ps, output delay 470 ps
+ring ports                input delay 5 ns, output delay 5 ns
+other ports               input and output delay at least 40% of the clock
+                          period, also for every port in shift
+port drive and load       BUFx2_ASAP7_75t_R on every input, clocks included,
+                          and 10 fF on every output
+modes                     func, and scan shift at 100 MHz (shift)
+core clock tree           insertion delay at most 350 ps and skew at most
+                          80 ps over all core_clk sinks, SRAM clock pins
+                          included
+outline                   2:1 rectangle, long east-west, 52% starting
+                          utilization, fixed at RTL freeze
+pins                      payload and match on the east edge, ring in on the
+                          north edge, ring out on the south edge
+routing layers            signals on M1 to M7, M8 and M9 power only
+static IR drop            2% of the supply on each rail
+macro power               3 mW for each 256x256 macro, 1.5 mW for each other
+approved list             no instance off the list in the routed database,
+                          tie, tap, filler, clock-tree, hold and repair cells
+                          included
+SLVT share                at most 25% of instances
+instances                 at most 96,000 (twice the estimate)
+hit throughput            at least 6.8 Gb/s (``hit_gbps``)
+miss latency              M <= 16 + A for every uncontended miss
+                          (``miss_slack_cycles`` at least 0)
+========================  ====================================================
+
+A is the number of positions in the context's current set before the byte,
+and M is the miss latency as defined in the interface specification
+(dfa_engine interface, section 4.4).
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+The engine has five units under the top level. Memories, clock gates and
+synchronizers are used only through wrappers (``sram_256x64``,
+``sram_256x128``, ``sram_256x256``, ``sram_64x256``, ``clock_gate``,
+``clock_mux``, ``sync_bit``, ``reset_sync``).
+
+1. The input unpacker (``u_unpacker``) takes payload words into a one-word
+   skid buffer and spreads their bytes into eight 32-byte context FIFOs. It
+   holds the 256-entry class map, which maps a byte to one of 64 classes.
+2. The transition lookup (``u_lookup``) holds the state of the contexts,
+   picks one byte each cycle and looks up ``{id, class}`` in a two-way,
+   512-set transition cache. A hit gives the next id and an accept bit.
+3. The subset construction (``u_subset``) takes the misses in order. It
+   reads the current set, ORs the follow rows of its active positions and
+   ANDs the reach row of the class, which gives the next set T.
+4. The set hash and insert unit (``u_insert``) folds T into a bucket and a
+   signature, searches the bucket, confirms a candidate by a full compare
+   against the state store, or else allocates an id and inserts T. It
+   returns the result, fills the cache and runs the epoch flush.
+5. The match output (``u_match``) queues match records for the match port.
+   The ring slave (``u_ring``) forwards ring flits, executes the commands for
+   this node in the core domain, writes the tables and keeps the counters.
+
+3.2 Data flow
+-------------
+
+A payload byte enters the skid buffer and then its context FIFO. The lookup
+pipeline pops it, maps it to a class and reads the cache. On a hit the
+context moves to the next id in the same pass, and an accepting transition
+writes a record into the match FIFO. On a miss the context is parked and the
+miss is queued in the subset construction. The miss engine reads the
+current set from the store, builds T in the follow channel, and hands T to
+the insert unit. The insert unit returns the next id to the parked context,
+with a record if T is accepting, and then fills the cache with the missed
+key. The ring slave reaches the other units only through a table-write
+broadcast, the enable bit, the epoch restart pulse and the counter events.
+
+3.3 Ownership
+-------------
+
+Each unit owns the state listed below, and no other unit writes it.
+
+================  ==================  ==========================================
+unit              files               owns
+================  ==================  ==========================================
+input unpacker    unpacker.sv,        skid buffer, eight context FIFOs of 32
+                  unpacker_fifo.sv    bytes, write-side flow flags, class map
+                                      (256 x 6 flops)
+lookup            lookup.sv           L0 arbiter, context state, pipeline L0
+                                      to L3, two cache banks, 1,024 cache valid
+                                      flops, fill read-modify-write, flush
+                                      sequencing
+subset            subset.sv,          miss queue (8 entries), four follow banks,
+                  subset_pick.sv      reach macro, follow and reach row
+                                      staging, current set, walk, accumulator,
+                                      T
+insert            insert.sv           two store macros, bucket table, 1,024
+                                      bucket valid flops, accept mask
+                                      (``NFA_STATES`` flops), start-set
+                                      staging, fold, compare, allocator, held
+                                      ids, epoch flush request, result and
+                                      fill
+match output      match_output.sv     8-entry record FIFO with two write
+                                      ports, output register
+ring slave        ring_slave.sv,      ring input and output registers,
+                  ring_node.sv,       forwarding, decode, immediate errors,
+                  ring_control.sv     command crossing, control and status,
+                                      counters and snapshots, table-write
+                                      broadcast, late errors, cross-domain
+                                      reset observation
+================  ==================  ==========================================
+
+3.4 Internal interfaces
+-----------------------
+
+The units exchange the signals listed below. Signals marked as a pulse
+last one cycle.
+
+====================  ===============================  =====================================
+from, to              signals                          meaning
+====================  ===============================  =====================================
+unpacker, lookup      ``byte_available``,              a byte at each FIFO head, its flags,
+                      ``head_byte``, ``head_start``,   and the class of ``map_byte``
+                      ``head_end``, ``map_class``
+lookup, unpacker      ``pop_valid``, ``pop_context``,  pop in L0, class map address in L1
+                      ``map_byte``
+lookup, subset        ``miss_valid``,                  one miss from L3, a pulse
+                      ``miss_context``, ``miss_id``,
+                      ``miss_class``
+subset, insert        ``set_read_valid``,              store read of the current set, a pulse
+                      ``set_read_id``
+insert, subset        ``set_read_data``                store read data, not registered
+subset, insert        ``next_valid``, ``next_set``,    T with the missed key, a pulse
+                      ``next_context``,
+                      ``next_key_id``,
+                      ``next_key_class``
+insert, subset        ``insert_done``                  miss and fill complete, a pulse
+insert, lookup        ``result_valid``,                miss result, taken by
+                      ``result_context``,              ``result_ready``
+                      ``result_id``,
+                      ``result_accept``
+insert, lookup        ``fill_valid``, ``fill_id``,     cache fill, held until
+                      ``fill_class``,                  ``fill_done``
+                      ``fill_next_id``,
+                      ``fill_accept``
+insert, both          ``flush_request``                epoch flush, held until
+                                                       ``flush_done``
+lookup, insert        ``flush_done``, ``held_valid``,  cache cleared, held ids, a pulse
+                      ``held_id``
+lookup, match         ``hit_record_valid``,            up to two records each cycle
+                      ``hit_record``,
+                      ``miss_record_valid``,
+                      ``miss_record``
+match, lookup         ``match_free``                   free FIFO entries, 0 to 8
+ring, all             ``table_write``,                 table word broadcast (a pulse),
+                      ``table_address``,               enable bit, epoch restart (a pulse)
+                      ``table_data``, ``enable``,
+                      ``epoch_restart``
+all, ring             ``count_*``, idle flags          counter events, engine idle
+====================  ===============================  =====================================
+
+Row tables (FOLLOW, REACH, START_SET) are assembled by the unit that owns
+the macro. Words 0 to 6 of a row are held in a staging register beside the
+macro, and the row is written when word 7 arrives, at the row address of
+word 7. Only the 48-bit table-write bus crosses the block. FOLLOW row s goes
+to follow bank s mod 4 at address s / 4, REACH row c to reach address c, and
+START_SET to store bank 0, row 0, because id 0 is the start state.
+
+4. Transition lookup pipeline
+=============================
+
+4.1 Context state
+-----------------
+
+The lookup keeps the state of each context in flops, as listed below.
+
+==============  ====  =========================================================
+field           bits  meaning
+==============  ====  =========================================================
+id              9     DFA id of the current set, meaningful while active
+offset          29    offset of the next byte, or of the parked byte
+active          1     the context is in a flow and holds an id
+parked          1     a miss of this context is queued or under way
+parked_end      1     the parked byte ends its flow
+==============  ====  =========================================================
+
+A context is not eligible for a pick while a lookup of it is in L1, L2 or
+L3. The pick vectors of these stages serve as the recent flag, and no
+separate counter is kept.
+
+4.2 Stages
+----------
+
+The pipeline has four stages. A lookup picked in cycle t passes them as
+listed below.
+
+=====  =====  ================================================================
+stage  cycle  work
+=====  =====  ================================================================
+L0     t      Round-robin pick among the eligible contexts. The pick pops
+              the head byte with its start and end flags, which are
+              registered.
+L1     t + 1  The byte is mapped to its class. A byte with the start flag
+              takes key id 0 and offset 0, any other byte the context id
+              and offset. The set index is formed and the address of bank
+              ``set[8]`` is presented.
+L2     t + 2  Both ways of the read word are compared with the key, each
+              qualified by its valid flop. Way 0 wins when both match. Hit,
+              next id and accept are registered.
+L3     t + 3  A hit writes the context id and offset + 1, clears active
+              when the byte ends its flow, and writes a record
+              ``{context, offset}`` when the transition is accepting. A miss
+              parks the context, stores the key id and the byte's offset,
+              and queues the miss.
+=====  =====  ================================================================
+
+A context is eligible when its FIFO holds a byte, it is not parked, it has
+no lookup in L1 to L3, and issue is allowed. The byte counter counts each
+lookup that retires in L3, and the hit and miss counters count its outcome.
+
+The valid flops of a set are read in L2, beside the data they qualify.
+Fills and flushes do not change them between L1 and L2 of any lookup
+(sections 4.5 and 4.6). The result is the one that an L1 read would give,
+and the class-map path in L1 is shorter.
+
+4.3 Issue rules
+---------------
+
+A context picked in cycle t is eligible again in cycle t + 4. L3 parks a
+missing context at the end of cycle t + 3, so a pick in t + 3 could issue a
+byte behind a miss. The next pick must therefore see the parked flag, which
+it can first do in t + 4.
+
+L0 issues only while the free match FIFO entries are at least the lookups
+in L1 to L3 plus two. One entry is kept for the lookup being issued and one
+for a miss result. A hit record and a miss record can then both be written
+in one cycle.
+
+L0 also issues nothing while ``flush_request`` is high, and nothing in the
+two cycles that free an L1 slot for a fill (section 4.5).
+
+4.4 Miss results
+----------------
+
+The lookup takes a miss result at once unless the result is accepting and
+the free FIFO entries do not exceed the lookups in L1 to L3. That keeps an
+accepting result from taking an entry that a lookup in flight may need.
+When a result is taken, in the same cycle, the context gets the result id
+and offset + 1, parked falls, active becomes the inverse of parked_end, and
+an accepting result writes its record. This write is the last step of the
+miss path (section 5.6).
+
+A parked context has no lookup in flight. A result and an L3 retire thus
+do not update one context in the same cycle, and the records of a context
+leave in byte order.
+
+4.5 Fill
+--------
+
+The insert unit fills the cache after each miss, whether the set was found
+or allocated, because most transitions lead to a state that already exists.
+Fills are serialized. ``fill_valid`` is held until ``fill_done``, and the
+fill is a read-modify-write of the word of set(``fill_id``,
+``fill_class``). Its cycles are listed below.
+
+=========  ===================================================================
+cycle      action
+=========  ===================================================================
+S          the fill is seen and L0 issues nothing, so the L1 slot of S + 1 is
+           free
+S + 1      the fill reads the word in that slot
+S + 2      the word is compared and the way chosen, the new word is
+           registered, and L0 issues nothing
+S + 3      the word is written in the freed L1 slot, the way's valid flop is
+           set, and ``fill_done`` pulses
+=========  ===================================================================
+
+The way is chosen in this order: the valid way that already holds the key
+(way 0 if both do), else an invalid way (way 0 first), else the victim way,
+after which the victim bit of the set flips. The way not chosen is written
+back unchanged, or as zero when it is invalid. A fill thus cannot put one
+key into both ways. A lookup of the same set that reads the word before
+the write may miss, and its miss then gives the same answer.
+
+Each fill costs two issue cycles. A miss takes at least nine cycles, so
+fills take at most 2 of every 9 issue cycles while misses run back to back,
+and none on a warm cache.
+
+4.6 Flush and epoch restart
+---------------------------
+
+The insert unit raises ``flush_request`` for an epoch flush (section 5.5)
+and holds it until ``flush_done``. The lookup stops issue and waits until
+L1 to L3 are empty and no fill is in progress. In the first cycle in which
+both hold, it clears all 1,024 cache valid flops and pulses ``flush_done``
+with ``held_valid`` and ``held_id``, which give the active flag and id of
+each context. Issue resumes after ``flush_request`` falls.
+
+``epoch_restart`` is a one-cycle pulse from the ring slave that comes only
+while the engine is idle. It clears the cache valid flops and the active
+flags of all contexts. The lookup is idle when no lookup is in L1 to L3 and
+no context is parked.
+
+4.7 Cache index and word
+------------------------
+
+The set index of a key is
+
+    set[8:0] = id[8:0] XOR {class[2:0], class[5:0]}
+
+Bank ``set[8]`` holds the set, at address ``set[7:0]``. Each 64-bit word
+holds both ways of one set with the full 15-bit key, and the hash cannot
+cause a false hit. The layout is given below.
+
+======  =============================================
+bits    field
+======  =============================================
+14:0    way 0 key ``{id[8:0], class[5:0]}``
+23:15   way 0 next id
+24      way 0 accept
+39:25   way 1 key
+48:40   way 1 next id
+49      way 1 accept
+50      victim way of the set
+63:51   zero
+======  =============================================
+
+The valid bit of each way is a flop, indexed ``{set, way}``, 1,024 in all.
+A flush, an epoch restart or a core reset clears them in one cycle.
+
+5. Miss path
+============
+
+5.1 Miss queue
+--------------
+
+The subset construction queues misses in arrival order. Each entry holds
+the context, the key id and the class. A context has at most one miss
+outstanding, and eight entries cannot overflow. The miss engine runs one
+miss at a time. The head of the queue starts while no
+``flush_request`` is high, either when no miss is under way or in the cycle
+in which ``insert_done`` reports the previous miss complete.
+
+5.2 Subset walk
+---------------
+
+The current set S is read from the state store at the key id. The store
+belongs to the insert unit, which drives bank ``id[8]`` at address
+``id[7:0]`` and returns the read data unregistered. The reach row is read
+at the class in the same cycle. S and the reach row are registered in the
+follow channel.
+
+Follow row s sits in bank s mod 4 at address s / 4. Each walk cycle takes,
+in each bank, the lowest remaining active position of that bank, reads its
+follow row and clears it from the remaining set. The four rows that return
+are ORed straight into the accumulator. The last walk cycle also
+ANDs the reach row, which gives T, and T is registered.
+
+Let W be the largest count of active positions in any one bank. The walk
+then issues reads for W cycles and takes W + 1 cycles in all. W is at least
+A / 4 and at most A. An empty S still takes one cycle and gives T = 0.
+
+5.3 Fold and bucket
+-------------------
+
+The insert unit folds T into a 32-bit hash h. T is split into eight words
+w\ :sub:`k` = T[32k+31:32k], and h is the XOR over k = 0 to 7 of
+w\ :sub:`k` rotated left by 3k bits. The bucket index is h[7:0] and the
+signature is h[29:8] (22 bits).
+
+The bucket table has 256 words of 128 bits, one for each bucket, with four
+slots each. The layout is given below, for slot s = 0 to 3.
+
+=================  ==============================================
+bits               field
+=================  ==============================================
+31s+21 : 31s       signature of slot s
+31s+30 : 31s+22    id of slot s
+125:124            replacement pointer of the bucket
+127:126            zero
+=================  ==============================================
+
+The valid bit of each slot is a flop, indexed ``{bucket, slot}``, 1,024 in
+all.
+
+5.4 Compare and insert
+----------------------
+
+The signatures of the valid slots are compared with the signature of T. At
+most one slot matches, because a bucket holds no two slots with one
+signature (section 6). The id of that slot is the candidate, and the store
+is read at it and compared with T in full.
+
+When the compare matches, the candidate is the result and nothing is
+written. Otherwise an id is allocated and T is written to the store at it.
+The slot ``{signature, id}`` is inserted into the bucket only if no valid
+slot already holds the signature. It goes into a free slot if there is one,
+else into the slot at the replacement pointer, which then advances. The
+accept bit of the result is OR(T AND accept mask).
+
+The result goes to the lookup, and the fill ``{key id, class}`` to
+``{result id, accept}`` follows. The result and the fill may start in the
+same cycle. ``insert_done`` pulses when the fill is done.
+
+5.5 Allocator, held ids and epoch flush
+---------------------------------------
+
+The allocator counts from 1 to 511 and hands out each id at most once in
+an epoch. It does not hand out id 0, which is the start state, and it skips
+the held ids of the epoch, one a cycle in the background. At most eight ids
+are held, and an epoch offers at least 511 - 8 = 503 ids.
+
+When the id handed out is the last free id of the epoch, the epoch flush
+starts as soon as that miss's result has been taken and its fill is done.
+No miss waits inside the engine for an id. The flush runs as follows:
+
+1. The insert unit raises ``flush_request``, and the subset construction
+   starts no miss.
+2. The lookup stops issue, waits for L1 to L3 to empty, clears the cache
+   valid flops and returns ``flush_done`` with the held ids (section 4.6).
+3. The insert unit clears the bucket valid flops, loads the held ids,
+   restarts the allocator at 1 and drops ``flush_request``. The flush
+   counter counts one.
+4. Misses that were queued run in the new epoch.
+
+The flush waits for the lookups in flight, because a lookup that retired
+after the clear could give a context an id that is not recorded as held. It
+waits for the pending fill, because a fill written after the clear could map
+a key whose id is handed out again in the new epoch. Store entries are not
+cleared, and a held id still names its set.
+
+5.6 Miss-path cycle budget
+--------------------------
+
+The cycles of one uncontended miss are listed below. They are counted from
+the edge at which L3 queues the miss, and cycle 0 is the cycle after it.
+A miss is uncontended when the miss engine is idle with no flush under way
+as it arrives, and no other miss arrives before it completes.
+
+=====  =========================================================  ======
+step   work in the cycle                                          cycles
+=====  =========================================================  ======
+1      request to the miss engine, queue head registered          1
+2      store address at the key id, reach address at the class    1
+3      current set and reach row registered in the follow         1
+       channel
+4      walk, with the reach AND in its last cycle                 W + 1
+5      fold, bucket address from the hash, T copied to the store  1
+       channel
+6      signature compare on the bucket word, candidate id to the  1
+       store address
+7      256-bit compare of the store word with T                   1
+8      hit or allocate, store and bucket writes, result           1
+       registered
+9      result to the context                                      1
+total                                                             9 + W
+=====  =========================================================  ======
+
+The hit record of a lookup enters the match FIFO at the L3 edge. A miss
+record enters it 9 + W edges later, and both then take one more edge to the
+output register. The miss latency is therefore M = 9 + W, and since
+W <= A,
+
+    16 + A - M = 7 + (A - W) >= 7
+
+An uncontended miss thus keeps at least seven cycles of slack. Up to six
+registered stages may be added outside the walk loop where the floorplan
+needs them, which leaves one cycle in reserve. A stage inside the walk
+loop would cost one cycle for each walk step and is not allowed.
+
+5.7 Hit throughput
+------------------
+
+A byte is 8 bits, and the pipeline issues at most one lookup each cycle, so
+the hit rate is 8 bits x 850.3 MHz = 6.80 Gb/s. The period is 1.176 ns
+rather than 1.1765 ns because 8 / 1.1765 ns falls just short of 6.8 Gb/s.
+A context issues at most once in four cycles (section 4.3), and four busy
+contexts give 4 x 1/4 = one lookup each cycle, which fills the pipeline.
+
+With ``match_ready`` high the match FIFO drains one record each cycle and
+receives at most one from hits. The reservation of section 4.3 then does
+not stop issue on a warm cache. Fills take issue cycles only while misses run.
+
+6. Consistency rules
+====================
+
+The rules below keep the cache, the buckets and the contexts consistent
+with the NFA. The models of section 13.3 check them.
+
+- An id keeps one set for a whole epoch. The allocator hands out each id
+  at most once in an epoch.
+- Id 0 is the start state. Its set is loaded over the ring as START_SET,
+  into store bank 0 at row 0, and the allocator does not hand it out.
+- Two ids may hold equal sets. This is harmless, because the next set and
+  the accept bit depend only on the set.
+- A bucket holds no two valid slots with one signature, and a miss makes
+  at most one full compare. A new set whose signature is already in its
+  bucket is allocated but not inserted. A full bucket replaces the slot at
+  its replacement pointer.
+- The epoch flush starts once the miss that took the last free id has
+  returned its result and its fill is done, and it waits for the lookups in
+  flight. It clears the cache and bucket valid flops, records the held ids
+  and starts an epoch in which those ids are not allocated.
+- A context at the end of its flow holds no id. Its active flag falls when
+  the byte that ends the flow retires, in L3 for a hit and on the result for
+  a miss.
+- Setting enable from 0 to 1 is accepted only while the engine is idle.
+  It clears the cache and bucket valid flops, starts an epoch with no held
+  ids, restarts the allocator at 1 and closes the flows of all contexts on
+  both sides of the context FIFOs.
+- Tables are written only while the engine is disabled and idle, so no
+  miss reads a row that is being rewritten, and no cache entry, bucket slot
+  or context id from the old tables survives the next enable.
+- The unpacker keeps a flow flag for each context on the write side of the
+  FIFO. Bytes of a context without an open flow are discarded until the next
+  word with ``payload_start``. The lookup thus sees no byte outside a
+  flow. The start flag travels with byte 0 of its word and the end flag with
+  the last valid byte, and each takes effect when its byte retires.
+- A core reset invalidates all tables. It clears the contexts, the FIFOs,
+  the cache and bucket valid flops, the class map, the accept mask, the held
+  ids, the counters and the enable bit. The follow, reach and store macros,
+  and so the start state in store row 0, count as lost too, because a reset
+  that lands between two edges can corrupt a memory write in progress. The
+  host reloads all tables before it sets enable.
+
+The idle signal of the engine is the AND of the idle flags of the unpacker
+(no byte held), the lookup, the subset construction (queue empty, no miss
+under way) and the insert unit (no miss, result, fill or flush under way).
+
+7. Memories
+===========
+
+The ten macros are the fake SRAMs of the ASAP7 kit. Each has one port,
+read data one cycle after the read, and all signal pins on one vertical
+edge on M4. They block M1 to M4, and M5 to M7 pass over them. Their roles
+and sizes are listed below.
+
+==================================  =====  ================  =========  ============  ======
+role                                count  macro             words x    size (um)     power
+                                                             bits
+==================================  =====  ================  =========  ============  ======
+transition cache, banks 0 and 1     2      fakeram_256x64    256 x 64   16.72 x 42.0  1.5 mW
+state store, ids 0-255 and 256-511  2      fakeram7_256x256  256 x 256  33.25 x 84.0  3.0 mW
+follow banks 0 to 3                 4      fakeram7_64x256   64 x 256   33.25 x 46.8  1.5 mW
+reach rows                          1      fakeram7_64x256   64 x 256   33.25 x 46.8  1.5 mW
+bucket table                        1      fakeram_256x128   256 x 128  16.72 x 84.0  1.5 mW
+==================================  =====  ================  =========  ============  ======
+
+The macro area is 2 x 702.2 + 2 x 2,793.0 + 5 x 1,556.1 + 1,404.5 =
+16,175 um\ :sup:`2`, and the macro power is 2 x 3 + 8 x 1.5 = 18 mW. The
+orientation of each macro is given with its column in section 9.3. In R0
+the pins face west and in MY they face east.
+
+The wrapper instances are listed below. Each holds its macro as
+``u_macro``.
+
+=============================  =================================
+macros                         wrapper instances
+=============================  =================================
+transition cache               ``u_lookup.g_bank[0..1].u_bank``
+state store                    ``u_insert.g_store[0..1].u_store``
+follow banks                   ``u_subset.g_follow[0..3].u_follow``
+reach rows                     ``u_subset.u_reach``
+bucket table                   ``u_insert.u_bucket``
+=============================  =================================
+
+Each wrapper drives the macro's ``ce_in`` with ``enable AND NOT
+scan_mode``. Read data is used only in the cycle after a read, because a
+cycle without ``ce_in`` leaves the read data unknown. Set bits at or above
+``NFA_STATES`` are written as zero.
+
+The macros have a typical-only Liberty view. Reads take 218 ps from the
+clock, counted as 240 ps with the 10% derate that sign-off applies to a
+typical-only view, and inputs need 50 ps of setup. Timing, power and IR
+figures that rest on these views are estimates. fakeram7_64x256 ships a
+Liberty view and a LEF but an empty Verilog stub. The project simulates it
+with a model of its own in ``sim/``, which holds the models of the other
+three macro types as well.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks are listed below for each mode. The ring clock is asynchronous
+to the core clock in func.
+
+==========  ======================  ===========  =========  =========
+clock       func period             shift        setup      hold
+                                    period       unc.       unc.
+==========  ======================  ===========  =========  =========
+core_clk    1.176 ns (850.3 MHz)    10 ns        35 ps      8 ps
+ring_clk    10 ns                   10 ns        300 ps     300 ps
+==========  ======================  ===========  =========  =========
+
+The 300 ps of the ring clock apply to setup and to hold. The hold padding
+that this needs is budgeted in section 10.3. Registers with a common load
+enable are clocked through ``clock_gate``, which holds one
+ICGx2_ASAP7_75t_R, and the test enable of each clock gate is ``scan_en``.
+
+8.2 Resets
+----------
+
+Each reset port is asserted asynchronously and released through a
+``reset_sync`` in its own domain. Its two flops have an asynchronous reset
+and the output is ORed with ``scan_mode``. All other flops reset
+synchronously from the synchronized reset, because no ASAP7 scan flop has
+an asynchronous reset. Storage that a clock gate drives and that must clear
+at reset has the reset ORed into its gate enable.
+
+``payload_ready``, ``match_valid`` and ``ring_out_valid`` are each ANDed
+with their domain's synchronized reset. Since that reset asserts
+asynchronously, no port offers or takes a transfer from the moment its
+reset is asserted.
+
+Each domain also observes the other domain's reset, for the command
+crossing only. The raw reset port passes through a ``reset_sync`` and then
+a ``sync_bit`` clocked in the observing domain. The synchronizers are
+listed below.
+
+========================================  =====  ========================================
+instance                                  clock  output and use
+========================================  =====  ========================================
+``u_core_reset_sync``                     core   resets the core domain
+``u_ring_reset_sync``                     ring   resets the ring domain
+``u_ring.u_node.u_core_reset_sync``       ring   with ``u_core_running_sync``, the core
+                                                 reset as the ring side sees it
+``u_ring.u_control.u_ring_reset_sync``    core   with ``u_ring_running_sync``, the ring
+                                                 reset as the core side sees it
+========================================  =====  ========================================
+
+The ring side sees a core reset two ring edges after ``core_rst_n`` falls
+and its end four edges after it rises (two in ``reset_sync`` and two in
+``sync_bit``). While it sees the core in reset it refuses commands for this
+node, and it answers a command that it holds with error 2 and frees the
+node. The core side, while it sees the ring in reset, drops its acknowledge
+and ignores requests. The resulting port timing is given in the interface
+specification (dfa_engine interface, section 7).
+
+8.3 Command crossing
+--------------------
+
+Commands cross from the ring domain to the core domain by a four-phase
+handshake. The ring side holds the command (read flag, address, write
+data) in registers and raises ``request``. ``request`` reaches the core
+through a ``sync_bit``. The core executes the command in one cycle, holds
+the answer (valid flag, error flag, data) in one register and raises
+``acknowledge``, which returns through a ``sync_bit``. The ring side then
+takes the answer, queues it if there is one, and drops ``request``. The
+core drops ``acknowledge`` when it sees ``request`` low, and the node is
+free when the synchronized acknowledge has fallen and the answer has left.
+
+The command and answer fields cross without synchronizers. They are stable
+from before the level that qualifies them is raised until after it has
+been seen, and the constraints bound their delay instead.
+
+After a core reset the core side executes no request until the ring side's
+view of the core reset, echoed back through one more ``sync_bit``, has
+shown the reset and then its end, with no request pending. A request that
+the ring side raised before it saw the reset has already been answered with
+error 2, and this rule keeps the core from executing it as well.
+
+8.4 Modes
+---------
+
+The modes are set by the two test inputs, as listed below.
+
+=====  ===========  =============  ============================================
+mode   ``scan_en``  ``scan_mode``  use
+=====  ===========  =============  ============================================
+func   0            0              operation, both clocks as in section 8.1
+shift  1            1              scan shift on core_clk at 10 ns
+=====  ===========  =============  ============================================
+
+A ``clock_mux`` (``u_ring_clock_mux``) selected by ``scan_mode`` clocks the
+ring-domain flops from ``core_clk`` in test mode, and all chains shift on
+one clock. The select is static in each mode, and the mux needs no glitch
+protection. ``scan_mode`` also holds the synchronized resets inactive and
+the memories disabled. Capture timing is not signed off.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The core area is derived from the cell and macro area at 52% utilization:
+
+    core area = (scan-inserted cell area + macro area) / 0.52
+
+The first estimate of about 48,000 instances gives about 7,500 um\ :sup:`2`
+of cells, so the core area is (7,500 + 16,175) / 0.52 = 45,530
+um\ :sup:`2`. A 2:1 rectangle of that area measures 301.8 x 150.9 um, about
+300 x 150 um. The outline is computed again from the synthesized,
+scan-inserted netlist at RTL freeze and is fixed then.
+
+9.2 Regions
+-----------
+
+The west part of the block, about 210 um wide, holds the miss region, and
+the east part, about 90 um wide, the hit region. The width of the miss
+region is that of its five macro columns and two channels,
+4 x 33.25 + 16.72 + 2 x 30 = 209.7 um, plus the macro halos.
+
+The follow channel lies between W1 and W2. It holds the walk encoders, the
+current set, the reach row register, the accumulator and T, so the 1,024
+follow bits stay inside it. The store channel lies between W3 and W4. It
+holds the store address and write data, the copy of T and the compare. The
+free cells at the south of W2 join the follow channel, so the current set,
+the reach row and T each cross one macro column (W3, 33.25 um) between the
+channels. They run on M5 to M7 and are registered at both ends. Only
+narrow buses make long hops (the hash, the candidate id, the result and
+the table words).
+
+The hit region holds the two cache banks with their pins toward the lookup
+logic, the unpacker near the payload pins and the match FIFO near the match
+pins. The ring pins cross the block near x = 200 um, and the ring slave
+lies between them.
+
+9.3 Macro columns
+-----------------
+
+The macro columns are listed below from west to east.
+
+======  =====  ====================================  ===========  ======================
+column  width  macros, south to north                orientation  pins face
+======  =====  ====================================  ===========  ======================
+W1      33.25  free cells, follow 1, follow 0        MY           east, follow channel
+W2      33.25  free cells, follow 3, follow 2        R0           west, follow channel
+W3      33.25  store 0, reach                        MY           east, store channel
+W4      33.25  store 1, free cells                   R0           west, store channel
+W5      16.72  bucket, free cells                    MY           east, hit region
+======  =====  ====================================  ===========  ======================
+
+W1 stands at the west edge. The follow channel (30 um) separates W1 from
+W2, and the store channel (30 um) W3 from W4. W2 and W3 stand back to back,
+apart only by their halos. Each column fits the 150 um height. The
+tallest, W3, holds 84.0 + 46.8 = 130.8 um of macros. The follow quad sits at the north of W1 and W2, which
+leaves the southwest corner open for the clock entry. Facing macros stagger
+their pin fields where global routing shows M4 crowding.
+
+9.4 Pins
+--------
+
+The pins are placed on the edges listed below.
+
+=====  ==========================================================  =====
+edge   ports                                                       pins
+=====  ==========================================================  =====
+east   ``payload_*`` (74 in, 1 out), ``match_*`` (33 out, 1 in)    109
+north  ``ring_in_*`` (55), ``ring_clk`` and ``ring_rst_n`` beside  57
+       them
+south  ``ring_out_*`` (55), ``core_clk`` and ``core_rst_n``         57
+       within 10 um of the southwest corner
+west   ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,               18
+       ``scan_out[7:0]``
+=====  ==========================================================  =====
+
+The east edge is the most crowded, with 109 pins on 150 um, a mean pitch of
+1.4 um.
+
+9.5 Clock entry and trunk
+-------------------------
+
+``core_clk`` enters at the southwest corner, which is the far corner from
+the east ports where most of the logic sits. The northeast corner is
+300 + 150 = 450 um away by Manhattan distance. The trunk is designed, not
+left to the tree builder. It is a chain of LVT buffers on M6 and M7, routed
+with a non-default rule of 0.16 um width (a width that M6 and M7 allow)
+and wider spacing. It runs east from the pin along the south strip and then
+north through the hit region as a fishbone, and the tree builder makes only
+the leaf clusters. The stores and the bucket occupy the south of W3 to W5,
+and the trunk passes over them on M6 and M7. No stretch of it without a
+buffer site is longer than W4 and W5 together, about 50 um.
+
+Cell delay alone along the trunk to the far corner is estimated at 300 to
+330 ps, which leaves 20 to 50 ps of the 350 ps insertion limit. The trunk
+design is therefore the first physical risk of the block. The limits hold
+for all core_clk sinks, SRAM clock pins included, at SS and at FF.
+
+``ring_clk`` enters on the north edge beside the ring inputs and reaches
+only the ring slave's ring side, which lies close by.
+
+9.6 Power grid
+--------------
+
+The power grid uses the layers listed below. Signals route on M2 to M7.
+
+=====  ==========  =========================================================
+layer  direction   use
+=====  ==========  =========================================================
+M1     horizontal  rails of the standard-cell rows
+M2     horizontal  followpins over the M1 rails
+M5     vertical    straps over cells and macros, reaching the macros' M4
+                   supply pins
+M6     horizontal  straps over cells and macros
+M7     vertical    coarse straps under the M9 straps only
+M8     horizontal  straps
+M9     vertical    straps, and the supply pins of the block
+=====  ==========  =========================================================
+
+M6 and M8 both run horizontally, so without M7 the upper grid would join
+the lower one only where straps happen to cross. The coarse vertical M7
+straps under the M9 straps join M6 to M8, and the rest of M7 stays free for
+signals.
+
+The static IR drop is at most 2% of the supply on each rail, 14 mV at the
+typical 0.7 V. The block is one level and takes the whole 2%. The drop
+is computed at the power of the workload run (section 13.2), with 3 mW
+added for each 256x256 macro and 1.5 mW for each other macro, 18 mW in all.
+
+10. Timing budget
+=================
+
+10.1 Register paths
+-------------------
+
+The budget of a path is what is left of the 1.176 ns period for logic and
+wire. Sign-off derates cells and nets by 5% early and late, and macros with
+a typical-only view by 10%. The scan flop (SDFH) has about 90 ps from clock
+to output and 30 ps of setup at SS. On the clock branches that the launching
+and capturing registers do not share, the derate is taken as 5% of about
+100 ps on each side. The budgets are derived below.
+
+=================================  ============  ===========  ===========
+item (ps)                          flop to flop  SRAM to      flop to
+                                                 flop         SRAM
+=================================  ============  ===========  ===========
+period                             1,176         1,176        1,176
+setup uncertainty                  -35           -35          -35
+clock to output, derated           -95           -240         -95
+setup at the capture pin           -30           -30          -50
+clock derate on unshared branches  -10           -10          -10
+left, derated                      1,006         861          986
+left at library delay (/ 1.05)     about 960     about 820    about 940
+=================================  ============  ===========  ===========
+
+A flop-to-flop stage thus has about 960 ps, some 25 to 30 gate levels at
+SS. A path from one macro to another, such as the bucket to the store
+address, has 1,176 - 35 - 240 - 50 - 10 = 841 ps derated, about 800 ps.
+
+10.2 Port paths
+---------------
+
+Port budgets count from the mean clock arrival at the registers, and the
+port registers must be clocked close to that mean. A register sits at each
+port (dfa_engine interface, section 3). An input path of the payload or
+match port has 1,176 - 530 - 35 - 30 - 5 = 576 ps derated, about 550 ps,
+from the pin to its register. An output path has 1,176 - 470 - 35 - 95 - 5
+= 571 ps derated, also about 550 ps. The ring ports have 5 ns of the 10 ns
+period, which leaves more than 4.5 ns on each side.
+
+10.3 Hold
+---------
+
+The core domain needs 8 ps of hold margin, which normal cell delays give.
+The ring domain needs 300 ps. At about 17 ps for each BUFx2 at FF, each of
+about 200 ring-domain endpoints needs about 18 buffers, so about 3,500 hold
+buffers are budgeted within the instance estimate.
+
+10.4 Paths to watch
+-------------------
+
+The paths below are the first to check in each timing run.
+
+===============================  =============================================
+path                             why
+===============================  =============================================
+L0 arbiter                       the grant selects the head byte and pops the
+                                 FIFO in the same cycle
+class map read (L1)              256-entry read of the class map, set XOR
+                                 and bank address mux into the macro setup
+cache compare (L2)               two 15-bit compares after the macro output,
+                                 next-id select, and the fill's way choice
+walk (find first and clear)      a one-cycle loop on each bank's 64 positions
+                                 that drives the follow address
+four-bank OR                     four macro outputs ORed into the accumulator,
+                                 with the reach AND on the last cycle
+fold                             the XOR fold of T, which drives the bucket
+                                 address directly
+bucket to store                  macro to macro, four signature compares and
+                                 the candidate select into the store address
+256-bit compare                  store output against the copy of T
+allocator                        counter step with the skip over held ids
+stall event                      ``payload_valid`` into the gate enable of
+                                 the stall counter
+===============================  =============================================
+
+11. Approved cells and threshold voltages
+=========================================
+
+Only cells of the approved list may appear in the routed database. A
+project script writes restricted copies of the kit's Liberty and LEF files
+into the build folder, and synthesis and layout read only those copies. It
+removes the cells listed below.
+
+==============================================  =================================
+removed                                         examples
+==============================================  =================================
+cells of fractional drive (``xpN``, ``xNpN``)   INVxp33, NAND2x1p5, ICGx2p67DC
+the 3-3-3 gates                                 AOI333, OAI333, AO333, OA333
+SLVT flops, latches and clock gates             the whole SLVT sequential library
+SLVT clock inverters                            CKINVDC cells of the SLVT library
+==============================================  =================================
+
+The fillers of fractional width stay.
+
+The clock tree is built from LVT and RVT cells only, and no SLVT instance
+drives a clock net. Flops and clock gates are RVT or LVT. SLVT is used for
+logic on critical paths only. It may make up at most 25% of the
+standard-cell instances other than fillers, decaps and taps, which is
+stricter than a share of all instances. A project script checks both rules
+on the routed database.
+
+12. Test
+========
+
+The block has full scan in eight chains of equal length within one flop.
+Each flop outside the reset synchronizers becomes an SDFH scan flop. SDFH
+has only a QN output, so the chains invert. The flops are swapped in after
+the floorplan and stitched by location after a first global placement. The
+RTL therefore drives ``scan_out`` low and leaves ``scan_in`` unread.
+
+All chains shift on ``core_clk``. In test mode the ring-domain flops take
+``core_clk`` through the clock mux, so the chains mix ring-domain and core
+flops with no lockup latch, and hold in shift is met by the normal hold
+fixing of that mode. No chain ends on the first stage of a synchronizer.
+
+The eight flops of the four ``reset_sync`` instances are excluded from the
+chains, because they need an asynchronous reset, which no ASAP7 scan flop
+has. In test mode ``scan_mode`` holds their outputs inactive. The flops of
+the ``sync_bit`` instances are scanned.
+
+The test enable of each clock gate is ``scan_en``, which lets all gated
+registers shift. ``scan_en`` reaches all clock gates and scan flops and
+gets a buffer tree of its own. ``scan_mode`` selects ``core_clk`` for the
+ring domain, holds both synchronized resets inactive and turns off the
+``ce_in`` of all memories. The memories are not scanned.
+
+13. Verification
+================
+
+13.1 Reference model
+--------------------
+
+The reference model (``tb/dfa_reference.sv``) is written in SystemVerilog
+from the interface specification. It steps the NFA of the loaded tables
+directly, with sets of 256 bits, and predicts each match record. The
+scoreboard of the testbench compares the records at the match port with
+it. The ids, the cache contents and the hashes of the engine do not enter
+the comparison.
+
+13.2 Testbench runs
+-------------------
+
+The self-checking testbench is written from the interface specification
+and this one, by an engineer other than the RTL's author. It has at most
+twelve runs, which together take less than 40 seconds. Each run asserts the
+miss bound on each uncontended miss. The runs and what each covers are listed below.
+
+======================  =========================================================
+run                     covers
+======================  =========================================================
+workload                four or more busy contexts on a warm cache, with
+                        patterns that loop on existing states, prints
+                        ``FIGURE hit_gbps`` and gives the activity for power
+miss                    uncontended misses over a range of A, prints
+                        ``FIGURE miss_slack_cycles``
+flush                   epoch flushes with contexts in mid-flow and misses
+                        queued
+match back pressure     ``match_ready`` in the patterns 0, 1, 1, 0 and random,
+                        and held low while misses complete into accepting
+                        states, then toggling
+payload back pressure   full context FIFOs and the skid buffer
+same key                two contexts that start equal flows in the same cycle
+flows                   flow start and end, words outside a flow, counts of 0
+                        and above 8
+ring errors             errors 1 to 5
+core reset              a core reset alone in mid-traffic, a ring read caught
+                        in the crossing, an access in the first cycle after
+                        release
+ring reset              a ring reset alone in mid-traffic, an access in the
+                        first cycle after release
+reload                  a table reload followed by traffic that only the new
+                        tables decide
+======================  =========================================================
+
+The workload run is the one named ``test=workload``. The two figures are
+defined as follows.
+
+- ``hit_gbps`` is bytes x 8 / (cycles x period in ns) over the steady window
+  of the workload run. Its limit is 6.8.
+- ``miss_slack_cycles`` is the least value of 16 + A - M over the
+  uncontended misses of the miss run. Its limit is 0, and section 5.6 gives
+  at least 7 less any stages added.
+
+Sign-off reads them as ``bench_hit_gbps`` and ``bench_miss_slack_cycles``.
+
+13.3 Protocol models
+--------------------
+
+The cache protocol is model-checked in Murphi. The check covers the
+contexts, the cache, the buckets, the store, the allocator, the flush and
+the lookups in flight. There are two models, both at two contexts, one
+cache set of two ways and four ids, which is the smallest size at which
+requests collide. Their NFA is abstract, with two positions and two
+classes.
+
+- The message model exchanges the requests and answers of section 3.4. A
+  message that a state does not expect is an error.
+- The pipeline model steps the lookup and the miss engine cycle by cycle,
+  with all their tables and only the stalls and bypasses that this
+  specification states.
+
+Both check ownership (an id names one set in an epoch and is not allocated
+while held), data (each next id names the set that the NFA step gives),
+order (records of a context in byte order) and deadlock (each parked
+context resumes and each flush completes). ``make model`` compiles them
+with rumur (C compiled with -O2 -mcx16, idle fields undefined) and runs
+them outside CI. Each must finish within five minutes. Each counterexample
+becomes a testbench run.
+
+13.4 Sign-off
+-------------
+
+The block is signed off by the project's sign-off command with the limits of
+section 2, in both modes at SS and FF. It covers the testbench on the RTL
+and the netlists, coverage and mutants, equivalence, clock-domain crossings,
+timing with extracted parasitics and 5% OCV, port budgets, electrical rules,
+placement, routing, the power grid, IR drop, DRC and LVS. The block is flat,
+so no timing across a hierarchy is needed.
+
+Scripts of the project cover the rest:
+
+- a scan shift simulation through all eight chains
+- a short four-state simulation in which no control output is unknown after
+  reset
+- the approved list and the SLVT share on the routed database
+- the clock insertion delay and skew
+- the utilization, keep-outs, pin sides, macro orientations, chains and
+  routing layers of the placed design, in CI
+
+14. Status
+==========
+
+RTL freeze has not been declared.
