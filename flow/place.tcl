@@ -1,0 +1,106 @@
+# ==================================================================
+# place.tcl
+# Global placement, scan chains, repair and legal placement
+# ==================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $results_dir $reports_dir
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+foreach path [list $sdc_file $results_dir/2_floorplan.odb] {
+    if {![file exists $path]} {
+        error "place: $path not found"
+    }
+}
+foreach path [concat $slow_libs $macro_libs] {
+    read_liberty $path
+}
+read_db $results_dir/2_floorplan.odb
+read_sdc $sdc_file
+source $rc_file
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+
+# Repairs before the clock tree keep to LVT and RVT, so the SLVT share
+# is left for timing closure
+set_dont_use $place_dont_use
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+source $flow_dir/scan_stitch.tcl
+
+write_db  $results_dir/3_1_global.odb
+write_def $results_dir/3_1_global.def
+
+# ------------------------------------------------------------------
+# Ports and electrical repair
+# ------------------------------------------------------------------
+
+buffer_ports -buffer_cell $buffer_cell
+estimate_parasitics -placement
+repair_design
+
+# ------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db  $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set timing_report $reports_dir/3_place_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -digits 1 >> $timing_report
+
+# Worst slack and total negative slack of each clock's own paths
+foreach clock [all_clocks] {
+    set group [get_name $clock]
+    set worst [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
+    set failing [find_timing_paths -path_delay max -path_group $group \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path_end $failing {
+        set total [expr {$total + [get_property $path_end slack]}]
+    }
+    if {[llength $worst] > 0} {
+        set line [format "%-10s wns %8.1f  tns %10.1f  failing endpoints %d" \
+            $group [get_property [lindex $worst 0] slack] $total [llength $failing]]
+        puts $line
+        set channel [open $timing_report a]
+        puts $channel $line
+        close $channel
+    }
+}
+
+report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
+report_checks -path_delay max -group_path_count $worst_paths \
+    -fields {slew cap fanout} -digits 1 >> $timing_report
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+report_design_area > $reports_dir/3_place_area.rpt
+report_design_area
+
+global_route -allow_congestion -verbose -congestion_report_file $reports_dir/3_place_congestion.rpt
