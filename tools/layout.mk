@@ -1,0 +1,51 @@
+# ==================================================================
+# layout.mk
+# Layout stages, included by the top Makefile
+# ==================================================================
+
+LAYOUT_TOOL     ?= laypnr
+OPEN_TOOL       ?= openroad
+LAYOUT_DIR      ?= build/layout
+LAYOUT_THREADS  ?= 4
+APPROVED_DIR    ?= build/approved
+SYNTH_NETLIST   ?= build/synth/dfa_engine.v
+LAYOUT_SDC      ?= constraints/func.sdc
+
+# Every stage runs with the same thread count, so results repeat
+LAYOUT_ENV      := NUM_CORES=$(LAYOUT_THREADS) \
+                   APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
+                   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+                   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+                   RESULTS_DIR=$(abspath $(LAYOUT_DIR))
+
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt \
+                    flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+                    flow/macro_roles.tcl
+PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/common.sdc \
+                    flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: floorplan place place_picture check_floorplan
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+place: $(LAYOUT_DIR)/3_place.odb
+place_picture: $(LAYOUT_DIR)/3_place.png
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/floorplan.tcl \
+	    > $(LAYOUT_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/2_floorplan.log; exit 1; }
+
+$(LAYOUT_DIR)/3_place.odb: $(PLACE_INPUTS)
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/place.tcl \
+	    > $(LAYOUT_DIR)/3_place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/3_place.log; exit 1; }
+
+# The router draws no pictures, so the open tool reads the DEF
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen \
+	    $(OPEN_TOOL) -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/3_place_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/3_place_picture.log; exit 1; }
+
+check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
+	$(LAYOUT_ENV) $(OPEN_TOOL) -exit flow/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(ok|MISS|check_floorplan)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status

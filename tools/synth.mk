@@ -1,0 +1,30 @@
+# ==================================================================
+# synth.mk
+# Synthesis rule, included by the top Makefile
+# ==================================================================
+
+SYNTH_TOOL      ?= gatesyn
+SYNTH_SCRIPT    ?= tools/synth.tcl
+APPROVED_DIR    ?= build/approved
+SYNTH_DIR       ?= build/synth
+SYNTH_NETLIST   ?= $(SYNTH_DIR)/dfa_engine.v
+SYNTH_SDC       ?= constraints/func.sdc
+SYNTH_FLAVOURS  ?= LVT RVT
+SYNTH_THREADS   ?= 8
+
+SYNTH_INPUTS    := $(wildcard rtl/*.sv) $(SYNTH_SDC) constraints/common.sdc \
+                   $(SYNTH_SCRIPT) $(APPROVED_DIR)/approved_cells.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) \
+	    approved $(APPROVED_DIR) \
+	    sdc      $(SYNTH_SDC) \
+	    netlist  $@ \
+	    reports  $(SYNTH_DIR) \
+	    flavours "$(SYNTH_FLAVOURS)" \
+	    threads  $(SYNTH_THREADS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
