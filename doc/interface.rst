@@ -64,13 +64,13 @@ follow row contains itself and the first positions of every pattern, with bit
 
 A reported byte gives one 32-bit match record, laid out as follows.
 
-=========  ======  ===========================================================
-bits       field   meaning
-=========  ======  ===========================================================
-31:29      context the context of the flow
-28:0       offset  the byte's position in its flow, 0 for the first byte,
-                   modulo 2^29
-=========  ======  ===========================================================
+=========  ========  =========================================================
+bits       field     meaning
+=========  ========  =========================================================
+31:29      context   the context of the flow
+28:0       offset    the byte's position in its flow, 0 for the first byte,
+                     modulo 2^29
+=========  ========  =========================================================
 
 3. Ports
 ========
@@ -80,34 +80,34 @@ followed by an AND with its domain's reset. Every input reaches its first
 register through no more logic than that register's load enable. No
 combinational path runs from an input to an output.
 
-=====================  =====  ========  =====================================
-port                   dir    clock     meaning
-=====================  =====  ========  =====================================
-``core_clk``           in               core clock, 850 MHz
-``core_rst_n``         in               core reset, active low, asynchronous
-``ring_clk``           in               ring clock, 100 MHz, asynchronous
-``ring_rst_n``         in               ring reset, active low, asynchronous
-``payload_valid``      in     core_clk  a payload word is offered
-``payload_ready``      out    core_clk  the engine takes the offered word
-``payload_data[63:0]`` in     core_clk  bytes, byte 0 in bits 7:0
-``payload_context``    in     core_clk  context 0 to 7, 3 bits
-``payload_count[3:0]`` in     core_clk  valid bytes, 1 to 8, from byte 0
-``payload_start``      in     core_clk  byte 0 is the first byte of a flow
-``payload_end``        in     core_clk  the last valid byte ends the flow
-``match_valid``        out    core_clk  a match record is offered
-``match_ready``        in     core_clk  the receiver takes the record
-``match_record[31:0]`` out    core_clk  match record (section 2.3)
-``ring_in_valid``      in     ring_clk  a flit arrives
-``ring_in_kind[1:0]``  in     ring_clk  flit kind (section 5.1)
-``ring_in_hop[3:0]``   in     ring_clk  nodes to pass before the target
-``ring_in_address``    in     ring_clk  register address, 16 bits
-``ring_in_data``       in     ring_clk  write data or response, 32 bits
-``ring_out_*``         out    ring_clk  the same five fields, to the next node
-``scan_en``            in               scan shift enable, 0 in operation
-``scan_mode``          in               test mode, 0 in operation
-``scan_in[7:0]``       in     core_clk  scan chain inputs
-``scan_out[7:0]``      out    core_clk  scan chain outputs
-=====================  =====  ========  =====================================
+========================  =====  ========  =====================================
+port                      dir    clock     meaning
+========================  =====  ========  =====================================
+``core_clk``              in               core clock, 850 MHz
+``core_rst_n``            in               core reset, active low, asynchronous
+``ring_clk``              in               ring clock, 100 MHz, asynchronous
+``ring_rst_n``            in               ring reset, active low, asynchronous
+``payload_valid``         in     core_clk  a payload word is offered
+``payload_ready``         out    core_clk  the engine takes the offered word
+``payload_data[63:0]``    in     core_clk  bytes, byte 0 in bits 7:0
+``payload_context``       in     core_clk  context 0 to 7, 3 bits
+``payload_count[3:0]``    in     core_clk  valid bytes, 1 to 8, from byte 0
+``payload_start``         in     core_clk  byte 0 is the first byte of a flow
+``payload_end``           in     core_clk  the last valid byte ends the flow
+``match_valid``           out    core_clk  a match record is offered
+``match_ready``           in     core_clk  the receiver takes the record
+``match_record[31:0]``    out    core_clk  match record (section 2.3)
+``ring_in_valid``         in     ring_clk  a flit arrives
+``ring_in_kind[1:0]``     in     ring_clk  flit kind (section 5.1)
+``ring_in_hop[3:0]``      in     ring_clk  nodes to pass before the target
+``ring_in_address``       in     ring_clk  register address, 16 bits
+``ring_in_data``          in     ring_clk  write data or response, 32 bits
+``ring_out_*``            out    ring_clk  the same five fields, to the next node
+``scan_en``               in               scan shift enable, 0 in operation
+``scan_mode``             in               test mode, 0 in operation
+``scan_in[7:0]``          in     core_clk  scan chain inputs
+``scan_out[7:0]``         out    core_clk  scan chain outputs
+========================  =====  ========  =====================================
 
 A transfer on the payload port happens at a rising edge of ``core_clk`` at
 which ``payload_valid`` and ``payload_ready`` are both high, and likewise on
@@ -143,8 +143,8 @@ for it, and while it waits no other word is taken, whatever its context.
 4.3 Match flow control
 ----------------------
 
-The engine holds up to eight records ahead of the port. While
-``match_ready`` is low and that store is full, lookups stop, the context
+The engine holds up to eight records in a store behind the one offered at
+the port. While ``match_ready`` is low and that store is full, lookups stop, the context
 buffers fill and ``payload_ready`` falls. No record is lost or repeated.
 Records of one context leave in byte order. The order between records of
 different contexts is free.
@@ -267,7 +267,7 @@ address     counter   counts
 0x0013      flushes   epoch flushes of the cache
 0x0014      matches   match records made
 0x0015      stalls    core cycles with ``payload_valid`` high and
-                      ``payload_ready`` low
+                      ``payload_ready`` low, counted one cycle late
 ==========  ========  ========================================================
 
 6.2 Table rows

@@ -55,6 +55,8 @@ module dfa_engine
   logic ring_domain_clk;
   logic core_reset_n;
   logic ring_reset_n;
+  logic core_port_reset_n;
+  logic ring_port_reset_n;
 
   // In scan_mode the ring-domain flops shift on core_clk
   clock_mux u_ring_clock_mux (
@@ -76,6 +78,21 @@ module dfa_engine
     .rst_n     (ring_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (ring_reset_n)
+  );
+
+  // Copies for the port gating, which must not wait for the reset tree
+  reset_sync u_core_port_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_port_reset_n)
+  );
+
+  reset_sync u_ring_port_reset_sync (
+    .clk       (ring_domain_clk),
+    .rst_n     (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ring_port_reset_n)
   );
 
   // ----------------------------------------------------------------
@@ -161,11 +178,28 @@ module dfa_engine
   // ----------------------------------------------------------------
   // Port gating by reset
   // ----------------------------------------------------------------
-  assign payload_ready  = payload_ready_reg  & core_reset_n;
-  assign match_valid    = match_valid_reg    & core_reset_n;
-  assign ring_out_valid = ring_out_valid_reg & ring_reset_n;
+  assign payload_ready  = payload_ready_reg  & core_port_reset_n;
+  assign match_valid    = match_valid_reg    & core_port_reset_n;
+  assign ring_out_valid = ring_out_valid_reg & ring_port_reset_n;
 
-  assign count_stall = payload_valid & ~payload_ready;
+  // ----------------------------------------------------------------
+  // Stall count
+  // ----------------------------------------------------------------
+  // The input is registered first and the stall counted a cycle late
+  logic payload_valid_seen;
+  logic payload_ready_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      payload_valid_seen <= 1'b0;
+      payload_ready_seen <= 1'b0;
+    end else begin
+      payload_valid_seen <= payload_valid;
+      payload_ready_seen <= payload_ready;
+    end
+  end
+
+  assign count_stall = payload_valid_seen & ~payload_ready_seen;
   assign miss_idle   = subset_idle & insert_idle;
 
   // Chains are stitched in the layout
