@@ -30,12 +30,15 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 place_picture: $(LAYOUT_DIR)/3_place.png
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/floorplan.tcl \
 	    > $(LAYOUT_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/2_floorplan.log; exit 1; }
 
-$(LAYOUT_DIR)/3_place.odb: $(PLACE_INPUTS)
+$(LAYOUT_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/place.tcl \
 	    > $(LAYOUT_DIR)/3_place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/3_place.log; exit 1; }
 

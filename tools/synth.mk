@@ -18,7 +18,9 @@ SYNTH_INPUTS    := $(wildcard rtl/*.sv) $(SYNTH_SDC) constraints/common.sdc \
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) \
 	    approved $(APPROVED_DIR) \
