@@ -37,6 +37,39 @@ set_dont_use $place_dont_use
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ------------------------------------------------------------------
+# Checks after global placement
+# ------------------------------------------------------------------
+
+# Every endpoint constrained, one clock each, no loop
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+        -loops -generated_clocks]} {
+    error "place: the constraints leave endpoints unclocked or unconstrained"
+}
+
+# Macros fixed, inside the core and on the manufacturing grid
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+        error "place: macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "place: macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        error "place: macro $name is off the manufacturing grid"
+    }
+}
+
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
@@ -60,6 +93,11 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Supplies reach every legally placed instance
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 write_db  $results_dir/3_place.odb
 write_def $results_dir/3_place.def
