@@ -41,6 +41,8 @@ $(LAYOUT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 $(LAYOUT_DIR)/3_place.odb: $(STAMPS)/place.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/place.tcl \
 	    > $(LAYOUT_DIR)/3_place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/3_place.log; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\]' $(LAYOUT_DIR)/3_place.log \
+	    || { echo "place: a constraint matches nothing or was not read"; exit 1; }
 
 # The router draws no pictures, so the open tool reads the DEF
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
