@@ -1,0 +1,173 @@
+.. ==================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==================================================================
+
+=============
+Design review
+=============
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone,
+by reviews that had no part in it. Each review worked concrete cases through
+the plan: ordinary operation, limits and mode changes, and the budgets. A
+second review of the plan added the cases D1 to D5. Each finding below gives
+the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+2. Findings
+===========
+
+The findings and their fixes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The cache was filled only on a new id. A pattern whose sets lead back
+       to existing ids never enters the cache, and every byte misses, about
+       0.1 byte per cycle.
+     - serious
+     - The insert unit fills the cache on both outcomes.
+     - ``workload`` (``hit_gbps`` at least 6.8) on patterns that loop on
+       existing states
+   * - R2
+     - An accepting miss result had no reserved record entry. With
+       ``match_ready`` low, four contexts fill the store and a parked
+       context's result drops or overwrites a record.
+     - serious
+     - The record store takes two writes a cycle. Issue waits while free
+       entries are fewer than the lookups in flight plus two, and a miss
+       result is taken only while free entries exceed the lookups in flight.
+     - ``backpressure``
+   * - R3
+     - A miss that found no free id waited for a 256-cycle flush, against a
+       bound of 16 plus the active states.
+     - serious
+     - Valid bits are flops that clear in one cycle. The flush starts after
+       the miss that took the last id has returned, so no miss waits for it.
+     - ``flush``, and the miss bound asserted in every run
+   * - R4
+     - A table reload left cache entries and ids built from the old tables,
+       and could start while a miss still read old rows.
+     - serious
+     - Table writes are refused unless the engine is disabled and idle.
+       Setting enable clears the valid bits, starts an epoch with no held ids
+       and ends every flow.
+     - ``reload``
+   * - R5
+     - ``match_ready`` behind a port register repeats a record on each rise
+       and loses one on each fall.
+     - moderate
+     - ``match_ready`` loads the output register directly.
+     - ``backpressure`` (patterns 0, 1, 1, 0 and random)
+   * - R6
+     - A payload word offered at the first edge after ``core_rst_n`` falls
+       was taken by the synchronously reset ready flop and lost.
+     - moderate
+     - The valid and ready outputs are ANDed with the output of their
+       domain's reset synchronizer, asserted asynchronously.
+     - ``core_reset``, ``ring_reset``
+   * - R7
+     - A ring read taken just before a core reset got no answer, and the
+       master hangs.
+     - moderate
+     - A command taken when the core enters reset is answered by error 2.
+     - ``core_reset`` (a read caught in the crossing, exactly one answer)
+   * - R8
+     - "The first flit after a ring reset is taken" was false at the port,
+       because the synchronizer delays the release by two edges.
+     - moderate
+     - The interface states the first cycle in port terms for each reset.
+     - ``core_reset``, ``ring_reset`` (an access in exactly that cycle)
+   * - R9
+     - Two contexts missing on one key could fill both ways of a set with
+       that key and give an unrelated id.
+     - moderate
+     - A fill overwrites the way that holds its key. When both ways match,
+       way 0 is used.
+     - ``random`` (two contexts starting equal flows in the same cycle)
+   * - R10
+     - The ring clock's 300 ps uncertainty had been applied to setup only.
+     - moderate
+     - 300 ps applies to setup and hold, and ring-domain hold padding is
+       budgeted. In shift a test clock mux clocks the ring domain from
+       ``core_clk``.
+     - sign-off ``sdc`` and ``slack`` in both modes
+   * - R11
+     - The clock trunk's double width (0.064 um) is not a legal width on M6
+       or M7.
+     - moderate
+     - The trunk uses a non-default rule of 0.16 um width and wider spacing.
+     - sign-off ``routing`` and ``drc``
+   * - R12
+     - M6 and M8 both run horizontally, so the upper grid joins the lower
+       one only where straps happen to align.
+     - moderate
+     - Coarse vertical M7 straps under the M9 straps join M6 to M8.
+     - sign-off ``grid`` and ``ir``
+   * - R13
+     - The issue rule and a later sentence disagreed by a cycle, and the
+       second gives 0.8 byte per cycle from four contexts.
+     - minor
+     - One rule: picked at t, eligible again at t + 4.
+     - ``workload``
+   * - R14
+     - Only narrow buses were said to make long hops, but the current set,
+       reach row and T cross a memory column, and whole table rows would
+       cross half the block.
+     - minor
+     - The three 256-bit buses cross one column, registered at both ends.
+       Table words travel 32 bits wide to row staging registers beside the
+       memories.
+     - trial placement (run 03), congestion
+   * - D1
+     - Enable written 0 then 1 while a parked miss waits on a full record
+       store. The 0-to-1 change clears the cache and held ids, and the old
+       miss then fills its key with an id that the new epoch reallocates.
+     - serious
+     - A write that sets enable from 0 to 1 is refused with error 5 unless
+       the engine is idle, with no byte, lookup, miss or fill left.
+     - ``reload`` (re-enable during a back-pressured drain)
+   * - D2
+     - The flush cleared the valid bits one cycle after the last result,
+       before that miss's fill was written, so the stale entry survived into
+       the new epoch.
+     - serious
+     - The flush waits for the pending fill as well as for the lookups in
+       flight. The pipeline model checks the order.
+     - ``flush``, cache protocol models
+   * - D3
+     - The treatment of payload bytes outside a flow was not defined, for
+       example after a core reset in mid-flow.
+     - moderate
+     - A word of a context with no open flow and no ``payload_start`` is
+       taken and discarded with no lookup and no record. ``payload_end``
+       travels with its byte.
+     - ``core_reset``, ``random``
+   * - D4
+     - A short core reset could pass the ring side unseen, or reach its
+       crossing logic asynchronously, and hang the node or lose a read's
+       answer.
+     - moderate
+     - Each foreign reset is captured by a reset synchronizer of the
+       observing domain, which stretches short pulses, and then passes a
+       bit synchronizer. The core side also waits for the ring side to have
+       seen its reset before it takes a command.
+     - ``core_reset`` and ``ring_reset`` (pulses shorter than one ring
+       period)
+   * - D5
+     - A core reset landing near an edge can corrupt a memory write in
+       progress, for example into the row of the start state.
+     - moderate
+     - A core reset leaves every table undefined, the memories and the start
+       set included, and the host reloads them all before it sets enable.
+     - ``core_reset`` (all tables reloaded after the reset)
