@@ -1,0 +1,29 @@
+# ==================================================================
+# Makefile
+# Equivalence check on a netlist with one gate changed
+# ==================================================================
+
+ROOT     := $(abspath ../..)
+TOP_MAKE ?= $(MAKE) --no-print-directory -C $(ROOT)
+CASES_DIR := $(ROOT)/build/equiv/cases
+
+# case        expected exit of the checker
+CASES    := one_gate:1
+
+.PHONY: test
+test:
+	@mkdir -p $(CASES_DIR); passed=0; failed=0; \
+	for entry in $(CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  rm -f $(CASES_DIR)/$$name/status; \
+	  $(TOP_MAKE) equiv_case EQUIV_CASE=$$name > $(CASES_DIR)/$$name.log 2>&1 || true; \
+	  status=$$(cat $(CASES_DIR)/$$name/status 2>/dev/null || echo none); \
+	  if [ "$$status" = "$$expected" ]; then \
+	    echo "pass  $$name (exit $$status)"; passed=$$((passed + 1)); \
+	  else \
+	    tail -5 $(CASES_DIR)/$$name.log; \
+	    echo "FAIL  $$name (exit $$status, expected $$expected)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
