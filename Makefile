@@ -20,6 +20,8 @@ help:
 	@echo "make function    sign-off of the RTL and bench (lock, design, bench, mutants)"
 	@echo "make early       early sign-off of the placed layout"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
+	@echo "make scan_sim    scan shift simulation through every chain"
+	@echo "make reset_sim   four-state reset simulation of the control outputs"
 	@echo "make checks      the project's own checks and their failing cases"
 	@echo "make model       cache protocol models (outside CI)"
 
@@ -61,13 +63,16 @@ approved: $(APPROVED)
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 # ------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------
 
 .PHONY: checks check_cells_tests floorplan_tests check_placed_cells
-checks: check_cells_tests floorplan_tests check_placed_cells check_floorplan
+checks: check_cells_tests floorplan_tests check_placed_cells check_floorplan \
+        equiv_tests scan_sim_tests reset_sim_tests
 
 check_cells_tests: $(APPROVED)
 	$(MAKE) -C tests/check_cells test
@@ -105,4 +110,4 @@ model:
 # ------------------------------------------------------------------
 
 .PHONY: ci
-ci: function place early equiv checks
+ci: function place early equiv scan_sim reset_sim checks

@@ -58,7 +58,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=miss",
+      "+test=flush",
+      "+test=backpressure",
+      "+test=reload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=errors",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
