@@ -66,7 +66,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=errors",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

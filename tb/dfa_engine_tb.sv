@@ -296,7 +296,7 @@ module dfa_engine_tb;
   end
 
   always @(posedge ring_clk) begin
-    logic [55:0] held;
+    logic [54:0] held;
     realtime     since;
     #3.0;
     since = $realtime;
@@ -1510,11 +1510,16 @@ module dfa_engine_tb;
       engine_busy_known = 1'b0;
 
       // second tables, with one follow row split around the reach rows
+      word_queue.delete();
       load_tables(second, 1'b1);
       set_enable(1'b1);
 
-      // flows of the first phase are closed, so these words are dropped
-      for (int c = 0; c < 8; c++) push_word(c, "badcabdc", 8, 1'b0, 1'b0);
+      // Flows of the first phase are closed, so these words are dropped. The word left waiting at
+      // the port may open a flow of its own first.
+      for (int c = 0; c < 8; c++) begin
+        if (!(bus_loaded && bus_word.start && bus_word.context_index == c))
+          push_word(c, "badcabdc", 8, 1'b0, 1'b0);
+      end
       push_traffic(8'hFF, 200, "abcdz", 40, 0);
       core_cycles(400);
 
@@ -1557,7 +1562,10 @@ module dfa_engine_tb;
 
         // flows closed by the reset, so words without a start are dropped
         word_queue.delete();
-        for (int c = 0; c < 6; c++) push_word(c, "abababab", 8, 1'b0, 1'b0);
+        for (int c = 0; c < 6; c++) begin
+          if (!(bus_loaded && bus_word.start && bus_word.context_index == c))
+            push_word(c, "abababab", 8, 1'b0, 1'b0);
+        end
         core_cycles(50);
         bring_up(image);
         wait_sent();
