@@ -152,3 +152,75 @@ set scan_enable_port  scan_en
 set scan_chains       8
 set scan_strips       4
 set sync_first_stage  {sync.*[./]stage}
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Clock tree, repairs and routing time setup at SS and hold at SS and FF
+set fast_libs     [lsort [glob -nocomplain $approved_dir/asap7sc7p5t_*_FF_*.lib*]]
+set corner_names  {slow fast}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Designed trunk (1), or the tree builder alone from the port (0)
+set clock_trunk        [setting_from_env CLOCK_TRUNK 1]
+
+# Trunk cells, the spine row above the core's south edge, and the grid
+# of taps (columns from west to east, rows within each column) that
+# share the core clock sinks evenly
+set trunk_root_cell    BUFx24_ASAP7_75t_L
+set trunk_rib_cell     BUFx16f_ASAP7_75t_L
+set trunk_tap_cell     BUFx16f_ASAP7_75t_L
+set trunk_spine_row    1
+set trunk_columns      [setting_from_env TRUNK_COLUMNS 8]
+set trunk_rows         [setting_from_env TRUNK_ROWS 4]
+set trunk_macro_clear  3.0
+set tap_group_passes   [setting_from_env TAP_GROUP_PASSES 8]
+
+# The widths that the technology allows on M6 and M7 are 0.032, 0.16,
+# 0.288 and up; trunk wires take 0.16 with four times the spacing
+set trunk_rule         clock_trunk
+set trunk_width        {M6 0.160 M7 0.160}
+set trunk_spacing      {M6 0.128 M7 0.128}
+set trunk_layers       M6-M7
+
+# Gates over this many registers are copied, one copy per share, and
+# gates over a few registers take the stronger cell
+set gate_copy_limit    [setting_from_env GATE_COPY_LIMIT 24]
+set gate_copy_size     [setting_from_env GATE_COPY_SIZE 20]
+set gate_strong_loads  8
+set gate_strong_cell   ICGx5_ASAP7_75t_L
+
+set leaf_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaf_wire_layer    M5
+set leaf_max_skew      [setting_from_env LEAF_MAX_SKEW 25]
+set leaf_max_slew      [setting_from_env LEAF_MAX_SLEW 65]
+
+# Delay buffers that even out the taps, a first guess of the delay of
+# each at SS in ps, and the most rounds of balancing
+set balance_cell       BUFx4_ASAP7_75t_L
+set balance_step       20
+set balance_rounds     8
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+set setup_margin       10
+set hold_margin        15
+set hold_dont_use      {*_ASAP7_75t_SL}
+set slvt_share_limit   0.25
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Setup slack in ps at global route below which detailed routing is
+# not started
+set route_setup_reach  30
+# Each threshold voltage's implant needs fillers of its own
+set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -1,0 +1,622 @@
+# ==================================================================
+# cts.tcl
+# Core clock trunk, leaf clusters and timing repair
+# ==================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $results_dir $reports_dir
+
+# ------------------------------------------------------------------
+# Libraries and design
+# ------------------------------------------------------------------
+
+foreach path [list $sdc_file $results_dir/3_place.odb] {
+    if {![file exists $path]} {
+        error "cts: $path not found"
+    }
+}
+if {[llength $fast_libs] == 0} {
+    error "cts: no fast Liberty in $approved_dir"
+}
+
+define_corners {*}$corner_names
+foreach path $slow_libs {
+    read_liberty -corner slow $path
+}
+foreach path $fast_libs {
+    read_liberty -corner fast $path
+}
+foreach path $macro_libs {
+    read_liberty -corner slow $path
+    read_liberty -corner fast $path
+}
+read_db $results_dir/3_place.odb
+read_sdc $sdc_file
+source $rc_file
+
+# The platform prices clock wires at 51 ohm/um, so the leaf clusters
+# are estimated on M5 (19 ohm/um), where they are routed
+set_wire_rc -clock -layer $leaf_wire_layer
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+set_dont_use $place_dont_use
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+         [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Nets made here are clock nets, so that estimates price them as such
+proc clock_net_create {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# ------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------
+
+# Split a list of weighted items {object x y weight} into equal shares
+# along one axis (1 for x, 2 for y)
+proc split_even {items axis parts} {
+    set total 0
+    foreach item $items {
+        incr total [lindex $item 3]
+    }
+    set groups {}
+    set group  {}
+    set done   0
+    set part   1
+    foreach item [lsort -real -index $axis $items] {
+        if {$part < $parts && $done >= $total * $part / double($parts)} {
+            lappend groups $group
+            set group {}
+            incr part
+        }
+        lappend group $item
+        incr done [lindex $item 3]
+    }
+    lappend groups $group
+    return $groups
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    set total 0
+    foreach item $items {
+        lassign $item object item_x item_y weight
+        set x [expr {$x + $item_x * $weight}]
+        set y [expr {$y + $item_y * $weight}]
+        incr total $weight
+    }
+    list [expr {$x / $total}] [expr {$y / $total}]
+}
+
+# A clock gate drives its registers without a tree of its own, which
+# would make its branch deeper than the rest. A gate with more registers
+# than one gate can drive is copied, one copy for each group of
+# registers by location, and every copy takes the same enables. Gates
+# with more than a few registers take the stronger cell.
+set clock_net   [$block findNet core_clk]
+set copy_count  0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set gated [driven_net $gate]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    if {[llength [$gated getITerms]] - 1 > $gate_strong_loads} {
+        $gate swapMaster [$db findMaster $gate_strong_cell]
+    }
+    set loads {}
+    foreach load [$gated getITerms] {
+        if {![$load isOutputSignal]} {
+            lappend loads [list $load {*}[inst_center [$load getInst]] 1]
+        }
+    }
+    if {[llength $loads] <= $gate_copy_limit} {
+        continue
+    }
+    set parts   [expr {int(ceil([llength $loads] / double($gate_copy_size)))}]
+    set columns [expr {max(1, int(round(sqrt($parts))))}]
+    set rows    [expr {int(ceil($parts / double($columns)))}]
+    set groups  {}
+    foreach column [split_even $loads 1 $columns] {
+        lappend groups {*}[split_even $column 2 $rows]
+    }
+    place_inst -name [$gate getName] -location [centroid [lindex $groups 0]] -status PLACED
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name "[$gate getName]_copy$index"
+        place_inst -name $name -cell [[$gate getMaster] getName] \
+            -location [centroid $group] -status PLACED
+        set copy [$block findInst $name]
+        foreach pin [$gate getITerms] {
+            if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$pin isOutputSignal]} {
+                set copy_net [clock_net_create "[$gated getName]_copy$index"]
+                [$copy findITerm [[$pin getMTerm] getName]] connect $copy_net
+            } else {
+                [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            }
+        }
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $copy_net
+        }
+        incr copy_count
+    }
+    puts "cts: [$gate getName] clocks [llength $loads] registers, split in [llength $groups]"
+}
+puts "cts: $copy_count clock gate copies"
+
+# ------------------------------------------------------------------
+# Core clock sinks
+# ------------------------------------------------------------------
+
+# Each load of the port net counts with the registers behind it, so a
+# clock gate weighs as much as its gated flops. SRAM clock pins stay
+# sinks of the register tree, placed where their pins are, because the
+# tree builder would give them a tree of their own, well ahead of the
+# registers.
+set sinks      {}
+set sram_count 0
+set gated_nets {}
+foreach iterm [$clock_net getITerms] {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set weight 1
+    if {[$master isBlock]} {
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $weight]
+        incr sram_count
+        continue
+    }
+    if {[string match ICG* [$master getName]]} {
+        set gated [driven_net $inst]
+        if {$gated ne "NULL"} {
+            lappend gated_nets $gated
+            set weight [expr {max(1, [llength [$gated getITerms]] - 1)}]
+        }
+    }
+    lappend sinks [list $iterm {*}[inst_center $inst] $weight]
+}
+set sink_weight 0
+foreach sink $sinks {
+    incr sink_weight [lindex $sink 3]
+}
+puts "cts: [llength $sinks] loads of core_clk, $sink_weight registers, [llength $gated_nets] clock gates, $sram_count SRAM clock pins"
+
+# ------------------------------------------------------------------
+# Tap groups
+# ------------------------------------------------------------------
+
+# Macros with a clearance, which trunk cells stay out of
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list \
+            [expr {[$box xMin] / double($dbu) - $trunk_macro_clear}] \
+            [expr {[$box yMin] / double($dbu) - $trunk_macro_clear}] \
+            [expr {[$box xMax] / double($dbu) + $trunk_macro_clear}] \
+            [expr {[$box yMax] / double($dbu) + $trunk_macro_clear}]]
+    }
+}
+
+set core    [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# Move a point to the nearest edge of any macro clearance that holds it
+proc clear_of_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box lx ly ux uy
+        if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+            continue
+        }
+        set moves {}
+        foreach {to_x to_y} [list $lx $y $ux $y $x $ly $x $uy] {
+            if {$to_x < $::core_lx || $to_x > $::core_ux || $to_y < $::core_ly || $to_y > $::core_uy} {
+                continue
+            }
+            lappend moves [list [expr {abs($to_x - $x) + abs($to_y - $y)}] $to_x $to_y]
+        }
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+# Tap groups start from a grid of equal shares, which a few passes of
+# nearest-centre assignment then make compact. Compact groups give the
+# taps' clusters similar depths. The groups are then dealt to the ribs
+# from west to east.
+set groups {}
+foreach column [split_even $sinks 1 $trunk_columns] {
+    lappend groups {*}[split_even $column 2 $trunk_rows]
+}
+for {set pass 0} {$pass < $tap_group_passes} {incr pass} {
+    set centers [lmap group $groups {centroid $group}]
+    set members {}
+    foreach sink $sinks {
+        lassign $sink iterm x y weight
+        set best    0
+        set nearest 1e9
+        set index   0
+        foreach center $centers {
+            lassign $center center_x center_y
+            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best    $index
+            }
+            incr index
+        }
+        dict lappend members $best $sink
+    }
+    set groups [dict values $members]
+}
+
+set by_x    [lsort -real -index 1 [lmap group $groups {list $group {*}[centroid $group]}]]
+set columns {}
+foreach share [split_even [lmap entry $by_x {list [lindex $entry 0] [lindex $entry 1] [lindex $entry 2] 1}] 1 $trunk_columns] {
+    lappend columns [lmap entry [lsort -real -index 2 $share] {lindex $entry 0}]
+}
+
+# ------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------
+
+# Without the trunk, the tree builder works from the port alone with
+# its clock wires estimated on M5
+set trunk_insts {}
+set trunk_nets  {}
+if {!$clock_trunk} {
+    set tap_nets [list $clock_net]
+} else {
+
+    # The root stands at the clock pin. The spine runs east along the south
+    # strip, and each column has a rib buffer on the spine whose rib runs
+    # north to the column's taps. The last column is the hit region, so its
+    # rib is the spine's way north.
+    set row_height_dbu [expr {round($row_height * $dbu)}]
+    set spine_y [expr {$core_ly + ($trunk_spine_row + 0.5) * $row_height}]
+
+    set pin_box  [[$block findBTerm core_clk] getBBox]
+    set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set root     clock_trunk_root
+    place_inst -name $root -cell $trunk_root_cell -location [list $pin_x $spine_y] -status PLACED
+    set spine_net [clock_net_create clock_trunk_spine]
+    [[$block findInst $root] findITerm A] connect $clock_net
+    [[$block findInst $root] findITerm Y] connect $spine_net
+    set trunk_nets [list $spine_net]
+    set trunk_insts [list $root]
+    set tap_nets {}
+
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+    }
+
+    set column_index 0
+    foreach column $columns {
+        set column_sinks [concat {*}$column]
+        lassign [centroid $column_sinks] column_x column_y
+        lassign [clear_of_macros $column_x $spine_y] rib_x rib_y
+        set rib "clock_trunk_rib_$column_index"
+        place_inst -name $rib -cell $trunk_rib_cell -location [list $rib_x $rib_y] -status PLACED
+        set rib_net [clock_net_create "${rib}_net"]
+        [[$block findInst $rib] findITerm A] connect $spine_net
+        [[$block findInst $rib] findITerm Y] connect $rib_net
+        lappend trunk_nets $rib_net
+        lappend trunk_insts $rib
+
+        set row_index 0
+        foreach group $column {
+            lassign [clear_of_macros {*}[centroid $group]] tap_x tap_y
+            set tap "clock_trunk_tap_${column_index}_$row_index"
+            place_inst -name $tap -cell $trunk_tap_cell -location [list $tap_x $tap_y] -status PLACED
+            set tap_net [clock_net_create "${tap}_net"]
+            [[$block findInst $tap] findITerm A] connect $rib_net
+            [[$block findInst $tap] findITerm Y] connect $tap_net
+            foreach sink $group {
+                [lindex $sink 0] connect $tap_net
+            }
+            lappend tap_nets $tap_net
+            lappend trunk_insts $tap
+            set group_weight 0
+            foreach sink $group {
+                incr group_weight [lindex $sink 3]
+            }
+            puts [format "cts: tap %-24s at %7.2f %7.2f  %4d loads %5d registers" \
+                $tap $tap_x $tap_y [llength $group] $group_weight]
+            incr row_index
+        }
+        incr column_index
+    }
+
+    # Legal sites for the trunk, which then stays where it is
+    detailed_placement
+    foreach name $trunk_insts {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------
+# Leaf clusters
+# ------------------------------------------------------------------
+
+# The tree builder works on the tap nets alone and balances each gate
+# by the time its branch takes. The ring domain gets its own tree from
+# the port through the test clock mux.
+set ring_nets [list [$block findNet ring_clk]]
+foreach iterm [[$block findNet ring_clk] getITerms] {
+    if {![$iterm isOutputSignal] && [driven_net [$iterm getInst]] ne "NULL"} {
+        lappend ring_nets [driven_net [$iterm getInst]]
+    }
+}
+
+clock_tree_synthesis \
+    -clk_nets  [lmap net [concat $tap_nets $ring_nets] {$net getName}] \
+    -buf_list  $leaf_buffers \
+    -max_skew  $leaf_max_skew \
+    -max_slew  $leaf_max_slew \
+    -apply_ndr none
+
+# ------------------------------------------------------------------
+# Tap balance
+# ------------------------------------------------------------------
+
+# Taps nearer the pin, or with shallower clusters, are reached early.
+# Each such tap gets a chain of delay buffers at its input, which grows
+# by one buffer a round while the tap stays a buffer's delay or more
+# ahead of the latest. The delay of a buffer is measured in the first
+# round.
+proc tap_sinks {net} {
+    set pins {}
+    set open [list $net]
+    while {[llength $open] > 0} {
+        set open [lassign $open net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+                lappend pins [sta::find_pin [$iterm getName]]
+            } else {
+                lappend open [driven_net [$iterm getInst]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc tap_latest {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+if {$clock_trunk} {
+    set tap_pins {}
+    foreach net $tap_nets {
+        dict set tap_pins [$net getName] [tap_sinks $net]
+    }
+    set delay_count 0
+    set step   $balance_step
+    set before {}
+    set target 0.0
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set latest {}
+        dict for {name pins} $tap_pins {
+            dict set latest $name [tap_latest $pins]
+        }
+        if {$round == 1} {
+            set target [tcl::mathfunc::max {*}[dict values $latest]]
+            set ranked [lsort -real -decreasing -stride 2 -index 1 $latest]
+            puts "cts: latest taps [lrange $ranked 0 7]"
+        }
+        if {$round == 2} {
+            set gains {}
+            dict for {name time} $before {
+                lappend gains [expr {[dict get $latest $name] - $time}]
+            }
+            set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+        }
+        puts [format "cts: round %d, taps reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
+            $round [tcl::mathfunc::min {*}[dict values $latest]] \
+            [tcl::mathfunc::max {*}[dict values $latest]] $target $step]
+
+        # One more buffer wherever it does not pass the latest tap
+        set before {}
+        dict for {name time} $latest {
+            if {$target - $time < $step} {
+                continue
+            }
+            dict set before $name $time
+            set tap [[[$block findNet $name] getFirstOutput] getInst]
+            lassign [inst_center $tap] tap_x tap_y
+            incr delay_count
+            set buffer [insert_buffer \
+                -buffer_cell $balance_cell \
+                -load_pins   [sta::find_pin [[$tap findITerm A] getName]] \
+                -location    [list $tap_x [expr {$tap_y - $row_height}]] \
+                -buffer_name "clock_trunk_delay_$delay_count" \
+                -net_name    "clock_trunk_delay_${delay_count}_net"]
+            lappend trunk_insts [get_full_name $buffer]
+            [[$tap findITerm A] getNet] setSigType CLOCK
+        }
+        if {[dict size $before] == 0} {
+            break
+        }
+        detailed_placement
+    }
+    foreach name $trunk_insts {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+    puts "cts: $delay_count delay buffers at the taps"
+}
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Timing with the built tree
+# ------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival, so the constraints are
+# read again once the tree stands
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+set clock_report $reports_dir/4_cts_clock.rpt
+report_clock_latency -digits 1 > $clock_report
+report_clock_skew -digits 1 >> $clock_report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# The repairs would resize and rebuffer the balanced tree, so its cells
+# and nets are held while they run
+set clock_cells {}
+set clock_nets  {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lappend clock_nets [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend clock_cells [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+set_dont_touch $clock_cells
+set_dont_touch $clock_nets
+
+repair_design
+
+# Setup repair may take SLVT for logic; hold padding keeps to LVT and RVT
+unset_dont_use $place_dont_use
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $hold_margin
+
+unset_dont_touch $clock_cells
+unset_dont_touch $clock_nets
+
+detailed_placement
+check_placement -verbose
+
+# No SLVT cell may drive a clock net, so any that repair sized up on the
+# tree goes back to its LVT twin
+set swapped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regsub {_ASAP7_75t_SL$} [$master getName] {_ASAP7_75t_L} twin]} {
+            [$iterm getInst] swapMaster [$db findMaster $twin]
+            incr swapped
+        }
+    }
+}
+puts "cts: $swapped SLVT clock drivers swapped to LVT"
+
+# ------------------------------------------------------------------
+# Trunk wire rule
+# ------------------------------------------------------------------
+
+# The rule goes on after balancing and repair, because estimates with
+# it price the wide wire lower than extraction does, which takes the
+# resistance of the minimum width
+if {$clock_trunk} {
+    create_ndr -name $trunk_rule -width $trunk_width -spacing $trunk_spacing
+    foreach net $trunk_nets {
+        assign_ndr -ndr $trunk_rule -net [$net getName]
+    }
+}
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+write_db  $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set timing_report $reports_dir/4_cts_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
+report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
+report_clock_latency -digits 1 >> $clock_report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# SLVT share of the cells other than fillers, decaps and taps
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+    }
+}
+puts [format "cts: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+report_design_area

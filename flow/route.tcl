@@ -1,0 +1,130 @@
+# ==================================================================
+# route.tcl
+# Global and detailed routing, fillers and final database
+# ==================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $results_dir $reports_dir
+
+# ------------------------------------------------------------------
+# Libraries and design
+# ------------------------------------------------------------------
+
+foreach path [list $sdc_file $results_dir/4_cts.odb] {
+    if {![file exists $path]} {
+        error "route: $path not found"
+    }
+}
+
+define_corners {*}$corner_names
+foreach path $slow_libs {
+    read_liberty -corner slow $path
+}
+foreach path $fast_libs {
+    read_liberty -corner fast $path
+}
+foreach path $macro_libs {
+    read_liberty -corner slow $path
+    read_liberty -corner fast $path
+}
+read_db $results_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_file
+
+set block [ord::get_db_block]
+
+# M8 and M9 carry the grid alone
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+global_route \
+    -congestion_report_file $reports_dir/5_global_congestion.rpt \
+    -verbose
+estimate_parasitics -global_routing
+
+set timing_report $reports_dir/5_global_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
+report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Detailed routing starts only from a global route without overflow and
+# with setup within reach
+set worst_setup [sta::worst_slack -max]
+if {$worst_setup < -$route_setup_reach} {
+    error "route: setup slack [format %.1f $worst_setup] ps at global route, beyond $route_setup_reach ps"
+}
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+# The kit's technology LEF has no antenna rules, so there is nothing to
+# repair unless they appear
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        set antenna_rules 1
+    }
+}
+if {$antenna_rules} {
+    repair_antennas
+} else {
+    puts "route: no antenna rules in the technology LEF"
+}
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports_dir/5_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+
+write_db  $results_dir/5_route.odb
+write_def $results_dir/5_route.def
+
+# ------------------------------------------------------------------
+# Fillers and supplies
+# ------------------------------------------------------------------
+
+filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# The final database is written before extraction, which would drop
+# the router's patches
+write_db  $results_dir/6_final.odb
+write_def $results_dir/6_final.def
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+set timing_report $reports_dir/6_final_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
+report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
+report_clock_latency -digits 1 >> $timing_report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
