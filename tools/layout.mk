@@ -54,3 +54,34 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 	$(LAYOUT_ENV) $(OPEN_TOOL) -exit flow/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(ok|MISS|check_floorplan)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+# ------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------
+
+CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
+                flow/settings.tcl flow/cts.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
+                flow/settings.tcl flow/route.tcl
+
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+
+.PHONY: cts route check_clock
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/6_final.odb
+
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/cts.tcl \
+	    > $(LAYOUT_DIR)/4_cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/4_cts.log; exit 1; }
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/route.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl \
+	    > $(LAYOUT_DIR)/5_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_route.log; exit 1; }
+
+# Insertion delay and skew at each corner, in a session of its own
+check_clock: $(LAYOUT_DIR)/4_cts.odb scripts/check_clock.tcl
+	for corner in slow fast; do \
+	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(LAYOUT_DIR))/4_cts.def \
+	      $(OPEN_TOOL) -exit scripts/check_clock.tcl || exit 1; \
+	done
