@@ -21,4 +21,5 @@ record                  commit   stage      WNS    TNS      hold  overflow  DRC 
 ``01_first_synthesis``  ae4b010  synthesis  -272   -26160   n/a   n/a       n/a  4980      28585
 ``02_clock_mux``        ae4b010  placement  -4005  -431297  n/a   44        n/a  n/a       n/a
 ``03_trial_placement``  b92708c  placement  +31.6  0        n/a   44        n/a  6564      38221
+``04_first_mutants``    e8135f9  routing    -6.6   -19.3    -173  0         6    n/a       n/a
 ======================  =======  =========  =====  =======  ====  ========  ===  ========  =========
