@@ -6,7 +6,7 @@
 LAYOUT_TOOL     ?= laypnr
 OPEN_TOOL       ?= openroad
 LAYOUT_DIR      ?= build/layout
-LAYOUT_THREADS  ?= 4
+LAYOUT_THREADS  ?= 8
 APPROVED_DIR    ?= build/approved
 SYNTH_NETLIST   ?= build/synth/dfa_engine.v
 LAYOUT_SDC      ?= constraints/func.sdc
@@ -80,8 +80,10 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/route.sha
 	    > $(LAYOUT_DIR)/5_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_route.log; exit 1; }
 
 # Insertion delay and skew at each corner, in a session of its own
-check_clock: $(LAYOUT_DIR)/4_cts.odb scripts/check_clock.tcl
+CLOCK_STAGE  ?= 4_cts
+
+check_clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/check_clock.tcl
 	for corner in slow fast; do \
-	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(LAYOUT_DIR))/4_cts.def \
+	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(LAYOUT_DIR))/$(CLOCK_STAGE).def \
 	      $(OPEN_TOOL) -exit scripts/check_clock.tcl || exit 1; \
 	done

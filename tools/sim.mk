@@ -9,6 +9,7 @@ BUILD           ?= build
 LAYOUT_DIR      ?= $(BUILD)/layout
 SYNTH_NETLIST   ?= $(BUILD)/synth/dfa_engine.v
 SCAN_DIR        ?= $(BUILD)/scan_sim
+SCAN_STAGE      ?= 3_place
 RESET_DIR       ?= $(BUILD)/reset_sim
 SIM_THREADS     ?= 4
 SCAN_CASE       ?= swapped
@@ -37,7 +38,7 @@ $(CELL_MODELS): tests/scan/cell_models.py
 SCAN_NETLIST    := $(SCAN_DIR)/dfa_engine.v
 SCAN_CASE_DIR   := $(SCAN_DIR)/cases/$(SCAN_CASE)
 
-$(SCAN_NETLIST): $(LAYOUT_DIR)/3_place.odb tests/equiv/write_netlist.tcl
+$(SCAN_NETLIST): $(LAYOUT_DIR)/$(SCAN_STAGE).odb tests/equiv/write_netlist.tcl
 	@mkdir -p $(@D)
 	PLACED_DB=$(abspath $<) NETLIST=$(abspath $@) \
 	    $(LAYOUT_TOOL) -exit tests/equiv/write_netlist.tcl \
@@ -45,9 +46,9 @@ $(SCAN_NETLIST): $(LAYOUT_DIR)/3_place.odb tests/equiv/write_netlist.tcl
 
 # Chain order, lengths and inversions come from the DEF, which is
 # written with the database
-$(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.txt &: $(LAYOUT_DIR)/3_place.odb tests/scan/chains.py
+$(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.txt &: $(LAYOUT_DIR)/$(SCAN_STAGE).odb tests/scan/chains.py
 	@mkdir -p $(SCAN_DIR)
-	python3 tests/scan/chains.py $(LAYOUT_DIR)/3_place.def $(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.txt
+	python3 tests/scan/chains.py $(LAYOUT_DIR)/$(SCAN_STAGE).def $(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.txt
 
 # Status 0 needs the simulator's exit 0 and the bench's pass line, 1 is a
 # failure that the bench reported, and 2 a run that reached no verdict
