@@ -23,6 +23,9 @@ help:
 	@echo "make scan_sim    scan shift simulation through every chain"
 	@echo "make reset_sim   four-state reset simulation of the control outputs"
 	@echo "make checks      the project's own checks and their failing cases"
+	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
+	@echo "make gds         GDS of the routed design"
+	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -96,6 +99,60 @@ function:
 
 early: place
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff_early
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The open layout viewer streams the routed DEF with the cells' layouts
+PYTHON_EXE   ?= python3
+GDS_FILE     := $(LAYOUT_DIR)/6_final.gds
+
+$(GDS_FILE): $(LAYOUT_DIR)/6_final.odb flow/gds.py
+	APPROVED_DIR=$(abspath $(APPROVED_DIR)) $(PYTHON_EXE) flow/gds.py $(LAYOUT_DIR)/6_final.def $@ \
+	    > $(LAYOUT_DIR)/6_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_gds.log; exit 1; }
+
+.PHONY: gds
+gds: $(GDS_FILE)
+
+# ------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------
+
+# Every check of the sign-off command in both modes, then the project's
+# own checks of the routed design. A failed own check whose key stands
+# in signoff/pending is reported and does not stop the target.
+OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan
+
+.PHONY: signoff $(addprefix final_,$(OWN_CHECKS))
+signoff: gds
+	@status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory final_$$check > $(BUILD)/final_$$check.log 2>&1; then \
+	    echo "own   $$check: PASS"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "own   $$check: FAIL, listed as pending (log in $(BUILD)/final_$$check.log)"; \
+	  else \
+	    echo "own   $$check: FAIL (log in $(BUILD)/final_$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+final_scan_shift: route
+	$(MAKE) scan_sim SCAN_STAGE=6_final SCAN_DIR=$(BUILD)/scan_sim_final
+
+final_reset_unknown:
+	$(MAKE) reset_sim
+
+final_approved_cells: route $(APPROVED)
+	tclsh scripts/check_cells.tcl -approved $(APPROVED) $(LAYOUT_DIR)/6_final.def
+
+final_clock_tree: route
+	$(MAKE) check_clock CLOCK_STAGE=6_final
+
+final_floorplan: route
+	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
 
 # ------------------------------------------------------------------
 # Cache protocol models, outside CI

@@ -18,6 +18,7 @@ set target_aspect       2.0
 set target_chains       8
 set target_layers       {M2 M7}
 set least_halo          2.0
+set stack_gap_limit     2.0
 set channel_width       30.0
 set ring_x              200.0
 set ring_reach          15.0
@@ -180,7 +181,7 @@ foreach {column keys orient flush} $target_columns {
         if {[$inst getOrient] ne $orient} {
             miss "macros: $key is [$inst getOrient], target $orient"
         }
-        if {abs($x0 - [lindex $first 0]) > 0.001 || abs($y0 - $y) > 0.001} {
+        if {abs($x0 - [lindex $first 0]) > 0.001 || $y0 < $y - 0.001 || $y0 - $y > $stack_gap_limit} {
             miss "macros: $key is out of column $column or out of order"
         }
         if {![$inst isFixed]} {
@@ -188,7 +189,7 @@ foreach {column keys orient flush} $target_columns {
         }
         set y $y1
     }
-    if {$flush eq "south" && abs([lindex $first 1] - $core_ly) > 0.001} {
+    if {$flush eq "south" && ([lindex $first 1] < $core_ly || [lindex $first 1] - $core_ly > 0.048)} {
         miss "macros: column $column does not start at the south core edge"
     }
     if {$flush eq "north" && $core_uy - $y > 0.048} {

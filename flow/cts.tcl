@@ -539,7 +539,7 @@ repair_design
 unset_dont_use $place_dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 unset_dont_touch $clock_cells
 unset_dont_touch $clock_nets

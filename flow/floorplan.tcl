@@ -103,7 +103,7 @@ set column_box {}
 puts [format "%-4s %-8s %-44s %-6s %10s %10s" column macro instance orient x y]
 foreach {column anchor gap keys orient flush} $macro_columns {
     set width 0.0
-    set stack 0.0
+    set stack [expr {([llength $keys] - 1) * $macro_stack_gap}]
     foreach key $keys {
         set master [[dict get $macro_by_key $key] getMaster]
         set width [expr {max($width, [$master getWidth] / double($dbu))}]
@@ -121,10 +121,11 @@ foreach {column anchor gap keys orient flush} $macro_columns {
         error "floorplan: column $column does not fit in the core"
     }
 
-    # Heights are multiples of the M4 pitch, so a stack that starts on
-    # that pitch keeps every macro's pins on track.
+    # Heights and the gap are multiples of the M4 pitch, so a stack that
+    # starts on that pitch keeps every macro's pins on track. The core's south
+    # edge lies half a pitch off it.
     if {$flush eq "south"} {
-        set y $core_ly
+        set y [expr {ceil($core_ly / $m4_pitch - 1e-6) * $m4_pitch}]
     } else {
         set y [expr {floor(($core_uy - $stack) / $m4_pitch) * $m4_pitch}]
     }
@@ -135,7 +136,7 @@ foreach {column anchor gap keys orient flush} $macro_columns {
         set inst [dict get $macro_by_key $key]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         puts [format "%-4s %-8s %-44s %-6s %10.3f %10.3f" $column $key [$inst getName] $orient $x $y]
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $macro_stack_gap}]
     }
 }
 

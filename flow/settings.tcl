@@ -83,6 +83,10 @@ set macro_columns {
 }
 set macro_halo        {2.0 2.0}
 
+# Stacked macros stand apart, so that wires to the pins at their
+# facing ends keep their spacing
+set macro_stack_gap   0.960
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
@@ -211,7 +215,8 @@ set balance_rounds     8
 # ------------------------------------------------------------------
 
 set setup_margin       10
-set hold_margin        15
+set hold_margin        [setting_from_env HOLD_MARGIN 5]
+set hold_buffer_percent 40
 set hold_dont_use      {*_ASAP7_75t_SL}
 set slvt_share_limit   0.25
 
