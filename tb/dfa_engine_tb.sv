@@ -84,6 +84,7 @@ module dfa_engine_tb;
   localparam int HIT_LATENCY  = 6;
   localparam int MISS_BASE    = 16;
   localparam int ANSWER_LIMIT = 11;
+  localparam int TURN_LIMIT   = 32;
 
   localparam int READY_ALWAYS  = 0;
   localparam int READY_HELD    = 1;
@@ -180,6 +181,11 @@ module dfa_engine_tb;
   int unsigned stall_count;
   int unsigned words_taken;
   int          core_edge;
+
+  // round-robin watch
+  bit          turn_watch;
+  int          turn_wait [8];
+  int          turn_most;
 
   // match receiver
   int          match_mode;
@@ -367,6 +373,22 @@ module dfa_engine_tb;
     if (outputs_judged && match_valid && next_ready) begin
       string message;
       if (!reference.check_record(match_record, message)) fail(message);
+      if (turn_watch) watch_turns(int'(match_record[31:29]));
+    end
+  endtask
+
+  // L0 picks round-robin, so while every byte makes a record, a context with records still to
+  // come sees only a few records of the other contexts between two of its own
+  task automatic watch_turns(int served);
+    for (int c = 0; c < 8; c++) begin
+      if (c == served || reference.expected[c].size() == 0) begin
+        turn_wait[c] = 0;
+      end else begin
+        turn_wait[c]++;
+        if (turn_wait[c] > turn_most) turn_most = turn_wait[c];
+        if (turn_wait[c] > TURN_LIMIT)
+          fail($sformatf("context %0d waited while %0d records of other contexts left", c, turn_wait[c]));
+      end
     end
   endtask
 
@@ -907,7 +929,21 @@ module dfa_engine_tb;
       for (int w = 0; w <= last_word; w++) ring_write(16'(base + w), row[32 * w +: 32]);
     endtask
 
-    task automatic load_tables(dfa_reference::nfa_image image, bit split_row = 1'b0);
+    function automatic bit [31:0] staged_word(bit [15:0] base, int word);
+      if (base >= ADDRESS_REACH) return reference.reach_stage[word];
+      if (base >= ADDRESS_FOLLOW) return reference.follow_stage[word];
+      return reference.start_stage[word];
+    endfunction
+
+    // Words 0 to 6 of a row stay staged from the row before, so only the words that change are sent
+    task automatic write_row_staged(bit [15:0] base, dfa_reference::state_set_t row);
+      for (int w = 0; w < 7; w++) begin
+        if (staged_word(base, w) != row[32 * w +: 32]) ring_write(16'(base + w), row[32 * w +: 32]);
+      end
+      ring_write(16'(base + 7), row[255:224]);
+    endtask
+
+    task automatic load_tables(dfa_reference::nfa_image image, bit split_row = 1'b0, bit staged = 1'b0);
       int                        deferred;
       int                        rows [$];
       dfa_reference::state_set_t deferred_row;
@@ -930,11 +966,15 @@ module dfa_engine_tb;
         deferred     = rows.pop_back();
         deferred_row = image.follow[deferred];
       end
-      foreach (rows[i]) write_row(ADDRESS_FOLLOW + 16'(8 * rows[i]), image.follow[rows[i]], 7);
+      foreach (rows[i]) begin
+        if (staged) write_row_staged(ADDRESS_FOLLOW + 16'(8 * rows[i]), image.follow[rows[i]]);
+        else write_row(ADDRESS_FOLLOW + 16'(8 * rows[i]), image.follow[rows[i]], 7);
+      end
       if (deferred >= 0) write_row(ADDRESS_FOLLOW + 16'(8 * deferred), deferred_row, 6);
       foreach (image.reach[c]) begin
         if (reference.reach_known[c] && reference.reach[c] == image.reach[c]) continue;
-        write_row(ADDRESS_REACH + 16'(8 * c), image.reach[c], 7);
+        if (staged) write_row_staged(ADDRESS_REACH + 16'(8 * c), image.reach[c]);
+        else write_row(ADDRESS_REACH + 16'(8 * c), image.reach[c], 7);
       end
       if (deferred >= 0) begin
         ring_write(ADDRESS_FOLLOW + 16'(8 * deferred + 7), deferred_row[255:224]);
@@ -1175,6 +1215,88 @@ module dfa_engine_tb;
       expect_response(first, {31'd0, reference.enable}, 32'h1);
     endtask
 
+    // time from a coming ring edge to the next rising core edge
+    function automatic real core_gap(int edge_number);
+      real moment;
+      real phase;
+      moment = ring_edge_time[ring_edge] + 10.0 * (edge_number - ring_edge);
+      phase  = moment - core_period / 2.0;
+      phase  = phase - core_period * $floor(phase / core_period);
+      return core_period - phase;
+    endfunction
+
+    // The core samples the request and the ring reset at the same edge, so it ignores the request.
+    // The request is gone long before the core sees the reset end, and the write is never carried
+    // out.
+    task automatic ring_reset_catch_write();
+      ring_command dropped;
+      ring_command control;
+      int          flit_edge;
+      int          core_before;
+      ring_settle();
+      flit_edge = ring_edge + 3;
+      while (core_gap(flit_edge + 1) < 0.3 || core_gap(flit_edge + 1) > core_period - 0.1) flit_edge++;
+      dropped = direct(flit_edge, KIND_WRITE, ADDRESS_CONTROL, 32'h0);
+      while (ring_edge < flit_edge) @(negedge ring_clk);
+      @(posedge ring_clk);
+      core_before = core_edge;
+      #0.05;
+      if (core_edge != core_before) fail("core edge between the request and the ring reset");
+      ring_reset_fall();
+      #25.0;
+      if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+      ring_reset_rise();
+      if (!dropped.lost) fail({command_text(dropped), " survived the ring reset"});
+      control = post(KIND_READ, ADDRESS_CONTROL, 0);
+      expect_response(control, 32'h1, 32'hFFFF_FFFF);
+    endtask
+
+    // Taken at the first ring edge after core_rst_n falls, the write gets error 2. The pulse is over
+    // before its request reaches the core, which must still ignore it.
+    task automatic core_reset_catch_write();
+      ring_command caught;
+      ring_command control;
+      int          flit_edge;
+      ring_settle();
+      flit_edge = ring_edge + 3;
+      caught = direct(flit_edge, KIND_WRITE, ADDRESS_CONTROL, 32'h1);
+      while (ring_edge < flit_edge - 1) @(negedge ring_clk);
+      wait_reset_moment(0.3);
+      core_reset_fall();
+      #0.4;
+      core_reset_rise();
+      if (core_fall_edge[core_fall_edge.size() - 1] != flit_edge - 1 ||
+          core_rise_edge[core_rise_edge.size() - 1] != flit_edge - 1)
+        fail("core reset pulse left its ring cycle");
+      wait_finished(caught);
+      if (!(caught.refused && caught.refusal == 2) &&
+          !(caught.answered && caught.answer_kind == KIND_ERROR && caught.answer_data == ERROR_CORE_RESET))
+        fail($sformatf("%s: expected error 2, refusal %0d answer %0d/%0d", command_text(caught), caught.refusal,
+                       caught.answer_kind, caught.answer_data));
+      ring_cycles(10);
+      control = post(KIND_READ, ADDRESS_CONTROL, 0);
+      expect_response(control, 32'h0, 32'hFFFF_FFFF);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test mode
+    // ----------------------------------------------------------------
+    // The select changes while both clocks are low, so that the ring clock mux makes no edge
+    task automatic set_test_mode(bit value);
+      do @(negedge core_clk); while (ring_clk || ring_phase($realtime) > 4.5);
+      scan_mode = value;
+    endtask
+
+    // In test mode core_clk clocks the ring side, so flits are driven on core edges
+    task automatic test_mode_write(bit [15:0] address, bit [31:0] data);
+      @(negedge core_clk);
+      {ring_in_valid, ring_in_kind, ring_in_hop, ring_in_address, ring_in_data} =
+        {1'b1, KIND_WRITE, 4'd0, address, data};
+      @(negedge core_clk);
+      ring_in_valid = 1'b0;
+      core_cycles(24);
+    endtask
+
     // ----------------------------------------------------------------
     // Counters
     // ----------------------------------------------------------------
@@ -1241,6 +1363,59 @@ module dfa_engine_tb;
       image.accept = accept;
       image.accept[200] = 1'b1;
       return image;
+    endfunction
+
+    // Byte p takes the start set to {1}, bytes c step it through {2}, {3} and {4}, and byte q then
+    // takes {4} to {5}. Sets {1} and {5} accept.
+    function automatic dfa_reference::nfa_image bank_pair_image();
+      dfa_reference::nfa_image image;
+      image = new();
+      image.class_map["p"] = 6'd5;
+      image.class_map["c"] = 6'd2;
+      image.class_map["q"] = 6'd1;
+      image.start_set = 256'd1;
+      image.follow[0] = 256'b110;
+      image.follow[1] = '0;
+      for (int s = 2; s < 5; s++) image.follow[s] = 256'd1 << (s + 1);
+      image.follow[5] = '0;
+      image.reach[0] = '0;
+      image.reach[1] = 256'd1 << 5;
+      image.reach[2] = 256'b11100;
+      image.reach[5] = 256'd1 << 1;
+      image.accept = 256'b100010;
+      return image;
+    endfunction
+
+    // Bytes 1 to 3 lead from position 0 to three fans, and every other byte value moves each position
+    // s to s + 1, so a flow brings its fan out through the accepting position 255, one position a
+    // byte. Classes 0, 4 and 5 reach nothing, and no byte maps to them.
+    function automatic dfa_reference::nfa_image chain_image(dfa_reference::state_set_t fans [3]);
+      dfa_reference::nfa_image   image;
+      dfa_reference::state_set_t row;
+      image = new();
+      for (int b = 0; b < 256; b++) image.class_map[b] = (b >= 1 && b <= 3) ? 6'(b) : 6'(6 + b % 58);
+      image.start_set = 256'd1;
+      row = '1;
+      row[0] = 1'b0;
+      image.follow[0] = row;
+      for (int s = 1; s < 255; s++) image.follow[s] = 256'd1 << (s + 1);
+      image.follow[255] = '0;
+      image.reach[0] = '0;
+      foreach (fans[k]) image.reach[k + 1] = fans[k] & row;
+      image.reach[4] = '0;
+      image.reach[5] = '0;
+      for (int c = 6; c < 64; c++) image.reach[c] = row;
+      image.accept[255] = 1'b1;
+      return image;
+    endfunction
+
+    // A fan byte, then every other byte value once in the given order and one more
+    function automatic void chain_flow(int context_index, int fan, byte unsigned order [$]);
+      byte unsigned values [$];
+      values.push_back(8'(fan));
+      foreach (order[i]) values.push_back(order[i]);
+      values.push_back(order[0]);
+      push_flow(context_index, values, 1'b1, 1'b1);
     endfunction
 
     // ----------------------------------------------------------------
@@ -1327,6 +1502,21 @@ module dfa_engine_tb;
       wait_sent();
       check_counters();
       probe_round(5);
+
+      // eight full context buffers drain in turn
+      match_mode = READY_HELD;
+      for (int n = 0; n < 4; n++) begin
+        for (int c = 0; c < 8; c++) push_word(c, "zzzzzzzz", 8, n == 0, n == 3);
+      end
+      wait_sent();
+      core_cycles(20);
+      foreach (turn_wait[c]) turn_wait[c] = 0;
+      turn_watch = 1'b1;
+      match_mode = READY_ALWAYS;
+      wait_records();
+      turn_watch = 1'b0;
+      $display("drain in turn: at most %0d records of other contexts between two of one", turn_most);
+      check_counters();
     endtask
 
     task automatic run_miss();
@@ -1378,6 +1568,20 @@ module dfa_engine_tb;
       if (miss_count < sizes.size() + 2) fail($sformatf("only %0d misses measured", miss_count));
       $display("FIGURE miss_slack_cycles %0d", least_slack);
       check_counters();
+
+      // A fill of one cache bank leaves the other alone. A new epoch hands out ids from 1 in the
+      // order the sets appear, so key {0, class 5} lands in bank 1 and key {4, class 1} in bank 0
+      // at the same address, and the first must still hit after the second is filled.
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      load_tables(bank_pair_image());
+      set_enable(1'b1);
+      probe(0, "p", 1'b1, 1'b1);
+      push_word(1, "ccc", 3, 1'b1, 1'b0);
+      probe(1, "q", 1'b0, 1'b1);
+      probe(2, "p", 1'b1, 1'b1, HIT_LATENCY);
+      check_counters();
     endtask
 
     task automatic run_flush();
@@ -1422,6 +1626,37 @@ module dfa_engine_tb;
       push_traffic(8'hF0, 300, "abz", 60, 2);
       wait_sent();
       check_counters();
+
+      // Contexts 0 to 3 pause in mid-flow, each after a word of another count, while contexts 4 to 7
+      // run the ids out. The paused flows then go on from their own states.
+      for (int round = 0; round < 2; round++) begin
+        set_enable(1'b0);
+        wait_records();
+        wait_idle();
+        set_enable(1'b1);
+        for (int c = 0; c < 4; c++) begin
+          bit [63:0] data;
+          for (int i = 0; i < 8; i++) data[8 * i +: 8] = $urandom_range(1) ? "a" : "b";
+          push_word(c, data, 4 * round + c + 1, 1'b1, 1'b0);
+        end
+        wait_sent();
+        wait_records();
+        for (int c = 4; c < 8; c++) begin
+          byte unsigned values [$];
+          for (int i = 0; i < 160; i++) values.push_back(history[(c - 4) * 160 + i] ? "a" : "b");
+          push_flow(c, values, 1'b1, 1'b1);
+        end
+        interleave_words();
+        wait_sent();
+        wait_records();
+        if (!reference.flush_sure()) fail($sformatf("only %0d sets in the epoch", reference.epoch_sets.num()));
+        for (int c = 0; c < 4; c++) begin
+          byte unsigned values [$];
+          for (int i = 0; i < 12; i++) values.push_back($urandom_range(1) ? "a" : "b");
+          push_flow(c, values, 1'b0, 1'b1);
+        end
+        check_counters(1);
+      end
     endtask
 
     task automatic run_backpressure();
@@ -1480,6 +1715,9 @@ module dfa_engine_tb;
       ring_command             table_write;
       ring_command             enable_write;
       ring_command             status;
+      dfa_reference::nfa_image third;
+      dfa_reference::state_set_t fans [3];
+      byte unsigned            order [$];
 
       first  = search_image('{"ab", "cdd", "z"});
       second = search_image('{"ba", "ddc", "da", "z"});
@@ -1529,6 +1767,62 @@ module dfa_engine_tb;
       wait_sent();
       check_counters();
       probe_round(3);
+
+      // Third tables set every class map entry and a follow row for every position. One fan takes
+      // an eighth of all positions, one half of those of follow bank 1, one a run across the upper
+      // banks.
+      for (int s = 1; s < 256; s++) begin
+        fans[0][s] = ($urandom_range(7) == 0);
+        fans[1][s] = (s % 4 == 1) && ($urandom_range(1) != 0);
+        fans[2][s] = (s >= 150 && s < 215 && $urandom_range(3) != 0);
+      end
+      for (int b = 4; b < 256; b++) order.push_back(8'(b));
+      order.push_back(8'd0);
+      order.shuffle();
+      third = chain_image(fans);
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      load_tables(third, 1'b0, 1'b1);
+      set_enable(1'b1);
+
+      // Every byte value comes early in one of the first two flows, whose orders are reversed, so
+      // a byte mapped to the wrong class cuts off many records
+      chain_flow(0, 1, order);
+      order.reverse();
+      chain_flow(1, 2, order);
+      order.shuffle();
+      chain_flow(2, 3, order);
+      interleave_words();
+      wait_sent();
+      check_counters();
+
+      // Rows written in test mode land nothing, because the memories are held off. One row goes to
+      // each follow bank and one to the reach rows. Full rows written after them set the staging
+      // registers again, and the first fan now runs through the four rows.
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      ring_settle();
+      bench_running  = 1'b0;
+      outputs_judged = 1'b0;
+      set_test_mode(1'b1);
+      for (int s = 4; s < 8; s++) begin
+        for (int w = 0; w < 8; w++) test_mode_write(ADDRESS_FOLLOW + 16'(8 * s + w), 32'hFFFF_FFFF);
+      end
+      for (int w = 0; w < 8; w++) test_mode_write(ADDRESS_REACH + 16'(8 * 6 + w), 32'h0);
+      set_test_mode(1'b0);
+      ring_cycles(4);
+      outputs_judged = 1'b1;
+      bench_running  = 1'b1;
+      ring_cycles(2);
+      for (int s = 1; s < 8; s++) fans[0][s] = 1'b1;
+      write_row(ADDRESS_FOLLOW + 16'(8 * 255), third.follow[255], 7);
+      write_row(ADDRESS_REACH + 16'(8 * 1), fans[0], 7);
+      set_enable(1'b1);
+      chain_flow(3, 1, order);
+      wait_sent();
+      check_counters();
     endtask
 
     task automatic run_core_reset();
@@ -1572,6 +1866,13 @@ module dfa_engine_tb;
         check_counters();
       end
       probe_round(4);
+
+      // an enable write caught by a short core reset
+      core_reset_catch_write();
+      bring_up(image);
+      push_traffic(8'h3F, 100, "abxz", 30, 2);
+      wait_sent();
+      check_counters();
     endtask
 
     task automatic run_core_reset_window();
@@ -1620,6 +1921,13 @@ module dfa_engine_tb;
       end
       check_counters();
       probe_round(6);
+
+      // a write caught by a ring reset in its crossing
+      push_traffic(8'hFF, 200, "abx", 40, 2);
+      core_cycles(100);
+      ring_reset_catch_write();
+      wait_sent();
+      check_counters();
     endtask
 
     task automatic run_errors();
@@ -1630,6 +1938,8 @@ module dfa_engine_tb;
       bit [15:0]               read_only [$];
       bit [15:0]               write_only [$];
       bit [31:0]               value;
+      ring_command             refused [$];
+      byte unsigned            every_byte [$];
 
       image = search_image('{"abc", "cb", "z"});
       bring_up(image);
@@ -1730,6 +2040,18 @@ module dfa_engine_tb;
       bring_up(image);
       check_counters();
       probe_round(7);
+
+      // Refused writes to every class map entry land nothing. Had one landed, its byte would now
+      // take the class of z and report at once.
+      for (int b = 0; b < 256; b++) begin
+        refused.push_back(post(KIND_WRITE, ADDRESS_CLASS_MAP + 16'(b), 32'(reference.class_map["z"])));
+        every_byte.push_back(8'(b));
+      end
+      foreach (refused[i]) expect_late_error(refused[i], 4);
+      every_byte.shuffle();
+      push_flow(5, every_byte, 1'b1, 1'b1);
+      wait_sent();
+      check_counters();
     endtask
 
     task automatic run_random();
@@ -1836,6 +2158,9 @@ module dfa_engine_tb;
     stall_count          = 0;
     words_taken          = 0;
     core_edge            = 0;
+    turn_watch           = 1'b0;
+    turn_most            = 0;
+    foreach (turn_wait[c]) turn_wait[c] = 0;
     match_mode           = READY_ALWAYS;
     match_random_percent = 100;
     match_pattern_index  = 0;
