@@ -60,24 +60,33 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
-                flow/settings.tcl flow/cts.tcl
+                constraints/shift.sdc flow/settings.tcl flow/scenes.tcl flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
                 flow/settings.tcl flow/route.tcl
+ECO_INPUTS   := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
+                constraints/shift.sdc flow/settings.tcl flow/scenes.tcl flow/eco.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
-.PHONY: cts route check_clock
+.PHONY: cts route eco check_clock
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/6_final.odb
+eco: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/cts.tcl \
 	    > $(LAYOUT_DIR)/4_cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/4_cts.log; exit 1; }
 
-$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/route.sha
+$(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl \
 	    > $(LAYOUT_DIR)/5_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_route.log; exit 1; }
+
+# Repair on the routed database, fill and the final database
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/eco.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco.tcl \
+	    > $(LAYOUT_DIR)/6_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_eco.log; exit 1; }
 
 # Insertion delay and skew at each corner, in a session of its own
 CLOCK_STAGE  ?= 4_cts
