@@ -17,7 +17,7 @@ help:
 	@echo "make synth       synthesis to build/synth/dfa_engine.v"
 	@echo "make floorplan   floorplan, macros, pins, grid and scan flops"
 	@echo "make place       placement with scan chains and reports"
-	@echo "make function    sign-off of the RTL and bench (lock, design, bench, mutants)"
+	@echo "make function    sign-off of the RTL and bench (lock, design, bench, coverage, mutants)"
 	@echo "make early       early sign-off of the placed layout"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make scan_sim    scan shift simulation through every chain"
@@ -95,7 +95,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 early: place
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff_early

@@ -14,6 +14,7 @@ set placed_def    [setting_from_env PLACED_DEF    $results_dir/3_place.def]
 # ------------------------------------------------------------------
 
 set target_utilization  0.52
+set target_core         {289.980 144.990}
 set target_aspect       2.0
 set target_chains       8
 set target_layers       {M2 M7}
@@ -127,6 +128,14 @@ foreach {name width height} [list core $core_width $core_height \
     } else {
         pass "outline: $name [format {%.3f x %.3f} $width $height] um"
     }
+}
+
+# Outline fixed at RTL freeze
+lassign $target_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    miss "outline: core [format {%.3f x %.3f} $core_width $core_height] um, frozen at $frozen_width x $frozen_height um"
+} else {
+    pass "outline: core as frozen at RTL freeze"
 }
 
 # The floorplan's own netlist is read from its DEF text; taps and end

@@ -20,19 +20,11 @@ if {[llength $fast_libs] == 0} {
     error "cts: no fast Liberty in $approved_dir"
 }
 
-define_corners {*}$corner_names
-foreach path $slow_libs {
-    read_liberty -corner slow $path
-}
-foreach path $fast_libs {
-    read_liberty -corner fast $path
-}
-foreach path $macro_libs {
-    read_liberty -corner slow $path
-    read_liberty -corner fast $path
+foreach path [concat $slow_libs $fast_libs $macro_libs] {
+    read_liberty $path
 }
 read_db $results_dir/3_place.odb
-read_sdc $sdc_file
+source $flow_dir/scenes.tcl
 source $rc_file
 
 # The platform prices clock wires at 51 ohm/um, so the leaf clusters
@@ -109,6 +101,40 @@ proc centroid {items} {
     list [expr {$x / $total}] [expr {$y / $total}]
 }
 
+# Passes of nearest-centre assignment make groups compact. A centre
+# whose group has reached the weight limit takes no more items.
+proc compact_groups {groups passes limit} {
+    set items [concat {*}$groups]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set centers [lmap group $groups {centroid $group}]
+        set members {}
+        set loads   {}
+        foreach item $items {
+            lassign $item object x y weight
+            set ranked {}
+            set index  0
+            foreach center $centers {
+                lassign $center center_x center_y
+                lappend ranked [list $index [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+                incr index
+            }
+            set ranked [lsort -real -index 1 $ranked]
+            set best [lindex $ranked 0 0]
+            foreach entry $ranked {
+                set index [lindex $entry 0]
+                if {![dict exists $loads $index] || [dict get $loads $index] + $weight <= $limit} {
+                    set best $index
+                    break
+                }
+            }
+            dict lappend members $best $item
+            dict incr loads $best $weight
+        }
+        set groups [dict values $members]
+    }
+    return $groups
+}
+
 # A clock gate drives its registers without a tree of its own, which
 # would make its branch deeper than the rest. A gate with more registers
 # than one gate can drive is copied, one copy for each group of
@@ -146,6 +172,7 @@ foreach gate $gates {
     foreach column [split_even $loads 1 $columns] {
         lappend groups {*}[split_even $column 2 $rows]
     }
+    set groups [compact_groups $groups $tap_group_passes $gate_copy_limit]
     place_inst -name [$gate getName] -location [centroid [lindex $groups 0]] -status PLACED
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -264,27 +291,7 @@ set groups {}
 foreach column [split_even $sinks 1 $trunk_columns] {
     lappend groups {*}[split_even $column 2 $trunk_rows]
 }
-for {set pass 0} {$pass < $tap_group_passes} {incr pass} {
-    set centers [lmap group $groups {centroid $group}]
-    set members {}
-    foreach sink $sinks {
-        lassign $sink iterm x y weight
-        set best    0
-        set nearest 1e9
-        set index   0
-        foreach center $centers {
-            lassign $center center_x center_y
-            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best    $index
-            }
-            incr index
-        }
-        dict lappend members $best $sink
-    }
-    set groups [dict values $members]
-}
+set groups [compact_groups $groups $tap_group_passes 1e9]
 
 set by_x    [lsort -real -index 1 [lmap group $groups {list $group {*}[centroid $group]}]]
 set columns {}
@@ -399,7 +406,8 @@ clock_tree_synthesis \
 # Each such tap gets a chain of delay buffers at its input, which grows
 # by one buffer a round while the tap stays a buffer's delay or more
 # ahead of the latest. The delay of a buffer is measured in the first
-# round.
+# round. The test clock mux ends a tap's sinks, because in shift the ring
+# domain's tree stands behind it.
 proc tap_sinks {net} {
     set pins {}
     set open [list $net]
@@ -412,7 +420,7 @@ proc tap_sinks {net} {
             set master [[$iterm getInst] getMaster]
             if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
                 lappend pins [sta::find_pin [$iterm getName]]
-            } else {
+            } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
                 lappend open [driven_net [$iterm getInst]]
             }
         }
@@ -502,7 +510,9 @@ check_placement -verbose
 # Port delays count from the mean clock arrival, so the constraints are
 # read again once the tree stands
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func  $sdc_file
+read_sdc -mode shift $shift_sdc_file
+set_mode func
 estimate_parasitics -placement
 
 set clock_report $reports_dir/4_cts_clock.rpt

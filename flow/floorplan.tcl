@@ -60,6 +60,10 @@ foreach inst [$block getInsts] {
 # twice as wide east and west, so the die keeps the same ratio.
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_rows   [expr {round(sqrt($core_target * $core_aspect) / $row_height)}]
+puts "outline: rows at $core_utilization utilization  $core_rows"
+if {$frozen_core_rows > 0} {
+    set core_rows $frozen_core_rows
+}
 set core_height [expr {$core_rows * $row_height}]
 set core_width  [expr {$core_height / $core_aspect}]
 set margin_y    [expr {4 * $row_height}]

@@ -1,6 +1,6 @@
 # ==================================================================
 # route.tcl
-# Global and detailed routing, fillers and final database
+# Global and detailed routing
 # ==================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
@@ -95,36 +95,3 @@ detailed_route \
 
 write_db  $results_dir/5_route.odb
 write_def $results_dir/5_route.def
-
-# ------------------------------------------------------------------
-# Fillers and supplies
-# ------------------------------------------------------------------
-
-filler_placement $filler_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-# The final database is written before extraction, which would drop
-# the router's patches
-write_db  $results_dir/6_final.odb
-write_def $results_dir/6_final.def
-
-# ------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-
-set timing_report $reports_dir/6_final_timing.rpt
-report_worst_slack -max -digits 1 > $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -digits 1 >> $timing_report
-report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
-report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
-report_clock_latency -digits 1 >> $timing_report
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area

@@ -21,6 +21,7 @@ set platform_dir  [file join $::env(FLOW_HOME) platforms asap7]
 set approved_dir  [setting_from_env APPROVED_DIR        $project_dir/build/approved]
 set netlist_file  [setting_from_env SYNTH_NETLIST_FILES $project_dir/build/synth/dfa_engine.v]
 set sdc_file      [setting_from_env SDC_FILE            $project_dir/constraints/func.sdc]
+set shift_sdc_file [setting_from_env SHIFT_SDC_FILE     $project_dir/constraints/shift.sdc]
 set results_dir   [setting_from_env RESULTS_DIR         $project_dir/build/layout]
 set reports_dir   $results_dir/reports
 
@@ -53,6 +54,10 @@ set thread_count  [setting_from_env NUM_CORES 4]
 
 set core_utilization  0.52
 set core_aspect       0.5
+
+# Outline fixed at RTL freeze: 537 rows give the 52% utilization of the
+# frozen netlist after the scan flop swap. Zero derives it again.
+set frozen_core_rows  537
 set site_name         asap7sc7p5t
 set row_height        0.270
 set site_width        0.054
@@ -193,8 +198,8 @@ set trunk_layers       M6-M7
 
 # Gates over this many registers are copied, one copy per share, and
 # gates over a few registers take the stronger cell
-set gate_copy_limit    [setting_from_env GATE_COPY_LIMIT 24]
-set gate_copy_size     [setting_from_env GATE_COPY_SIZE 20]
+set gate_copy_limit    [setting_from_env GATE_COPY_LIMIT 16]
+set gate_copy_size     [setting_from_env GATE_COPY_SIZE 14]
 set gate_strong_loads  8
 set gate_strong_cell   ICGx5_ASAP7_75t_L
 
@@ -215,6 +220,8 @@ set balance_rounds     8
 # ------------------------------------------------------------------
 
 set setup_margin       10
+set repair_max_slew    200
+set repair_max_fanout  24
 set hold_margin        [setting_from_env HOLD_MARGIN 5]
 set hold_buffer_percent 40
 set hold_dont_use      {*_ASAP7_75t_SL}
@@ -227,5 +234,10 @@ set slvt_share_limit   0.25
 # Setup slack in ps at global route below which detailed routing is
 # not started
 set route_setup_reach  30
+# Margins in ps of the repair on the routed database, which is timed
+# with extracted wires
+set eco_hold_margin    10
+set eco_setup_margin   5
+
 # Each threshold voltage's implant needs fillers of its own
 set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -1,0 +1,167 @@
+# ==================================================================
+# eco.tcl
+# Timing repair on the routed database, fill and final database
+# ==================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $results_dir $reports_dir
+
+# ------------------------------------------------------------------
+# Libraries and design
+# ------------------------------------------------------------------
+
+foreach path [list $sdc_file $results_dir/5_route.odb] {
+    if {![file exists $path]} {
+        error "eco: $path not found"
+    }
+}
+
+foreach path [concat $slow_libs $fast_libs $macro_libs] {
+    read_liberty $path
+}
+read_db $results_dir/5_route.odb
+set ::clock_tree_built 1
+source $flow_dir/scenes.tcl
+source $rc_file
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+
+# ------------------------------------------------------------------
+# Timing of the routed wires
+# ------------------------------------------------------------------
+
+# The extraction reaches the timer through a SPEF file
+set spef_file $results_dir/5_route.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+read_spef $spef_file
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Cells and places before the repair, so that only the wires of nets
+# whose pins were added, resized or moved are routed again
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# The clock tree stays as it was built
+set clock_cells {}
+set clock_nets  {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lappend clock_nets [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend clock_cells [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+set_dont_touch $clock_nets
+repair_design
+set_dont_touch $clock_cells
+
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_dont_use
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+unset_dont_touch $clock_cells
+unset_dont_touch $clock_nets
+
+# Only new and resized cells move into legal sites
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+set changed_nets {}
+set changed_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr changed_count
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $changed_count cells added, resized or moved, [dict size $changed_nets] nets routed again"
+
+global_route -end_incremental \
+    -congestion_report_file $reports_dir/6_eco_congestion.rpt
+
+# ------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports_dir/6_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+
+# ------------------------------------------------------------------
+# Fillers and supplies
+# ------------------------------------------------------------------
+
+filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# The final database is written before extraction, which would drop
+# the router's patches
+write_db  $results_dir/6_final.odb
+write_def $results_dir/6_final.def
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+set spef_file $results_dir/6_final.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+read_spef $spef_file
+
+set timing_report $reports_dir/6_final_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
+report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
+report_clock_latency -digits 1 >> $timing_report
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

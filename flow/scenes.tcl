@@ -1,0 +1,26 @@
+# ==================================================================
+# scenes.tcl
+# Both modes timed at the slow and fast corners
+# ==================================================================
+
+# Sourced after the libraries and the database are read. Hold is
+# repaired in shift too, where the ring domain is clocked from core_clk
+# through the test clock mux and scan paths cross between the trees.
+read_sdc -mode func  $sdc_file
+read_sdc -mode shift $shift_sdc_file
+
+set slow_names [concat [lmap library [get_libs *_SS_*] {get_name $library}] $macro_masters]
+set fast_names [concat [lmap library [get_libs *_FF_*] {get_name $library}] $macro_masters]
+foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_names
+    define_scene ${mode}_fast -mode $mode -liberty $fast_names
+}
+
+# Scan enable nets to the clock gates came within Liberty's 320 ps
+# slew limit in the flow and over it at sign-off, so repairs aim lower
+# and split the widest nets
+foreach mode {shift func} {
+    set_mode $mode
+    set_max_transition $repair_max_slew [current_design]
+    set_max_fanout $repair_max_fanout [current_design]
+}
