@@ -96,3 +96,30 @@ check_clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/check_clock.tcl
 	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(LAYOUT_DIR))/$(CLOCK_STAGE).def \
 	      $(OPEN_TOOL) -exit scripts/check_clock.tcl || exit 1; \
 	done
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own
+HANDOFF_DIR  ?= build/handoff
+
+.PHONY: handoff_views
+handoff_views: $(HANDOFF_DIR)/dfa_engine_slow.lib $(HANDOFF_DIR)/dfa_engine_fast.lib \
+               $(HANDOFF_DIR)/dfa_engine.lef
+
+HANDOFF_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_SDC) \
+                  constraints/common.sdc constraints/shift.sdc
+
+define handoff_run
+	@mkdir -p $(HANDOFF_DIR)
+	$(LAYOUT_ENV) HANDOFF_CORNER=$(1) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(LAYOUT_TOOL) -exit flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/dfa_engine_%.lib: $(HANDOFF_INPUTS)
+	$(call handoff_run,$*)
+
+# Constraints of both modes, abstract and netlist
+$(HANDOFF_DIR)/dfa_engine.lef: $(HANDOFF_INPUTS)
+	$(call handoff_run,constraints)
