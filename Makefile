@@ -26,6 +26,7 @@ help:
 	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
 	@echo "make gds         GDS of the routed design"
 	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints in build/handoff"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -114,6 +115,17 @@ $(GDS_FILE): $(LAYOUT_DIR)/6_final.odb flow/gds.py
 
 .PHONY: gds
 gds: $(GDS_FILE)
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the
+# constraints of both modes, in build/handoff
+.PHONY: handoff
+handoff: gds handoff_views
+	cp $(GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
+	ls -l $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------
 # Full sign-off

@@ -9,7 +9,11 @@
 # Port environment
 # ------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without drivers, because the
+# top's own drivers would otherwise be counted twice in every arc
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ------------------------------------------------------------------

@@ -81,16 +81,18 @@ unset_dont_touch $clock_cells
 unset_dont_touch $clock_nets
 
 # Only new and resized cells move into legal sites
+set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $held {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 

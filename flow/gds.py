@@ -75,5 +75,8 @@ empty = sorted(name for name in placed if layout.cell(name).is_empty() and not n
 if empty:
     fail(f"{len(empty)} placed cells have no layout: {' '.join(empty[:10])}")
 
-layout.write(gds_file)
+# No time stamps, so the same DEF always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {top.name} with {len(placed)} masters written to {gds_file}")
