@@ -27,6 +27,7 @@ help:
 	@echo "make gds         GDS of the routed design"
 	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints in build/handoff"
+	@echo "make final_picture  picture of the routed layout"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -115,6 +116,19 @@ $(GDS_FILE): $(LAYOUT_DIR)/6_final.odb flow/gds.py
 
 .PHONY: gds
 gds: $(GDS_FILE)
+
+# ------------------------------------------------------------------
+# Picture of the routed layout
+# ------------------------------------------------------------------
+
+# doc/images/dfa_engine_routed.png is a copy of this picture
+.PHONY: final_picture
+final_picture: $(LAYOUT_DIR)/6_final.png
+
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_STAGE=6_final PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    $(OPEN_TOOL) -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/6_final_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_picture.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Hand-off views

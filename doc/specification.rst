@@ -744,6 +744,25 @@ um\ :sup:`2`. A 2:1 rectangle of that area measures 301.8 x 150.9 um, about
 300 x 150 um. The outline is computed again from the synthesized,
 scan-inserted netlist at RTL freeze and is fixed then.
 
+The outline fixed at RTL freeze is derived from the frozen netlist after
+the scan flop swap, taps left out, as listed below.
+
+==================================  ===========================================
+item                                value
+==================================  ===========================================
+cell area after the scan swap       5,724.3 um\ :sup:`2`
+macro area                          16,175.5 um\ :sup:`2`
+core area at 52%                    (5,724.3 + 16,175.5) / 0.52 = 42,114.9 um\ :sup:`2`
+core height                         sqrt(42,114.9 / 2) = 145.1 um, 537 rows of 0.270 um = 144.990 um
+core width                          2 x 144.990 = 289.980 um
+utilization of the fixed core       21,899.8 / 42,044.2 = 52.1%
+die margin                          4 rows (1.080 um) north and south, 2.160 um east and west
+die                                 294.300 x 147.150 um, also 2:1
+==================================  ===========================================
+
+The layout settings hold the outline as 537 rows, and the floorplan check
+holds the core to 289.980 x 144.990 um.
+
 9.2 Regions
 -----------
 
@@ -907,6 +926,17 @@ The core domain needs 8 ps of hold margin, which normal cell delays give.
 The ring domain needs 300 ps. At about 17 ps for each BUFx2 at FF, each of
 about 200 ring-domain endpoints needs about 18 buffers, so about 3,500 hold
 buffers are budgeted within the instance estimate.
+
+The routed block took more. The clock tree stage inserted about 10,300
+hold buffers, on about 1,700 endpoints, most of them on ring-domain paths
+and crossings, and the repair stage on the routed database about 1,500
+more. Part of the second share comes from shift, where the ring domain is
+clocked from core_clk through the test clock mux, behind one of the
+trunk's taps and the ring tree, so the ring flops are clocked about 150 ps
+after the core flops that feed their scan inputs. Both stages time func
+and shift together at SS and FF for that reason. With these buffers the
+block has 47,113 instances without taps and fill, close to the estimate of
+48,000.
 
 10.4 Paths to watch
 -------------------
@@ -1093,4 +1123,7 @@ Scripts of the project cover the rest:
 14. Status
 ==========
 
-RTL freeze has not been declared.
+RTL freeze is declared on the RTL of commit a82d63d, and the outline is
+fixed as section 9.1 gives it. From then on an RTL change needs a reason
+from a report, a review or a failing test. The routed block gives SIGNOFF
+PASS in both modes (run 06).

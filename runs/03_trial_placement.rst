@@ -44,6 +44,9 @@ The checks added to placement were seen to fail: ``check_setup`` returned
 false on the design read with only a clock, and the supply check failed on
 cells that were not yet legal, before it was moved after legalization.
 
+The placed layout of this run is drawn in
+``doc/images/dfa_engine_placed.png`` (``make place_picture``).
+
 4. Not checked
 ==============
 

@@ -22,4 +22,12 @@ record                  commit   stage      WNS    TNS      hold  overflow  DRC 
 ``02_clock_mux``        ae4b010  placement  -4005  -431297  n/a   44        n/a  n/a       n/a
 ``03_trial_placement``  b92708c  placement  +31.6  0        n/a   44        n/a  6564      38221
 ``04_first_mutants``    e8135f9  routing    -6.6   -19.3    -173  0         6    n/a       n/a
+``05_first_full_pass``  8ac3014  sign-off   +111   0        -156  0         0    7389      42434
+``06_signoff_pass``     bc6445e  sign-off   +85.7  0        +6.1  0         0    7921      47113
 ======================  =======  =========  =====  =======  ====  ========  ===  ========  =========
+
+From run 05 on, slacks are the sign-off command's over both modes at SS
+and FF with extracted wires, and the instance count leaves out taps and
+fill. ``runs/signoff.csv`` is written by ``signoff run --record`` and
+holds the main figures of the last recorded run, which the sign-off
+command's ``record`` check compares with each new run.
