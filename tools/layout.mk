@@ -60,11 +60,11 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc flow/settings.tcl flow/scenes.tcl flow/cts.tcl
+                constraints/shift.sdc flow/settings.tcl flow/timing.tcl flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
-                flow/settings.tcl flow/route.tcl
+                flow/settings.tcl flow/timing.tcl flow/route.tcl
 ECO_INPUTS   := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc flow/settings.tcl flow/scenes.tcl flow/eco.tcl
+                constraints/shift.sdc flow/settings.tcl flow/timing.tcl flow/eco.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
