@@ -4,6 +4,7 @@
 # ==================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $flow_dir/timing.tcl
 set_thread_count $thread_count
 file mkdir $results_dir $reports_dir
 
@@ -24,7 +25,7 @@ foreach path [concat $slow_libs $fast_libs $macro_libs] {
     read_liberty $path
 }
 read_db $results_dir/3_place.odb
-source $flow_dir/scenes.tcl
+define_timing_scenes
 source $rc_file
 
 # The platform prices clock wires at 51 ohm/um, so the leaf clusters
@@ -527,19 +528,7 @@ report_worst_slack -min -digits 1
 
 # The repairs would resize and rebuffer the balanced tree, so its cells
 # and nets are held while they run
-set clock_cells {}
-set clock_nets  {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    lappend clock_nets [get_nets [$net getName]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend clock_cells [get_cells [[$iterm getInst] getName]]
-        }
-    }
-}
+lassign [clock_tree_objects] clock_cells clock_nets
 set_dont_touch $clock_cells
 set_dont_touch $clock_nets
 
@@ -604,16 +593,8 @@ write_def $results_dir/4_cts.def
 
 estimate_parasitics -placement
 
-set timing_report $reports_dir/4_cts_timing.rpt
-report_worst_slack -max -digits 1 > $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -digits 1 >> $timing_report
-report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
-report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
+write_timing_report $reports_dir/4_cts_timing.rpt
 report_clock_latency -digits 1 >> $clock_report
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
 # SLVT share of the cells other than fillers, decaps and taps
 set cells 0

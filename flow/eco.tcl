@@ -4,6 +4,7 @@
 # ==================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $flow_dir/timing.tcl
 set_thread_count $thread_count
 file mkdir $results_dir $reports_dir
 
@@ -22,7 +23,7 @@ foreach path [concat $slow_libs $fast_libs $macro_libs] {
 }
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
-source $flow_dir/scenes.tcl
+define_timing_scenes
 source $rc_file
 
 set block [ord::get_db_block]
@@ -55,19 +56,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # The clock tree stays as it was built
-set clock_cells {}
-set clock_nets  {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    lappend clock_nets [get_nets [$net getName]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend clock_cells [get_cells [[$iterm getInst] getName]]
-        }
-    }
-}
+lassign [clock_tree_objects] clock_cells clock_nets
 set_dont_touch $clock_nets
 repair_design
 set_dont_touch $clock_cells
@@ -157,13 +146,6 @@ write_spef $spef_file
 read_spef $spef_file
 
 set timing_report $reports_dir/6_final_timing.rpt
-report_worst_slack -max -digits 1 > $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -digits 1 >> $timing_report
-report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
-report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
+write_timing_report $timing_report
 report_clock_latency -digits 1 >> $timing_report
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 report_design_area

@@ -4,6 +4,7 @@
 # ==================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $flow_dir/timing.tcl
 set_thread_count $thread_count
 file mkdir $results_dir $reports_dir
 
@@ -48,15 +49,7 @@ global_route \
     -verbose
 estimate_parasitics -global_routing
 
-set timing_report $reports_dir/5_global_timing.rpt
-report_worst_slack -max -digits 1 > $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -digits 1 >> $timing_report
-report_checks -path_delay max -group_path_count $worst_paths -format summary >> $timing_report
-report_checks -path_delay min -group_path_count $worst_paths -format summary >> $timing_report
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+write_timing_report $reports_dir/5_global_timing.rpt
 
 # Detailed routing starts only from a global route without overflow and
 # with setup within reach

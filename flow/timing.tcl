@@ -1,0 +1,70 @@
+# ==================================================================
+# timing.tcl
+# Timing scenes, clock tree objects and timing reports
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Scenes
+# ------------------------------------------------------------------
+
+# Both modes at the slow and fast corners, once the libraries and the
+# database are read. Hold is repaired in shift too, where the ring domain
+# is clocked from core_clk through the test clock mux and scan paths
+# cross between the trees.
+proc define_timing_scenes {} {
+    read_sdc -mode func  $::sdc_file
+    read_sdc -mode shift $::shift_sdc_file
+
+    set slow_names [concat [lmap library [get_libs *_SS_*] {get_name $library}] $::macro_masters]
+    set fast_names [concat [lmap library [get_libs *_FF_*] {get_name $library}] $::macro_masters]
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_names
+        define_scene ${mode}_fast -mode $mode -liberty $fast_names
+    }
+
+    # Scan enable nets to the clock gates came within Liberty's 320 ps
+    # slew limit in the flow and over it at sign-off, so repairs aim lower
+    # and split the widest nets
+    foreach mode {shift func} {
+        set_mode $mode
+        set_max_transition $::repair_max_slew [current_design]
+        set_max_fanout $::repair_max_fanout [current_design]
+    }
+}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Clock nets and the cells that drive them, as timer objects
+proc clock_tree_objects {} {
+    set cells {}
+    set nets  {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        lappend nets [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend cells [get_cells [[$iterm getInst] getName]]
+            }
+        }
+    }
+    list $cells $nets
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+proc write_timing_report {path} {
+    report_worst_slack -max -digits 1 > $path
+    report_worst_slack -min -digits 1 >> $path
+    report_tns -digits 1 >> $path
+    report_checks -path_delay max -group_path_count $::worst_paths -format summary >> $path
+    report_checks -path_delay min -group_path_count $::worst_paths -format summary >> $path
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
