@@ -48,6 +48,12 @@ four-state reset simulation on the RTL and the synthesized netlist, the
 approved list (0 off the list, SLVT 1.5% of 47,113), the clock check and
 the floorplan check with the frozen outline.
 
+``make signoff`` from a clean checkout of commit 4fd8c62, whose layout
+scripts differ only in shared procedures, rebuilt the same routed DEF and
+gave SIGNOFF PASS with the record check passing on all 17 figures, and
+every own check passed, in 16 minutes. The lock check reads the locked
+limits from outside the checkout, so it is not applicable there.
+
 3. Figures
 ==========
 
