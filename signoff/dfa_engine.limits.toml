@@ -101,3 +101,9 @@ min    = 6.8
 [[goal]]
 figure = "bench_miss_slack_cycles"
 min    = 0
+
+# Outline fixed at RTL freeze from 52% starting utilization, a 2:1 die
+# of 294.300 x 147.150 um around a 289.980 x 144.990 um core
+[[goal]]
+figure = "die_area_um2"
+max    = 43306.3
