@@ -28,6 +28,7 @@ help:
 	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints in build/handoff"
 	@echo "make final_picture  picture of the routed layout"
+	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -176,6 +177,7 @@ final_approved_cells: route $(APPROVED)
 
 final_clock_tree: route
 	$(MAKE) check_clock CLOCK_STAGE=6_final
+	$(MAKE) -C tests/clock test
 
 final_floorplan: route
 	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl

@@ -79,3 +79,19 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same crossing in the other direction, with the same bound
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ------------------------------------------------------------------
+# Scan inputs of the registers
+# ------------------------------------------------------------------
+
+# The synthesized netlist has no scan flops yet
+set scan_data_pins [get_pins -quiet */SI]
+if {[llength $scan_data_pins] > 0} {
+    # Operation holds scan_en low, and every scan flop takes SE from
+    # scan_en through buffers alone, which the floorplan check proves on
+    # the layout. Each flop then stores D, and a change on SI cannot reach
+    # its state. The kit's Liberty does not make the hold check on SI
+    # depend on SE, so it is dropped by name here for paths between
+    # registers. Shift times SI, and the scan input ports keep theirs.
+    set_false_path -hold -from [all_registers] -to $scan_data_pins
+}

@@ -407,9 +407,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Ring-domain flops are behind the test clock mux, through buffers and
+# clock gates
+set ring_flops {}
+set mux [$block findInst $test_clock_mux]
+if {$mux eq "NULL"} {
+    miss "chains: test clock mux $test_clock_mux not found"
+} else {
+    set nets [list [[$mux findITerm Y] getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer [$inst getMaster]] || [string match ICG* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                dict set ring_flops [$inst getName] 1
+            }
+        }
+    }
+}
+
 set before $misses
 set lengths {}
 set stitched 0
+set segments {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -419,6 +453,8 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set net [$bterm getNet]
     set length 0
     set last ""
+    set in_ring 0
+    set ring_segments 0
     while 1 {
         set loads [chain_loads $net]
         if {[llength $loads] != 1} {
@@ -434,6 +470,14 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         }
         incr length
         set last $item
+        if {[dict exists $ring_flops [$item getName]]} {
+            if {!$in_ring} {
+                incr ring_segments
+            }
+            set in_ring 1
+        } else {
+            set in_ring 0
+        }
         set net [[$item findITerm QN] getNet]
         if {$net eq "NULL" || $length > $scan_flops} {
             miss "chains: chain $chain stops at [$item getName]"
@@ -444,7 +488,11 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         miss "chains: chain $chain ends on synchronizer stage [$last getName]"
     }
     lappend lengths $length
+    lappend segments $ring_segments
     incr stitched $length
+    if {$ring_segments > 1} {
+        miss "chains: chain $chain passes into the ring domain $ring_segments times"
+    }
 }
 if {[llength $lengths] == $target_chains} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
@@ -456,7 +504,70 @@ if {$stitched != $scan_flops} {
     miss "chains: $stitched of $scan_flops scan flops on the chains"
 }
 if {$misses == $before} {
-    pass "chains: lengths {$lengths}"
+    pass "chains: lengths {$lengths}, ring-domain segments {$segments}"
+}
+
+# ------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------
+
+# Functional constraints drop the hold check on SI because scan_en holds
+# every scan flop on D. That needs SE driven from scan_en through buffers
+# and pairs of inverters alone, never through logic or an odd number of
+# inverters.
+set reached  {}
+set inverted {}
+set bterm [$block findBTerm $scan_enable_port]
+if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    miss "scan enable: port $scan_enable_port drives nothing"
+} else {
+    set nets [list [list [$bterm getNet] 0]]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets entry]
+        lassign $entry current parity
+        if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SE"} {
+                if {$parity} {
+                    dict set inverted [$inst getName] 1
+                } else {
+                    dict set reached [$inst getName] 1
+                }
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set next [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $parity : $parity}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [list [$output getNet] $next]
+                    }
+                }
+            }
+        }
+    }
+}
+set unreached {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && ![dict exists $reached [$inst getName]]} {
+        lappend unreached [$inst getName]
+    }
+}
+if {[dict size $inverted] > 0} {
+    miss "scan enable: [dict size $inverted] scan flops take SE inverted"
+    puts "      such as [lindex [dict keys $inverted] 0]"
+}
+if {[llength $unreached] > 0} {
+    miss "scan enable: [llength $unreached] scan flops take SE from elsewhere"
+    puts "      such as [lindex $unreached 0]"
+} elseif {$scan_flops > 0 && [dict size $inverted] == 0} {
+    pass "scan enable: $scan_flops scan flops take SE from $scan_enable_port through buffers"
 }
 
 # ------------------------------------------------------------------

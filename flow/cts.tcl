@@ -215,10 +215,15 @@ puts "cts: $copy_count clock gate copies"
 set sinks      {}
 set sram_count 0
 set gated_nets {}
+set mux_pin    NULL
 foreach iterm [$clock_net getITerms] {
     set inst   [$iterm getInst]
     set master [$inst getMaster]
     set weight 1
+    if {$clock_trunk && [$inst getName] eq $test_clock_mux} {
+        set mux_pin $iterm
+        continue
+    }
     if {[$master isBlock]} {
         set box [$iterm getBBox]
         lappend sinks [list $iterm \
@@ -371,6 +376,40 @@ if {!$clock_trunk} {
         incr column_index
     }
 
+    # In shift the ring domain is clocked from core_clk through the test
+    # clock mux and the ring domain's own tree. Fed from a register tap,
+    # with the mux beside the ring pins at the north edge, the ring domain
+    # came about 140 ps after the core registers, and every path from a
+    # core register into it needed that much padding. The mux moves to the
+    # centre of the ring-domain registers, which shortens their tree, and
+    # takes a tap of its own on the spine below it, which is reached well
+    # before the register taps. The tap is balanced in shift below.
+    set ring_tap NULL
+    if {$mux_pin ne "NULL"} {
+        set mux_inst   [$mux_pin getInst]
+        set ring_loads {}
+        foreach iterm [[driven_net $mux_inst] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend ring_loads [list $iterm {*}[inst_center [$iterm getInst]] 1]
+            }
+        }
+        lassign [clear_of_macros {*}[centroid $ring_loads]] mux_x mux_y
+        place_inst -name [$mux_inst getName] -location [list $mux_x $mux_y] -status PLACED
+        lassign [clear_of_macros $mux_x $spine_y] ring_tap_x ring_tap_y
+        set ring_tap clock_trunk_tap_ring
+        place_inst -name $ring_tap -cell $ring_tap_cell -location [list $ring_tap_x $ring_tap_y] -status PLACED
+        set ring_tap_net [clock_net_create "${ring_tap}_net"]
+        [[$block findInst $ring_tap] findITerm A] connect $spine_net
+        [[$block findInst $ring_tap] findITerm Y] connect $ring_tap_net
+        $mux_pin disconnect
+        $mux_pin connect $ring_tap_net
+        lappend trunk_insts $ring_tap
+        puts [format "cts: test clock mux at %7.2f %7.2f, centre of %d ring-domain loads" \
+            $mux_x $mux_y [llength $ring_loads]]
+        puts [format "cts: tap %-24s at %7.2f %7.2f  test clock mux, on the spine" \
+            $ring_tap $ring_tap_x $ring_tap_y]
+    }
+
     # Legal sites for the trunk, which then stays where it is
     detailed_placement
     foreach name $trunk_insts {
@@ -398,6 +437,55 @@ clock_tree_synthesis \
     -max_skew  $leaf_max_skew \
     -max_slew  $leaf_max_slew \
     -apply_ndr none
+
+# ------------------------------------------------------------------
+# Ring domain tree
+# ------------------------------------------------------------------
+
+# The tree builder gave the ring domain three levels of buffers, about
+# 130 ps at SS against 70 ps for the register taps' clusters, which put
+# the ring domain late in shift. The middle levels go, so that the ring
+# domain's root buffer drives its leaf buffers directly.
+if {$clock_trunk && $mux_pin ne "NULL"} {
+    set ring_root [[driven_net [$mux_pin getInst]] getITerms]
+    set root_buffers {}
+    foreach iterm $ring_root {
+        if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend root_buffers [$iterm getInst]
+        }
+    }
+    set middle {}
+    foreach root $root_buffers {
+        set open [list [driven_net $root]]
+        while {[llength $open] > 0} {
+            set open [lassign $open net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set below [driven_net $inst]
+                set leaf 0
+                foreach load [$below getITerms] {
+                    if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                        set leaf 1
+                    }
+                }
+                if {!$leaf} {
+                    lappend middle [$inst getName]
+                    lappend open $below
+                }
+            }
+        }
+    }
+    if {[llength $middle] > 0} {
+        remove_buffers {*}$middle
+    }
+    foreach root $root_buffers {
+        $root swapMaster [$db findMaster $ring_root_cell]
+    }
+    puts "cts: ring domain tree, [llength $middle] middle buffers taken out under [llength $root_buffers] root"
+}
 
 # ------------------------------------------------------------------
 # Tap balance
@@ -445,6 +533,9 @@ if {$clock_trunk} {
     foreach net $tap_nets {
         dict set tap_pins [$net getName] [tap_sinks $net]
     }
+    if {$ring_tap ne "NULL"} {
+        set ring_pins [tap_sinks [driven_net [$mux_pin getInst]]]
+    }
     set delay_count 0
     set step   $balance_step
     set before {}
@@ -459,6 +550,19 @@ if {$clock_trunk} {
             set target [tcl::mathfunc::max {*}[dict values $latest]]
             set ranked [lsort -real -decreasing -stride 2 -index 1 $latest]
             puts "cts: latest taps [lrange $ranked 0 7]"
+        }
+
+        # The ring tap aims at the same arrival, timed in shift
+        if {$ring_tap ne "NULL"} {
+            set_mode shift
+            set ring_latest [tap_latest $ring_pins]
+            set_mode func
+            dict set latest [$ring_tap_net getName] $ring_latest
+            puts [format "cts: round %d, ring domain reached at %.1f ps in shift, %d registers" \
+                $round $ring_latest [llength $ring_pins]]
+            if {$round == 1 && $ring_latest > $target} {
+                puts "cts: the ring domain is reached after the latest register tap"
+            }
         }
         if {$round == 2} {
             set gains {}
@@ -505,14 +609,20 @@ detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+source $flow_dir/scan_reorder.tcl
+
+# ------------------------------------------------------------------
 # Timing with the built tree
 # ------------------------------------------------------------------
 
 # Port delays count from the mean clock arrival, so the constraints are
 # read again once the tree stands
 set ::clock_tree_built 1
-read_sdc -mode func  $sdc_file
-read_sdc -mode shift $shift_sdc_file
+read_mode_constraints
 set_mode func
 estimate_parasitics -placement
 
@@ -534,11 +644,14 @@ set_dont_touch $clock_nets
 
 repair_design
 
-# Setup repair may take SLVT for logic; hold padding keeps to LVT and RVT
+# Setup repair may take SLVT for logic. Hold repair sizes in LVT and RVT
+# and pads with one buffer.
 unset_dont_use $place_dont_use
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_pad_cell
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_cap]
+check_hold_budget cts
 
 unset_dont_touch $clock_cells
 unset_dont_touch $clock_nets

@@ -62,7 +62,9 @@ repair_design
 set_dont_touch $clock_cells
 
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_pad_cell
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent [hold_buffer_cap]
+check_hold_budget eco
 unset_dont_use $hold_dont_use
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 

@@ -32,26 +32,86 @@ if {$flop_count < $scan_chains} {
 }
 
 # ------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------
+
+# The ring-domain flops are those behind the test clock mux, followed
+# through buffers and clock gates
+set mux [$block findInst $test_clock_mux]
+if {$mux eq "NULL"} {
+    error "scan_stitch: test clock mux $test_clock_mux not found"
+}
+set ring_flops {}
+set open [list [[$mux findITerm Y] getNet]]
+while {[llength $open] > 0} {
+    set open [lassign $open net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(ICG|BUF|INV)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend open [$output getNet]
+                }
+            }
+        } else {
+            dict set ring_flops [$inst getName] 1
+        }
+    }
+}
+
+set core_entries {}
+set ring_entries {}
+foreach entry $flops {
+    if {[dict exists $ring_flops [[lindex $entry 0] getName]]} {
+        lappend ring_entries $entry
+    } else {
+        lappend core_entries $entry
+    }
+}
+
+# ------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------
 
-# Chain c takes the c-th band of flops from the south. Within a band the
-# chain runs east and back west through an even number of strips, so it
-# starts and ends on the west side, next to the scan pins.
+proc distance {first second} {
+    expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}
+}
+
+# Chain c takes the c-th band of core flops from the south. Within a band
+# the chain runs east and back west through an even number of strips, so
+# it starts and ends on the west side, next to the scan pins.
+#
+# In shift the ring domain is clocked through the test clock mux and its
+# own tree, so each chain takes its share of the ring-domain flops as one
+# segment. The chain then passes between the two trees only twice, where
+# the segment is spliced in at the least added wire.
 set chain_length [expr {$flop_count / $scan_chains}]
 set longer       [expr {$flop_count % $scan_chains}]
-set by_y         [lsort -real -index 2 $flops]
+set ring_count   [llength $ring_entries]
+set ring_share   [expr {$ring_count / $scan_chains}]
+set ring_longer  [expr {$ring_count % $scan_chains}]
+set core_by_y    [lsort -real -index 2 $core_entries]
+set ring_by_y    [lsort -real -index 2 $ring_entries]
 set chains       {}
 set first        0
+set ring_first   0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$chain_length + ($chain < $longer ? 1 : 0)}]
-    set band   [lrange $by_y $first [expr {$first + $length - 1}]]
-    incr first $length
+    set length      [expr {$chain_length + ($chain < $longer ? 1 : 0)}]
+    set ring_length [expr {$ring_share + ($chain < $ring_longer ? 1 : 0)}]
+    set core_length [expr {$length - $ring_length}]
+    set band [lrange $core_by_y $first [expr {$first + $core_length - 1}]]
+    incr first $core_length
+    set segment [lsort -real -index 2 [lrange $ring_by_y $ring_first [expr {$ring_first + $ring_length - 1}]]]
+    incr ring_first $ring_length
 
     set order {}
     set strip_first 0
     for {set strip 0} {$strip < $scan_strips} {incr strip} {
-        set strip_length [expr {($length - $strip_first) / ($scan_strips - $strip)}]
+        set strip_length [expr {($core_length - $strip_first) / ($scan_strips - $strip)}]
         set cells [lrange $band $strip_first [expr {$strip_first + $strip_length - 1}]]
         incr strip_first $strip_length
         if {$strip % 2 == 0} {
@@ -59,6 +119,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         } else {
             lappend order {*}[lsort -real -decreasing -index 1 $cells]
         }
+    }
+
+    # Splice the segment between two core flops, never at the chain's end
+    if {[llength $segment] > 0} {
+        set best       0
+        set best_added 1e12
+        for {set index 0} {$index < [llength $order] - 1} {incr index} {
+            set before [lindex $order $index]
+            set after  [lindex $order [expr {$index + 1}]]
+            set added [expr {[distance $before [lindex $segment 0]] + [distance [lindex $segment end] $after]
+                             - [distance $before $after]}]
+            if {$added < $best_added} {
+                set best       $index
+                set best_added $added
+            }
+        }
+        set order [linsert $order [expr {$best + 1}] {*}$segment]
     }
 
     # The chain must not end on a synchronizer's first stage, whose
@@ -72,6 +149,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend chains $order
 }
+puts "scan_stitch: $ring_count ring-domain flops, one segment in each chain"
 
 # ------------------------------------------------------------------
 # Stitch

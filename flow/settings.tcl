@@ -162,6 +162,14 @@ set scan_chains       8
 set scan_strips       4
 set sync_first_stage  {sync.*[./]stage}
 
+# Once the tree is built, each chain is reordered within this many flops
+# so that a scan path into a later clock, by more than the tolerance in
+# ps at FF, is rare. A scan flop's clock to QN at FF less its hold time
+# and the uncertainty leaves about 22 ps, of which the derates on the
+# unshared part of the tree take about half between taps.
+set scan_reorder_reach     8
+set scan_reorder_tolerance 10
+
 # ------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------
@@ -188,6 +196,12 @@ set trunk_columns      [setting_from_env TRUNK_COLUMNS 8]
 set trunk_rows         [setting_from_env TRUNK_ROWS 4]
 set trunk_macro_clear  3.0
 set tap_group_passes   [setting_from_env TAP_GROUP_PASSES 8]
+
+# The test clock mux, which clocks the ring domain from core_clk in
+# shift, the cell of its tap and of the ring domain's root buffer
+set test_clock_mux     u_ring_clock_mux.u_cell
+set ring_tap_cell      BUFx16f_ASAP7_75t_L
+set ring_root_cell     BUFx16f_ASAP7_75t_L
 
 # The widths that the technology allows on M6 and M7 are 0.032, 0.16,
 # 0.288 and up; trunk wires take 0.16 with four times the spacing
@@ -223,8 +237,17 @@ set setup_margin       10
 set repair_max_slew    200
 set repair_max_fanout  24
 set hold_margin        [setting_from_env HOLD_MARGIN 5]
-set hold_buffer_percent 40
-set hold_dont_use      {*_ASAP7_75t_SL}
+
+# Hold padding budget of the block, derived in the specification: the
+# ring domain's endpoints at the 300 ps uncertainty, the SRAM inputs at
+# their 50 ps hold time, and the scan and other paths. Repair stops
+# there, and a stage whose padding passes it fails.
+set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 9300]
+set hold_dont_use      {*_ASAP7_75t_SL BUF*}
+
+# Hold padding takes one buffer, the approved one with the most delay
+# at FF for its size (16.1 ps a stage, driving its own kind)
+set hold_pad_cell      BUFx4_ASAP7_75t_R
 set slvt_share_limit   0.25
 
 # ------------------------------------------------------------------
@@ -232,11 +255,13 @@ set slvt_share_limit   0.25
 # ------------------------------------------------------------------
 
 # Setup slack in ps at global route below which detailed routing is
-# not started
-set route_setup_reach  30
+# not started. Global routing prices a trunk rib at up to 250 ps, where
+# extraction after detailed routing finds about 55, so paths between
+# ribs read up to 70 ps worse here than on the routed database.
+set route_setup_reach  50
 # Margins in ps of the repair on the routed database, which is timed
 # with extracted wires
-set eco_hold_margin    10
+set eco_hold_margin    5
 set eco_setup_margin   5
 
 # Each threshold voltage's implant needs fillers of its own

@@ -11,9 +11,23 @@
 # database are read. Hold is repaired in shift too, where the ring domain
 # is clocked from core_clk through the test clock mux and scan paths
 # cross between the trees.
-proc define_timing_scenes {} {
+proc read_mode_constraints {} {
     read_sdc -mode func  $::sdc_file
     read_sdc -mode shift $::shift_sdc_file
+
+    # The timer passes no rising edge through a clock gate whose SE is
+    # held at 1, so in shift the gated registers, and the scan paths into
+    # them, would not be timed or repaired. Releasing scan_en only opens
+    # the gates. The enable itself stays high through shift, as sign-off
+    # holds it, so its own paths are not repaired.
+    set_mode shift
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set_false_path -from [get_ports $::scan_enable_port]
+    set_mode func
+}
+
+proc define_timing_scenes {} {
+    read_mode_constraints
 
     set slow_names [concat [lmap library [get_libs *_SS_*] {get_name $library}] $::macro_masters]
     set fast_names [concat [lmap library [get_libs *_FF_*] {get_name $library}] $::macro_masters]
@@ -67,4 +81,36 @@ proc write_timing_report {path} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1
+}
+
+# ------------------------------------------------------------------
+# Hold padding
+# ------------------------------------------------------------------
+
+proc hold_buffer_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Share of the instances that hold repair may still add within the
+# block's padding budget
+proc hold_buffer_cap {} {
+    set left [expr {$::hold_buffer_budget - [hold_buffer_count]}]
+    set instances [llength [[ord::get_db_block] getInsts]]
+    expr {max(0.0, 100.0 * $left / $instances)}
+}
+
+# Padding beyond the budget means a fault of clock or scan structure,
+# which more buffers would hide
+proc check_hold_budget {stage} {
+    set count [hold_buffer_count]
+    puts "$stage: $count hold buffers in the block, budget $::hold_buffer_budget"
+    if {$count > $::hold_buffer_budget} {
+        error "$stage: $count hold buffers, over the budget of $::hold_buffer_budget"
+    }
 }

@@ -3,10 +3,12 @@
 # Core clock insertion delay and skew of a layout
 # ==================================================================
 
-# Run in the open timer, one corner a session:
-#   CLOCK_DEF=LAYOUT.def CLOCK_CORNER=slow|fast openroad -exit scripts/check_clock.tcl
-# CLOCK_SDC, CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may replace the
-# functional constraints and the specification's 350 and 80 ps.
+# Run in the open timer, one mode and corner a session:
+#   CLOCK_DEF=LAYOUT.def CLOCK_MODE=func|shift CLOCK_CORNER=slow|fast \
+#       openroad -exit scripts/check_clock.tcl
+# CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may replace the
+# specification's 350 and 80 ps. In shift core_clk also reaches the ring
+# domain through the test clock mux, and its registers count as sinks.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
@@ -19,13 +21,17 @@ proc give_up {message} {
 
 set layout      [setting_from_env CLOCK_DEF ""]
 set corner      [setting_from_env CLOCK_CORNER slow]
-set constraints [setting_from_env CLOCK_SDC $project_dir/constraints/func.sdc]
+set mode        [setting_from_env CLOCK_MODE func]
+set constraints $project_dir/constraints/$mode.sdc
 set max_latency [setting_from_env CLOCK_MAX_LATENCY 350]
 set max_skew    [setting_from_env CLOCK_MAX_SKEW 80]
 set clock_name  core_clk
 
 if {![file isfile $layout]} {
     give_up "no layout DEF in CLOCK_DEF ($layout)"
+}
+if {$mode ni {func shift}} {
+    give_up "mode $mode is neither func nor shift"
 }
 if {![file isfile $constraints]} {
     give_up "$constraints not found"
@@ -62,6 +68,14 @@ if {[catch {
     give_up $message
 }
 set_propagated_clock [all_clocks]
+
+# The open timer passes no rising edge through a clock gate whose SE is
+# held at 1, which would leave the gated registers without an arrival in
+# shift. Releasing scan_en only opens the gates, so the tree is timed as
+# the tester clocks it.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports $scan_enable_port]
+}
 
 # Routed clock wires are extracted, placed ones estimated on the layer
 # that the leaf clusters are routed on
@@ -146,7 +160,7 @@ set earliest 1e9
 set missing  {}
 foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         lappend missing [get_full_name $pin]
         continue
     }
@@ -164,8 +178,8 @@ if {[llength $missing] > 0} {
 }
 set skew [expr {$latest - $earliest}]
 
-puts [format "check_clock: %s at %s, %s wires, %d sinks (%d SRAM clock pins)" \
-    $clock_name $corner $wires [llength $sinks] $macro_pins]
+puts [format "check_clock: %s in %s at %s, %s wires, %d sinks (%d SRAM clock pins)" \
+    $clock_name $mode $corner $wires [llength $sinks] $macro_pins]
 puts [format "check_clock: earliest %7.1f ps  %s" $earliest $earliest_pin]
 puts [format "check_clock: latest   %7.1f ps  %s" $latest $latest_pin]
 puts [format "check_clock: insertion delay %7.1f ps (limit %s)" $latest $max_latency]

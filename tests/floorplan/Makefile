@@ -10,10 +10,11 @@ OPEN_TOOL ?= openroad
 
 # case        placed DEF                          expected exit
 CASES    := clean:$(LAYOUT)/3_place.def:0 \
-            pin_west:$(WORK)/pin_west.def:1
+            pin_west:$(WORK)/pin_west.def:1 \
+            scan_enable:$(WORK)/scan_enable.def:1
 
 .PHONY: test
-test: $(WORK)/pin_west.def
+test: $(WORK)/pin_west.def $(WORK)/scan_enable.def
 	@passed=0; failed=0; \
 	for entry in $(CASES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; input=$${rest%%:*}; expected=$${rest#*:}; \
@@ -35,3 +36,8 @@ $(WORK)/pin_west.def: $(LAYOUT)/3_place.def $(ROOT)/tests/cases/floorplan_pin_we
 
 $(LAYOUT)/3_place.def:
 	@echo "$@ is missing: run the layout through placement first"; exit 1
+
+$(WORK)/scan_enable.def: $(LAYOUT)/3_place.def $(ROOT)/tests/cases/floorplan_scan_enable.awk
+	@mkdir -p $(WORK)
+	awk -f $(ROOT)/tests/cases/floorplan_scan_enable.awk $< > $@
+	@! cmp -s $< $@ || { echo "the case took no SE pin off scan_en"; exit 1; }
