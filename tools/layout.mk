@@ -60,7 +60,8 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc flow/settings.tcl flow/timing.tcl flow/cts.tcl
+                constraints/shift.sdc flow/settings.tcl flow/timing.tcl flow/cts.tcl \
+                flow/scan_reorder.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
                 flow/settings.tcl flow/timing.tcl flow/route.tcl
 ECO_INPUTS   := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
@@ -88,13 +89,35 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/eco.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco.tcl \
 	    > $(LAYOUT_DIR)/6_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_eco.log; exit 1; }
 
-# Insertion delay and skew at each corner, in a session of its own
+# Insertion delay and skew in each mode and corner, in a session of its own
 CLOCK_STAGE  ?= 4_cts
 
 check_clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/check_clock.tcl
-	for corner in slow fast; do \
-	  $(LAYOUT_ENV) CLOCK_CORNER=$$corner CLOCK_DEF=$(abspath $(LAYOUT_DIR))/$(CLOCK_STAGE).def \
-	      $(OPEN_TOOL) -exit scripts/check_clock.tcl || exit 1; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(LAYOUT_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        CLOCK_DEF=$(abspath $(LAYOUT_DIR))/$(CLOCK_STAGE).def \
+	        $(OPEN_TOOL) -exit scripts/check_clock.tcl || exit 1; \
+	  done; \
+	done
+
+# Hold padding by class at the clock tree stage, timed with its hold
+# buffers taken out, and at the repair stage on the routed database
+PADDING_NAMES := $(abspath $(LAYOUT_DIR))/reports/hold_cts_names.txt
+
+.PHONY: hold_padding
+hold_padding: $(LAYOUT_DIR)/6_final.odb scripts/hold_padding.tcl
+	$(LAYOUT_ENV) PADDING_DB=$(abspath $(LAYOUT_DIR))/4_cts.odb PADDING_REMOVE=1 \
+	    PADDING_NAMES=$(PADDING_NAMES) PADDING_DETAIL=5 \
+	    $(LAYOUT_TOOL) -exit scripts/hold_padding.tcl > $(LAYOUT_DIR)/reports/hold_padding_cts.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/hold_padding_cts.log; exit 1; }
+	$(LAYOUT_ENV) PADDING_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
+	    PADDING_SPEF=$(abspath $(LAYOUT_DIR))/6_final.spef PADDING_EXCLUDE=$(PADDING_NAMES) PADDING_DETAIL=5 \
+	    $(LAYOUT_TOOL) -exit scripts/hold_padding.tcl > $(LAYOUT_DIR)/reports/hold_padding_eco.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/hold_padding_eco.log; exit 1; }
+	@for stage in cts eco; do \
+	  echo "hold padding, $$stage stage:"; \
+	  sed -n '/^hold_padding: .*wires/,/^worst of/p' $(LAYOUT_DIR)/reports/hold_padding_$$stage.log | grep -v '^worst of'; \
 	done
 
 # ------------------------------------------------------------------
