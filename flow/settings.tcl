@@ -239,10 +239,10 @@ set repair_max_fanout  24
 set hold_margin        [setting_from_env HOLD_MARGIN 5]
 
 # Hold padding budget of the block, derived in the specification: the
-# ring domain's endpoints at the 300 ps uncertainty, the SRAM inputs at
-# their 50 ps hold time, and the scan and other paths. Repair stops
-# there, and a stage whose padding passes it fails.
-set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 9300]
+# ring domain's 230 endpoints at the 300 ps uncertainty, the SRAM inputs
+# at their 50 ps hold time, and the scan and other paths. Repair stops
+# just past it, and a stage whose padding passes it fails.
+set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 8300]
 set hold_dont_use      {*_ASAP7_75t_SL BUF*}
 
 # Hold padding takes one buffer, the approved one with the most delay

@@ -97,10 +97,10 @@ proc hold_buffer_count {} {
     return $count
 }
 
-# Share of the instances that hold repair may still add within the
-# block's padding budget
+# Share of the instances that hold repair may still add, which lets it
+# pass the block's padding budget by a few buffers and no more
 proc hold_buffer_cap {} {
-    set left [expr {$::hold_buffer_budget - [hold_buffer_count]}]
+    set left [expr {$::hold_buffer_budget - [hold_buffer_count] + 5}]
     set instances [llength [[ord::get_db_block] getInsts]]
     expr {max(0.0, 100.0 * $left / $instances)}
 }
