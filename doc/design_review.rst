@@ -13,7 +13,9 @@ Design review
 The plan was reviewed before design work against the requirements alone,
 by reviews that had no part in it. Each review worked concrete cases through
 the plan: ordinary operation, limits and mode changes, and the budgets. A
-second review of the plan added the cases D1 to D5. Each finding below gives
+second review of the plan added the cases D1 to D5, and a review of the
+first signed-off layout (run 06), which changed the clock and scan
+structure, added L1 to L7. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -171,3 +173,75 @@ The findings and their fixes are listed in the table below.
      - A core reset leaves every table undefined, the memories and the start
        set included, and the host reloads them all before it sets enable.
      - ``core_reset`` (all tables reloaded after the reset)
+   * - L1
+     - In shift the ring domain took core_clk through the test clock mux,
+       fed from a register tap, with the mux at the north edge and three
+       levels of ring tree: the ring registers came at about 454 ps
+       against 310 ps for the core (run 06). Every core-to-ring path needed
+       about 150 ps of padding, 543 buffers, and 64 scan paths missed hold
+       by up to 156 ps in run 05.
+     - serious
+     - The mux stands at the centre of the ring-domain registers and takes
+       its own tap on the spine, the ring tree keeps one level of leaf
+       buffers, and the tap is balanced in shift. The clock check covers
+       both modes.
+     - clock check in shift (323.0 ps, 65.5 ps at SS, run 07) and its
+       failing case with the mux on a register leaf (422.8 ps)
+   * - L2
+     - The chains were stitched by location alone, so ring-domain flops sat
+       anywhere in a chain. On the placed layout of run 06, chain 4 passed
+       into the ring domain 36 times and chain 3 three times.
+     - moderate
+     - Each chain holds its share of the ring-domain flops as one segment.
+       The floorplan check counts the segments.
+     - floorplan check, which fails on the placed layout of run 06
+   * - L3
+     - The kit's Liberty keeps the hold check on SI whatever SE is, so in
+       func every ring-domain scan path took the 300 ps uncertainty of the
+       ring clock, and the core's scan paths were padded in func and again
+       in shift: 1,810 and 2,137 buffers in run 06.
+     - moderate
+     - Func drops the hold check on SI between registers, because every
+       scan flop takes SE from scan_en through buffers and pairs of
+       inverters alone, which the floorplan check proves. Shift times those
+       paths with the 8 ps of core_clk.
+     - sign-off ``exceptions`` and ``constrained``, the floorplan check and
+       its failing case with one SE taken off scan_en
+   * - L4
+     - Hold repair could add up to 40% of the instances and pad with any
+       buffer, and run 06 took 11,849 buffers, 5,150 of them BUFx2 at
+       11.2 ps a stage at FF, against a plan of 3,500.
+     - moderate
+     - Padding takes BUFx4 RVT alone (16.1 ps), and the block has a budget
+       of 8,300 hold buffers, the ring domain's derived ceiling and the
+       other classes as measured. Repair that would pass it stops the
+       stage.
+     - run 07: 7,505 buffers; the clock tree stage with a budget of 5,000
+       stops with RSZ-0060
+   * - L5
+     - The timer passes no rising edge through a clock gate whose SE is
+       held at 1, so in shift the layout flow neither timed nor repaired
+       the gated registers, and the clock check read no arrival for them.
+     - moderate
+     - The layout's shift scenes and the clock check release scan_en, which
+       only opens the gates. A sink without a finite arrival fails the
+       clock check.
+     - clock check in shift over 10,310 sinks (run 07)
+   * - L6
+     - Scan neighbours on different taps are clocked up to 30 ps apart at
+       FF. A scan path into the later one needs padding: 648 endpoints and
+       1,060 buffers at the clock tree stage in run 07's first layout.
+     - minor
+     - Each chain is reordered within eight flops by clock arrival at FF
+       once the tree is built. 485 endpoints and 746 buffers remain,
+       mostly where the derates on unshared branches take the margin.
+     - run 07, hold padding report
+   * - L7
+     - Each SRAM input needs 50 ps of hold, and the SRAM clock pins are
+       clocked about as late as the registers: 1,559 endpoints take 2,592
+       buffers.
+     - minor
+     - None. Clocking the SRAMs from their taps' nets meets most of it, but
+       moved the latest register tap from 329 to 358 ps, past the 350 ps
+       limit. The class is part of the budget.
+     - run 07, hold padding report

@@ -33,8 +33,8 @@ multiple of 32 comes from. The ring refuses FOLLOW rows at or above
 other choice. The hit throughput does not depend on it.
 
 The block is hardened flat as one level, ``dfa_engine``, on ASAP7 with the
-approved cell list of section 11. It holds about 48,000 placed instances and
-ten SRAM macros. Port behaviour, the ring protocol, the address map and the
+approved cell list of section 11. The routed block holds 42,910 instances
+without taps and fill and ten SRAM macros (section 9.1). Port behaviour, the ring protocol, the address map and the
 resets as seen at the ports are given in the interface specification
 (dfa_engine interface) and are not repeated here.
 
@@ -763,6 +763,22 @@ die                                 294.300 x 147.150 um, also 2:1
 The layout settings hold the outline as 537 rows, and the floorplan check
 holds the core to 289.980 x 144.990 um.
 
+The first estimate of 48,000 instances was high. With ``NFA_STATES`` at
+its largest value of 256 the synthesized netlist has 28,857 cells, and the
+routed block has the instances listed below (run 07). The logic with its
+repair buffers is 34,497 instances, about 28% below the estimate, and the
+outline, which was derived from the netlist and not from the estimate, is
+not affected.
+
+=================================  =========
+instances, taps and fill apart     run 07
+=================================  =========
+logic, with setup and slew repair  34,497
+clock tree                         908
+hold padding (section 10.3)        7,505
+total                              42,910
+=================================  =========
+
 9.2 Regions
 -----------
 
@@ -850,6 +866,16 @@ for all core_clk sinks, SRAM clock pins included, at SS and at FF.
 ``ring_clk`` enters on the north edge beside the ring inputs and reaches
 only the ring slave's ring side, which lies close by.
 
+In shift the ring-domain registers take ``core_clk`` through the test
+clock mux, and the insertion and skew limits hold over them too. The clock
+tree stage places the mux at the centre of the ring-domain registers and
+feeds it from a tap of its own on the trunk's spine, which is reached
+before the register taps. The ring domain's tree has one level of leaf
+buffers under its root, and the tap is balanced in shift against the
+register taps. The ring registers are then clocked at most 323.0 ps after
+the pin at SS, within the core registers' 257.5 to 313.0 ps (run 07).
+Fed from a register tap, as in run 06, they came at about 454 ps.
+
 9.6 Power grid
 --------------
 
@@ -922,21 +948,50 @@ period, which leaves more than 4.5 ns on each side.
 10.3 Hold
 ---------
 
-The core domain needs 8 ps of hold margin, which normal cell delays give.
-The ring domain needs 300 ps. At about 17 ps for each BUFx2 at FF, each of
-about 200 ring-domain endpoints needs about 18 buffers, so about 3,500 hold
-buffers are budgeted within the instance estimate.
+Hold is met by padding with one cell, BUFx4_ASAP7_75t_R, which gives
+16.1 ps a stage at FF when it drives its own kind and 15.3 ps after the
+5% early derate. Of the approved buffers only BUFx24 gives more, 2% more
+at four times the area, and BUFx2 gives 11.2 ps (project script
+``scripts/buffer_delay.tcl``). The padding falls into the classes below.
 
-The routed block took more. The clock tree stage inserted about 10,300
-hold buffers, on about 1,700 endpoints, most of them on ring-domain paths
-and crossings, and the repair stage on the routed database about 1,500
-more. Part of the second share comes from shift, where the ring domain is
-clocked from core_clk through the test clock mux, behind one of the
-trunk's taps and the ring tree, so the ring flops are clocked about 150 ps
-after the core flops that feed their scan inputs. Both stages time func
-and shift together at SS and FF for that reason. With these buffers the
-block has 47,113 instances without taps and fill, close to the estimate of
-48,000.
+- The ring domain needs 300 ps of hold uncertainty on its 120 register
+  endpoints (D pins of ring-domain flops fed from the ring domain) and on
+  its 110 ports (55 inputs and 55 outputs). Each endpoint misses by at
+  most that uncertainty less its own path, 270 ps at the worst register
+  and 306 ps at the worst port (run 07), so it takes at most 300 / 15.3 =
+  20 buffers. The ring share is at most 230 x 300 / 15.3 = 4,510 buffers.
+- Each SRAM input needs 50 ps of hold, which the launching flop's clock to
+  output meets only in part. The worst input misses by 53 ps, four
+  buffers, and the 1,559 endpoints that the padding serves take 1.7 on
+  average. Clocking the SRAMs earlier would meet most of this, but it moved
+  the latest register tap past the 350 ps insertion limit (run 07).
+- Scan paths are timed in shift, where the whole block is on core_clk with
+  8 ps of uncertainty. A scan path into a flop clocked later than its
+  neighbour by more than about 10 ps at FF needs padding, which happens
+  where a chain passes between leaf clusters of different taps.
+- Core ports (payload and match) and a few core register paths take the
+  rest.
+
+In operation (func) the hold check on the scan input SI of a flop is
+dropped for paths between registers, because ``scan_en`` holds every
+scan flop on D (section 12). The ring's scan paths would otherwise take
+the 300 ps uncertainty as well, about 1,800 buffers in run 06.
+
+The padding of run 07 and the budget of the layout settings are listed
+below. The budget is the ring share at its ceiling and the other classes
+as measured, rounded. Hold repair stops just past it, and a stage that
+would pass it fails.
+
+=============================  ========  ======================================
+class                          buffers   basis
+=============================  ========  ======================================
+ring registers and ports       3,702     at most 4,510, derived above
+SRAM inputs                    2,592     measured
+scan paths in shift            878       measured
+core ports                     264       measured
+core registers and crossings   69        measured
+total                          7,505     budget 8,300
+=============================  ========  ======================================
 
 10.4 Paths to watch
 -------------------
@@ -1002,9 +1057,21 @@ the floorplan and stitched by location after a first global placement. The
 RTL therefore drives ``scan_out`` low and leaves ``scan_in`` unread.
 
 All chains shift on ``core_clk``. In test mode the ring-domain flops take
-``core_clk`` through the clock mux, so the chains mix ring-domain and core
-flops with no lockup latch, and hold in shift is met by the normal hold
-fixing of that mode. No chain ends on the first stage of a synchronizer.
+``core_clk`` through the clock mux, which the clock tree balances against
+the core registers (section 9.5). Each chain holds its share of the
+ring-domain flops as one segment, so it passes between the two trees only
+twice, and with the trees balanced no lockup latch is needed. Once the
+tree is built, each chain is reordered within a reach of eight flops so
+that a scan path runs into a flop clocked no later than its neighbour
+where it can. Hold in shift is then met by the normal hold fixing of that
+mode (section 10.3). No chain ends on the first stage of a synchronizer.
+
+Every scan flop takes SE from ``scan_en`` through buffers and pairs of
+inverters alone, which the floorplan check proves on the layout. In func
+``scan_en`` is 0, so each flop stores D and a change on SI cannot reach its
+state. The functional constraints therefore drop the hold check on SI for
+paths between registers, which the kit's Liberty does not make depend on
+SE. Shift times those paths, and the scan input ports keep their check.
 
 The eight flops of the four ``reset_sync`` instances are excluded from the
 chains, because they need an asynchronous reset, which no ASAP7 scan flop
@@ -1116,7 +1183,7 @@ Scripts of the project cover the rest:
 - a short four-state simulation in which no control output is unknown after
   reset
 - the approved list and the SLVT share on the routed database
-- the clock insertion delay and skew
+- the clock insertion delay and skew in both modes at SS and FF
 - the utilization, keep-outs, pin sides, macro orientations, chains and
   routing layers of the placed design, in CI
 
