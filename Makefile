@@ -135,12 +135,43 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views
 # ------------------------------------------------------------------
 
-# GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the
-# constraints of both modes, in build/handoff
+# Everything that chip integration receives, from the routed database of
+# the last make signoff: the database and GDS, abstract LEF, Liberty and
+# SPEF at SS and FF, netlist, constraints of both modes, the approved-list
+# script with the cells it removed, the sign-off report and the own
+# checks' results, and a manifest of the commit, the run and a checksum
+# of each file. A missing or empty item fails the target.
+HANDOFF_RUN  ?= 08_release
+HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
+                 dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
+                 dfa_engine_slow.spef dfa_engine_fast.spef \
+                 dfa_engine_func.sdc dfa_engine_shift.sdc \
+                 approved_cells.tcl removed_cells.txt \
+                 signoff_report.txt signoff_report.json own_checks.txt
+
 .PHONY: handoff
-handoff: gds handoff_views
+handoff: gds handoff_views $(APPROVED)
+	@for file in $(BUILD)/signoff_report.txt $(BUILD)/signoff/report.json $(BUILD)/own_checks.txt; do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
+	done
+	cp $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
+	cp $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
 	cp $(GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
-	ls -l $(HANDOFF_DIR)
+	cp scripts/approved_cells.tcl $(APPROVED_DIR)/removed_cells.txt $(HANDOFF_DIR)/
+	cp $(BUILD)/signoff_report.txt $(BUILD)/own_checks.txt $(HANDOFF_DIR)/
+	cp $(BUILD)/signoff/report.json $(HANDOFF_DIR)/signoff_report.json
+	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@cd $(HANDOFF_DIR) && { \
+	  echo "# dfa_engine hand-off, written by make handoff"; \
+	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.rst' || echo ' with local changes')"; \
+	  echo "run     $(HANDOFF_RUN)"; \
+	  echo "verdict $$(tail -1 signoff_report.txt)"; \
+	  echo "# sha256 and file"; \
+	  sha256sum $(HANDOFF_FILES); \
+	} > manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
 
 # ------------------------------------------------------------------
 # Full sign-off
@@ -154,15 +185,17 @@ OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan
 .PHONY: signoff $(addprefix final_,$(OWN_CHECKS))
 signoff: gds
 	@status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff | tee $(BUILD)/signoff_report.txt || status=1; \
+	rm -f $(BUILD)/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory final_$$check > $(BUILD)/final_$$check.log 2>&1; then \
-	    echo "own   $$check: PASS"; \
+	    result="own   $$check: PASS"; \
 	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "own   $$check: FAIL, listed as pending (log in $(BUILD)/final_$$check.log)"; \
+	    result="own   $$check: FAIL, listed as pending (log in $(BUILD)/final_$$check.log)"; \
 	  else \
-	    echo "own   $$check: FAIL (log in $(BUILD)/final_$$check.log)"; status=1; \
+	    result="own   $$check: FAIL (log in $(BUILD)/final_$$check.log)"; status=1; \
 	  fi; \
+	  echo "$$result" | tee -a $(BUILD)/own_checks.txt; \
 	done; \
 	exit $$status
 

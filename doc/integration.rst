@@ -1,0 +1,251 @@
+.. ==================================================================
+.. integration.rst
+.. Integration notes for the inspection array
+.. ==================================================================
+
+==============================
+dfa_engine integration notes
+==============================
+
+1. Block
+========
+
+``dfa_engine`` is a hard block for the inspection array, which places
+sixteen of them. It is built on ASAP7 with the yield-approved cell list and
+signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
+figures in these notes come from the release run (runs/08) unless a section
+names another run. ``make handoff`` writes every view named here to
+``build/handoff`` with a manifest of checksums.
+
+=====================  ===========================================================
+view                   file
+=====================  ===========================================================
+routed database        ``dfa_engine.odb``, ``dfa_engine.def``
+layout                 ``dfa_engine.gds``
+abstract               ``dfa_engine.lef``
+timing, SS and FF      ``dfa_engine_slow.lib``, ``dfa_engine_fast.lib``
+netlist                ``dfa_engine.v``
+parasitics, SS and FF  ``dfa_engine_slow.spef``, ``dfa_engine_fast.spef``
+constraints            ``dfa_engine_func.sdc``, ``dfa_engine_shift.sdc``
+approved cells         ``approved_cells.tcl`` and the cells it removed,
+                       ``removed_cells.txt``
+sign-off               ``signoff_report.txt``, ``signoff_report.json``,
+                       ``own_checks.txt``
+manifest               ``manifest.txt``: commit, run, checksum of each file
+=====================  ===========================================================
+
+2. Abstract
+===========
+
+The block is a 294.300 x 147.150 um rectangle (43,306.2 um\ :sup:`2`), long
+east-west. Its abstract is class BLOCK with the origin at the southwest
+corner. The obstruction covers the whole outline on M1 to M9, so the top
+routes neither through nor over the block.
+
+The signal pins are listed below by edge. Pins on the east and west edges
+are on M4 and pins on the north and south edges on M5, each 0.024 um wide
+and 0.084 um deep at the outline.
+
+=====  =====  ==========================================================  =====
+edge   layer  ports                                                       pins
+=====  =====  ==========================================================  =====
+east   M4     ``payload_*`` (74 in, 1 out), ``match_*`` (33 out, 1 in)    109
+north  M5     ``ring_in_*`` (55), ``ring_clk`` at x = 201.2 um,           57
+              ``ring_rst_n`` at x = 206.6 um
+south  M5     ``ring_out_*`` (55), ``core_clk`` at x = 8.0 um,            57
+              ``core_rst_n`` at x = 7.9 um
+west   M4     ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,               18
+              ``scan_out[7:0]``
+=====  =====  ==========================================================  =====
+
+The supply pins are vertical M9 straps 1.6 um wide, from y = 1.071 um to
+y = 146.079 um. ``VSS`` straps stand at x = 5.36 + 20k um (k = 0 to 14) and
+``VDD`` straps at x = 15.36 + 20k um (k = 0 to 13), each value the strap's
+west edge. The top joins them from its own grid by vias onto M9 or by M9
+straps that run over them. Inside the block M9 feeds horizontal M8 straps
+of 1.6 um at a 20 um pitch, which join M6 through coarse M7 straps, so the
+top needs no connection below M9.
+
+The block's rows stop 1.080 um inside its north and south edges and
+2.160 um inside its east and west edges. The top must keep its cells and
+wires out of the outline. A halo of 2 um around the block, as the block
+keeps around its own memories, leaves the pins their access.
+
+3. Clocks
+=========
+
+``core_clk`` enters at the southwest corner and ``ring_clk`` on the north
+edge. The ring clock is asynchronous to the core clock in operation. In
+shift the ring-domain registers take ``core_clk`` through the block's test
+clock mux, ``ring_clk`` reaches no register, and every chain shifts on
+``core_clk``.
+
+The insertion delays inside the block are listed below, from the pin to the
+registers' clock pins, in ps. The mean is the sign-off command's mean
+arrival over the registers at the ports, which the port budgets count from.
+The range is the project's clock check over every register and SRAM clock
+pin that the clock reaches in the mode.
+
+=========  =====  ======  =========  ==================
+clock      mode   corner  mean       range
+=========  =====  ======  =========  ==================
+core_clk   func   SS      270.1      258.7 to 314.2
+core_clk   func   FF      190.2      184.4 to 226.4
+core_clk   shift  SS      270.4      258.6 to 323.2
+core_clk   shift  FF      190.4      184.4 to 226.4
+ring_clk   func   SS      150.0      (ring registers)
+ring_clk   func   FF      84.0       (ring registers)
+=========  =====  ======  =========  ==================
+
+The top balances its own tree to the mean arrival of each clock. The
+timing views carry these delays in their arcs, so the top times the block
+from the views with propagated clocks and gives the clock pins no latency
+of their own.
+
+4. Port timing
+==============
+
+The port budgets below count from the mean clock arrival at the block's
+registers. Each input is driven by BUFx2_ASAP7_75t_R and each output loads
+10 fF in the block's own sign-off.
+
+======================  ===============  ===================  ========
+ports                   clock            budget, outside      mode
+======================  ===============  ===================  ========
+``payload_*`` in        core_clk         530 ps input delay   func
+``match_ready``         core_clk         530 ps input delay   func
+``payload_ready``,      core_clk         470 ps output delay  func
+``match_*`` out
+``ring_in_*``           ring_clk         5 ns input delay     func
+``ring_out_*``          ring_clk         5 ns output delay    func
+scan ports              core_clk         40% of the period    both
+every port              core_clk         40% of 10 ns         shift
+======================  ===============  ===================  ========
+
+The least input and output delays are 0, so an input may change right at
+the mean clock arrival and an output is held until then. The SS view
+serves setup and the FF view hold. Each was written from the functional
+constraints in a session of its own, without the input drivers, which the
+top's constraints give. Shift is not in the views: the top times shift
+from ``dfa_engine_shift.sdc`` and the netlist with its SPEF, or leaves it to
+the block's sign-off.
+
+The memories have typical-only timing views, so every arc that passes
+through a memory, the read paths to the registers and the setup and hold
+of the memory inputs, is an estimate. Sign-off derates those instances by
+10% where other cells take 5%.
+
+5. Power
+========
+
+The block's power on the workload run (four busy contexts on a warm
+cache, at 850 MHz) and its static IR drop are listed below.
+
+=================================  =================
+item                               value
+=================================  =================
+total power                        51.3 mW
+memories                           42.2 mW
+clock tree                         7.0 mW
+leakage                            1.3 mW
+static IR drop, worse rail         5.7 mV, 0.82%
+limit per rail                     2% (14 mV at 0.7 V)
+left to the chip grid              1.18%
+=================================  =================
+
+The IR drop is the block's own, with each rail fed at all its M9 pins at
+once, so the chip's grid must keep its own drop to the M9 pins within the
+1.18% left. The memory power is an estimate, because the memories' views
+are typical-only, and the IR drop rests on it.
+
+6. Resets and bring-up
+======================
+
+Each reset is asserted asynchronously and released inside the block two
+rising edges of its own clock after the port rises (interface
+specification, section 7.1). A chip bring-up follows the order below.
+
+1. Hold ``core_rst_n`` and ``ring_rst_n`` low with both clocks running, and
+   ``scan_en`` and ``scan_mode`` low.
+2. Release ``ring_rst_n``. The first flit that the node takes is the one at
+   the third rising ``ring_clk`` edge after release (section 7.3).
+3. Release ``core_rst_n``. The first command for this node that is not
+   refused is one taken at the fourth rising ``ring_clk`` edge after
+   release. Commands taken earlier get error 2 (section 7.2).
+4. Over the ring, load every table (section 6.2) while the enable bit is
+   clear, then set enable (section 6.3).
+5. Offer payload.
+
+After a core reset alone, the tables FOLLOW, REACH and START_SET are
+undefined, and the host must load every table again before it sets enable
+(interface specification, section 7.2). A ring reset alone abandons a
+command in progress without an answer and leaves payload and match traffic
+running (section 7.3). Neither port takes or offers a transfer while the
+logic behind it is in reset.
+
+7. Ring
+=======
+
+The engines form a daisy chain on the ring: ``ring_out_*`` of one engine
+drives ``ring_in_*`` of the next, with no logic between them, and the
+master drives the first ``ring_in_*`` and takes the last ``ring_out_*``. A
+flit taken by a node leaves it one ``ring_clk`` cycle later (interface
+specification, section 5.2). The ring has no back pressure.
+
+A command carries ``hop``, the number of nodes that it passes before its
+target. A node takes a command whose ``hop`` is 0 and forwards any other
+with ``hop`` less one. Responses and errors travel on unchanged. With
+sixteen engines, ``hop`` 0 to 15 names each engine from the master's end of
+the chain, and a command travels sixteen cycles to reach the master again.
+The ring ports are budgeted at 5 ns of the 10 ns period on each side, so the
+wire between two engines and the master has about 4.5 ns.
+
+8. Test
+=======
+
+The scan ports and modes are listed below. In operation both test inputs
+are 0.
+
+=====  ===========  =============  ==========================================
+mode   ``scan_en``  ``scan_mode``  use
+=====  ===========  =============  ==========================================
+func   0            0              operation
+shift  1            1              scan shift on ``core_clk`` at up to 100 MHz
+=====  ===========  =============  ==========================================
+
+``scan_mode`` clocks the ring-domain registers from ``core_clk``, holds the
+synchronized resets inactive and disables the memories. ``scan_en`` opens
+every clock gate and selects the scan input of every scan flop.
+
+The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Every flop
+inverts, so a chain of odd length returns the complement of the bits
+shifted in. The chains and their lengths are listed below.
+
+=====  ======  =====================
+chain  flops   ``scan_out`` gives
+=====  ======  =====================
+0-5    1,285   the complement
+6-7    1,284   the bits shifted in
+=====  ======  =====================
+
+The eight flops of the four reset synchronizers are not on the chains, and
+the memories are not scanned. Capture timing in test mode is not signed
+off: shift is, in both corners, and a pattern's capture cycle has no
+timing guarantee from the block.
+
+9. Not run or not checked
+=========================
+
+- Capture timing in test mode, and any test beyond the scan shift
+  simulation through every chain. No pattern generation or fault
+  coverage was run.
+- Timing of shift in the block's views, which hold the functional mode
+  only.
+- The memories' real timing, power and layout: the kit's memories are
+  abstract, with typical-only views, so the memory paths, the power and the
+  IR drop are estimates. Sign-off's DRC and LVS take the memories as their
+  LEF pins.
+- The block's drop with the chip's real supply bumps. The IR drop was
+  computed with each rail fed at all its M9 pins.
+- Timing of the block together with the top, with the top's parasitics
+  over the block's pins.
