@@ -163,9 +163,11 @@ handoff: gds handoff_views $(APPROVED)
 	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
-	@cd $(HANDOFF_DIR) && { \
+	@commit=$$(git rev-parse HEAD); \
+	git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.rst' || commit="$$commit, with local changes"; \
+	cd $(HANDOFF_DIR) && { \
 	  echo "# dfa_engine hand-off, written by make handoff"; \
-	  echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.rst' || echo ' with local changes')"; \
+	  echo "commit  $$commit"; \
 	  echo "run     $(HANDOFF_RUN)"; \
 	  echo "verdict $$(tail -1 signoff_report.txt)"; \
 	  echo "# sha256 and file"; \

@@ -1192,5 +1192,8 @@ Scripts of the project cover the rest:
 
 RTL freeze is declared on the RTL of commit a82d63d, and the outline is
 fixed as section 9.1 gives it. From then on an RTL change needs a reason
-from a report, a review or a failing test. The routed block gives SIGNOFF
-PASS in both modes (run 06).
+from a report, a review or a failing test. The routed block gave SIGNOFF
+PASS in both modes in run 06, and again in run 07, which fixed the hold
+padding at its causes and balanced the core clock in shift. The changes of
+run 07 are in the layout scripts and the functional constraints, and the
+RTL is unchanged.
