@@ -1196,4 +1196,5 @@ from a report, a review or a failing test. The routed block gave SIGNOFF
 PASS in both modes in run 06, and again in run 07, which fixed the hold
 padding at its causes and balanced the core clock in shift. The changes of
 run 07 are in the layout scripts and the functional constraints, and the
-RTL is unchanged.
+RTL is unchanged. Release 1.0 (commit b1ccf40, run 08) was rebuilt
+from a clean checkout and gave SIGNOFF PASS with every own check passing.

@@ -25,6 +25,7 @@ record                  commit   stage      WNS    TNS      hold  overflow  DRC 
 ``05_first_full_pass``  8ac3014  sign-off   +111   0        -156  0         0    7389      42434
 ``06_signoff_pass``     bc6445e  sign-off   +85.7  0        +6.1  0         0    7921      47113
 ``07_hold_padding``     df66887  sign-off   +77.9  0        +3.0  0         0    7652      42910
+``08_release``          b1ccf40  sign-off   +77.9  0        +3.0  0         0    7652      42910
 ======================  =======  =========  =====  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over both modes at SS
