@@ -185,7 +185,7 @@ The findings and their fixes are listed in the table below.
        its own tap on the spine, the ring tree keeps one level of leaf
        buffers, and the tap is balanced in shift. The clock check covers
        both modes.
-     - clock check in shift (323.0 ps, 65.5 ps at SS, run 07) and its
+     - clock check in shift (323.2 ps, 64.6 ps at SS, run 07) and its
        failing case with the mux on a register leaf (422.8 ps)
    * - L2
      - The chains were stitched by location alone, so ring-domain flops sat

@@ -34,9 +34,10 @@ other choice. The hit throughput does not depend on it.
 
 The block is hardened flat as one level, ``dfa_engine``, on ASAP7 with the
 approved cell list of section 11. The routed block holds 42,910 instances
-without taps and fill and ten SRAM macros (section 9.1). Port behaviour, the ring protocol, the address map and the
-resets as seen at the ports are given in the interface specification
-(dfa_engine interface) and are not repeated here.
+without taps and fill and ten SRAM macros (section 9.1). Port behaviour,
+the ring protocol, the address map and the resets as seen at the ports are
+given in the interface specification (dfa_engine interface) and are not
+repeated here.
 
 2. Targets
 ==========
@@ -764,7 +765,7 @@ The layout settings hold the outline as 537 rows, and the floorplan check
 holds the core to 289.980 x 144.990 um.
 
 The first estimate of 48,000 instances was high. With ``NFA_STATES`` at
-its largest value of 256 the synthesized netlist has 28,857 cells, and the
+its largest value of 256 the synthesized netlist has 28,867 cells, and the
 routed block has the instances listed below (run 07). The logic with its
 repair buffers is 34,497 instances, about 28% below the estimate, and the
 outline, which was derived from the netlist and not from the estimate, is
@@ -872,9 +873,10 @@ tree stage places the mux at the centre of the ring-domain registers and
 feeds it from a tap of its own on the trunk's spine, which is reached
 before the register taps. The ring domain's tree has one level of leaf
 buffers under its root, and the tap is balanced in shift against the
-register taps. The ring registers are then clocked at most 323.0 ps after
-the pin at SS, within the core registers' 257.5 to 313.0 ps (run 07).
-Fed from a register tap, as in run 06, they came at about 454 ps.
+register taps. The ring registers are then clocked at most 323.2 ps after
+the pin at SS, 9 ps after the latest core register (314.2 ps), and the
+skew over all sinks in shift is 64.6 ps (run 07). Fed from a register
+tap, as in run 06, they came at about 454 ps.
 
 9.6 Power grid
 --------------

@@ -36,7 +36,8 @@ its own constraints.
   buffers). The mux now stands at the centre of the ring-domain registers,
   takes a BUFx16f tap of its own on the spine, and the ring tree keeps one
   level of leaf buffers under its root. The ring registers come at
-  323.2 ps, within the core's window, and this class fell to 10 buffers.
+  323.2 ps, 9 ps after the latest core register, and this class fell to
+  10 buffers.
 - **Functional hold on SI.** The kit's Liberty keeps the hold check on SI
   whatever SE is. In func each ring-domain scan path therefore took the
   ring clock's 300 ps uncertainty (1,810 buffers), and the core's scan
