@@ -39,8 +39,9 @@ manifest               ``manifest.txt``: commit, run, checksum of each file
 
 The block is a 294.300 x 147.150 um rectangle (43,306.2 um\ :sup:`2`), long
 east-west. Its abstract is class BLOCK with the origin at the southwest
-corner. The obstruction covers the whole outline on M1 to M9, so the top
-routes neither through nor over the block.
+corner. The obstruction covers the whole outline on M1 to M9 and on the
+threshold-voltage implant layers, so the top routes neither through nor
+over the block, and only the pins are open.
 
 The signal pins are listed below by edge. Pins on the east and west edges
 are on M4 and pins on the north and south edges on M5, each 0.024 um wide
@@ -61,10 +62,12 @@ west   M4     ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,               18
 The supply pins are vertical M9 straps 1.6 um wide, from y = 1.071 um to
 y = 146.079 um. ``VSS`` straps stand at x = 5.36 + 20k um (k = 0 to 14) and
 ``VDD`` straps at x = 15.36 + 20k um (k = 0 to 13), each value the strap's
-west edge. The top joins them from its own grid by vias onto M9 or by M9
-straps that run over them. Inside the block M9 feeds horizontal M8 straps
-of 1.6 um at a 20 um pitch, which join M6 through coarse M7 straps, so the
-top needs no connection below M9.
+west edge. M9 is the top metal, so the top runs its own ``VDD`` and
+``VSS`` M9 straps on the same x positions and width, onto these pins, and
+keeps the rest of M9 over the block free. A top whose M9 pitch is 20 um
+with the same offset joins every strap. Inside the block M9 feeds
+horizontal M8 straps of 1.6 um at a 20 um pitch, which join M6 through
+coarse M7 straps, so the top needs no connection below M9.
 
 The block's rows stop 1.080 um inside its north and south edges and
 2.160 um inside its east and west edges. The top must keep its cells and
