@@ -45,10 +45,17 @@ modes          = ["func"]
 period_ns      = 10.0
 uncertainty_ns = [0.300, 0.300]
 
-# Optional because shift may clock the ring domain from core_clk
+# Scan capture at the shift rate
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Optional because test modes may clock the ring domain from core_clk
 [[timing.clock]]
 name           = "ring_clk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 optional       = true
 period_ns      = 10.0
 uncertainty_ns = [0.300, 0.300]
@@ -79,10 +86,10 @@ name      = "ring_out_*"
 modes     = ["func"]
 output_ns = [0.0, 5.0]
 
-# Tester budget in shift, drivers and loads at every port
+# Tester budget in the test modes, drivers and loads at every port
 [[timing.port]]
 name       = "*"
-modes      = ["func", "shift"]
+modes      = ["func", "shift", "capture"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver     = "BUFx2_ASAP7_75t_R"
