@@ -28,7 +28,7 @@ set families {
     SIMPLE  211120 .lib.gz
     SEQ     220123 .lib
 }
-set flavours {LVT L  RVT R  SLVT SL}
+set flavours {LVT L  RVT R  SLVT SL  SRAM SRAM}
 set corners  {SS TT FF}
 
 # ------------------------------------------------------------------

@@ -76,6 +76,10 @@ set_output_delay 0 -clock virtual [all_outputs]
 # Delay per stage
 # ------------------------------------------------------------------
 
+# The timer is brought up to date by a report first. Reading an
+# arrival property before any report crashes the timer of this release.
+report_checks -path_delay min > /dev/null
+
 # Stages two to nine see the input slew and load of their own cell
 set rows {}
 set index 0

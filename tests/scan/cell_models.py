@@ -11,7 +11,7 @@ import sys
 
 # The kit ships RVT models only. The other flavours share their function,
 # so their modules are copies under the flavour's suffix.
-FLAVOURS = ("L", "SL")
+FLAVOURS = ("L", "SL", "SRAM")
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule\b", re.S | re.M)
 
 
