@@ -364,8 +364,8 @@ proc is_buffer {master} {
     return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# Scan inputs and chain ends reached from a net through buffers and
-# inverters
+# Scan inputs and chain ends reached from a net through buffers,
+# inverters and lockup latches
 proc chain_loads {net} {
     set found {}
     set nets [list $net]
@@ -388,6 +388,11 @@ proc chain_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
+            } elseif {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+                set output [[$inst findITerm Q] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
             } elseif {[is_buffer [$inst getMaster]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

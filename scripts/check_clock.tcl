@@ -4,11 +4,12 @@
 # ==================================================================
 
 # Run in the open timer, one mode and corner a session:
-#   CLOCK_DEF=LAYOUT.def CLOCK_MODE=func|shift CLOCK_CORNER=slow|fast \
+#   CLOCK_DEF=LAYOUT.def CLOCK_MODE=func|shift|capture CLOCK_CORNER=slow|fast \
 #       openroad -exit scripts/check_clock.tcl
 # CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may replace the
-# specification's 350 and 80 ps. In shift core_clk also reaches the ring
-# domain through the test clock mux, and its registers count as sinks.
+# specification's 350 and 80 ps. In shift and capture core_clk also
+# reaches the ring domain through the test clock mux, and its registers
+# count as sinks.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
@@ -30,8 +31,8 @@ set clock_name  core_clk
 if {![file isfile $layout]} {
     give_up "no layout DEF in CLOCK_DEF ($layout)"
 }
-if {$mode ni {func shift}} {
-    give_up "mode $mode is neither func nor shift"
+if {$mode ni {func shift capture}} {
+    give_up "mode $mode is not func, shift or capture"
 }
 if {![file isfile $constraints]} {
     give_up "$constraints not found"

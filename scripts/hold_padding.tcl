@@ -220,7 +220,7 @@ if {$spef ne ""} {
 
 # Worst hold path to each endpoint over the four scenes, with the scene
 # and the startpoint
-set scenes {func_slow func_fast shift_slow shift_fast}
+set scenes {func_slow func_fast shift_slow shift_fast capture_slow capture_fast}
 set worst {}
 proc note_paths {scene paths} {
     foreach path $paths {
@@ -291,15 +291,15 @@ proc class_of {endpoint} {
         return "func_${capture}"
     }
     if {$capture eq "sram"} {
-        return shift_sram
+        return ${mode}_sram
     }
     if {$launch eq "core" && $capture eq "ring"} {
-        return shift_core_to_ring
+        return ${mode}_core_to_ring
     }
     if {$launch eq "core" && $capture eq "core" && $pin eq "SI"} {
-        return shift_scan_core
+        return ${mode}_scan_core
     }
-    return "shift_${launch}_to_${capture}"
+    return "${mode}_${launch}_to_${capture}"
 }
 
 set classes {}
@@ -348,8 +348,9 @@ dict for {name entry} $buffer_endpoints {
 # ------------------------------------------------------------------
 
 # Cells by role: taps and fill, the clock tree (drivers of clock nets
-# and clock-gate copies), hold padding, and the logic with its repair
-set roles {physical 0 clock 0 hold 0 logic 0 macros 0}
+# and clock-gate copies), hold padding, lockup latches, and the logic
+# with its repair
+set roles {physical 0 clock 0 hold 0 lockup 0 logic 0 macros 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -365,6 +366,10 @@ foreach inst [$block getInsts] {
         dict incr roles hold
         continue
     }
+    if {[string match scan_lockup_* [$inst getName]]} {
+        dict incr roles lockup
+        continue
+    }
     set clock 0
     if {[string match *_copy* [$inst getName]]} {
         set clock 1
@@ -377,8 +382,8 @@ foreach inst [$block getInsts] {
     }
     dict incr roles [expr {$clock ? "clock" : "logic"}]
 }
-puts [format "hold_padding: instances %d logic, %d clock tree, %d hold padding, %d taps and fill, %d macros" \
-    [dict get $roles logic] [dict get $roles clock] [dict get $roles hold] \
+puts [format "hold_padding: instances %d logic, %d clock tree, %d hold padding, %d lockup latches, %d taps and fill, %d macros" \
+    [dict get $roles logic] [dict get $roles clock] [dict get $roles hold] [dict get $roles lockup] \
     [dict get $roles physical] [dict get $roles macros]]
 
 # ------------------------------------------------------------------

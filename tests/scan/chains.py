@@ -12,6 +12,7 @@ CHAINS = 8
 
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LOCKUP = re.compile(r"^DLL")
 SCAN_FLOP = re.compile(r"^SDFH")
 
 
@@ -74,7 +75,8 @@ def read_def(path):
 
 
 def next_links(net, parity, masters, net_of, members, seen):
-    # Chain continuations behind one net, through buffers and inverters
+    # Chain continuations behind one net, through buffers, inverters and
+    # lockup latches
     found = []
     for inst, pin in members.get(net, []):
         if inst == "PIN":
@@ -91,6 +93,13 @@ def next_links(net, parity, masters, net_of, members, seen):
             seen.add(output)
             flip = 1 if INVERTER.match(master) else 0
             found += next_links(output, parity ^ flip, masters, net_of, members, seen)
+        elif pin == "D" and LOCKUP.match(master):
+            # A lockup latch passes the bit on unchanged within the cycle
+            output = net_of.get((inst, "Q"))
+            if output is None or output in seen:
+                continue
+            seen.add(output)
+            found += next_links(output, parity, masters, net_of, members, seen)
     return found
 
 
