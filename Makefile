@@ -137,7 +137,7 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 
 # Everything that chip integration receives, from the routed database of
 # the last make signoff: the database and GDS, abstract LEF, Liberty and
-# SPEF at SS and FF, netlist, constraints of both modes, the approved-list
+# SPEF at SS and FF, netlist, constraints of every mode, the approved-list
 # script with the cells it removed, the sign-off report and the own
 # checks' results, and a manifest of the commit, the run and a checksum
 # of each file. A missing or empty item fails the target.
@@ -145,7 +145,7 @@ HANDOFF_RUN  ?= 08_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \
-                 dfa_engine_func.sdc dfa_engine_shift.sdc \
+                 dfa_engine_func.sdc dfa_engine_shift.sdc dfa_engine_capture.sdc \
                  approved_cells.tcl removed_cells.txt \
                  signoff_report.txt signoff_report.json own_checks.txt
 

@@ -208,12 +208,11 @@ puts "cts: $copy_count clock gate copies"
 # ------------------------------------------------------------------
 
 # Each load of the port net counts with the registers behind it, so a
-# clock gate weighs as much as its gated flops. SRAM clock pins stay
-# sinks of the register tree, placed where their pins are, because the
-# tree builder would give them a tree of their own, well ahead of the
-# registers.
+# clock gate weighs as much as its gated flops. With the trunk, SRAM
+# clock pins take drivers of their own on the ribs (below). Without it
+# they stay sinks of the register tree, placed where their pins are.
 set sinks      {}
-set sram_count 0
+set sram_pins  {}
 set gated_nets {}
 set mux_pin    NULL
 foreach iterm [$clock_net getITerms] {
@@ -226,10 +225,13 @@ foreach iterm [$clock_net getITerms] {
     }
     if {[$master isBlock]} {
         set box [$iterm getBBox]
-        lappend sinks [list $iterm \
+        set pin_sink [list $iterm \
             [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $weight]
-        incr sram_count
+        lappend sram_pins $pin_sink
+        if {!$clock_trunk} {
+            lappend sinks $pin_sink
+        }
         continue
     }
     if {[string match ICG* [$master getName]]} {
@@ -245,7 +247,7 @@ set sink_weight 0
 foreach sink $sinks {
     incr sink_weight [lindex $sink 3]
 }
-puts "cts: [llength $sinks] loads of core_clk, $sink_weight registers, [llength $gated_nets] clock gates, $sram_count SRAM clock pins"
+puts "cts: [llength $sinks] loads of core_clk, $sink_weight registers, [llength $gated_nets] clock gates, [llength $sram_pins] SRAM clock pins"
 
 # ------------------------------------------------------------------
 # Tap groups
@@ -374,6 +376,40 @@ if {!$clock_trunk} {
             incr row_index
         }
         incr column_index
+    }
+
+    # Every SRAM input must hold 50 ps after the clock, and most are
+    # written from registers with no logic between. Clocked from the
+    # register clusters, the SRAMs came within 20 ps of those registers
+    # and took about 2,600 hold buffers. Each SRAM clock pin gets a
+    # driver of its own at the pin, fed from the nearest rib ahead of the
+    # taps, and the balance below sets it a lead before the registers.
+    set sram_drivers {}
+    set sram_index 0
+    foreach sink $sram_pins {
+        lassign $sink iterm pin_x pin_y
+        set best_rib NULL
+        set best_distance 1e9
+        foreach net [lrange $trunk_nets 1 end] {
+            lassign [inst_center [[$net getFirstOutput] getInst]] rib_x rib_y
+            if {abs($rib_x - $pin_x) < $best_distance} {
+                set best_distance [expr {abs($rib_x - $pin_x)}]
+                set best_rib $net
+            }
+        }
+        lassign [clear_of_macros $pin_x $pin_y] driver_x driver_y
+        set driver "clock_sram_$sram_index"
+        place_inst -name $driver -cell $sram_clock_cell -location [list $driver_x $driver_y] -status PLACED
+        set driver_net [clock_net_create "${driver}_net"]
+        [[$block findInst $driver] findITerm A] connect $best_rib
+        [[$block findInst $driver] findITerm Y] connect $driver_net
+        $iterm disconnect
+        $iterm connect $driver_net
+        lappend trunk_insts $driver
+        lappend sram_drivers $driver_net
+        puts [format "cts: SRAM clock %-24s at %7.2f %7.2f  from %s, %s" \
+            $driver $driver_x $driver_y [$best_rib getName] [[$iterm getInst] getName]]
+        incr sram_index
     }
 
     # In shift the ring domain is clocked from core_clk through the test
@@ -536,8 +572,13 @@ if {$clock_trunk} {
     if {$ring_tap ne "NULL"} {
         set ring_pins [tap_sinks [driven_net [$mux_pin getInst]]]
     }
+    set sram_sinks {}
+    foreach net $sram_drivers {
+        dict set sram_sinks [$net getName] [tap_sinks $net]
+    }
     set delay_count 0
     set step   $balance_step
+    set sram_step $sram_delay_step
     set before {}
     set target 0.0
     for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -564,21 +605,51 @@ if {$clock_trunk} {
                 puts "cts: the ring domain is reached after the latest register tap"
             }
         }
+        # The SRAM drivers aim at a lead before the latest tap, and come
+        # within half a buffer of it on either side
+        if {[dict size $sram_sinks] > 0} {
+            set sram_times {}
+            dict for {name pins} $sram_sinks {
+                lappend sram_times [tap_latest $pins]
+                dict set latest $name [lindex $sram_times end]
+            }
+            puts [format "cts: round %d, SRAMs reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
+                $round [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
+                [expr {$target - $sram_clock_lead}] $sram_step]
+        }
         if {$round == 2} {
             set gains {}
+            set sram_gains {}
             dict for {name time} $before {
-                lappend gains [expr {[dict get $latest $name] - $time}]
+                if {[dict exists $sram_sinks $name]} {
+                    lappend sram_gains [expr {[dict get $latest $name] - $time}]
+                } else {
+                    lappend gains [expr {[dict get $latest $name] - $time}]
+                }
             }
-            set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+            if {[llength $gains] > 0} {
+                set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+            }
+            if {[llength $sram_gains] > 0} {
+                set sram_step [lindex [lsort -real $sram_gains] [expr {[llength $sram_gains] / 2}]]
+            }
         }
+        set tap_times [dict values [dict remove $latest {*}[dict keys $sram_sinks]]]
         puts [format "cts: round %d, taps reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
-            $round [tcl::mathfunc::min {*}[dict values $latest]] \
-            [tcl::mathfunc::max {*}[dict values $latest]] $target $step]
+            $round [tcl::mathfunc::min {*}$tap_times] [tcl::mathfunc::max {*}$tap_times] $target $step]
 
-        # One more buffer wherever it does not pass the latest tap
+        # One more buffer wherever it does not pass the aim
         set before {}
         dict for {name time} $latest {
-            if {$target - $time < $step} {
+            set aim   $target
+            set short $step
+            set cell  $balance_cell
+            if {[dict exists $sram_sinks $name]} {
+                set aim   [expr {$target - $sram_clock_lead}]
+                set short [expr {$sram_step / 2.0}]
+                set cell  $sram_delay_cell
+            }
+            if {$aim - $time < $short} {
                 continue
             }
             dict set before $name $time
@@ -586,7 +657,7 @@ if {$clock_trunk} {
             lassign [inst_center $tap] tap_x tap_y
             incr delay_count
             set buffer [insert_buffer \
-                -buffer_cell $balance_cell \
+                -buffer_cell $cell \
                 -load_pins   [sta::find_pin [[$tap findITerm A] getName]] \
                 -location    [list $tap_x [expr {$tap_y - $row_height}]] \
                 -buffer_name "clock_trunk_delay_$delay_count" \
@@ -633,6 +704,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------
+
+source $flow_dir/scan_lockup.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
 
@@ -642,11 +720,11 @@ lassign [clock_tree_objects] clock_cells clock_nets
 set_dont_touch $clock_cells
 set_dont_touch $clock_nets
 
-repair_design
+repair_design -max_wire_length $repair_max_wire
 
 # Setup repair may take SLVT for logic. Hold repair sizes in LVT and RVT
 # and pads with one buffer.
-unset_dont_use $place_dont_use
+unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $hold_dont_use
 unset_dont_use $hold_pad_cell

@@ -55,10 +55,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The clock tree stays as it was built
+# The clock tree stays as it was built. The SRAM threshold flavour
+# serves hold padding alone.
 lassign [clock_tree_objects] clock_cells clock_nets
 set_dont_touch $clock_nets
-repair_design
+set_dont_use $sram_vt_cells
+repair_design -max_wire_length $repair_max_wire
 set_dont_touch $clock_cells
 
 set_dont_use $hold_dont_use
@@ -66,6 +68,7 @@ unset_dont_use $hold_pad_cell
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent [hold_buffer_cap]
 check_hold_budget eco
 unset_dont_use $hold_dont_use
+set_dont_use $sram_vt_cells
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 
 unset_dont_touch $clock_cells

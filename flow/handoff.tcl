@@ -31,10 +31,12 @@ set ::clock_tree_built 1
 # ------------------------------------------------------------------
 
 if {$corner eq "constraints"} {
-    read_sdc -mode func  $sdc_file
-    read_sdc -mode shift $shift_sdc_file
-    write_sdc -mode func  $handoff_dir/${design}_func.sdc
-    write_sdc -mode shift $handoff_dir/${design}_shift.sdc
+    read_sdc -mode func    $sdc_file
+    read_sdc -mode shift   $shift_sdc_file
+    read_sdc -mode capture $capture_sdc_file
+    write_sdc -mode func    $handoff_dir/${design}_func.sdc
+    write_sdc -mode shift   $handoff_dir/${design}_shift.sdc
+    write_sdc -mode capture $handoff_dir/${design}_capture.sdc
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     write_verilog $handoff_dir/$design.v
     puts "handoff: constraints, abstract and netlist in $handoff_dir"

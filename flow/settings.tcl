@@ -22,6 +22,7 @@ set approved_dir  [setting_from_env APPROVED_DIR        $project_dir/build/appro
 set netlist_file  [setting_from_env SYNTH_NETLIST_FILES $project_dir/build/synth/dfa_engine.v]
 set sdc_file      [setting_from_env SDC_FILE            $project_dir/constraints/func.sdc]
 set shift_sdc_file [setting_from_env SHIFT_SDC_FILE     $project_dir/constraints/shift.sdc]
+set capture_sdc_file [setting_from_env CAPTURE_SDC_FILE $project_dir/constraints/capture.sdc]
 set results_dir   [setting_from_env RESULTS_DIR         $project_dir/build/layout]
 set reports_dir   $results_dir/reports
 
@@ -144,7 +145,7 @@ set cut_pitch_m8_m9   0.114
 # ------------------------------------------------------------------
 
 set place_density     0.50
-set place_dont_use    {*_ASAP7_75t_SL}
+set place_dont_use    {*_ASAP7_75t_SL *_ASAP7_75t_SRAM}
 set buffer_cell       BUFx2_ASAP7_75t_R
 set worst_paths       20
 
@@ -169,6 +170,11 @@ set sync_first_stage  {sync.*[./]stage}
 # unshared part of the tree take about half between taps.
 set scan_reorder_reach     8
 set scan_reorder_tolerance 10
+
+# Lockup latch, open while its clock is low, and the hold slack in ps at
+# FF before repair below which a scan link between core flops takes one
+set scan_lockup_cell       DLLx1_ASAP7_75t_R
+set scan_lockup_slack      [setting_from_env SCAN_LOCKUP_SLACK 10]
 
 # ------------------------------------------------------------------
 # Corners
@@ -203,6 +209,17 @@ set test_clock_mux     u_ring_clock_mux.u_cell
 set ring_tap_cell      BUFx16f_ASAP7_75t_L
 set ring_root_cell     BUFx16f_ASAP7_75t_L
 
+# SRAM clock drivers on the ribs, and their lead in ps at SS before the
+# latest register tap, within half a delay buffer. The lead is the hold
+# that the SRAM inputs gain, and the skew over every sink bounds it.
+set sram_clock_cell    BUFx8_ASAP7_75t_L
+set sram_clock_lead    [setting_from_env SRAM_CLOCK_LEAD 65]
+
+# The SRAM drivers are delayed in finer steps than the taps, a first
+# guess of the delay of each at SS in ps
+set sram_delay_cell    BUFx2_ASAP7_75t_L
+set sram_delay_step    12
+
 # The widths that the technology allows on M6 and M7 are 0.032, 0.16,
 # 0.288 and up; trunk wires take 0.16 with four times the spacing
 set trunk_rule         clock_trunk
@@ -236,18 +253,27 @@ set balance_rounds     8
 set setup_margin       10
 set repair_max_slew    200
 set repair_max_fanout  24
+# A net of 180 um from an INVx1 read 120 ps of slew in the flow and 472 ps
+# at sign-off, so long nets are buffered whatever their estimated slew
+set repair_max_wire    100
 set hold_margin        [setting_from_env HOLD_MARGIN 5]
 
 # Hold padding budget of the block, derived in the specification: the
 # ring domain's 230 endpoints at the 300 ps uncertainty, the SRAM inputs
 # at their 50 ps hold time, and the scan and other paths. Repair stops
 # just past it, and a stage whose padding passes it fails.
-set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 8300]
-set hold_dont_use      {*_ASAP7_75t_SL BUF*}
+set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 5600]
+set hold_dont_use      {*_ASAP7_75t_SL *_ASAP7_75t_SRAM BUF*}
+
+# Setup repair may take SLVT for logic, never the SRAM threshold flavour,
+# which serves only as hold padding
+set slvt_cells         {*_ASAP7_75t_SL}
+set sram_vt_cells      {*_ASAP7_75t_SRAM}
 
 # Hold padding takes one buffer, the approved one with the most delay
-# at FF for its size (16.1 ps a stage, driving its own kind)
-set hold_pad_cell      BUFx4_ASAP7_75t_R
+# at FF, both per instance and per area (19.3 ps a stage, driving its
+# own kind)
+set hold_pad_cell      BUFx4_ASAP7_75t_SRAM
 set slvt_share_limit   0.25
 
 # ------------------------------------------------------------------
@@ -265,4 +291,5 @@ set eco_hold_margin    5
 set eco_setup_margin   5
 
 # Each threshold voltage's implant needs fillers of its own
-set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+                        FILLER*_ASAP7_75t_SRAM}

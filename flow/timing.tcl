@@ -7,13 +7,15 @@
 # Scenes
 # ------------------------------------------------------------------
 
-# Both modes at the slow and fast corners, once the libraries and the
-# database are read. Hold is repaired in shift too, where the ring domain
-# is clocked from core_clk through the test clock mux and scan paths
-# cross between the trees.
+# Every mode at the slow and fast corners, once the libraries and the
+# database are read. Hold is repaired in the test modes too, where the
+# ring domain is clocked from core_clk through the test clock mux, scan
+# paths cross between the trees in shift, and paths between the two
+# domains are timed in capture.
 proc read_mode_constraints {} {
-    read_sdc -mode func  $::sdc_file
-    read_sdc -mode shift $::shift_sdc_file
+    read_sdc -mode func    $::sdc_file
+    read_sdc -mode shift   $::shift_sdc_file
+    read_sdc -mode capture $::capture_sdc_file
 
     # The timer passes no rising edge through a clock gate whose SE is
     # held at 1, so in shift the gated registers, and the scan paths into
@@ -31,7 +33,7 @@ proc define_timing_scenes {} {
 
     set slow_names [concat [lmap library [get_libs *_SS_*] {get_name $library}] $::macro_masters]
     set fast_names [concat [lmap library [get_libs *_FF_*] {get_name $library}] $::macro_masters]
-    foreach mode {func shift} {
+    foreach mode {func shift capture} {
         define_scene ${mode}_slow -mode $mode -liberty $slow_names
         define_scene ${mode}_fast -mode $mode -liberty $fast_names
     }
@@ -39,7 +41,7 @@ proc define_timing_scenes {} {
     # Scan enable nets to the clock gates came within Liberty's 320 ps
     # slew limit in the flow and over it at sign-off, so repairs aim lower
     # and split the widest nets
-    foreach mode {shift func} {
+    foreach mode {capture shift func} {
         set_mode $mode
         set_max_transition $::repair_max_slew [current_design]
         set_max_fanout $::repair_max_fanout [current_design]

@@ -82,3 +82,12 @@ reason = "the ring node holds the command while request is high, and the core si
 scheme = "qualified"
 from   = ["u_ring.u_control.answer_valid", "u_ring.u_control.answer_error", "u_ring.u_control.exchange_data"]
 reason = "the core side holds the answer while acknowledge is high, and the ring node captures it only once it sees the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches on scan links between leaf clusters, open while the launching flop's clock is low; in func they only drive SI, which scan_en holds unread"
