@@ -60,12 +60,14 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc flow/settings.tcl flow/timing.tcl flow/cts.tcl \
-                flow/scan_reorder.tcl
+                constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
+                flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
-                flow/settings.tcl flow/timing.tcl flow/route.tcl
+                constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
+                flow/timing.tcl flow/route.tcl
 ECO_INPUTS   := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc flow/settings.tcl flow/timing.tcl flow/eco.tcl
+                constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
+                flow/timing.tcl flow/eco.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
@@ -93,7 +95,7 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/eco.sha
 CLOCK_STAGE  ?= 4_cts
 
 check_clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/check_clock.tcl
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    $(LAYOUT_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	        CLOCK_DEF=$(abspath $(LAYOUT_DIR))/$(CLOCK_STAGE).def \
@@ -132,7 +134,7 @@ handoff_views: $(HANDOFF_DIR)/dfa_engine_slow.lib $(HANDOFF_DIR)/dfa_engine_fast
                $(HANDOFF_DIR)/dfa_engine.lef
 
 HANDOFF_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_SDC) \
-                  constraints/common.sdc constraints/shift.sdc
+                  constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
 
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR)
@@ -143,6 +145,6 @@ endef
 $(HANDOFF_DIR)/dfa_engine_%.lib: $(HANDOFF_INPUTS)
 	$(call handoff_run,$*)
 
-# Constraints of both modes, abstract and netlist
+# Constraints of every mode, abstract and netlist
 $(HANDOFF_DIR)/dfa_engine.lef: $(HANDOFF_INPUTS)
 	$(call handoff_run,constraints)
