@@ -15,7 +15,11 @@ by reviews that had no part in it. Each review worked concrete cases through
 the plan: ordinary operation, limits and mode changes, and the budgets. A
 second review of the plan added the cases D1 to D5, and a review of the
 first signed-off layout (run 06), which changed the clock and scan
-structure, added L1 to L7. Each finding below gives
+structure, added L1 to L7. The change of release 1.1 (a capture mode, SRAM
+clocks ahead of the registers, lockup latches in the chains and a slower
+pad cell) was reviewed before the flow changed, against the requirements,
+the specification and the planned change, and added C1 to C8. Each finding
+below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -245,3 +249,83 @@ The findings and their fixes are listed in the table below.
        moved the latest register tap from 329 to 358 ps, past the 350 ps
        limit. The class is part of the budget.
      - run 07, hold padding report
+   * - C1
+     - In capture ``scan_mode`` holds ``ce_in`` low, and a cycle without
+       ``ce_in`` leaves the read data unknown (section 7). A pattern that
+       loads the walk registers captures 256 bits of store read data into
+       ``remaining_q`` and 512 more into ``reach_q`` and
+       ``accumulator_q``, all unknown, and the L2 hit decision and the set
+       compares behind them are unknown too.
+     - serious
+     - The memories' read data are X sources in capture. Pattern
+       generation must mask the flops in their cones on unload. The
+       interface specification (section 9) and the integration notes say
+       so. The RTL is unchanged.
+     - none in this project, the test program's task
+   * - C2
+     - The plan gave each SRAM clock pin a leaf buffer of its own fed from
+       its tap. The pin is 25 fF, as much as 48 flop clock pins, so taking
+       it off the shared leaf also speeds up the registers left there, and
+       the SRAM gains at most 10 ps on its launching registers. The SRAM
+       padding would stay near 2,160 buffers.
+     - serious
+     - Each SRAM clock driver is fed from a rib, ahead of the taps and
+       their delay chains, and delayed in steps of about 12 ps to a lead
+       of 60 ps at SS before the latest register tap.
+     - run 09, SRAM class and clock check; run 10
+   * - C3
+     - A delay on the staging registers' clock gates, sized at FF, roughly
+       doubles at SS. Two stages give 36.8 ps at FF and 62.4 ps at SS,
+       against 26.8 ps of insertion headroom and 15.4 ps of skew headroom
+       at SS in run 07.
+     - moderate
+     - No register is clocked later. The SRAM lead is set at SS, where the
+       skew bound binds, and the clock check runs in every mode at SS and
+       FF over every sink, SRAM clock pins included.
+     - clock check, run 10
+   * - C4
+     - The pad cell was chosen at FF. At SS BUFx4 SRAM threshold takes
+       48.0 ps a stage against 35.0 ps for BUFx4 RVT, so a payload input
+       that needs three stages loses 40.9 ps more of its 576 ps setup
+       budget.
+     - moderate
+     - None. The pad cell serves every class. Port paths padded for hold
+       are short, and their setup slack at SS is checked by sign-off.
+     - sign-off ``slack``, run 10
+   * - C5
+     - Sign-off rejects any latch that is not listed by name, and the plan
+       listed none. Capture also needs its reset crossings judged.
+     - moderate
+     - The latches are named ``scan_lockup_*`` and listed with a reason.
+       The reset and synchronizer entries hold in every mode, capture
+       included. A first layout put a latch behind a synchronizer's first
+       stage, which ``crossings`` failed, so links out of a first stage
+       keep their padding.
+     - sign-off ``structure`` and ``crossings``, run 10
+   * - C6
+     - The plan placed the shift hold misses where a chain passes into a
+       flop clocked earlier. A hold miss is the other way, into a flop
+       clocked more than about 10 ps later at FF.
+     - minor
+     - Links take a latch by their hold slack in shift and capture at FF,
+       whatever the direction. The specification (section 12) states the
+       direction.
+     - run 09
+   * - C7
+     - ``scan_en`` is held constant in shift (1) and in capture (0), so its
+       4.0 ns port budget times nothing, and its change between shift and
+       capture is timed in no mode.
+     - minor
+     - The interface specification (section 9) requires ``scan_en`` to be
+       stable from one test period before the capture edge until one
+       period after it. The delay of its buffer tree is not timed.
+     - none, a requirement on the tester
+   * - C8
+     - The specification named four reset synchronizers and eight flops
+       left off the chains. The RTL has six, two of them copies that gate
+       ``payload_ready``, ``match_valid`` and ``ring_out_valid``, and so
+       twelve such flops.
+     - minor
+     - The specification (sections 8.2 and 12) and the integration notes
+       list all six.
+     - floorplan check: 10,278 of 10,290 registers on the chains (run 10)

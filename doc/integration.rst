@@ -13,8 +13,8 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release run (runs/08) unless a section
-names another run. ``make handoff`` writes every view named here to
+figures in these notes come from the release 1.1 run (runs/10) unless a
+section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
 =====================  ===========================================================
@@ -26,7 +26,8 @@ abstract               ``dfa_engine.lef``
 timing, SS and FF      ``dfa_engine_slow.lib``, ``dfa_engine_fast.lib``
 netlist                ``dfa_engine.v``
 parasitics, SS and FF  ``dfa_engine_slow.spef``, ``dfa_engine_fast.spef``
-constraints            ``dfa_engine_func.sdc``, ``dfa_engine_shift.sdc``
+constraints            ``dfa_engine_func.sdc``, ``dfa_engine_shift.sdc``,
+                       ``dfa_engine_capture.sdc``
 approved cells         ``approved_cells.tcl`` and the cells it removed,
                        ``removed_cells.txt``
 sign-off               ``signoff_report.txt``, ``signoff_report.json``,
@@ -79,9 +80,10 @@ keeps around its own memories, leaves the pins their access.
 
 ``core_clk`` enters at the southwest corner and ``ring_clk`` on the north
 edge. The ring clock is asynchronous to the core clock in operation. In
-shift the ring-domain registers take ``core_clk`` through the block's test
-clock mux, ``ring_clk`` reaches no register, and every chain shifts on
-``core_clk``.
+shift and capture the ring-domain registers take ``core_clk`` through the
+block's test clock mux, ``ring_clk`` reaches no register, and every chain
+shifts on ``core_clk``. The SRAM clock pins are clocked ahead of the
+registers, so the earliest sink of ``core_clk`` is a memory.
 
 The insertion delays inside the block are listed below, from the pin to the
 registers' clock pins, in ps. The mean is the sign-off command's mean
@@ -89,16 +91,18 @@ arrival over the registers at the ports, which the port budgets count from.
 The range is the project's clock check over every register and SRAM clock
 pin that the clock reaches in the mode.
 
-=========  =====  ======  =========  ==================
-clock      mode   corner  mean       range
-=========  =====  ======  =========  ==================
-core_clk   func   SS      270.1      258.7 to 314.2
-core_clk   func   FF      190.2      184.4 to 226.4
-core_clk   shift  SS      270.4      258.6 to 323.2
-core_clk   shift  FF      190.4      184.4 to 226.4
-ring_clk   func   SS      150.0      (ring registers)
-ring_clk   func   FF      84.0       (ring registers)
-=========  =====  ======  =========  ==================
+=========  =======  ======  =========  ==================
+clock      mode     corner  mean       range
+=========  =======  ======  =========  ==================
+core_clk   func     SS      271.3      249.1 to 320.1
+core_clk   func     FF      191.1      167.1 to 226.5
+core_clk   shift    SS      271.3      249.1 to 320.1
+core_clk   shift    FF      191.2      167.1 to 226.5
+core_clk   capture  SS      271.3      249.1 to 320.1
+core_clk   capture  FF      191.2      167.1 to 226.5
+ring_clk   func     SS      138.4      (ring registers)
+ring_clk   func     FF      76.8       (ring registers)
+=========  =======  ======  =========  ==================
 
 The top balances its own tree to the mean arrival of each clock. The
 timing views carry these delays in their arcs, so the top times the block
@@ -121,17 +125,18 @@ ports                   clock            budget, outside      mode
 ``match_*`` out
 ``ring_in_*``           ring_clk         5 ns input delay     func
 ``ring_out_*``          ring_clk         5 ns output delay    func
-scan ports              core_clk         40% of the period    both
-every port              core_clk         40% of 10 ns         shift
+scan ports              core_clk         40% of the period    all
+every port              core_clk         40% of 10 ns         shift,
+                                                              capture
 ======================  ===============  ===================  ========
 
 The least input and output delays are 0, so an input may change right at
 the mean clock arrival and an output is held until then. The SS view
 serves setup and the FF view hold. Each was written from the functional
 constraints in a session of its own, without the input drivers, which the
-top's constraints give. Shift is not in the views: the top times shift
-from ``dfa_engine_shift.sdc`` and the netlist with its SPEF, or leaves it to
-the block's sign-off.
+top's constraints give. Shift and capture are not in the views: the top
+times them from ``dfa_engine_shift.sdc`` and ``dfa_engine_capture.sdc``
+with the netlist and its SPEF, or leaves them to the block's sign-off.
 
 The memories have typical-only timing views, so every arc that passes
 through a memory, the read paths to the registers and the setup and hold
@@ -147,9 +152,9 @@ cache, at 850 MHz) and its static IR drop are listed below.
 =================================  =================
 item                               value
 =================================  =================
-total power                        51.3 mW
+total power                        51.4 mW
 memories                           42.2 mW
-clock tree                         7.0 mW
+clock tree                         7.1 mW
 leakage                            1.3 mW
 static IR drop, worse rail         5.7 mV, 0.82%
 limit per rail                     2% (14 mV at 0.7 V)
@@ -209,20 +214,31 @@ wire between two engines and the master has about 4.5 ns.
 The scan ports and modes are listed below. In operation both test inputs
 are 0.
 
-=====  ===========  =============  ==========================================
-mode   ``scan_en``  ``scan_mode``  use
-=====  ===========  =============  ==========================================
-func   0            0              operation
-shift  1            1              scan shift on ``core_clk`` at up to 100 MHz
-=====  ===========  =============  ==========================================
+=======  ===========  =============  ==========================================
+mode     ``scan_en``  ``scan_mode``  use
+=======  ===========  =============  ==========================================
+func     0            0              operation
+shift    1            1              scan shift on ``core_clk`` at up to
+                                     100 MHz
+capture  0            1              scan capture on ``core_clk`` at up to
+                                     100 MHz
+=======  ===========  =============  ==========================================
 
 ``scan_mode`` clocks the ring-domain registers from ``core_clk``, holds the
-synchronized resets inactive and disables the memories. ``scan_en`` opens
-every clock gate and selects the scan input of every scan flop.
+synchronized resets inactive, so the reset ports have no effect, and
+disables the memories, whose read data are then unknown. Pattern
+generation must treat the memories' read data as X sources and mask what
+they reach. ``scan_en`` opens every clock gate and selects the scan input
+of every scan flop. In capture the clock gates follow their enables.
+``scan_en`` must be stable from one test period before the capture edge
+until one period after it (dfa_engine interface, section 9).
 
 The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Every flop
 inverts, so a chain of odd length returns the complement of the bits
-shifted in. The chains and their lengths are listed below.
+shifted in. Where a chain passes between leaf clusters of the clock tree,
+a lockup latch (415 in all, named ``scan_lockup_*``) may sit between two
+flops. It adds no shift cycle. The chains and their lengths are listed
+below.
 
 =====  ======  =====================
 chain  flops   ``scan_out`` gives
@@ -231,19 +247,18 @@ chain  flops   ``scan_out`` gives
 6-7    1,284   the bits shifted in
 =====  ======  =====================
 
-The eight flops of the four reset synchronizers are not on the chains, and
-the memories are not scanned. Capture timing in test mode is not signed
-off: shift is, in both corners, and a pattern's capture cycle has no
-timing guarantee from the block.
+The twelve flops of the six reset synchronizers are not on the chains, and
+the memories are not scanned. Shift and capture are signed off at 100 MHz
+in both corners. Capture at 850 MHz (launch and capture at speed) was
+not constrained or run.
 
 9. Not run or not checked
 =========================
 
-- Capture timing in test mode, and any test beyond the scan shift
-  simulation through every chain. No pattern generation or fault
-  coverage was run.
-- Timing of shift in the block's views, which hold the functional mode
-  only.
+- Capture at 850 MHz, and any test beyond the scan shift simulation
+  through every chain. No pattern generation or fault coverage was run.
+- Timing of shift and capture in the block's views, which hold the
+  functional mode only.
 - The memories' real timing, power and layout: the kit's memories are
   abstract, with typical-only views, so the memory paths, the power and the
   IR drop are estimates. Sign-off's DRC and LVS take the memories as their

@@ -361,9 +361,42 @@ records of one context                   byte order
 9. Test mode
 ============
 
-In operation ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` high the
-ring-domain flops are clocked by ``core_clk``, the synchronized resets are
-held inactive and the memories are disabled. With ``scan_en`` high as well,
-the eight chains shift from ``scan_in`` to ``scan_out`` on ``core_clk``. The
-chains invert. The RTL drives ``scan_out`` low and leaves ``scan_in``
-unread, and the chains are stitched in the layout.
+The two test inputs select one of three modes, as listed below. Both
+test modes clock the whole block from ``core_clk`` at a 10 ns period.
+
+=======  ============  =============  ==========================================
+mode     ``scan_en``   ``scan_mode``  use
+=======  ============  =============  ==========================================
+func     0             0              operation
+shift    1             1              the eight chains shift from ``scan_in``
+                                      to ``scan_out``
+capture  0             1              every scan flop loads its D input once
+=======  ============  =============  ==========================================
+
+With ``scan_mode`` high the ring-domain flops are clocked by ``core_clk``
+through the test clock mux, and a running ``ring_clk`` reaches no flop.
+The outputs of the reset synchronizers are held inactive, so neither
+``core_rst_n`` nor ``ring_rst_n`` has any effect on the logic. The twelve
+reset synchronizer flops are not scanned. The memories
+are disabled. Their read data are unknown in both test modes, so every
+register whose input depends on memory read data captures an unknown
+value. These include the subset walk registers, the reach row and the
+accumulator, the lookup's third stage, and the insert unit's candidate
+and compare registers. Pattern generation must treat the read data as X
+sources and mask what they reach. Both resets must be pulsed after ``scan_mode``
+falls.
+
+In capture each clock gate follows its functional enable, so a gated
+register captures only when the enable computed from the scanned state is
+true. Every other scan flop captures at each ``core_clk`` edge.
+``scan_en`` must be stable from one test period before the capture edge
+until one period after it, because its change is timed in no mode.
+
+The chains invert. The RTL drives ``scan_out`` low and leaves ``scan_in``
+unread, and the chains are stitched in the layout. Where a chain passes
+between leaf clusters of the clock tree, a lockup latch that is open while
+``core_clk`` is low may sit between two flops. It adds no shift cycle.
+
+Shift and capture are signed off at 100 MHz. Capture at the operating
+frequency (launch and capture at 850 MHz) is not constrained and was not
+run.

@@ -33,7 +33,7 @@ multiple of 32 comes from. The ring refuses FOLLOW rows at or above
 other choice. The hit throughput does not depend on it.
 
 The block is hardened flat as one level, ``dfa_engine``, on ASAP7 with the
-approved cell list of section 11. The routed block holds 42,910 instances
+approved cell list of section 11. The routed block holds 40,920 instances
 without taps and fill and ten SRAM macros (section 9.1). Port behaviour,
 the ring protocol, the address map and the resets as seen at the ports are
 given in the interface specification (dfa_engine interface) and are not
@@ -637,8 +637,8 @@ The clocks are listed below for each mode. The ring clock is asynchronous
 to the core clock in func.
 
 ==========  ======================  ===========  =========  =========
-clock       func period             shift        setup      hold
-                                    period       unc.       unc.
+clock       func period             shift and    setup      hold
+                                    capture      unc.       unc.
 ==========  ======================  ===========  =========  =========
 core_clk    1.176 ns (850.3 MHz)    10 ns        35 ps      8 ps
 ring_clk    10 ns                   10 ns        300 ps     300 ps
@@ -678,6 +678,9 @@ instance                                  clock  output and use
                                                  reset as the ring side sees it
 ``u_ring.u_control.u_ring_reset_sync``    core   with ``u_ring_running_sync``, the ring
                                                  reset as the core side sees it
+``u_core_port_reset_sync``                core   gates ``payload_ready`` and
+                                                 ``match_valid``
+``u_ring_port_reset_sync``                ring   gates ``ring_out_valid``
 ========================================  =====  ========================================
 
 The ring side sees a core reset two ring edges after ``core_rst_n`` falls
@@ -716,18 +719,23 @@ error 2, and this rule keeps the core from executing it as well.
 
 The modes are set by the two test inputs, as listed below.
 
-=====  ===========  =============  ============================================
-mode   ``scan_en``  ``scan_mode``  use
-=====  ===========  =============  ============================================
-func   0            0              operation, both clocks as in section 8.1
-shift  1            1              scan shift on core_clk at 10 ns
-=====  ===========  =============  ============================================
+=======  ===========  =============  ==========================================
+mode     ``scan_en``  ``scan_mode``  use
+=======  ===========  =============  ==========================================
+func     0            0              operation, both clocks as in section 8.1
+shift    1            1              scan shift on core_clk at 10 ns
+capture  0            1              scan capture on core_clk at 10 ns
+=======  ===========  =============  ==========================================
 
 A ``clock_mux`` (``u_ring_clock_mux``) selected by ``scan_mode`` clocks the
-ring-domain flops from ``core_clk`` in test mode, and all chains shift on
-one clock. The select is static in each mode, and the mux needs no glitch
-protection. ``scan_mode`` also holds the synchronized resets inactive and
-the memories disabled. Capture timing is not signed off.
+ring-domain flops from ``core_clk`` in both test modes, and all chains
+shift on one clock. The select is static in each mode, and the mux needs no
+glitch protection. ``scan_mode`` also holds the synchronized resets
+inactive, so the reset ports have no effect in test mode, and disables the
+memories, whose read data are then unknown. In capture every flop loads D,
+the clock gates follow their enables, and the paths between the two
+domains are paths within ``core_clk``, timed for setup and hold. Shift and
+capture are signed off at 100 MHz. Capture at 850 MHz is not constrained.
 
 9. Floorplan
 ============
@@ -766,19 +774,20 @@ holds the core to 289.980 x 144.990 um.
 
 The first estimate of 48,000 instances was high. With ``NFA_STATES`` at
 its largest value of 256 the synthesized netlist has 28,867 cells, and the
-routed block has the instances listed below (run 07). The logic with its
-repair buffers is 34,497 instances, about 28% below the estimate, and the
-outline, which was derived from the netlist and not from the estimate, is
-not affected.
+routed block has the instances listed below (runs 07 and 10). The logic
+with its repair buffers is 34,542 instances in release 1.1, about 28% below
+the estimate, and the outline, which was derived from the netlist and not
+from the estimate, is not affected.
 
-=================================  =========
-instances, taps and fill apart     run 07
-=================================  =========
-logic, with setup and slew repair  34,497
-clock tree                         908
-hold padding (section 10.3)        7,505
-total                              42,910
-=================================  =========
+=================================  =========  =========
+instances, taps and fill apart     run 07     run 10
+=================================  =========  =========
+logic, with setup and slew repair  34,497     34,542
+clock tree                         908        961
+hold padding (section 10.3)        7,505      5,002
+lockup latches (section 12)        0          415
+total                              42,910     40,920
+=================================  =========  =========
 
 9.2 Regions
 -----------
@@ -862,7 +871,20 @@ buffer site is longer than W4 and W5 together, about 50 um.
 Cell delay alone along the trunk to the far corner is estimated at 300 to
 330 ps, which leaves 20 to 50 ps of the 350 ps insertion limit. The trunk
 design is therefore the first physical risk of the block. The limits hold
-for all core_clk sinks, SRAM clock pins included, at SS and at FF.
+for all core_clk sinks, SRAM clock pins included, at SS and at FF, in
+every mode.
+
+Every SRAM input must hold 50 ps after the clock, and most are written
+from registers with no logic between. Each SRAM clock pin therefore has a
+driver of its own (BUFx8_ASAP7_75t_L) at the pin, fed from the nearest
+rib ahead of the taps and their delay chains, and the clock tree stage
+delays it in steps of BUFx2_ASAP7_75t_L to 65 ps at SS, estimated, before
+the latest register tap. One cache bank, fed from the hit region's rib,
+is reached later than that aim. The skew over every sink then runs from
+the earliest SRAM to the latest register. In the release (run 10) it is
+70.9 ps at SS (249.1 to 320.1 ps) and 59.4 ps at FF (167.1 to 226.5 ps).
+Moving the SRAM clock earlier shortens the time of every path into an
+SRAM and lengthens that of every path out of it.
 
 ``ring_clk`` enters on the north edge beside the ring inputs and reaches
 only the ring slave's ring side, which lies close by.
@@ -876,7 +898,8 @@ buffers under its root, and the tap is balanced in shift against the
 register taps. The ring registers are then clocked at most 323.2 ps after
 the pin at SS, 9 ps after the latest core register (314.2 ps), and the
 skew over all sinks in shift is 64.6 ps (run 07). Fed from a register
-tap, as in run 06, they came at about 454 ps.
+tap, as in run 06, they came at about 454 ps. In the release (run 10) the
+latest sink in shift and capture is a core register, at 320.1 ps.
 
 9.6 Power grid
 --------------
@@ -950,27 +973,44 @@ period, which leaves more than 4.5 ns on each side.
 10.3 Hold
 ---------
 
-Hold is met by padding with one cell, BUFx4_ASAP7_75t_R, which gives
-16.1 ps a stage at FF when it drives its own kind and 15.3 ps after the
-5% early derate. Of the approved buffers only BUFx24 gives more, 2% more
-at four times the area, and BUFx2 gives 11.2 ps (project script
-``scripts/buffer_delay.tcl``). The padding falls into the classes below.
+Hold is met by padding with one cell, chosen by its delay at FF per
+instance and per area among the approved buffers of every threshold
+flavour but SLVT. Each buffer was measured driving a copy of itself
+(project script ``scripts/buffer_delay.tcl``), and the first rows are
+listed below.
+
+=======================  ================  =========  ===========
+buffer                   delay at FF (ps)  area um2   ps per um2
+=======================  ================  =========  ===========
+BUFx4_ASAP7_75t_SRAM     19.27             0.1021     188.8
+BUFx24_ASAP7_75t_SRAM    19.27             0.4374     44.1
+BUFx8_ASAP7_75t_SRAM     18.14             0.1750     103.7
+BUFx12_ASAP7_75t_SRAM    17.74             0.2333     76.0
+BUFx5_ASAP7_75t_SRAM     16.42             0.1166     140.8
+BUFx24_ASAP7_75t_R       16.39             0.4374     37.5
+BUFx4_ASAP7_75t_R        16.06             0.1021     157.4
+=======================  ================  =========  ===========
+
+BUFx4_ASAP7_75t_SRAM leads on both counts and is the pad cell. It gives
+18.3 ps a stage after the 5% early derate. It is slower in proportion at
+SS than at FF (design review, C4), and the setup slack of the padded paths
+carries that. The padding falls into the classes below.
 
 - The ring domain needs 300 ps of hold uncertainty on its 120 register
   endpoints (D pins of ring-domain flops fed from the ring domain) and on
   its 110 ports (55 inputs and 55 outputs). Each endpoint misses by at
   most that uncertainty less its own path, 270 ps at the worst register
-  and 306 ps at the worst port (run 07), so it takes at most 300 / 15.3 =
-  20 buffers. The ring share is at most 230 x 300 / 15.3 = 4,510 buffers.
-- Each SRAM input needs 50 ps of hold, which the launching flop's clock to
-  output meets only in part. The worst input misses by 53 ps, four
-  buffers, and the 1,559 endpoints that the padding serves take 1.7 on
-  average. Clocking the SRAMs earlier would meet most of this, but it moved
-  the latest register tap past the 350 ps insertion limit (run 07).
-- Scan paths are timed in shift, where the whole block is on core_clk with
-  8 ps of uncertainty. A scan path into a flop clocked later than its
-  neighbour by more than about 10 ps at FF needs padding, which happens
-  where a chain passes between leaf clusters of different taps.
+  and 305 ps at the worst port, so it takes at most 300 / 18.3 = 17
+  buffers. The ring share is at most 230 x 300 / 18.3 = 3,770 buffers.
+- Each SRAM input needs 50 ps of hold. Most are written from registers
+  with no logic between, so the SRAM clock pins are clocked ahead of the
+  registers (section 9.5), by as much as the 80 ps skew over every sink
+  allows. The reach row's inputs still miss by up to 20 ps before repair.
+- Scan paths are timed in shift and capture, where the whole block is on
+  core_clk with 8 ps of uncertainty. A link into a flop clocked more than
+  about 10 ps later at FF takes a lockup latch (section 12), and only the
+  links that extraction finds a few ps short, and those that a latch must
+  not serve, are padded.
 - Core ports (payload and match) and a few core register paths take the
   rest.
 
@@ -979,21 +1019,23 @@ dropped for paths between registers, because ``scan_en`` holds every
 scan flop on D (section 12). The ring's scan paths would otherwise take
 the 300 ps uncertainty as well, about 1,800 buffers in run 06.
 
-The padding of run 07 and the budget of the layout settings are listed
-below. The budget is the ring share at its ceiling and the other classes
-as measured, rounded. Hold repair stops just past it, and a stage that
-would pass it fails.
+The padding of the release (run 10) and the budget of the layout
+settings are listed below. The budget is the ring share at its ceiling
+and the other classes as measured, rounded up. Hold repair stops just
+past it, and a stage that would pass it fails.
 
-=============================  ========  ======================================
-class                          buffers   basis
-=============================  ========  ======================================
-ring registers and ports       3,702     at most 4,510, derived above
-SRAM inputs                    2,592     measured
-scan paths in shift            878       measured
-core ports                     264       measured
-core registers and crossings   69        measured
-total                          7,505     budget 8,300
-=============================  ========  ======================================
+=============================  ========  ==========  ======================
+class                          run 07    run 10      basis of the budget
+=============================  ========  ==========  ======================
+ring registers and ports       3,702     3,204       at most 3,770, derived
+SRAM inputs                    2,592     1,294       measured
+scan paths                     878       202         measured
+core ports                     264       233         measured
+core registers and crossings   69        69          measured
+total                          7,505     5,002       budget 5,600
+=============================  ========  ==========  ======================
+
+Run 10 also holds 415 lockup latches, which are not counted as padding.
 
 10.4 Paths to watch
 -------------------
@@ -1040,7 +1082,11 @@ SLVT flops, latches and clock gates             the whole SLVT sequential librar
 SLVT clock inverters                            CKINVDC cells of the SLVT library
 ==============================================  =================================
 
-The fillers of fractional width stay.
+The fillers of fractional width stay. The rule removes no cell of the
+kit's fourth threshold flavour (SRAM) but those of fractional drive and
+the 3-3-3 gates, so its integer-drive cells are approved too. The flow
+uses that flavour for hold padding alone (section 10.3) and keeps it out
+of placement, timing repair and the clock tree.
 
 The clock tree is built from LVT and RVT cells only, and no SLVT instance
 drives a clock net. Flops and clock gates are RVT or LVT. SLVT is used for
@@ -1062,20 +1108,30 @@ All chains shift on ``core_clk``. In test mode the ring-domain flops take
 ``core_clk`` through the clock mux, which the clock tree balances against
 the core registers (section 9.5). Each chain holds its share of the
 ring-domain flops as one segment, so it passes between the two trees only
-twice, and with the trees balanced no lockup latch is needed. Once the
-tree is built, each chain is reordered within a reach of eight flops so
-that a scan path runs into a flop clocked no later than its neighbour
-where it can. Hold in shift is then met by the normal hold fixing of that
-mode (section 10.3). No chain ends on the first stage of a synchronizer.
+twice, and the trees are balanced. Once the tree is built, each chain is
+reordered within a reach of eight flops so that a scan path runs into a
+flop clocked no later than its neighbour where it can. A scan path into a
+flop clocked more than about 10 ps later at FF misses hold. Every link
+between two core flops whose hold slack at FF in shift or capture is still
+under 10 ps then takes a lockup latch (DLLx1_ASAP7_75t_R), which is open
+while its clock is low and is clocked from the launching flop's own clock
+net. The latch passes the new bit on at the falling edge, half a period
+after the launch, and adds no shift cycle. Links into or out of the ring
+domain and out of a synchronizer's first stage keep hold padding instead,
+because a latch on ``ring_clk`` would take its 300 ps hold uncertainty in
+func and a first stage must feed its second stage alone. The latches are
+named ``scan_lockup_*``. No chain ends on the first stage of a
+synchronizer.
 
 Every scan flop takes SE from ``scan_en`` through buffers and pairs of
 inverters alone, which the floorplan check proves on the layout. In func
 ``scan_en`` is 0, so each flop stores D and a change on SI cannot reach its
 state. The functional constraints therefore drop the hold check on SI for
 paths between registers, which the kit's Liberty does not make depend on
-SE. Shift times those paths, and the scan input ports keep their check.
+SE. Shift and capture time those paths, and the scan input ports keep
+their check.
 
-The eight flops of the four ``reset_sync`` instances are excluded from the
+The twelve flops of the six ``reset_sync`` instances are excluded from the
 chains, because they need an asynchronous reset, which no ASAP7 scan flop
 has. In test mode ``scan_mode`` holds their outputs inactive. The flops of
 the ``sync_bit`` instances are scanned.
@@ -1173,7 +1229,7 @@ becomes a testbench run.
 -------------
 
 The block is signed off by the project's sign-off command with the limits of
-section 2, in both modes at SS and FF. It covers the testbench on the RTL
+section 2, in all three modes at SS and FF. It covers the testbench on the RTL
 and the netlists, coverage and mutants, equivalence, clock-domain crossings,
 timing with extracted parasitics and 5% OCV, port budgets, electrical rules,
 placement, routing, the power grid, IR drop, DRC and LVS. The block is flat,
@@ -1185,7 +1241,7 @@ Scripts of the project cover the rest:
 - a short four-state simulation in which no control output is unknown after
   reset
 - the approved list and the SLVT share on the routed database
-- the clock insertion delay and skew in both modes at SS and FF
+- the clock insertion delay and skew in all three modes at SS and FF
 - the utilization, keep-outs, pin sides, macro orientations, chains and
   routing layers of the placed design, in CI
 
@@ -1195,8 +1251,12 @@ Scripts of the project cover the rest:
 RTL freeze is declared on the RTL of commit a82d63d, and the outline is
 fixed as section 9.1 gives it. From then on an RTL change needs a reason
 from a report, a review or a failing test. The routed block gave SIGNOFF
-PASS in both modes in run 06, and again in run 07, which fixed the hold
-padding at its causes and balanced the core clock in shift. The changes of
-run 07 are in the layout scripts and the functional constraints, and the
-RTL is unchanged. Release 1.0 (commit b1ccf40, run 08) was rebuilt
-from a clean checkout and gave SIGNOFF PASS with every own check passing.
+PASS in func and shift in runs 06 to 08, and release 1.0 (commit b1ccf40,
+run 08) was rebuilt from a clean checkout. Release 1.1 adds the capture
+mode to the sign-off and takes the hold padding down at its causes (run
+09): the SRAM clock pins are clocked ahead of the registers, scan links
+between leaf clusters take lockup latches, and hold is padded with the
+SRAM threshold flavour. It changes constraints, the layout scripts and the
+own checks, and the RTL and the testbench are unchanged. Release 1.1 was
+rebuilt from a clean checkout and gave SIGNOFF PASS in func, shift and
+capture with every own check passing (run 10).

@@ -10,12 +10,11 @@
 1. Run
 ======
 
-Release 1.0 is commit b1ccf40, tagged ``v1.0``. Its flow and constraints
-are those of run 07, with the hand-off target and the integration notes
-added. A clean clone of that commit, with an empty build folder, ran
-``make signoff``: synthesis, the layout from floorplan to GDS with 8
-threads, the whole sign-off command and the own checks, in RUN_MINUTES
-minutes on 15 cores. ``make handoff`` then wrote the views and the
+Release 1.0 is commit b1ccf40. Its flow and constraints are those of run
+07, with the hand-off target and the integration notes added. A clean
+clone of that commit, with an empty build folder, ran ``make signoff``:
+synthesis, the layout from floorplan to GDS with 8 threads, the whole
+sign-off command and the own checks, in 18.5 minutes on 15 cores. ``make handoff`` then wrote the views and the
 manifest. The routed DEF is byte for byte the one of run 07.
 
 CI (``.ci/run``) ran on another clean clone of the same commit, with an
@@ -106,3 +105,11 @@ The items that stay open are those of runs/07, section 7, and the
 integration notes (section 9) list what was not run: capture timing in
 test mode, shift in the timing views, the memories' real views, and the
 drop with the chip's supply bumps.
+
+6. Release name
+===============
+
+An annotated tag ``v1.0`` was made on commit b1ccf40 in the working
+repository. It did not reach the landed repository, whose clones hold
+branch ``main`` alone, and its message was not kept. Release 1.0 is
+therefore named by its commit, b1ccf40.
