@@ -141,7 +141,7 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # script with the cells it removed, the sign-off report and the own
 # checks' results, and a manifest of the commit, the run and a checksum
 # of each file. A missing or empty item fails the target.
-HANDOFF_RUN  ?= 08_release
+HANDOFF_RUN  ?= 10_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \
@@ -179,7 +179,7 @@ handoff: gds handoff_views $(APPROVED)
 # Full sign-off
 # ------------------------------------------------------------------
 
-# Every check of the sign-off command in both modes, then the project's
+# Every check of the sign-off command in every mode, then the project's
 # own checks of the routed design. A failed own check whose key stands
 # in signoff/pending is reported and does not stop the target.
 OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan
