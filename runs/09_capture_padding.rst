@@ -148,6 +148,46 @@ total                                   7,167 + 338     4,636 + 366
 The padding that the routed database adds is mostly scan and ring paths
 that extraction finds a few ps shorter than the estimate.
 
+The ten worst core_clk setup paths in func at SS are listed below with
+the hold buffers on each, before (release 1.0) and after (the clean build
+of this run, which is release 1.1). They were timed by the layout tool
+on each routed database with its extracted SPEF, whose slacks differ a
+little from sign-off's. Before, the two worst paths carried two buffers
+each and the third one. After, none of the ten carries a hold buffer.
+
+===  ==================================================  =====  =====
+     release 1.0, path                                   slack  hold
+===  ==================================================  =====  =====
+1    ``u_lookup.l1_byte[2]`` to cache bank 0 addr_in[4]  85.4   2
+2    ``u_lookup.l1_byte[2]`` to cache bank 1 addr_in[4]  96.4   2
+3    ``u_insert.bucket_q[1]`` to store 1 ce_in           103.8  1
+4    ``u_insert.bucket_q[1]`` to store 0 addr_in[4]      106.7  0
+5    ``u_insert.bucket_q[1]`` to store 0 addr_in[3]      109.0  0
+6    ``u_insert.bucket_q[1]`` to store 0 addr_in[0]      111.7  0
+7    ``u_insert.bucket_q[1]`` to store 0 addr_in[6]      113.8  0
+8    ``u_insert.bucket_q[1]`` to store 1 addr_in[4]      115.2  0
+9    ``u_insert.bucket_q[1]`` to store 0 addr_in[5]      116.0  0
+10   ``u_insert.bucket_q[1]`` to store 1 addr_in[3]      117.6  0
+===  ==================================================  =====  =====
+
+===  ==================================================  =====  =====
+     release 1.1, path                                   slack  hold
+===  ==================================================  =====  =====
+1    ``u_insert.bucket_q[4]`` to store 1 addr_in[0]      88.4   0
+2    ``u_insert.bucket_q[4]`` to store 0 addr_in[0]      89.7   0
+3    ``u_insert.bucket_q[1]`` to store 1 addr_in[7]      92.7   0
+4    ``u_insert.bucket_q[1]`` to store 0 addr_in[7]      94.2   0
+5    ``u_insert.bucket_q[1]`` to store 1 addr_in[4]      98.4   0
+6    ``u_insert.bucket_q[1]`` to store 1 addr_in[2]      99.6   0
+7    ``u_insert.bucket_q[1]`` to store 0 addr_in[4]      99.8   0
+8    ``u_insert.bucket_q[1]`` to store 0 addr_in[2]      100.1  0
+9    ``u_insert.bucket_q[1]`` to store 1 addr_in[1]      100.8  0
+10   ``u_insert.bucket_q[1]`` to store 1 addr_in[6]      101.9  0
+===  ==================================================  =====  =====
+
+Leakage at the typical corner went from 1.320 to 1.312 mW and the cell
+area from 7,651.8 to 7,496.9 um2 (runs 08 and 10).
+
 6. Not done
 ===========
 

@@ -15,20 +15,22 @@ corner with 5% OCV. Placement figures use ideal clocks and placement
 parasitics. Area is the standard-cell area without fill and taps, memories
 apart. The record of each run is the file named in the first column.
 
-======================  =======  =========  =====  =======  ====  ========  ===  ========  =========
-record                  commit   stage      WNS    TNS      hold  overflow  DRC  area um2  instances
-======================  =======  =========  =====  =======  ====  ========  ===  ========  =========
-``01_first_synthesis``  ae4b010  synthesis  -272   -26160   n/a   n/a       n/a  4980      28585
-``02_clock_mux``        ae4b010  placement  -4005  -431297  n/a   44        n/a  n/a       n/a
-``03_trial_placement``  b92708c  placement  +31.6  0        n/a   44        n/a  6564      38221
-``04_first_mutants``    e8135f9  routing    -6.6   -19.3    -173  0         6    n/a       n/a
-``05_first_full_pass``  8ac3014  sign-off   +111   0        -156  0         0    7389      42434
-``06_signoff_pass``     bc6445e  sign-off   +85.7  0        +6.1  0         0    7921      47113
-``07_hold_padding``     df66887  sign-off   +77.9  0        +3.0  0         0    7652      42910
-``08_release``          b1ccf40  sign-off   +77.9  0        +3.0  0         0    7652      42910
-======================  =======  =========  =====  =======  ====  ========  ===  ========  =========
+======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
+record                  commit   stage      WNS     TNS      hold  overflow  DRC  area um2  instances
+======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
+``01_first_synthesis``  ae4b010  synthesis  -272    -26160   n/a   n/a       n/a  4980      28585
+``02_clock_mux``        ae4b010  placement  -4005   -431297  n/a   44        n/a  n/a       n/a
+``03_trial_placement``  b92708c  placement  +31.6   0        n/a   44        n/a  6564      38221
+``04_first_mutants``    e8135f9  routing    -6.6    -19.3    -173  0         6    n/a       n/a
+``05_first_full_pass``  8ac3014  sign-off   +111    0        -156  0         0    7389      42434
+``06_signoff_pass``     bc6445e  sign-off   +85.7   0        +6.1  0         0    7921      47113
+``07_hold_padding``     df66887  sign-off   +77.9   0        +3.0  0         0    7652      42910
+``08_release``          b1ccf40  sign-off   +77.9   0        +3.0  0         0    7652      42910
+``09_capture_padding``  6c4c7c8  sign-off   +111.6  0        +4.1  0         0    7497      40920
+``10_release``          f577f8e  sign-off   +111.6  0        +4.1  0         0    7497      40920
+======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
-From run 05 on, slacks are the sign-off command's over both modes at SS
+From run 05 on, slacks are the sign-off command's over every mode at SS
 and FF with extracted wires, and the instance count leaves out taps and
 fill. ``runs/signoff.csv`` is written by ``signoff run --record`` and
 holds the main figures of the last recorded run, which the sign-off
