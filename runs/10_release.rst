@@ -144,6 +144,6 @@ landed repository. Its message was::
 Capture at 850 MHz was not constrained or run, and no pattern generation
 or fault coverage was run. The timing views hold func only. The memory
 paths, the power and the IR drop rest on the memories' typical-only views
-and are estimates. CI ran on a clean clone of commit 6c4c7c8 and passed;
-its later commits change the sign-off record, the hand-off run name and
-documents.
+and are estimates. CI (``.ci/run``) passed on a clean clone of commit
+6c4c7c8 and again, with an empty home folder, on commit 5897df4, which
+holds this release and its documents, in 6.1 minutes.
