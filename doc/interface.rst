@@ -246,7 +246,8 @@ address            name        access  content
 =================  ==========  ======  =======================================
 0x0000             CONTROL     RW      bit 0 enable; other bits read 0
 0x0001             STATUS      RO      bit 0 enable, bit 1 idle
-0x0002             SNAPSHOT    WO      any write copies the six counters
+0x0002             SNAPSHOT    WO      copies the six counters; bit 0 = 1
+                                       also restarts them from zero
 0x0010 to 0x0015   COUNTERS    RO      copies taken by the last SNAPSHOT write
 0x0100 to 0x01FF   CLASS_MAP   WO      class of byte (address - 0x100), bits
                                        5:0
@@ -269,6 +270,32 @@ address     counter   counts
 0x0015      stalls    core cycles with ``payload_valid`` high and
                       ``payload_ready`` low, counted one cycle late
 ==========  ========  ========================================================
+
+Every write to SNAPSHOT copies the six counters into COUNTERS at one core
+clock edge, the copying edge. Bit 0 of the written data selects the kind of
+snapshot, and the other data bits are ignored.
+
+=========  =================  ================================================
+bit 0      snapshot           live counters after the copying edge
+=========  =================  ================================================
+0          plain              keep counting, as if no snapshot was taken
+1          clearing           restart from zero at the copying edge
+=========  =================  ================================================
+
+An event belongs to the interval of the core cycle in which it is counted.
+The copies hold every event counted in the cycles before the copying edge and
+none counted in the cycle that ends with it (the copying cycle). A clearing
+snapshot sets each live counter to the number of its events in the copying
+cycle, so those events open the next interval. The matches counter then
+restarts at 2 when two records are made in the copying cycle, and the stalls
+counter at 1 when a stall is counted in it. No event is lost or counted
+twice: over any series of clearing snapshots, the copies of each counter add
+up, modulo 2\ :sup:`32`, to what that counter would have reached with plain
+snapshots alone.
+
+A plain snapshot, and every other command, behaves as it does on a block
+without the clear. A host that always writes SNAPSHOT with data 0 sees no
+change.
 
 6.2 Table rows
 --------------
@@ -354,9 +381,46 @@ a command caught by a core reset         error 2, or its normal answer if
                                          that had already left
 a flush with misses queued               each queued miss completes in the
                                          new epoch with the correct state
+a clearing snapshot in a cycle in        the events open the next interval
+which counters count                     (section 6.1), two matches count 2
+a clearing snapshot caught by a core     error 2 or no answer; counters and
+reset                                    COUNTERS read 0 after the reset
+a clearing snapshot abandoned by a       carried out in full or not at all,
+ring reset                               with no answer (section 8.1)
 records of two contexts                  order free
 records of one context                   byte order
 =======================================  ====================================
+
+8.1 Snapshots and resets
+------------------------
+
+A core reset clears the live counters and COUNTERS whatever snapshot it
+meets. A clearing snapshot caught by a core reset is answered by error 2
+when the ring side still holds it as it sees the reset (section 7.2), and
+otherwise gets no answer. Whether or not the core carried it out, every
+counter and every copy reads 0 after the reset, and counting starts again
+from zero. The first command that is not refused after the reset (section
+7.2) may be a clearing snapshot, and its copies hold the events counted
+since the reset ended.
+
+A ring reset abandons a command without an answer (section 7.3), but the
+core side may already have taken it. The core side takes a command only
+before it sees the ring reset, which is at most two core clock edges after
+``ring_rst_n`` falls. An abandoned clearing snapshot is therefore either
+carried out in full, with its copies and the restart at one copying edge,
+or not at all. Carried out, COUNTERS hold its copies until the next SNAPSHOT
+write, and the next interval starts at its copying edge. Not carried out,
+COUNTERS keep the previous copies and the counters keep counting from the
+clearing snapshot before it. In both cases the sum rule of section 6.1
+holds over the snapshots that were carried out. The host can tell the two
+cases apart only by COUNTERS: copies that differ from those it read last
+show that the snapshot was carried out, while equal copies leave it
+undecided. A host that must keep an exact series therefore asserts
+``ring_rst_n`` only once ten ring cycles have passed since it sent its last
+clearing snapshot (section 5.3).
+
+The first flit taken after a ring reset (section 7.3) may carry a clearing
+snapshot, which is carried out as any other.
 
 9. Test mode
 ============
