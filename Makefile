@@ -218,6 +218,35 @@ final_floorplan: route
 	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
 
 # ------------------------------------------------------------------
+# Snapshot clear ECO
+# ------------------------------------------------------------------
+
+# The frozen RTL, bench and constraints stay as they are, so that the
+# release 1.1 database can be rebuilt. The ECO's changes are patches,
+# applied to a copy of them.
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG   := signoff/dfa_engine_eco.toml
+
+$(eval $(call content_stamp,eco_sources,$(RTL_FILES) tb/dfa_engine_tb.sv tb/dfa_reference.sv $(SDC_FILES) $(ECO_PATCHES)))
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco_sources eco_function
+eco_sources: $(ECO_SRC)/applied
+
+eco_function: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function
+
+# ------------------------------------------------------------------
 # Cache protocol models, outside CI
 # ------------------------------------------------------------------
 
