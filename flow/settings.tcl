@@ -287,8 +287,8 @@ set slvt_share_limit   0.25
 set route_setup_reach  50
 # Margins in ps of the repair on the routed database, which is timed
 # with extracted wires
-set eco_hold_margin    5
-set eco_setup_margin   5
+set repair_hold_margin  5
+set repair_setup_margin 5
 
 # Each threshold voltage's implant needs fillers of its own
 set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL

@@ -1,5 +1,5 @@
 # ==================================================================
-# eco.tcl
+# repair.tcl
 # Timing repair on the routed database, fill and final database
 # ==================================================================
 
@@ -14,7 +14,7 @@ file mkdir $results_dir $reports_dir
 
 foreach path [list $sdc_file $results_dir/5_route.odb] {
     if {![file exists $path]} {
-        error "eco: $path not found"
+        error "repair: $path not found"
     }
 }
 
@@ -65,11 +65,11 @@ set_dont_touch $clock_cells
 
 set_dont_use $hold_dont_use
 unset_dont_use $hold_pad_cell
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent [hold_buffer_cap]
-check_hold_budget eco
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent [hold_buffer_cap]
+check_hold_budget repair
 unset_dont_use $hold_dont_use
 set_dont_use $sram_vt_cells
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 
 unset_dont_touch $clock_cells
 unset_dont_touch $clock_nets
@@ -111,17 +111,17 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $changed_count cells added, resized or moved, [dict size $changed_nets] nets routed again"
+puts "repair: $changed_count cells added, resized or moved, [dict size $changed_nets] nets routed again"
 
 global_route -end_incremental \
-    -congestion_report_file $reports_dir/6_eco_congestion.rpt
+    -congestion_report_file $reports_dir/6_repair_congestion.rpt
 
 # ------------------------------------------------------------------
 # Detailed routing of the changed nets
 # ------------------------------------------------------------------
 
 detailed_route \
-    -output_drc $reports_dir/6_eco_drc.rpt \
+    -output_drc $reports_dir/6_repair_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose 1
