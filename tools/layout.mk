@@ -65,18 +65,18 @@ CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
                 constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
                 flow/timing.tcl flow/route.tcl
-ECO_INPUTS   := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
-                flow/timing.tcl flow/eco.tcl
+REPAIR_INPUTS := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
+                 constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
+                 flow/timing.tcl flow/repair.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
-$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call content_stamp,repair,$(REPAIR_INPUTS)))
 
-.PHONY: cts route eco check_clock
+.PHONY: cts route repair check_clock
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/6_final.odb
-eco: $(LAYOUT_DIR)/6_final.odb
+repair: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/cts.tcl \
@@ -86,10 +86,10 @@ $(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl \
 	    > $(LAYOUT_DIR)/5_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/5_route.log; exit 1; }
 
-# Repair on the routed database, fill and the final database
-$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/eco.sha
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco.tcl \
-	    > $(LAYOUT_DIR)/6_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_eco.log; exit 1; }
+# Timing repair on the routed database, fill and the final database
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/repair.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/repair.tcl \
+	    > $(LAYOUT_DIR)/6_repair.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_repair.log; exit 1; }
 
 # Insertion delay and skew in each mode and corner, in a session of its own
 CLOCK_STAGE  ?= 4_cts
@@ -115,9 +115,9 @@ hold_padding: $(LAYOUT_DIR)/6_final.odb scripts/hold_padding.tcl
 	    || { tail -20 $(LAYOUT_DIR)/reports/hold_padding_cts.log; exit 1; }
 	$(LAYOUT_ENV) PADDING_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
 	    PADDING_SPEF=$(abspath $(LAYOUT_DIR))/6_final.spef PADDING_EXCLUDE=$(PADDING_NAMES) PADDING_DETAIL=5 \
-	    $(LAYOUT_TOOL) -exit scripts/hold_padding.tcl > $(LAYOUT_DIR)/reports/hold_padding_eco.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/reports/hold_padding_eco.log; exit 1; }
-	@for stage in cts eco; do \
+	    $(LAYOUT_TOOL) -exit scripts/hold_padding.tcl > $(LAYOUT_DIR)/reports/hold_padding_repair.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/hold_padding_repair.log; exit 1; }
+	@for stage in cts repair; do \
 	  echo "hold padding, $$stage stage:"; \
 	  sed -n '/^hold_padding: .*wires/,/^worst of/p' $(LAYOUT_DIR)/reports/hold_padding_$$stage.log | grep -v '^worst of'; \
 	done
