@@ -405,8 +405,9 @@ since the reset ended.
 
 A ring reset abandons a command without an answer (section 7.3), but the
 core side may already have taken it. The core side takes a command only
-before it sees the ring reset, which is at most two core clock edges after
-``ring_rst_n`` falls. An abandoned clearing snapshot is therefore either
+before it sees the ring reset, which is two or three core clock edges after
+``ring_rst_n`` falls (three when the fall lands in the setup window of the
+first synchronizer flop). An abandoned clearing snapshot is therefore either
 carried out in full, with its copies and the restart at one copying edge,
 or not at all. Carried out, COUNTERS hold its copies until the next SNAPSHOT
 write, and the next interval starts at its copying edge. Not carried out,
@@ -415,9 +416,11 @@ clearing snapshot before it. In both cases the sum rule of section 6.1
 holds over the snapshots that were carried out. The host can tell the two
 cases apart only by COUNTERS: copies that differ from those it read last
 show that the snapshot was carried out, while equal copies leave it
-undecided. A host that must keep an exact series therefore asserts
-``ring_rst_n`` only once ten ring cycles have passed since it sent its last
-clearing snapshot (section 5.3).
+undecided. A host that must keep an exact series therefore reads a
+register of the node after each clearing snapshot, and asserts
+``ring_rst_n`` only once that read has returned a response. The node holds
+one command at a time, so the response shows that the snapshot was done.
+A busy error (error 1) shows nothing, and the read is sent again.
 
 The first flit taken after a ring reset (section 7.3) may carry a clearing
 snapshot, which is carried out as any other.
