@@ -1,7 +1,3 @@
-# ==================================================================
-# snapshot_clear_rtl.patch
-# Clearing counter snapshot in the core-side ring control
-# ==================================================================
 --- a/rtl/ring_control.sv
 +++ b/rtl/ring_control.sv
 @@ -158,6 +158,7 @@
@@ -36,3 +32,22 @@
        end else begin
          value <= value + 32'(count_step[index]);
        end
+@@ -196,10 +202,15 @@
+     .clk_gated   (snapshot_clk)
+   );
+ 
+-  // No reset term is needed. A core reset lasts at least two edges, and
+-  // the second one copies the counters that the first has cleared.
++  // A reset pulse that ends just before an edge may reach the counters
++  // only at the next edge, which would copy their old values, so the
++  // copies are cleared by the reset too.
+   always_ff @(posedge snapshot_clk) begin
+-    snapshot <= counter;
++    if (!rst_n) begin
++      snapshot <= '{default: '0};
++    end else begin
++      snapshot <= counter;
++    end
+   end
+ 
+   // ----------------------------------------------------------------
