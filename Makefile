@@ -48,6 +48,15 @@ endef
 RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
 
+# The frozen RTL, bench and constraints stay as they are, so that the
+# release 1.1 database can be rebuilt. The ECO's changes are patches,
+# applied to a copy of them.
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG   := signoff/dfa_engine_eco.toml
+
+
 # ------------------------------------------------------------------
 # Approved cells
 # ------------------------------------------------------------------
@@ -69,6 +78,7 @@ approved: $(APPROVED)
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 
@@ -117,6 +127,63 @@ $(GDS_FILE): $(LAYOUT_DIR)/6_final.odb flow/gds.py
 
 .PHONY: gds
 gds: $(GDS_FILE)
+
+# ------------------------------------------------------------------
+# Snapshot clear ECO
+# ------------------------------------------------------------------
+
+$(eval $(call content_stamp,eco_sources,$(RTL_FILES) tb/dfa_engine_tb.sv tb/dfa_reference.sv $(SDC_FILES) $(ECO_PATCHES)))
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco_sources eco_function eco_gds
+eco_sources: $(ECO_SRC)/applied
+
+eco_function: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function
+
+ECO_GDS_FILE := $(ECO_LAYOUT_DIR)/6_final.gds
+
+$(ECO_GDS_FILE): $(ECO_LAYOUT_DIR)/6_final.odb flow/gds.py
+	APPROVED_DIR=$(abspath $(APPROVED_DIR)) $(PYTHON_EXE) flow/gds.py $(ECO_LAYOUT_DIR)/6_final.def $@ \
+	    > $(ECO_LAYOUT_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/6_gds.log; exit 1; }
+
+eco_gds: $(ECO_GDS_FILE)
+
+# The cells that the ECO swept stand in the configuration's [frozen]
+# except list. make eco_removed writes that list from the ECO stage's
+# report, and the sign-off run checks that it is still the same.
+ECO_REMOVED  := signoff/dfa_engine_eco_removed.toml
+
+define eco_removed_list
+	{ \
+	  echo "# ------------------------------------------------------------------"; \
+	  echo "# dfa_engine_eco_removed.toml"; \
+	  echo "# Cells removed by the ECO, written by make eco_removed"; \
+	  echo "# ------------------------------------------------------------------"; \
+	  echo; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  sed 's/.*/    "&",/' $(ECO_LAYOUT_DIR)/reports/eco_removed_cells.txt; \
+	  echo "]"; \
+	} > $(1)
+endef
+
+.PHONY: eco_removed eco_removed_check
+eco_removed: eco_layout
+	$(call eco_removed_list,$(ECO_REMOVED))
+
+eco_removed_check: eco_layout
+	$(call eco_removed_list,$(ECO_DIR)/removed.toml)
+	@cmp -s $(ECO_DIR)/removed.toml $(ECO_REMOVED) \
+	    || { echo "eco_removed_check: the ECO removed other cells than $(ECO_REMOVED) lists"; exit 1; }
 
 # ------------------------------------------------------------------
 # Picture of the routed layout
@@ -180,25 +247,33 @@ handoff: gds handoff_views $(APPROVED)
 # ------------------------------------------------------------------
 
 # Every check of the sign-off command in every mode, then the project's
-# own checks of the routed design. A failed own check whose key stands
-# in signoff/pending is reported and does not stop the target.
+# own checks of the routed design, first on the release 1.1 database and
+# then on the ECO database. A failed own check whose key stands in
+# signoff/pending is reported and does not stop the target.
 OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan
 
-.PHONY: signoff $(addprefix final_,$(OWN_CHECKS))
-signoff: gds
-	@status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff | tee $(BUILD)/signoff_report.txt || status=1; \
-	rm -f $(BUILD)/own_checks.txt; \
+# $(1) configuration, $(2) sign-off folder, $(3) report, $(4) prefix of
+# the own check targets and pending keys
+define signoff_level
+	signoff run $(1) --out $(BUILD)/$(2) | tee $(BUILD)/$(3) || status=1; \
+	rm -f $(BUILD)/$(4)own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory final_$$check > $(BUILD)/final_$$check.log 2>&1; then \
-	    result="own   $$check: PASS"; \
-	  elif grep -q "^$$check " signoff/pending; then \
-	    result="own   $$check: FAIL, listed as pending (log in $(BUILD)/final_$$check.log)"; \
+	  if $(MAKE) --no-print-directory $(4)final_$$check > $(BUILD)/$(4)final_$$check.log 2>&1; then \
+	    result="own   $(4)$$check: PASS"; \
+	  elif grep -q "^$(4)$$check " signoff/pending; then \
+	    result="own   $(4)$$check: FAIL, listed as pending (log in $(BUILD)/$(4)final_$$check.log)"; \
 	  else \
-	    result="own   $$check: FAIL (log in $(BUILD)/final_$$check.log)"; status=1; \
+	    result="own   $(4)$$check: FAIL (log in $(BUILD)/$(4)final_$$check.log)"; status=1; \
 	  fi; \
-	  echo "$$result" | tee -a $(BUILD)/own_checks.txt; \
-	done; \
+	  echo "$$result" | tee -a $(BUILD)/$(4)own_checks.txt; \
+	done
+endef
+
+.PHONY: signoff $(addprefix final_,$(OWN_CHECKS)) $(addprefix eco_final_,$(OWN_CHECKS))
+signoff: gds eco_gds eco_removed_check
+	@status=0; \
+	$(call signoff_level,$(CONFIG),signoff,signoff_report.txt,); \
+	$(call signoff_level,$(ECO_CONFIG),signoff_eco,signoff_eco_report.txt,eco_); \
 	exit $$status
 
 final_scan_shift: route
@@ -217,34 +292,26 @@ final_clock_tree: route
 final_floorplan: route
 	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
 
-# ------------------------------------------------------------------
-# Snapshot clear ECO
-# ------------------------------------------------------------------
+# The same checks on the ECO database and the patched sources. The
+# sub-makes take the ECO folders, and never remake the ECO database or
+# netlist with the rules of the frozen design.
+ECO_RTL      := $(ECO_SRC)/rtl/dfa_pkg.sv $(filter-out $(ECO_SRC)/rtl/dfa_pkg.sv,$(addprefix $(ECO_SRC)/,$(RTL_FILES)))
+ECO_KEEP     := -o $(ECO_LAYOUT_DIR)/6_final.odb -o $(ECO_SYNTH_NETLIST)
 
-# The frozen RTL, bench and constraints stay as they are, so that the
-# release 1.1 database can be rebuilt. The ECO's changes are patches,
-# applied to a copy of them.
-ECO_DIR      := $(BUILD)/eco
-ECO_SRC      := $(ECO_DIR)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG   := signoff/dfa_engine_eco.toml
+eco_final_scan_shift: eco_layout
+	$(MAKE) scan_sim $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR) SCAN_STAGE=6_final SCAN_DIR=$(ECO_DIR)/scan_sim
 
-$(eval $(call content_stamp,eco_sources,$(RTL_FILES) tb/dfa_engine_tb.sv tb/dfa_reference.sv $(SDC_FILES) $(ECO_PATCHES)))
+eco_final_reset_unknown: eco_synth
+	$(MAKE) reset_sim $(ECO_KEEP) SIM_RTL="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RESET_DIR=$(ECO_DIR)/reset_sim
 
-$(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints $(ECO_SRC)/
-	for patch_file in $(ECO_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; \
-	done
-	touch $@
+eco_final_approved_cells: eco_layout $(APPROVED)
+	tclsh scripts/check_cells.tcl -approved $(APPROVED) $(ECO_LAYOUT_DIR)/6_final.def
 
-.PHONY: eco_sources eco_function
-eco_sources: $(ECO_SRC)/applied
+eco_final_clock_tree: eco_layout
+	$(MAKE) check_clock $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_STAGE=6_final
 
-eco_function: $(ECO_SRC)/applied
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function
+eco_final_floorplan: eco_layout
+	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(ECO_LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
 
 # ------------------------------------------------------------------
 # Cache protocol models, outside CI

@@ -3,7 +3,7 @@
 # Sign-off configuration of the snapshot clear ECO
 # ------------------------------------------------------------------
 
-include  = "signoff/dfa_engine.limits.toml"
+include  = ["signoff/dfa_engine.limits.toml", "signoff/dfa_engine_eco_removed.toml"]
 name     = "dfa_engine-eco"
 design   = "eco/design.json"
 patience = 3
@@ -104,6 +104,42 @@ reason = "lockup latches on scan links between leaf clusters, open while the lau
 # Frozen layout
 # ------------------------------------------------------------------
 
+# The ECO starts from the routed database of release 1.1. Its swept
+# cells are listed in signoff/dfa_engine_eco_removed.toml.
 [frozen]
 start  = "build/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO removes the gates of the old counter and snapshot cones that were left without a load, and no other cell"
+
+# ------------------------------------------------------------------
+# ECO targets
+# ------------------------------------------------------------------
+
+# From the synthesized patch: 833 cone cells with 20% for repair (the
+# growth of the frozen design from synthesis to routing) and one hold
+# buffer for each of the 390 changed register pins
+[[goal]]
+figure = "cells_added"
+max    = 1400
+
+# 742 dead gates of the old netlist's cones with 20% for the buffers
+# that repair added to them in the database
+[[goal]]
+figure = "cells_removed"
+max    = 900
+
+# Signed-off cells keep their sizes and places
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# 836 new cone nets, 227 leaf nets and 390 register input nets with 20%
+# for repair, doubled for the neighbours that the router takes up and
+# routes again around the new cells
+[[goal]]
+figure = "nets_rerouted"
+max    = 3500
