@@ -18,7 +18,10 @@ first signed-off layout (run 06), which changed the clock and scan
 structure, added L1 to L7. The change of release 1.1 (a capture mode, SRAM
 clocks ahead of the registers, lockup latches in the chains and a slower
 pad cell) was reviewed before the flow changed, against the requirements,
-the specification and the planned change, and added C1 to C8. Each finding
+the specification and the planned change, and added C1 to C8. The clearing snapshot of release
+1.2, made as an ECO on the routed database of release 1.1, was reviewed
+against the requirements, the specification change, the RTL patch and the
+ECO plan before the ECO was run, and added E1 to E4. Each finding
 below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
@@ -329,3 +332,53 @@ The findings and their fixes are listed in the table below.
      - The specification (sections 8.2 and 12) and the integration notes
        list all six.
      - floorplan check: 10,278 of 10,290 registers on the chains (run 10)
+   * - E1
+     - The planned search for changed registers compared the two
+       synthesized netlists on 4,096 random words. The clear needs 15 leaf
+       bits at one value (decode, ``command_data[0]`` and the handshake),
+       so a word sets it with a chance of 2\ :sup:`-15`. The committed seed
+       found no changed register, and seven of eight other seeds none.
+     - serious
+     - Every register input that the random words leave equal goes to an
+       SMT solver (z3), which decided all 13,450 of them. The search finds
+       the 390 inputs that the patch changes: 192 counter bits, 6 counter
+       clock gate enables and 192 snapshot bits (after E2).
+     - ECO patch report, run 11, and sign-off ``equiv`` of the ECO
+       configuration, run 13
+   * - E2
+     - The snapshot copies had no reset term and relied on a reset that
+       spans two edges. A ``core_rst_n`` pulse of 100 ps that ends about
+       600 ps before an edge reaches the counters' clock gate enables too
+       late for that edge (675 ps from ``release_n``). The next edge then
+       clears the counters and copies their old values, and COUNTERS read
+       non-zero after the reset.
+     - moderate
+     - The RTL patch clears the copies on the core reset too. This adds the
+       192 snapshot bits to the patch.
+     - ``snapshot`` (clearing snapshot caught by a core reset, COUNTERS
+       read 0); the gate-delay case is argued, not simulated
+   * - E3
+     - Section 8.1 told the host to wait ten ring cycles after sending a
+       clearing snapshot before a ring reset. The ten cycles of section 5.3
+       count from when the node takes the command, and each node before it
+       adds two ring cycles. A flit for a node seven hops on is dropped
+       upstream, and the host counts a snapshot that never happened. The
+       core side can also see the reset three edges after it falls, not
+       two.
+     - moderate
+     - The host reads a register of the node after a clearing snapshot and
+       resets the ring only once the read has returned a response. Section
+       8.1 says two or three edges.
+     - ``snapshot`` (ring reset at eight offsets after the take edge, both
+       outcomes seen)
+   * - E4
+     - The ECO design named a ``snapshot`` run, but no bench patch existed,
+       so the copied frozen bench failed with an unknown test, and the plan
+       had no test of the change.
+     - moderate
+     - A bench and reference model patch in ``eco/``, written from the
+       interface specification, adds the ``snapshot`` run and clearing
+       snapshots in the random runs. The frozen bench runs on the patched
+       RTL as an extra bench.
+     - ``snapshot``, ``random``; sign-off ``bench``, ``coverage`` and
+       ``mutants`` of the ECO configuration
