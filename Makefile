@@ -18,6 +18,8 @@ help:
 	@echo "make floorplan   floorplan, macros, pins, grid and scan flops"
 	@echo "make place       placement with scan chains and reports"
 	@echo "make function    sign-off of the RTL and bench (lock, design, bench, coverage, mutants)"
+	@echo "make eco_function  the same on the ECO's patched RTL and bench"
+	@echo "make eco_layout  ECO on the routed database to build/eco/layout/6_final.odb"
 	@echo "make early       early sign-off of the placed layout"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make scan_sim    scan shift simulation through every chain"
@@ -25,8 +27,8 @@ help:
 	@echo "make checks      the project's own checks and their failing cases"
 	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
 	@echo "make gds         GDS of the routed design"
-	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints in build/handoff"
+	@echo "make signoff     full rebuild to GDS and the ECO, the sign-off command and the own checks on both"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints of the ECO database in build/handoff"
 	@echo "make final_picture  picture of the routed layout"
 	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
 	@echo "make model       cache protocol models (outside CI)"
@@ -193,6 +195,15 @@ eco_removed_check: eco_layout
 .PHONY: final_picture
 final_picture: $(LAYOUT_DIR)/6_final.png
 
+# doc/images/dfa_engine_eco_routed.png is a copy of this picture
+.PHONY: eco_picture
+eco_picture: $(ECO_LAYOUT_DIR)/6_final.png
+
+$(ECO_LAYOUT_DIR)/6_final.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/picture.tcl
+	$(LAYOUT_ENV) RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) PICTURE_STAGE=6_final PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/picture.tcl \
+	    > $(ECO_LAYOUT_DIR)/6_final_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/6_final_picture.log; exit 1; }
+
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 	$(LAYOUT_ENV) PICTURE_STAGE=6_final PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    $(OPEN_TOOL) -exit flow/picture.tcl \
@@ -326,4 +337,4 @@ model:
 # ------------------------------------------------------------------
 
 .PHONY: ci
-ci: function place early equiv scan_sim reset_sim checks
+ci: function eco_function place early equiv scan_sim reset_sim checks
