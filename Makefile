@@ -213,31 +213,40 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Everything that chip integration receives, from the routed database of
-# the last make signoff: the database and GDS, abstract LEF, Liberty and
-# SPEF at SS and FF, netlist, constraints of every mode, the approved-list
-# script with the cells it removed, the sign-off report and the own
-# checks' results, and a manifest of the commit, the run and a checksum
-# of each file. A missing or empty item fails the target.
-HANDOFF_RUN  ?= 10_release
+# Everything that chip integration receives, from the routed ECO
+# database of the last make signoff: the database and GDS, abstract LEF,
+# Liberty and SPEF at SS and FF, netlist, constraints of every mode, the
+# approved-list script with the cells it removed, the sign-off reports and
+# own checks' results of the ECO and of the release 1.1 database it
+# started from, and a manifest of the commit, the runs and a checksum of
+# each file. A missing or empty item fails the target.
+HANDOFF_BASE_RUN ?= 13_release
+HANDOFF_ECO_RUN  ?= 13_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \
                  dfa_engine_func.sdc dfa_engine_shift.sdc dfa_engine_capture.sdc \
                  approved_cells.tcl removed_cells.txt \
-                 signoff_report.txt signoff_report.json own_checks.txt
+                 signoff_report.txt signoff_report.json own_checks.txt \
+                 base_signoff_report.txt base_own_checks.txt
 
 .PHONY: handoff
-handoff: gds handoff_views $(APPROVED)
-	@for file in $(BUILD)/signoff_report.txt $(BUILD)/signoff/report.json $(BUILD)/own_checks.txt; do \
+handoff: eco_gds $(APPROVED)
+	@for file in $(BUILD)/signoff_eco_report.txt $(BUILD)/signoff_eco/report.json $(BUILD)/eco_own_checks.txt \
+	             $(BUILD)/signoff_report.txt $(BUILD)/own_checks.txt; do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
 	done
-	cp $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
-	cp $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
-	cp $(GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) handoff_views $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	cp $(ECO_LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
+	cp $(ECO_LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
+	cp $(ECO_GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
 	cp scripts/approved_cells.tcl $(APPROVED_DIR)/removed_cells.txt $(HANDOFF_DIR)/
-	cp $(BUILD)/signoff_report.txt $(BUILD)/own_checks.txt $(HANDOFF_DIR)/
-	cp $(BUILD)/signoff/report.json $(HANDOFF_DIR)/signoff_report.json
+	cp $(BUILD)/signoff_eco_report.txt $(HANDOFF_DIR)/signoff_report.txt
+	cp $(BUILD)/signoff_eco/report.json $(HANDOFF_DIR)/signoff_report.json
+	cp $(BUILD)/eco_own_checks.txt $(HANDOFF_DIR)/own_checks.txt
+	cp $(BUILD)/signoff_report.txt $(HANDOFF_DIR)/base_signoff_report.txt
+	cp $(BUILD)/own_checks.txt $(HANDOFF_DIR)/base_own_checks.txt
 	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -245,9 +254,11 @@ handoff: gds handoff_views $(APPROVED)
 	git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.rst' || commit="$$commit, with local changes"; \
 	cd $(HANDOFF_DIR) && { \
 	  echo "# dfa_engine hand-off, written by make handoff"; \
-	  echo "commit  $$commit"; \
-	  echo "run     $(HANDOFF_RUN)"; \
-	  echo "verdict $$(tail -1 signoff_report.txt)"; \
+	  echo "commit    $$commit"; \
+	  echo "base run  $(HANDOFF_BASE_RUN), release 1.1 database"; \
+	  echo "eco run   $(HANDOFF_ECO_RUN), snapshot clear ECO on that database"; \
+	  echo "verdict   base: $$(tail -1 base_signoff_report.txt)"; \
+	  echo "verdict   eco:  $$(tail -1 signoff_report.txt)"; \
 	  echo "# sha256 and file"; \
 	  sha256sum $(HANDOFF_FILES); \
 	} > manifest.txt
