@@ -14,3 +14,18 @@ dfa_engine,setup_slack_ns,0.111589
 dfa_engine,synth_cells,28867
 dfa_engine,timed_endpoints,72543
 dfa_engine,wire_length_um,443199
+dfa_engine-eco,bench_hit_gbps,6.802
+dfa_engine-eco,bench_miss_slack_cycles,7
+dfa_engine-eco,cell_area_um2,7520.74
+dfa_engine-eco,core_area_um2,42044.2
+dfa_engine-eco,die_area_um2,43306.2
+dfa_engine-eco,excepted_endpoints,11020
+dfa_engine-eco,exceptions,13
+dfa_engine-eco,hold_slack_ns,0.002453
+dfa_engine-eco,max_delays_ns,1.176
+dfa_engine-eco,period_ns,1.176
+dfa_engine-eco,power_mw,51.4575
+dfa_engine-eco,setup_slack_ns,0.018927
+dfa_engine-eco,synth_cells,28862
+dfa_engine-eco,timed_endpoints,72543
+dfa_engine-eco,wire_length_um,458650
