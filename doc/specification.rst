@@ -706,7 +706,11 @@ free when the synchronized acknowledge has fallen and the answer has left.
 
 The command and answer fields cross without synchronizers. They are stable
 from before the level that qualifies them is raised until after it has
-been seen, and the constraints bound their delay instead.
+been seen, and the constraints bound their delay instead. From release
+1.2 bit 0 of the write data also reaches the counters' clock gates and
+next values, through the clear term ``execute & write_snapshot &
+command_data[0]``. ``execute`` is low whenever the ring side may change
+the command, so the clear is qualified as the other loads are.
 
 After a core reset the core side executes no request until the ring side's
 view of the core reset, echoed back through one more ``sync_bit``, has
@@ -1260,3 +1264,97 @@ SRAM threshold flavour. It changes constraints, the layout scripts and the
 own checks, and the RTL and the testbench are unchanged. Release 1.1 was
 rebuilt from a clean checkout and gave SIGNOFF PASS in func, shift and
 capture with every own check passing (run 10).
+
+Release 1.2 adds the clearing snapshot (interface specification, sections
+6.1 and 8.1) as a functional ECO on the routed database of release 1.1,
+as section 15 describes. ``rtl/``, ``tb/``, ``constraints/`` and the
+scripts that build release 1.1's database are unchanged, so ``make`` still
+rebuilds that database, and the ECO's RTL and bench changes are patches in
+``eco/``.
+
+15. Snapshot clear ECO
+======================
+
+15.1 Change
+-----------
+
+A SNAPSHOT write with data bit 0 set copies the six counters and, at the
+same edge, loads each counter with its events of that cycle. The RTL patch
+(``eco/snapshot_clear_rtl.patch``) changes ``ring_control.sv`` as listed
+below.
+
+========================  ==============================================
+register                  change
+========================  ==============================================
+counters (6 x 32 bits)    next value ``count_step`` when the clear is set
+counter clock gates (6)   enable also set by the clear
+snapshot copies (6 x 32)  cleared by the core reset (review finding E2)
+========================  ==============================================
+
+No flop is added or removed, so the scan chains, their order and the
+clock tree stay as they are.
+
+15.2 Method
+-----------
+
+The patched RTL is synthesized by the frozen design's script, libraries
+and constraints. ``flow/eco_cones.py`` compares the two synthesized
+netlists register by register. Each register input other than a clock is
+a function of register outputs, input ports and memory outputs, which have
+the same names in both netlists. Random words separate most changed
+inputs, and the SMT solver z3 decides every input that they leave equal.
+The changed inputs' fan-in cones in the new netlist, down to those
+leaves, form the patch.
+
+``flow/functional_eco.tcl`` then works on the routed database of release
+1.1, in the steps below.
+
+1. The fillers are taken out, the cone cells are created (named
+   ``eco_cell_N``) and joined to the existing register outputs, ports and
+   memory pins, and every changed register input, each clock gate copy of
+   the clock tree included, moves to its new cone.
+2. Gates left without a load are removed, and in turn the gates that fed
+   only them.
+3. The new cells start at the mean of their pins and are legalized with
+   every signed-off cell locked.
+4. Design, hold and setup repair (with ``-remap`` for the new cones) run
+   with every signed-off cell and every net that reaches no new cell set
+   dont_touch, with the hold pad cell of the base flow and twice its
+   repair margins (10 ps for setup and hold). Repair shifts neighbours to make
+   room, so signed-off cells are put back before each legalization, and
+   the stage stops if one has moved.
+5. The changed nets are routed incrementally. The clock nets are held as
+   special nets while the router runs, so that their wires are not taken
+   up around the new cells. A clock net is released only where the router
+   reports a new pin that its wire hems in.
+6. Extraction, and further rounds of steps 4 and 5 while setup or hold
+   misses, then fillers and supplies.
+
+The timing repair of the base flow (``flow/repair.tcl``) is a different
+stage, which repairs the routed database of the frozen design.
+
+15.3 Sign-off
+-------------
+
+The ECO has its own configuration, ``signoff/dfa_engine_eco.toml``, with
+the same locked limits, the patched RTL and bench, the ECO's synthesized
+netlist and a ``[frozen]`` table whose start is release 1.1's routed DEF.
+It keeps ports, pins, pin order, outline, clock tree and placement, and
+lists the swept cells as exceptions in
+``signoff/dfa_engine_eco_removed.toml``, which ``make eco_removed`` writes
+from the stage's report. The targets, derived in run 11 from the
+synthesized patch before the ECO stage was fixed, are listed below.
+
+================  =========  ==============================================
+figure            limit      derivation
+================  =========  ==============================================
+cells_added       1,400      833 cone cells + 20% for repair + 390 hold
+cells_removed     900        742 dead cells of the old cones + 20%
+cells_resized     0          signed-off cells keep their sizes
+cells_moved       0          signed-off cells keep their places
+nets_rerouted     3,500      (836 + 227 + 390) nets x 1.2, doubled for
+                             neighbours that the router takes up
+================  =========  ==============================================
+
+The frozen bench still passes on the patched RTL, since it writes SNAPSHOT
+with data 0, and runs as an extra bench of the ECO configuration.
