@@ -13,9 +13,26 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 1.1 run (runs/10) unless a
+figures in these notes come from the release 1.2 run (runs/13) unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
+
+Each release holds the database listed below. Release 1.2 is a functional
+ECO on the routed database of release 1.1, which ``make`` rebuilds as it
+was, so a top built on release 1.1 keeps its outline, pins, clock tree
+and cell places.
+
+=======  ==========================  ==========================================
+release  database                    change
+=======  ==========================  ==========================================
+1.0      first signed-off layout     func and shift signed off (runs/08)
+1.1      ``build/layout/6_final``    capture mode, less hold padding (runs/10)
+1.2      ``build/eco/layout/         clearing snapshot, as an ECO on release
+         6_final``                   1.1's database (runs/12, runs/13)
+=======  ==========================  ==========================================
+
+``make handoff`` writes the views of the release 1.2 database, with the
+sign-off reports and own checks of both databases.
 
 =====================  ===========================================================
 view                   file
@@ -31,8 +48,11 @@ constraints            ``dfa_engine_func.sdc``, ``dfa_engine_shift.sdc``,
 approved cells         ``approved_cells.tcl`` and the cells it removed,
                        ``removed_cells.txt``
 sign-off               ``signoff_report.txt``, ``signoff_report.json``,
-                       ``own_checks.txt``
-manifest               ``manifest.txt``: commit, run, checksum of each file
+                       ``own_checks.txt`` (ECO database),
+                       ``base_signoff_report.txt``, ``base_own_checks.txt``
+                       (release 1.1 database)
+manifest               ``manifest.txt``: commit, base and ECO runs, checksum
+                       of each file
 =====================  ===========================================================
 
 2. Abstract
@@ -94,14 +114,14 @@ pin that the clock reaches in the mode.
 =========  =======  ======  =========  ==================
 clock      mode     corner  mean       range
 =========  =======  ======  =========  ==================
-core_clk   func     SS      271.3      249.1 to 320.1
-core_clk   func     FF      191.1      167.1 to 226.5
-core_clk   shift    SS      271.3      249.1 to 320.1
-core_clk   shift    FF      191.2      167.1 to 226.5
-core_clk   capture  SS      271.3      249.1 to 320.1
-core_clk   capture  FF      191.2      167.1 to 226.5
-ring_clk   func     SS      138.4      (ring registers)
-ring_clk   func     FF      76.8       (ring registers)
+core_clk   func     SS      271.6      250.4 to 321.1
+core_clk   func     FF      191.3      167.1 to 227.3
+core_clk   shift    SS      271.6      250.4 to 321.1
+core_clk   shift    FF      191.4      167.1 to 227.3
+core_clk   capture  SS      271.7      250.4 to 321.1
+core_clk   capture  FF      191.4      167.1 to 227.3
+ring_clk   func     SS      140.5      (ring registers)
+ring_clk   func     FF      77.9       (ring registers)
 =========  =======  ======  =========  ==================
 
 The top balances its own tree to the mean arrival of each clock. The
@@ -152,7 +172,7 @@ cache, at 850 MHz) and its static IR drop are listed below.
 =================================  =================
 item                               value
 =================================  =================
-total power                        51.4 mW
+total power                        51.5 mW
 memories                           42.2 mW
 clock tree                         7.1 mW
 leakage                            1.3 mW
@@ -207,6 +227,15 @@ sixteen engines, ``hop`` 0 to 15 names each engine from the master's end of
 the chain, and a command travels sixteen cycles to reach the master again.
 The ring ports are budgeted at 5 ns of the 10 ns period on each side, so the
 wire between two engines and the master has about 4.5 ns.
+
+Release 1.2 changes one register. A write to SNAPSHOT (0x0002) with data
+bit 0 set copies the six counters and restarts them from zero at the same
+edge, so that each such snapshot holds the counts since the clearing
+snapshot before it (interface specification, section 6.1). A write with
+bit 0 clear behaves as in release 1.1, which ignores the written data. A
+host that keeps an exact series of counts reads a register of the node
+after each clearing snapshot and resets the ring only once that read has
+returned a response (section 8.1).
 
 8. Test
 =======
@@ -267,3 +296,7 @@ not constrained or run.
   computed with each rail fed at all its M9 pins.
 - Timing of the block together with the top, with the top's parasitics
   over the block's pins.
+- A core reset pulse shorter than the path from the reset synchronizer to
+  the counters' clock gates, which the ECO's clear of the snapshot copies
+  answers, was argued from the timing report and not simulated with
+  delays.

@@ -1192,9 +1192,15 @@ ring reset              a ring reset alone in mid-traffic, an access in the
                         first cycle after release
 reload                  a table reload followed by traffic that only the new
                         tables decide
+snapshot (ECO bench)    clearing snapshots: the copying cycle with two matches,
+                        a series under traffic against free-running totals,
+                        both kinds interleaved, the first command after each
+                        reset, a ring reset at eight offsets, a core reset
 ======================  =========================================================
 
-The workload run is the one named ``test=workload``. The two figures are
+The snapshot run is added by the ECO's bench patch, which also mixes
+clearing snapshots into the random runs. The workload run is the one
+named ``test=workload``. The two figures are
 defined as follows.
 
 - ``hit_gbps`` is bytes x 8 / (cycles x period in ns) over the steady window

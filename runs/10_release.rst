@@ -65,9 +65,16 @@ The slacks of each mode are listed below, in ps, from the report.
 mode     setup SS    setup FF    hold SS   hold FF
 =======  ==========  ==========  ========  ========
 func     +111.6      +395.9      +39.6     +4.1
-shift    +828.3      +999.9      +31.2     +4.5
-capture  +828.3      +999.9      +31.2     +4.3
+shift    +4,624.7    +4,807.9    +31.2     +4.5
+capture  +4,624.7    +4,807.9    +31.2     +4.3
 =======  ==========  ==========  ========  ========
+
+An earlier version of this table gave +828.3 and +999.9 ps for setup in
+shift and capture, the sign-off command's figures
+``setup_slack_shift_SS_ns`` and ``setup_slack_shift_FF_ns``. Those figures
+take the recovery check too, and their least slack in the test modes is
+the recovery of ``core_rst_n`` at the core reset synchronizer. The table
+now gives the setup checks alone.
 
 The clock check gave the same insertion delay and skew in the three
 modes, 320.1 ps and 70.9 ps at SS and 226.5 ps and 59.4 ps at FF, over

@@ -28,6 +28,9 @@ record                  commit   stage      WNS     TNS      hold  overflow  DRC
 ``08_release``          b1ccf40  sign-off   +77.9   0        +3.0  0         0    7652      42910
 ``09_capture_padding``  6c4c7c8  sign-off   +111.6  0        +4.1  0         0    7497      40920
 ``10_release``          f577f8e  sign-off   +111.6  0        +4.1  0         0    7497      40920
+``11_eco_patch``        650c5d1  synthesis  n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``12_eco``              5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
+``13_release``          5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
 ======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -35,3 +38,9 @@ and FF with extracted wires, and the instance count leaves out taps and
 fill. ``runs/signoff.csv`` is written by ``signoff run --record`` and
 holds the main figures of the last recorded run, which the sign-off
 command's ``record`` check compares with each new run.
+
+Runs 12 and 13 give the figures of the ECO database, whose sign-off
+configuration is ``signoff/dfa_engine_eco.toml``. The release 1.1
+database, which run 13 rebuilt and signed off first, keeps the figures of
+run 10. ``runs/signoff.csv`` holds one set of rows for each configuration,
+under its name.
