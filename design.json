@@ -68,7 +68,8 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,9 @@ package dfa_reference;
 
   typedef bit [255:0] state_set_t;
 
+  // The six counters in address order, bytes in word 0
+  typedef bit [5:0][31:0] counter_set_t;
+
   localparam int NFA_POSITIONS = 256;
   localparam int CLASS_COUNT   = 64;
   localparam int CONTEXT_COUNT = 8;
@@ -164,6 +167,9 @@ package dfa_reference;
     int unsigned match_count;
     int unsigned record_count;
 
+    // Copies of the clearing snapshots since the last core reset, added up modulo 2^32
+    counter_set_t cleared;
+
     string       error_message;
 
     function new();
@@ -199,6 +205,7 @@ package dfa_reference;
       byte_count   = 0;
       match_count  = 0;
       record_count = 0;
+      cleared      = '0;
       epoch_misses = 0;
       least_misses = 0;
       memo_next.delete();
@@ -438,6 +445,19 @@ package dfa_reference;
 
     function int unsigned misses_at_least();
       return least_misses + epoch_misses;
+    endfunction
+
+    // --------------------------------------------------------------
+    // Snapshots
+    // --------------------------------------------------------------
+    // A clearing snapshot restarts the live counters, so its copies join the earlier intervals
+    function void take_clearing(counter_set_t copies);
+      for (int i = 0; i < 6; i++) cleared[i] += copies[i];
+    endfunction
+
+    // What a counter would read had every snapshot been plain
+    function bit [31:0] counter_total(int index, bit [31:0] live);
+      return live + cleared[index];
     endfunction
 
   endclass
