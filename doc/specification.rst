@@ -706,9 +706,9 @@ free when the synchronized acknowledge has fallen and the answer has left.
 
 The command and answer fields cross without synchronizers. They are stable
 from before the level that qualifies them is raised until after it has
-been seen, and the constraints bound their delay instead. From release
-1.2 bit 0 of the write data also reaches the counters' clock gates and
-next values, through the clear term ``execute & write_snapshot &
+been seen, and the constraints bound their delay instead. Bit 0 of the
+write data also reaches the counters' clock gates and next values, through
+the clear term ``execute & write_snapshot &
 command_data[0]``. ``execute`` is low whenever the ring side may change
 the command, so the clear is qualified as the other loads are.
 
@@ -1127,8 +1127,8 @@ func and a first stage must feed its second stage alone. The latches are
 named ``scan_lockup_*``. No chain ends on the first stage of a
 synchronizer.
 
-Every scan flop takes SE from ``scan_en`` through buffers and pairs of
-inverters alone, which the floorplan check proves on the layout. In func
+Every scan flop of the chains takes SE from ``scan_en`` through buffers
+and pairs of inverters alone, which the floorplan check proves on the layout. In func
 ``scan_en`` is 0, so each flop stores D and a change on SI cannot reach its
 state. The functional constraints therefore drop the hold check on SI for
 paths between registers, which the kit's Liberty does not make depend on
@@ -1138,7 +1138,8 @@ their check.
 The twelve flops of the six ``reset_sync`` instances are excluded from the
 chains, because they need an asynchronous reset, which no ASAP7 scan flop
 has. In test mode ``scan_mode`` holds their outputs inactive. The flops of
-the ``sync_bit`` instances are scanned.
+the ``sync_bit`` instances are scanned. The spare flops (section 15) hold
+every input on a tie cell, in every mode, and are on no chain.
 
 The test enable of each clock gate is ``scan_en``, which lets all gated
 registers shift. ``scan_en`` reaches all clock gates and scan flops and
@@ -1192,14 +1193,14 @@ ring reset              a ring reset alone in mid-traffic, an access in the
                         first cycle after release
 reload                  a table reload followed by traffic that only the new
                         tables decide
-snapshot (ECO bench)    clearing snapshots: the copying cycle with two matches,
+snapshot                clearing snapshots: the copying cycle with two matches,
                         a series under traffic against free-running totals,
                         both kinds interleaved, the first command after each
                         reset, a ring reset at eight offsets, a core reset
 ======================  =========================================================
 
-The snapshot run is added by the ECO's bench patch, which also mixes
-clearing snapshots into the random runs. The workload run is the one
+The random runs also mix clearing snapshots into their traffic. The
+workload run is the one
 named ``test=workload``. The two figures are
 defined as follows.
 
@@ -1254,35 +1255,218 @@ Scripts of the project cover the rest:
 - the clock insertion delay and skew in all three modes at SS and FF
 - the utilization, keep-outs, pin sides, macro orientations, chains and
   routing layers of the placed design, in CI
+- the spare cells by kind and cluster, their ties, keep-outs and distance
+  rule (section 15.7), on the placed design in CI and on the routed one
 
 14. Status
 ==========
 
 RTL freeze is declared on the RTL of commit a82d63d, and the outline is
 fixed as section 9.1 gives it. From then on an RTL change needs a reason
-from a report, a review or a failing test. The routed block gave SIGNOFF
-PASS in func and shift in runs 06 to 08, and release 1.0 (commit b1ccf40,
-run 08) was rebuilt from a clean checkout. Release 1.1 adds the capture
-mode to the sign-off and takes the hold padding down at its causes (run
-09): the SRAM clock pins are clocked ahead of the registers, scan links
-between leaf clusters take lockup latches, and hold is padded with the
-SRAM threshold flavour. It changes constraints, the layout scripts and the
-own checks, and the RTL and the testbench are unchanged. Release 1.1 was
-rebuilt from a clean checkout and gave SIGNOFF PASS in func, shift and
-capture with every own check passing (run 10).
+from a report, a review or a failing test. Release 2.0 is a new base
+stepping. It takes the clearing snapshot of release 1.2 into the RTL
+(``ring_control.sv``, section 8.3), since the new stepping takes every
+layer again and the change was released as an ECO, and it adds the spare
+cells of section 15. The outline, the pins, the macro places, the power
+grid and the clocking of release 1.1 stay. Section 16 gives the earlier
+releases.
 
-Release 1.2 adds the clearing snapshot (interface specification, sections
-6.1 and 8.1) as a functional ECO on the routed database of release 1.1,
-as section 15 describes. ``rtl/``, ``tb/``, ``constraints/`` and the
-scripts that build release 1.1's database are unchanged, so ``make`` still
-rebuilds that database, and the ECO's RTL and bench changes are patches in
-``eco/``.
+15. Spare cells
+===============
 
-15. Snapshot clear ECO
-======================
+15.1 Purpose
+------------
 
-15.1 Change
------------
+The layout holds spare cells, so that a later fix of a few gates and up to
+two registers can be made in metal alone. A fix wires spares of one cluster
+into the logic it changes. Every base-layer shape and every other cell stay
+as they are. A fix can be made in any of the five units and at the east
+ports.
+
+15.2 Cluster
+------------
+
+The spares stand in identical clusters of the cells listed below, all RVT
+and on the approved list. The kinds are those that the synthesized netlist
+of release 2.0 uses most among the simple gates (4,682 inverters, 419
+XOR2x2, 413 OAI22x1, 269 NOR2x1, 243 NAND2x1), with the three-input NAND and
+NOR and the AOI gates that a fix needs to rebuild the netlist's AO and OA
+gates, and the design's own flop.
+
+===================  =====  ======  ==========  ==========================
+master               count  inputs  width (um)  use in a fix
+===================  =====  ======  ==========  ==========================
+INVx1_ASAP7_75t_R    3      1       0.162       inversion, polarity
+BUFx2_ASAP7_75t_R    2      1       0.270       a stronger or later edge
+NAND2x1_ASAP7_75t_R  2      2       0.324       gating, AND with INV
+NOR2x1_ASAP7_75t_R   2      2       0.324       gating, OR with INV
+NAND3x1_ASAP7_75t_R  1      3       0.594       three-term decode
+NOR3x1_ASAP7_75t_R   1      3       0.594       three-term decode
+AOI21x1_ASAP7_75t_R  1      3       0.432       AO21 with INV
+OAI21x1_ASAP7_75t_R  1      3       0.432       OA21 with INV
+AOI22x1_ASAP7_75t_R  1      4       0.540       two-input mux, hold loop
+OAI22x1_ASAP7_75t_R  1      4       0.540       two-input mux, hold loop
+XOR2x2_ASAP7_75t_R   1      2       0.594       compare, count, parity
+XNOR2x2_ASAP7_75t_R  1      2       0.594       compare, count, parity
+SDFHx1_ASAP7_75t_R   2      4       1.350       the fix's registers
+TIELOx1_ASAP7_75t_R  1      0       0.162       tie of the cluster's inputs
+===================  =====  ======  ==========  ==========================
+
+A cluster thus holds 19 spares and one tie cell, 45 tied inputs and 9.5 um
+of row, which stand in four rows of about 2.4 um. A register of a fix that
+needs an enable holds its value through an AOI22 or OAI22 of the cluster,
+so the cluster has no clock gate. A spare clock gate would add a branch to
+the balanced tree whose insertion delay metal alone cannot adjust. The
+spare flop is the scan flop of the chains, so a fix can also link its
+registers into a chain in metal.
+
+15.3 Distance
+-------------
+
+A fix reaches its cluster over two wire legs, from the existing driver to
+a spare input and from the spare output to the existing load. The detour
+may take at most a tenth of the period at SS. A fix that needs more also
+needs logic or placement changes, which metal alone cannot give. The
+cluster distance is derived below, with the flow's signal wire (32.3
+ohm/um, 0.173 fF/um) and the x1 drive of a spare at SS (6.4 ps/fF, from
+the INVx1 table at 20 ps input slew).
+
+==============================================  ============================
+item                                            value
+==============================================  ============================
+detour budget                                   1,176 / 10 = 118 ps at SS
+spare gate, fanout of one                       about 25 ps
+left for two legs                               93 ps
+one leg of length d                             6.4 x 0.173 d + 0.5 x 0.0323
+                                                x 0.173 d\ :sup:`2` = 1.11 d
+                                                + 0.0028 d\ :sup:`2` ps
+two legs within 93 ps                           d = 38 um
+cluster half extent                             3 um
+distance rule                                   every logic cell has a
+                                                cluster centre within 35 um
+                                                (Manhattan)
+slew of an x1 spare over 35 um at SS            about 100 ps, within the
+                                                200 ps of the repair
+==============================================  ============================
+
+A fix register takes its clock from the nearest leaf clock net, which then
+drives up to 35 um more wire (about 6 fF). On a BUFx16f or ICGx8DC leaf
+that delays the leaf by a few ps and the spare flop by a few more, within
+the hold margin of the repair (section 10.3) and well within the setup
+budget.
+
+15.4 Pitch and count
+--------------------
+
+The cluster centres stand on a square grid of 30 um pitch, whose first
+point is half a pitch from the core's southwest corner. In the open, a
+point is then at most 30 um from a centre by Manhattan distance, which
+leaves 5 um of the rule for the shifts below. A grid point that falls in
+a keep-out moves to the nearest free point within its own pitch square,
+and a square without a free point has no cluster. On the trial placement
+of release 2.0's netlist this gives the figures listed below (run 15).
+
+=======================================  =====================================
+item                                     value
+=======================================  =====================================
+grid points on the core                  10 x 5 = 50
+clusters                                 42
+spares (19 a cluster)                    798
+tie cells                                42
+share of the instances                   about 2% of about 41,000, within 1
+                                         to 3%
+cell area                                about 105 um\ :sup:`2`, 1.4% of the
+                                         standard cells
+worst distance of a logic cell           33.2 um
+=======================================  =====================================
+
+The count follows from the distance rule and not from a share. A
+fix of a few gates uses one cluster, and neighbouring clusters leave room
+for a second fix nearby.
+
+15.5 Keep-outs
+--------------
+
+No cluster cell lies in the places listed below.
+
+======================  ======================================================
+keep-out                extent
+======================  ======================================================
+macro                   the macro, its 2 um halo and 3 um more
+narrow channel          free space under 20 um wide between two keep-outs or
+                        a keep-out and the core edge, in x or in y (the
+                        W2 to W3 gap, the stack gaps and the ring slave's gap
+                        between W4 and W5)
+clock spine             the south 4 um of the core, where the trunk's spine
+                        runs
+core edge               3 um from the core's other edges, beside the pins
+======================  ======================================================
+
+The follow and store channels, 30 um wide, are logic regions (section
+9.2) and hold clusters on the grid. The clock tree stage keeps the trunk's
+root, rib and tap buffers 3 um clear of every cluster, as it does for the
+macros, so no trunk cell stands beside or among the spares. The trunk's
+M6 and M7 wires may pass over a cluster. A fix connects its spares on M1
+to M5 and leaves those layers alone.
+
+15.6 Connection and names
+-------------------------
+
+Each cluster's spares are placed after global placement and before
+detailed placement, fixed and dont_touch (the flops from the end of the
+clock tree stage, since the tree builder stops on a dont_touch flop), and
+the other cells are legalized around them. Every spare input, the flops'
+D, SI, SE and CLK included, is on the cluster's tie net, which is
+dont_touch too. The outputs are unconnected. The spare flops are thus on
+no chain and no clock net, and the scan and clock checks count the chains'
+flops and the tree's sinks without them.
+
+Cells are named ``spare_<cluster>_<kind>_<n>``, the tie cell
+``spare_<cluster>_tie`` and its net ``spare_<cluster>_tie_net``, where
+``<cluster>`` is ``x<column>y<row>`` of the grid point (from 0 at the
+southwest) and ``<kind>`` the master's function name in lower case (for
+example ``spare_x04y02_nand2_1``). A script finds every spare by the
+``spare_`` prefix.
+
+15.7 Check
+----------
+
+A project script checks the placed and the routed database. It counts the
+spares by kind and cluster against section 15.2, and checks that every
+spare input is on its own cluster's tie net and every output unconnected,
+that no spare is on a chain or a clock net, that each spare is fixed and
+dont_touch, that no cluster cell is in a keep-out or beside a trunk cell,
+and the distance rule over every logic cell. The instance counts in the
+documents give the spares apart, so that they are never read as the
+block's size. The approved-list check counts them as it counts every cell.
+
+16. Releases
+============
+
+16.1 Releases 1.0 and 1.1
+-------------------------
+
+The routed block gave SIGNOFF PASS in func and shift in runs 06 to 08, and
+release 1.0 (commit b1ccf40, run 08) was rebuilt from a clean checkout.
+Release 1.1 adds the capture mode to the sign-off and takes the hold
+padding down at its causes (run 09): the SRAM clock pins are clocked ahead
+of the registers, scan links between leaf clusters take lockup latches,
+and hold is padded with the SRAM threshold flavour. It changes
+constraints, the layout scripts and the own checks, and the RTL and the
+testbench are unchanged. Release 1.1 was rebuilt from a clean checkout and
+gave SIGNOFF PASS in func, shift and capture with every own check passing
+(run 10).
+
+16.2 Release 1.2, the snapshot clear ECO
+----------------------------------------
+
+Release 1.2 (commit 5c5c807) added the clearing snapshot (interface
+specification, sections 6.1 and 8.1) as a functional ECO on the routed
+database of release 1.1. At that commit the RTL and bench changes are
+patches, which its ``make`` applies to a copy of the frozen sources.
+
+Change
+~~~~~~
 
 A SNAPSHOT write with data bit 0 set copies the six counters and, at the
 same edge, loads each counter with its events of that cycle. The RTL patch
@@ -1300,8 +1484,8 @@ snapshot copies (6 x 32)  cleared by the core reset (review finding E2)
 No flop is added or removed, so the scan chains, their order and the
 clock tree stay as they are.
 
-15.2 Method
------------
+Method
+~~~~~~
 
 The patched RTL is synthesized by the frozen design's script, libraries
 and constraints. ``flow/eco_cones.py`` compares the two synthesized
@@ -1339,8 +1523,8 @@ leaves, form the patch.
 The timing repair of the base flow (``flow/repair.tcl``) is a different
 stage, which repairs the routed database of the frozen design.
 
-15.3 Sign-off
--------------
+Sign-off
+~~~~~~~~
 
 The ECO has its own configuration, ``signoff/dfa_engine_eco.toml``, with
 the same locked limits, the patched RTL and bench, the ECO's synthesized
