@@ -21,8 +21,11 @@ pad cell) was reviewed before the flow changed, against the requirements,
 the specification and the planned change, and added C1 to C8. The clearing snapshot of release
 1.2, made as an ECO on the routed database of release 1.1, was reviewed
 against the requirements, the specification change, the RTL patch and the
-ECO plan before the ECO was run, and added E1 to E4. Each finding
-below gives
+ECO plan before the ECO was run, and added E1 to E4. The spare cells of
+release 2.0 were reviewed against the requirements, the spare plan of the
+specification (section 15) and the stepping plan before the spare scripts
+were fixed, with cases measured on a trial layout of the new netlist
+without spares, and added S1 to S9. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -382,3 +385,106 @@ The findings and their fixes are listed in the table below.
        RTL as an extra bench.
      - ``snapshot``, ``random``; sign-off ``bench``, ``coverage`` and
        ``mutants`` of the ECO configuration
+   * - S1
+     - The keep-outs of the first plan broke the distance rule. The
+       follow and store channels are 29.98 um between macros, 19.98 um
+       between the keep-outs, under the 20 um narrow-channel limit, so no
+       cluster stood in them: 29 clusters, 5,621 logic cells over 35 um,
+       the worst 95.3 um. With the channels allowed, the strip north of
+       the reach macro, the W4 to W5 gap and the strip beside the cache
+       banks still had 648 cells over 35 um.
+     - high
+     - A narrow channel is a gap under 8 um between two macro halos (the
+       W2 to W3 gap and the stack gaps). Clusters keep 3 um clear of the
+       halos. The plan then gives 42 clusters with every logic cell within
+       33.6 um on the placed design of release 2.0.
+     - spare check ``reach`` and ``keep-outs`` on the placed and routed
+       design, case ``far`` (three clusters removed)
+   * - S2
+     - The scan shift simulation's chain tracer requires every SDFH flop
+       on a chain, so the 84 tied spare flops stop it before it runs.
+     - high
+     - The tracer, the floorplan check and the chain reorder leave off the
+       chains only free spares, flops whose every input is on a spare tie
+       net, whatever their names. A spare that a fix wires in meets every
+       scan rule.
+     - ``make scan_sim`` on the placed and routed design, spare check
+       case ``chained``
+   * - S3
+     - The detour derivation took the spare gate at 20 ps input slew (25
+       ps). At the 100 ps slew after a leg the gate takes 33 ps (INVx1)
+       to 73 ps (XOR2x2), and the load cell is slower too. A placed timing
+       run with two 38 um legs gave a detour of 144 to 151 ps, against the
+       118 ps allowed. The first leg also delays the tapped driver's other
+       loads by up to 45 ps.
+     - high
+     - Section 15.3 derives the rule from the measured detour and the
+       other loads of the tapped net, with a budget of an eighth of the
+       period (147 ps at SS), and keeps 35 um. The repair stage reports
+       the endpoints whose setup slack is under the budget, where a fix
+       needs more than metal.
+     - two-leg timing of each spare kind (review measurement), report of
+       the endpoints under the budget on the routed design
+   * - S4
+     - A fix register was to take the nearest leaf clock net. 86% of the
+       flops are on gated leaves, whose enables are unrelated. Six of 36
+       cluster sites have no ungated leaf within 35 um (the worst 81.6
+       um). A stub on a BUFx4 leaf near the latest sink adds about 13 ps
+       against 3.7 ps of skew margin on the trial layout.
+     - high
+     - A fix register takes an ungated leaf of its own clock, or a gated
+       leaf of its own enable, chosen so that the leaf's arrival plus the
+       stub stays within the clock limits, and the fixed database's clock
+       check decides. The proposal to clock the spare flops in the base
+       layers was not taken: the spare flops stay off the tree, so that
+       the tree is balanced and signed off without them and they add no
+       clock load or power.
+     - own clock check on the fixed database (release 2.1), section 15.6
+       and integration notes, section 9; open until a fix is run
+   * - S5
+     - A fix register in the ring domain needs up to 300 ps of hold
+       padding for the ring clock's uncertainty, and a cluster's cells
+       give about 35 to 60 ps.
+     - moderate
+     - Section 15.1 takes ring-domain registers out of the scope of a
+       metal fix. Logic changes in the ring domain and registers of the
+       core side of the ring stay in scope.
+     - none, scope stated
+   * - S6
+     - The stepping plan reused the ECO scripts of release 1.2 for a
+       metal-only fix. Those remove fillers, add cells and pad hold, which
+       changes the base layers.
+     - moderate
+     - A metal-only fix is a stage of its own that only rewires spares
+       and routes, keeps every cell and filler, and is signed off with
+       its base layers and placement held against release 2.0. It reuses
+       the incremental routing with the clock nets held of the ECO stage.
+     - the configuration of the fix (release 2.1)
+   * - S7
+     - The spare check could not tell a used spare from a free one, so it
+       fails by construction once a fix uses one, and name-based scan
+       exclusions would let a used spare flop with wrong scan wiring pass.
+       Two fix flops on one chain break the rule of equal chains.
+     - moderate
+     - Spares are free when every input is on the tie net. The spare
+       check reads a list of used spares (empty in release 2.0), which
+       must not be free and need not be tied. Fix flops linked into the
+       chains go on two different chains.
+     - spare check cases ``untied`` and ``chained``, integration notes,
+       section 9
+   * - S8
+     - One cluster cannot rebuild an OA332x1, the netlist's second most
+       common gate, since that takes three three-input NORs.
+     - low
+     - Section 15.2 states that an OA332 or OA331 is rebuilt from two
+       clusters. The mix stays.
+     - none, stated
+   * - S9
+     - Clusters fixed before the tree stage push trunk taps of release 1.1
+       (tap 2_3 and tap 6_1 on the trial) away from their sink centres.
+     - low
+     - No change. The tap places follow the sinks of each netlist, and the
+       trunk's structure, cells and rule are those of release 1.1. The
+       taps are balanced in every run.
+     - spare check ``keep-outs`` (trunk cells clear of the clusters), own
+       clock check

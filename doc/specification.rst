@@ -1281,7 +1281,11 @@ The layout holds spare cells, so that a later fix of a few gates and up to
 two registers can be made in metal alone. A fix wires spares of one cluster
 into the logic it changes. Every base-layer shape and every other cell stay
 as they are. A fix can be made in any of the five units and at the east
-ports.
+ports. Registers of the ring domain are outside that scope, because a new
+ring register needs up to 300 ps of hold padding for the ring clock's
+uncertainty, and a cluster's cells give about 35 to 60 ps (design review,
+S5). Logic of the ring domain and registers of the ring's core side are
+within it.
 
 15.2 Cluster
 ------------
@@ -1313,47 +1317,56 @@ TIELOx1_ASAP7_75t_R  1      0       0.162       tie of the cluster's inputs
 ===================  =====  ======  ==========  ==========================
 
 A cluster thus holds 19 spares and one tie cell, 45 tied inputs and 9.5 um
-of row, which stand in four rows of about 2.4 um. A register of a fix that
-needs an enable holds its value through an AOI22 or OAI22 of the cluster,
-so the cluster has no clock gate. A spare clock gate would add a branch to
-the balanced tree whose insertion delay metal alone cannot adjust. The
-spare flop is the scan flop of the chains, so a fix can also link its
-registers into a chain in metal.
+of row, which stand in four rows in a box of 2.65 x 1.08 um. A register of
+a fix that needs an enable holds its value through an AOI22 or OAI22 of
+the cluster, so the cluster has no clock gate. A spare clock gate would
+add a branch to the balanced tree whose insertion delay metal alone cannot
+adjust. The spare flop is the scan flop of the chains, so a fix can also
+link its registers into a chain in metal. The netlist's OA332 and OA331
+gates take three three-input NORs each, so a fix that rebuilds one uses
+two clusters (design review, S8).
 
 15.3 Distance
 -------------
 
 A fix reaches its cluster over two wire legs, from the existing driver to
 a spare input and from the spare output to the existing load. The detour
-may take at most a tenth of the period at SS. A fix that needs more also
-needs logic or placement changes, which metal alone cannot give. The
-cluster distance is derived below, with the flow's signal wire (32.3
-ohm/um, 0.173 fF/um) and the x1 drive of a spare at SS (6.4 ps/fF, from
-the INVx1 table at 20 ps input slew).
+may take at most an eighth of the period at SS. A fix on a path with less
+setup slack than that also needs logic or placement changes, which metal
+alone cannot give. The repair stage lists those endpoints on each routed
+database (``reports/6_spare_budget.rpt``). The cluster distance is derived
+below from a placed timing run at SS with the flow's wire values, an INVx1
+driver and load, and each spare kind between them (design review, S3).
 
 ==============================================  ============================
 item                                            value
 ==============================================  ============================
-detour budget                                   1,176 / 10 = 118 ps at SS
-spare gate, fanout of one                       about 25 ps
-left for two legs                               93 ps
-one leg of length d                             6.4 x 0.173 d + 0.5 x 0.0323
-                                                x 0.173 d\ :sup:`2` = 1.11 d
-                                                + 0.0028 d\ :sup:`2` ps
-two legs within 93 ps                           d = 38 um
-cluster half extent                             3 um
+detour budget                                   1,176 / 8 = 147 ps at SS
+detour with two 28 um legs                      about 118 ps
+detour with two 38 um legs                      144 to 151 ps (INVx1 spare
+                                                the slowest)
+legs that fit 147 ps                            about 37 um
+cluster half extent                             about 1.5 um
 distance rule                                   every logic cell has a
                                                 cluster centre within 35 um
                                                 (Manhattan)
-slew of an x1 spare over 35 um at SS            about 100 ps, within the
-                                                200 ps of the repair
 ==============================================  ============================
 
-A fix register takes its clock from the nearest leaf clock net, which then
-drives up to 35 um more wire (about 6 fF). On a BUFx16f or ICGx8DC leaf
-that delays the leaf by a few ps and the spare flop by a few more, within
-the hold margin of the repair (section 10.3) and well within the setup
-budget.
+The spare gate takes 33 to 73 ps of the detour at the 100 ps slew that a
+leg gives it, and the first leg adds about 7 fF to the existing net, which
+delays the driver's other loads by up to 45 ps. The budget covers those
+loads too, since they lie on paths through the same driver. A BUFx2 of the
+cluster can drive a leg that must carry more.
+
+A fix register takes its clock from a leaf net of its own clock, either
+ungated or gated by the enable of the registers it joins, and never from
+a trunk net. A 35 um stub delays a BUFx4 leaf by about 8.5 ps at SS and
+the fix flop by about 4.6 ps more, which can exceed the skew margin of the
+latest leaves. The fix therefore takes a leaf whose arrival leaves that
+margin, and the clock check of the fixed database decides (design review,
+S4). The spare flops are not clocked in the base layers, so that the tree
+is balanced and signed off without them and they add no clock load or
+power.
 
 15.4 Pitch and count
 --------------------
@@ -1361,10 +1374,10 @@ budget.
 The cluster centres stand on a square grid of 30 um pitch, whose first
 point is half a pitch from the core's southwest corner. In the open, a
 point is then at most 30 um from a centre by Manhattan distance, which
-leaves 5 um of the rule for the shifts below. A grid point that falls in
-a keep-out moves to the nearest free point within its own pitch square,
-and a square without a free point has no cluster. On the trial placement
-of release 2.0's netlist this gives the figures listed below (run 15).
+leaves 5 um of the rule for the shifts below. A grid point whose cluster
+box would fall in a keep-out moves to the nearest free place within its
+own pitch square, and a square without a free place has no cluster. The
+figures are listed below (run 15).
 
 =======================================  =====================================
 item                                     value
@@ -1373,16 +1386,16 @@ grid points on the core                  10 x 5 = 50
 clusters                                 42
 spares (19 a cluster)                    798
 tie cells                                42
-share of the instances                   about 2% of about 41,000, within 1
-                                         to 3%
+share of the instances                   about 1.9% of about 41,700, within
+                                         1 to 3%
 cell area                                about 105 um\ :sup:`2`, 1.4% of the
                                          standard cells
-worst distance of a logic cell           33.2 um
+worst distance of a logic cell           33.4 um on the routed design
 =======================================  =====================================
 
-The count follows from the distance rule and not from a share. A
-fix of a few gates uses one cluster, and neighbouring clusters leave room
-for a second fix nearby.
+The count follows from the distance rule and not from a share. A fix of a
+few gates uses one cluster, and neighbouring clusters leave room for a
+second fix nearby.
 
 15.5 Keep-outs
 --------------
@@ -1393,52 +1406,71 @@ No cluster cell lies in the places listed below.
 keep-out                extent
 ======================  ======================================================
 macro                   the macro, its 2 um halo and 3 um more
-narrow channel          free space under 20 um wide between two keep-outs or
-                        a keep-out and the core edge, in x or in y (the
-                        W2 to W3 gap, the stack gaps and the ring slave's gap
-                        between W4 and W5)
+narrow channel          a gap under 8 um between the halos of two macros, in
+                        x or in y (the W2 to W3 gap and the stack gaps)
 clock spine             the south 4 um of the core, where the trunk's spine
                         runs
 core edge               3 um from the core's other edges, beside the pins
 ======================  ======================================================
 
-The follow and store channels, 30 um wide, are logic regions (section
-9.2) and hold clusters on the grid. The clock tree stage keeps the trunk's
-root, rib and tap buffers 3 um clear of every cluster, as it does for the
-macros, so no trunk cell stands beside or among the spares. The trunk's
-M6 and M7 wires may pass over a cluster. A fix connects its spares on M1
-to M5 and leaves those layers alone.
+The follow and store channels (26 um between halos) and the ring slave's
+gap between W4 and W5 (10 um between halos, with no macro pin facing it)
+are logic regions and hold clusters, because the distance rule fails
+without them (design review, S1). The strips north of the reach macro and
+east of the cache banks hold clusters for the same reason, the latter
+serving the east ports. The clock tree stage keeps the trunk's root, rib
+and tap buffers and the SRAM clock drivers 3 um clear of every cluster, as
+it does for the macros, so no trunk cell stands beside or among the
+spares. The trunk's M6 and M7 wires may pass over a cluster. A fix
+connects its spares on M2 to M5 and leaves those layers alone.
 
 15.6 Connection and names
 -------------------------
 
-Each cluster's spares are placed after global placement and before
+Each cluster's spares are placed after the chains are stitched and before
 detailed placement, fixed and dont_touch (the flops from the end of the
 clock tree stage, since the tree builder stops on a dont_touch flop), and
 the other cells are legalized around them. Every spare input, the flops'
 D, SI, SE and CLK included, is on the cluster's tie net, which is
-dont_touch too. The outputs are unconnected. The spare flops are thus on
-no chain and no clock net, and the scan and clock checks count the chains'
-flops and the tree's sinks without them.
+dont_touch too. The outputs are unconnected. A spare is free while every
+input is on its tie net. Only free spare flops stay off the chains, and
+the chain tracer, the floorplan check and the chain reorder leave them out
+by that connection and not by their names, so a spare that a fix wires in
+meets every scan rule. Fix flops linked into the chains go on two
+different chains, to keep the chains within one flop of each other.
 
 Cells are named ``spare_<cluster>_<kind>_<n>``, the tie cell
 ``spare_<cluster>_tie`` and its net ``spare_<cluster>_tie_net``, where
 ``<cluster>`` is ``x<column>y<row>`` of the grid point (from 0 at the
-southwest) and ``<kind>`` the master's function name in lower case (for
-example ``spare_x04y02_nand2_1``). A script finds every spare by the
-``spare_`` prefix.
+southwest) and ``<kind>`` the function name in lower case (for example
+``spare_x04y02_nand2_1``). A script finds every spare by the ``spare_``
+prefix.
 
 15.7 Check
 ----------
 
 A project script checks the placed and the routed database. It counts the
 spares by kind and cluster against section 15.2, and checks that every
-spare input is on its own cluster's tie net and every output unconnected,
-that no spare is on a chain or a clock net, that each spare is fixed and
-dont_touch, that no cluster cell is in a keep-out or beside a trunk cell,
-and the distance rule over every logic cell. The instance counts in the
-documents give the spares apart, so that they are never read as the
-block's size. The approved-list check counts them as it counts every cell.
+free spare input is on its own cluster's tie net and every output open,
+that no free spare is on a chain or a clock net, that each spare is fixed
+and dont_touch, that no cluster cell is in a keep-out or beside a trunk
+cell, and the distance rule over every logic cell. The layout settings
+list the spares that a fix has used, none in release 2.0. A used spare
+must not be free and meets the scan and clock rules as any cell does. The
+instance counts in the documents give the spares apart, so that they are
+never read as the block's size. The approved-list check counts them as it
+counts every cell.
+
+15.8 Metal-only fix
+-------------------
+
+A metal-only fix is a layout stage of its own. It takes the routed
+database of this release, rewires the spares that the fix uses, routes the
+changed nets incrementally with the clock nets held as in the ECO of
+release 1.2 (section 16.2), and writes the fixed database. It adds and
+removes no cell, moves none, keeps every filler and changes only wires and
+vias of M2 to M7. The fix is signed off with its placement, pins, outline
+and clock tree held against this release (design review, S6).
 
 16. Releases
 ============
