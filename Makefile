@@ -18,8 +18,7 @@ help:
 	@echo "make floorplan   floorplan, macros, pins, grid and scan flops"
 	@echo "make place       placement with scan chains and reports"
 	@echo "make function    sign-off of the RTL and bench (lock, design, bench, coverage, mutants)"
-	@echo "make eco_function  the same on the ECO's patched RTL and bench"
-	@echo "make eco_layout  ECO on the routed database to build/eco/layout/6_final.odb"
+	@echo "make eco_layout  ECO of the patches in eco/ on the routed database (build/eco/layout)"
 	@echo "make early       early sign-off of the placed layout"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make scan_sim    scan shift simulation through every chain"
@@ -27,9 +26,10 @@ help:
 	@echo "make checks      the project's own checks and their failing cases"
 	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
 	@echo "make gds         GDS of the routed design"
-	@echo "make signoff     full rebuild to GDS and the ECO, the sign-off command and the own checks on both"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and constraints of the ECO database in build/handoff"
+	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, constraints and spare list in build/handoff"
 	@echo "make final_picture  picture of the routed layout"
+	@echo "make spare_picture  picture of the routed layout with the spare clusters marked"
 	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
 	@echo "make model       cache protocol models (outside CI)"
 
@@ -50,13 +50,11 @@ endef
 RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
 
-# The frozen RTL, bench and constraints stay as they are, so that the
-# release 1.1 database can be rebuilt. The ECO's changes are patches,
-# applied to a copy of them.
+# An ECO on the routed database takes its RTL and bench changes as
+# patches in eco/, applied to a copy of the sources
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG   := signoff/dfa_engine_eco.toml
 
 
 # ------------------------------------------------------------------
@@ -88,9 +86,9 @@ include tools/sim.mk
 # Own checks
 # ------------------------------------------------------------------
 
-.PHONY: checks check_cells_tests floorplan_tests check_placed_cells
+.PHONY: checks check_cells_tests floorplan_tests check_placed_cells check_spares spare_tests
 checks: check_cells_tests floorplan_tests check_placed_cells check_floorplan \
-        equiv_tests scan_sim_tests reset_sim_tests
+        check_spares spare_tests equiv_tests scan_sim_tests reset_sim_tests
 
 check_cells_tests: $(APPROVED)
 	$(MAKE) -C tests/check_cells test
@@ -100,6 +98,13 @@ floorplan_tests: place
 
 check_placed_cells: place
 	tclsh scripts/check_cells.tcl -approved $(APPROVED) $(LAYOUT_DIR)/3_place.def
+
+check_spares: place flow/check_spares.tcl
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/check_spares.tcl > $(LAYOUT_DIR)/check_spares.log 2>&1; status=$$?; \
+	    grep -E '^(ok|MISS|check_spares)' $(LAYOUT_DIR)/check_spares.log; exit $$status
+
+spare_tests: place
+	$(MAKE) -C tests/spares test LAYOUT_TOOL=$(LAYOUT_TOOL)
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -131,12 +136,13 @@ $(GDS_FILE): $(LAYOUT_DIR)/6_final.odb flow/gds.py
 gds: $(GDS_FILE)
 
 # ------------------------------------------------------------------
-# Snapshot clear ECO
+# ECO sources
 # ------------------------------------------------------------------
 
 $(eval $(call content_stamp,eco_sources,$(RTL_FILES) tb/dfa_engine_tb.sv tb/dfa_reference.sv $(SDC_FILES) $(ECO_PATCHES)))
 
 $(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco_sources: eco/ holds no patch"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints $(ECO_SRC)/
@@ -145,47 +151,8 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
 	done
 	touch $@
 
-.PHONY: eco_sources eco_function eco_gds
+.PHONY: eco_sources
 eco_sources: $(ECO_SRC)/applied
-
-eco_function: $(ECO_SRC)/applied
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function
-
-ECO_GDS_FILE := $(ECO_LAYOUT_DIR)/6_final.gds
-
-$(ECO_GDS_FILE): $(ECO_LAYOUT_DIR)/6_final.odb flow/gds.py
-	APPROVED_DIR=$(abspath $(APPROVED_DIR)) $(PYTHON_EXE) flow/gds.py $(ECO_LAYOUT_DIR)/6_final.def $@ \
-	    > $(ECO_LAYOUT_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/6_gds.log; exit 1; }
-
-eco_gds: $(ECO_GDS_FILE)
-
-# The cells that the ECO swept stand in the configuration's [frozen]
-# except list. make eco_removed writes that list from the ECO stage's
-# report, and the sign-off run checks that it is still the same.
-ECO_REMOVED  := signoff/dfa_engine_eco_removed.toml
-
-define eco_removed_list
-	{ \
-	  echo "# ------------------------------------------------------------------"; \
-	  echo "# dfa_engine_eco_removed.toml"; \
-	  echo "# Cells removed by the ECO, written by make eco_removed"; \
-	  echo "# ------------------------------------------------------------------"; \
-	  echo; \
-	  echo "[frozen]"; \
-	  echo "except = ["; \
-	  sed 's/.*/    "&",/' $(ECO_LAYOUT_DIR)/reports/eco_removed_cells.txt; \
-	  echo "]"; \
-	} > $(1)
-endef
-
-.PHONY: eco_removed eco_removed_check
-eco_removed: eco_layout
-	$(call eco_removed_list,$(ECO_REMOVED))
-
-eco_removed_check: eco_layout
-	$(call eco_removed_list,$(ECO_DIR)/removed.toml)
-	@cmp -s $(ECO_DIR)/removed.toml $(ECO_REMOVED) \
-	    || { echo "eco_removed_check: the ECO removed other cells than $(ECO_REMOVED) lists"; exit 1; }
 
 # ------------------------------------------------------------------
 # Picture of the routed layout
@@ -195,14 +162,14 @@ eco_removed_check: eco_layout
 .PHONY: final_picture
 final_picture: $(LAYOUT_DIR)/6_final.png
 
-# doc/images/dfa_engine_eco_routed.png is a copy of this picture
-.PHONY: eco_picture
-eco_picture: $(ECO_LAYOUT_DIR)/6_final.png
+# doc/images/dfa_engine_spares.png is a copy of this picture, with the
+# spare clusters marked over the routed layout's M2 to M5
+.PHONY: spare_picture
+spare_picture: $(LAYOUT_DIR)/6_final_spares.png
 
-$(ECO_LAYOUT_DIR)/6_final.png: $(ECO_LAYOUT_DIR)/6_final.odb flow/picture.tcl
-	$(LAYOUT_ENV) RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) PICTURE_STAGE=6_final PICTURE_WIDTH=900 \
-	    QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/picture.tcl \
-	    > $(ECO_LAYOUT_DIR)/6_final_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/6_final_picture.log; exit 1; }
+$(LAYOUT_DIR)/6_final_spares.png: $(GDS_FILE) flow/spare_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py $(LAYOUT_DIR)/6_final.def $(GDS_FILE) $@ \
+	    > $(LAYOUT_DIR)/6_final_spares.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_spares.log; exit 1; }
 
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 	$(LAYOUT_ENV) PICTURE_STAGE=6_final PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
@@ -213,40 +180,34 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Everything that chip integration receives, from the routed ECO
-# database of the last make signoff: the database and GDS, abstract LEF,
-# Liberty and SPEF at SS and FF, netlist, constraints of every mode, the
-# approved-list script with the cells it removed, the sign-off reports and
-# own checks' results of the ECO and of the release 1.1 database it
-# started from, and a manifest of the commit, the runs and a checksum of
-# each file. A missing or empty item fails the target.
-HANDOFF_BASE_RUN ?= 13_release
-HANDOFF_ECO_RUN  ?= 13_release
+# Everything that chip integration receives, from the routed database of
+# the last make signoff: the database and GDS, abstract LEF, Liberty and
+# SPEF at SS and FF, netlist, constraints of every mode, the list of spare
+# cells, the approved-list script with the cells it removed, the sign-off
+# report, the own checks' results, and a manifest of the commit, the run
+# and a checksum of each file. A missing or empty item fails the target.
+HANDOFF_RUN   ?= 17_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \
                  dfa_engine_func.sdc dfa_engine_shift.sdc dfa_engine_capture.sdc \
-                 approved_cells.tcl removed_cells.txt \
-                 signoff_report.txt signoff_report.json own_checks.txt \
-                 base_signoff_report.txt base_own_checks.txt
+                 spare_cells.txt approved_cells.tcl removed_cells.txt \
+                 signoff_report.txt signoff_report.json own_checks.txt
 
 .PHONY: handoff
-handoff: eco_gds $(APPROVED)
-	@for file in $(BUILD)/signoff_eco_report.txt $(BUILD)/signoff_eco/report.json $(BUILD)/eco_own_checks.txt \
-	             $(BUILD)/signoff_report.txt $(BUILD)/own_checks.txt; do \
+handoff: gds $(APPROVED)
+	@for file in $(BUILD)/signoff_report.txt $(BUILD)/signoff/report.json $(BUILD)/own_checks.txt; do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) handoff_views $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
-	cp $(ECO_LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
-	cp $(ECO_LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
-	cp $(ECO_GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
+	$(MAKE) handoff_views
+	cp $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
+	cp $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
+	cp $(GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
 	cp scripts/approved_cells.tcl $(APPROVED_DIR)/removed_cells.txt $(HANDOFF_DIR)/
-	cp $(BUILD)/signoff_eco_report.txt $(HANDOFF_DIR)/signoff_report.txt
-	cp $(BUILD)/signoff_eco/report.json $(HANDOFF_DIR)/signoff_report.json
-	cp $(BUILD)/eco_own_checks.txt $(HANDOFF_DIR)/own_checks.txt
-	cp $(BUILD)/signoff_report.txt $(HANDOFF_DIR)/base_signoff_report.txt
-	cp $(BUILD)/own_checks.txt $(HANDOFF_DIR)/base_own_checks.txt
+	cp $(BUILD)/signoff_report.txt $(HANDOFF_DIR)/signoff_report.txt
+	cp $(BUILD)/signoff/report.json $(HANDOFF_DIR)/signoff_report.json
+	cp $(BUILD)/own_checks.txt $(HANDOFF_DIR)/own_checks.txt
 	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -255,10 +216,9 @@ handoff: eco_gds $(APPROVED)
 	cd $(HANDOFF_DIR) && { \
 	  echo "# dfa_engine hand-off, written by make handoff"; \
 	  echo "commit    $$commit"; \
-	  echo "base run  $(HANDOFF_BASE_RUN), release 1.1 database"; \
-	  echo "eco run   $(HANDOFF_ECO_RUN), snapshot clear ECO on that database"; \
-	  echo "verdict   base: $$(tail -1 base_signoff_report.txt)"; \
-	  echo "verdict   eco:  $$(tail -1 signoff_report.txt)"; \
+	  echo "run       $(HANDOFF_RUN)"; \
+	  echo "verdict   $$(tail -1 signoff_report.txt)"; \
+	  echo "spares    $$(grep -c '^spare_' spare_cells.txt) cells, tie cells included"; \
 	  echo "# sha256 and file"; \
 	  sha256sum $(HANDOFF_FILES); \
 	} > manifest.txt
@@ -269,33 +229,25 @@ handoff: eco_gds $(APPROVED)
 # ------------------------------------------------------------------
 
 # Every check of the sign-off command in every mode, then the project's
-# own checks of the routed design, first on the release 1.1 database and
-# then on the ECO database. A failed own check whose key stands in
+# own checks of the routed design. A failed own check whose key stands in
 # signoff/pending is reported and does not stop the target.
-OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan
+OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan spares
 
-# $(1) configuration, $(2) sign-off folder, $(3) report, $(4) prefix of
-# the own check targets and pending keys
-define signoff_level
-	signoff run $(1) --out $(BUILD)/$(2) | tee $(BUILD)/$(3) || status=1; \
-	rm -f $(BUILD)/$(4)own_checks.txt; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $(4)final_$$check > $(BUILD)/$(4)final_$$check.log 2>&1; then \
-	    result="own   $(4)$$check: PASS"; \
-	  elif grep -q "^$(4)$$check " signoff/pending; then \
-	    result="own   $(4)$$check: FAIL, listed as pending (log in $(BUILD)/$(4)final_$$check.log)"; \
-	  else \
-	    result="own   $(4)$$check: FAIL (log in $(BUILD)/$(4)final_$$check.log)"; status=1; \
-	  fi; \
-	  echo "$$result" | tee -a $(BUILD)/$(4)own_checks.txt; \
-	done
-endef
-
-.PHONY: signoff $(addprefix final_,$(OWN_CHECKS)) $(addprefix eco_final_,$(OWN_CHECKS))
-signoff: gds eco_gds eco_removed_check
+.PHONY: signoff $(addprefix final_,$(OWN_CHECKS))
+signoff: gds
 	@status=0; \
-	$(call signoff_level,$(CONFIG),signoff,signoff_report.txt,); \
-	$(call signoff_level,$(ECO_CONFIG),signoff_eco,signoff_eco_report.txt,eco_); \
+	signoff run $(CONFIG) --out $(BUILD)/signoff | tee $(BUILD)/signoff_report.txt || status=1; \
+	rm -f $(BUILD)/own_checks.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory final_$$check > $(BUILD)/final_$$check.log 2>&1; then \
+	    result="own   $$check: PASS"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    result="own   $$check: FAIL, listed as pending (log in $(BUILD)/final_$$check.log)"; \
+	  else \
+	    result="own   $$check: FAIL (log in $(BUILD)/final_$$check.log)"; status=1; \
+	  fi; \
+	  echo "$$result" | tee -a $(BUILD)/own_checks.txt; \
+	done; \
 	exit $$status
 
 final_scan_shift: route
@@ -314,26 +266,8 @@ final_clock_tree: route
 final_floorplan: route
 	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
 
-# The same checks on the ECO database and the patched sources. The
-# sub-makes take the ECO folders, and never remake the ECO database or
-# netlist with the rules of the frozen design.
-ECO_RTL      := $(ECO_SRC)/rtl/dfa_pkg.sv $(filter-out $(ECO_SRC)/rtl/dfa_pkg.sv,$(addprefix $(ECO_SRC)/,$(RTL_FILES)))
-ECO_KEEP     := -o $(ECO_LAYOUT_DIR)/6_final.odb -o $(ECO_SYNTH_NETLIST)
-
-eco_final_scan_shift: eco_layout
-	$(MAKE) scan_sim $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR) SCAN_STAGE=6_final SCAN_DIR=$(ECO_DIR)/scan_sim
-
-eco_final_reset_unknown: eco_synth
-	$(MAKE) reset_sim $(ECO_KEEP) SIM_RTL="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RESET_DIR=$(ECO_DIR)/reset_sim
-
-eco_final_approved_cells: eco_layout $(APPROVED)
-	tclsh scripts/check_cells.tcl -approved $(APPROVED) $(ECO_LAYOUT_DIR)/6_final.def
-
-eco_final_clock_tree: eco_layout
-	$(MAKE) check_clock $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_STAGE=6_final
-
-eco_final_floorplan: eco_layout
-	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(ECO_LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
+final_spares: route
+	$(LAYOUT_ENV) SPARE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb $(LAYOUT_TOOL) -exit flow/check_spares.tcl
 
 # ------------------------------------------------------------------
 # Cache protocol models, outside CI
@@ -348,4 +282,4 @@ model:
 # ------------------------------------------------------------------
 
 .PHONY: ci
-ci: function eco_function place early equiv scan_sim reset_sim checks
+ci: function place early equiv scan_sim reset_sim checks

@@ -405,9 +405,11 @@ proc chain_loads {net} {
     return $found
 }
 
+# Free spare flops are tied off and on no chain, and the spare check
+# counts them
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![is_free_spare $inst]} {
         incr scan_flops
     }
 }
@@ -560,7 +562,8 @@ if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
 }
 set unreached {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && ![dict exists $reached [$inst getName]]} {
+    if {[$inst findITerm SI] ne "NULL" && ![dict exists $reached [$inst getName]]
+            && ![is_free_spare $inst]} {
         lappend unreached [$inst getName]
     }
 }

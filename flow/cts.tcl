@@ -266,6 +266,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare clusters with the same clearance, so that no trunk cell stands
+# beside or among the spares
+set spare_boxes {}
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cluster [lindex [split [$inst getName] _] 1]
+    if {![dict exists $spare_boxes $cluster]} {
+        dict set spare_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $spare_boxes $cluster] x0 y0 x1 y1
+    dict set spare_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+dict for {cluster box} $spare_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend macro_boxes [list \
+        [expr {$x0 / double($dbu) - $trunk_macro_clear}] \
+        [expr {$y0 / double($dbu) - $trunk_macro_clear}] \
+        [expr {$x1 / double($dbu) + $trunk_macro_clear}] \
+        [expr {$y1 / double($dbu) + $trunk_macro_clear}]]
+}
+
 set core    [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
@@ -770,6 +795,21 @@ if {$clock_trunk} {
         assign_ndr -ndr $trunk_rule -net [$net getName]
     }
 }
+
+# ------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------
+
+# The tree builder stops on a dont_touch flop, so the spare flops are
+# held only once the tree is built
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "cts: $held spare flops set dont_touch"
 
 # ------------------------------------------------------------------
 # Results

@@ -39,6 +39,28 @@ if {$corner eq "constraints"} {
     write_sdc -mode capture $handoff_dir/${design}_capture.sdc
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     write_verilog $handoff_dir/$design.v
+
+    # Spare cells for the ECO team, lower left corners in um
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set spares [open $handoff_dir/spare_cells.txt w]
+    puts $spares "# spare cells of $design, written by make handoff"
+    puts $spares [format "# %-30s %-22s %9s %9s %-6s %s" name master x y orient cluster]
+    set count 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![regexp "^${spare_prefix}(x\[0-9\]+y\[0-9\]+)_" [$inst getName]]} {
+            continue
+        }
+        set cluster [lindex [split [$inst getName] _] 1]
+        lassign [$inst getLocation] x y
+        puts $spares [format "%-32s %-22s %9.3f %9.3f %-6s %s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $cluster]
+        incr count
+    }
+    close $spares
+    if {$count == 0} {
+        error "handoff: no spare cell in the database"
+    }
     puts "handoff: constraints, abstract and netlist in $handoff_dir"
     exit
 }

@@ -75,6 +75,14 @@ foreach inst [$block getInsts] {
 
 source $flow_dir/scan_stitch.tcl
 
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Placed after the chains are stitched, so that no spare joins one, and
+# fixed before legalization, which then places the logic around them
+source $flow_dir/spares.tcl
+
 write_db  $results_dir/3_1_global.odb
 write_def $results_dir/3_1_global.def
 

@@ -154,3 +154,18 @@ set timing_report $reports_dir/6_final_timing.rpt
 write_timing_report $timing_report
 report_clock_latency -digits 1 >> $timing_report
 report_design_area
+
+# Endpoints with less setup slack than the detour of a spare fix, where a
+# fix needs more than metal
+set short_paths [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $spare_detour_budget]
+set by_unit {}
+set channel [open $reports_dir/6_spare_budget.rpt w]
+puts $channel "# endpoints with setup slack under $spare_detour_budget ps"
+foreach path_end $short_paths {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    puts $channel [format "%8.1f  %s" [get_property $path_end slack] $endpoint]
+    dict incr by_unit [lindex [split $endpoint .] 0]
+}
+close $channel
+puts "repair: [llength $short_paths] endpoints under the spare detour budget of $spare_detour_budget ps, by unit {$by_unit}"

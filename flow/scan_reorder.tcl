@@ -212,7 +212,7 @@ foreach buffer [lreverse $removed] {
 }
 set scan_flop_count 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![is_free_spare $inst]} {
         incr scan_flop_count
     }
 }

@@ -177,6 +177,60 @@ set scan_lockup_cell       DLLx1_ASAP7_75t_R
 set scan_lockup_slack      [setting_from_env SCAN_LOCKUP_SLACK 10]
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Clusters on a square grid, so that every logic cell has one within the
+# reach in um by Manhattan distance, and their keep-outs
+set spare_pitch        30.0
+set spare_reach        35.0
+set spare_rows         4
+set spare_macro_clear  3.0
+set spare_channel_min  8.0
+set spare_spine_clear  4.0
+set spare_edge_clear   3.0
+set spare_prefix       spare_
+set spare_tie_master   TIELOx1_ASAP7_75t_R
+
+# Setup slack in ps at SS that a fix through a cluster may take
+set spare_detour_budget 147
+
+# Spares that a metal fix has wired in, by name, none in this stepping
+set spare_used         {}
+
+# A free spare holds every input on its cluster's tie net. Only free
+# spare flops stay off the chains, so a spare that a fix has wired in
+# meets every scan rule.
+proc is_free_spare {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![regexp {^spare_x[0-9]+y[0-9]+_tie_net$} [$net getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Kind, master and count of a cluster
+set spare_mix {
+    inv    INVx1_ASAP7_75t_R    3
+    buf    BUFx2_ASAP7_75t_R    2
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    nand3  NAND3x1_ASAP7_75t_R  1
+    nor3   NOR3x1_ASAP7_75t_R   1
+    aoi21  AOI21x1_ASAP7_75t_R  1
+    oai21  OAI21x1_ASAP7_75t_R  1
+    aoi22  AOI22x1_ASAP7_75t_R  1
+    oai22  OAI22x1_ASAP7_75t_R  1
+    xor2   XOR2x2_ASAP7_75t_R   1
+    xnor2  XNOR2x2_ASAP7_75t_R  1
+    dff    SDFHx1_ASAP7_75t_R   2
+}
+
+# ------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------
 

@@ -14,6 +14,8 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LOCKUP = re.compile(r"^DLL")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_TIE = re.compile(r"^spare_x[0-9]+y[0-9]+_tie_net$")
+SCAN_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 def fail(message):
@@ -198,7 +200,11 @@ def main():
     scan_flops = {inst for inst, master in masters.items() if SCAN_FLOP.match(master)}
     if len(on_chains) != len(set(on_chains)):
         fail("a flop lies on two chains")
-    missing = scan_flops - set(on_chains)
+    # A free spare flop holds every input on its cluster's tie net, and
+    # only such a flop may stay off the chains
+    free_spares = {inst for inst in scan_flops
+                   if all(SPARE_TIE.match(net_of.get((inst, pin), "")) for pin in SCAN_INPUTS)}
+    missing = scan_flops - free_spares - set(on_chains)
     if missing:
         fail(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
 
@@ -207,6 +213,7 @@ def main():
     for chain, (flops, parity) in enumerate(chains):
         print(f"chains: chain {chain}  {len(flops):5d} flops  "
               f"{'inverted' if parity else 'true'} at scan_out")
+    print(f"chains: {len(free_spares)} free spare flops off the chains")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,76 @@
+# ==================================================================
+# spare_picture.py
+# Picture of the routed layout with the spare clusters marked
+# ==================================================================
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def fail(message):
+    print(f"spare_picture: {message}")
+    sys.exit(1)
+
+
+if len(sys.argv) != 4:
+    fail("usage: spare_picture.py LAYOUT.def LAYOUT.gds OUTPUT.png")
+def_file, gds_file, picture = sys.argv[1:]
+
+# ------------------------------------------------------------------
+# Cluster boxes from the DEF
+# ------------------------------------------------------------------
+
+with open(def_file) as handle:
+    text = handle.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+place = re.compile(r"^\s*- spare_(x\d+y\d+)_\S+ \S+ .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", re.M)
+clusters = {}
+for match in place.finditer(text):
+    name, x, y = match.group(1), int(match.group(2)), int(match.group(3))
+    box = clusters.get(name, [x, y, x, y])
+    clusters[name] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+if not clusters:
+    fail(f"no spare cell in {def_file}")
+
+# ------------------------------------------------------------------
+# Layout and marker layer
+# ------------------------------------------------------------------
+
+view = lay.LayoutView()
+view.load_layout(gds_file, True)
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+scale = layout.dbu * units
+
+# The marker covers each cluster with 2 um round it, so that it shows at
+# the picture's scale
+marker = layout.layer(db.LayerInfo(1000, 0, "spares"))
+margin = 2 * units
+for x0, y0, x1, y1 in clusters.values():
+    top.shapes(marker).insert(db.Box(
+        round((x0 - margin) / scale), round((y0 - margin) / scale),
+        round((x1 + 1.5 * units + margin) / scale), round((y1 + 0.3 * units + margin) / scale)))
+
+view.add_missing_layers()
+iterator = view.begin_layers()
+while not iterator.at_end():
+    properties = iterator.current()
+    if properties.source_layer == 1000:
+        properties.fill_color = 0xff2020
+        properties.frame_color = 0xff2020
+        properties.dither_pattern = 0
+    elif properties.source_layer in (20, 30, 40, 50, 235):
+        properties.visible = True
+    else:
+        properties.visible = False
+    view.set_layer_properties(iterator, properties)
+    iterator.next()
+
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.save_image(picture, 1200, 620)
+print(f"spare_picture: {len(clusters)} clusters marked in {picture}")
