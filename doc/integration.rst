@@ -13,26 +13,29 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 1.2 run (runs/13) unless a
+figures in these notes come from the release 2.0 run (runs/17) unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
-Each release holds the database listed below. Release 1.2 is a functional
-ECO on the routed database of release 1.1, which ``make`` rebuilds as it
-was, so a top built on release 1.1 keeps its outline, pins, clock tree
-and cell places.
+Each release holds the database listed below. Release 2.0 is a new base
+stepping, so every layer is new. Its outline, pins, macro places, power
+grid and clocking are those of release 1.1, and a top built on release
+1.1 or 1.2 keeps its floorplan and pin connections, but takes the new
+views, since the cell places, the clock tree and the timing arcs differ.
 
 =======  ==========================  ==========================================
 release  database                    change
 =======  ==========================  ==========================================
 1.0      first signed-off layout     func and shift signed off (runs/08)
-1.1      ``build/layout/6_final``    capture mode, less hold padding (runs/10)
-1.2      ``build/eco/layout/         clearing snapshot, as an ECO on release
-         6_final``                   1.1's database (runs/12, runs/13)
+1.1      routed database             capture mode, less hold padding (runs/10)
+1.2      ECO database on 1.1         clearing snapshot, as an ECO on release
+                                     1.1's database (runs/12, runs/13)
+2.0      ``build/layout/6_final``    clearing snapshot in the RTL, spare cells
+                                     for metal-only fixes (runs/17)
 =======  ==========================  ==========================================
 
-``make handoff`` writes the views of the release 1.2 database, with the
-sign-off reports and own checks of both databases.
+``make handoff`` writes the views of the release 2.0 database, with its
+sign-off report and own checks.
 
 =====================  ===========================================================
 view                   file
@@ -47,12 +50,12 @@ constraints            ``dfa_engine_func.sdc``, ``dfa_engine_shift.sdc``,
                        ``dfa_engine_capture.sdc``
 approved cells         ``approved_cells.tcl`` and the cells it removed,
                        ``removed_cells.txt``
+spare cells            ``spare_cells.txt``: name, master, place, orientation
+                       and cluster of every spare and tie cell (section 9)
 sign-off               ``signoff_report.txt``, ``signoff_report.json``,
-                       ``own_checks.txt`` (ECO database),
-                       ``base_signoff_report.txt``, ``base_own_checks.txt``
-                       (release 1.1 database)
-manifest               ``manifest.txt``: commit, base and ECO runs, checksum
-                       of each file
+                       ``own_checks.txt``
+manifest               ``manifest.txt``: commit, run, verdict, spare count,
+                       checksum of each file
 =====================  ===========================================================
 
 2. Abstract
@@ -114,14 +117,14 @@ pin that the clock reaches in the mode.
 =========  =======  ======  =========  ==================
 clock      mode     corner  mean       range
 =========  =======  ======  =========  ==================
-core_clk   func     SS      271.6      250.4 to 321.1
-core_clk   func     FF      191.3      167.1 to 227.3
-core_clk   shift    SS      271.6      250.4 to 321.1
-core_clk   shift    FF      191.4      167.1 to 227.3
-core_clk   capture  SS      271.7      250.4 to 321.1
-core_clk   capture  FF      191.4      167.1 to 227.3
-ring_clk   func     SS      140.5      (ring registers)
-ring_clk   func     FF      77.9       (ring registers)
+core_clk   func     SS      280.2      254.3 to 332.5
+core_clk   func     FF      196.2      174.8 to 227.6
+core_clk   shift    SS      280.3      254.3 to 332.5
+core_clk   shift    FF      196.3      174.8 to 227.6
+core_clk   capture  SS      280.3      254.3 to 332.5
+core_clk   capture  FF      196.3      174.8 to 227.6
+ring_clk   func     SS      157.0      (ring registers)
+ring_clk   func     FF      85.9       (ring registers)
 =========  =======  ======  =========  ==================
 
 The top balances its own tree to the mean arrival of each clock. The
@@ -174,7 +177,7 @@ item                               value
 =================================  =================
 total power                        51.5 mW
 memories                           42.2 mW
-clock tree                         7.1 mW
+clock tree                         7.2 mW
 leakage                            1.3 mW
 static IR drop, worse rail         5.7 mV, 0.82%
 limit per rail                     2% (14 mV at 0.7 V)
@@ -228,14 +231,14 @@ the chain, and a command travels sixteen cycles to reach the master again.
 The ring ports are budgeted at 5 ns of the 10 ns period on each side, so the
 wire between two engines and the master has about 4.5 ns.
 
-Release 1.2 changes one register. A write to SNAPSHOT (0x0002) with data
-bit 0 set copies the six counters and restarts them from zero at the same
-edge, so that each such snapshot holds the counts since the clearing
-snapshot before it (interface specification, section 6.1). A write with
-bit 0 clear behaves as in release 1.1, which ignores the written data. A
-host that keeps an exact series of counts reads a register of the node
-after each clearing snapshot and resets the ring only once that read has
-returned a response (section 8.1).
+A write to SNAPSHOT (0x0002) with data bit 0 set copies the six counters
+and restarts them from zero at the same edge, so that each such snapshot
+holds the counts since the clearing snapshot before it (interface
+specification, section 6.1). A write with bit 0 clear copies them and
+lets them run on, as release 1.1 did for every write. A host that keeps
+an exact series of counts reads a register of the node after each
+clearing snapshot and resets the ring only once that read has returned a
+response (section 8.1). Releases 1.2 and 2.0 behave alike here.
 
 8. Test
 =======
@@ -265,7 +268,7 @@ until one period after it (dfa_engine interface, section 9).
 The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Every flop
 inverts, so a chain of odd length returns the complement of the bits
 shifted in. Where a chain passes between leaf clusters of the clock tree,
-a lockup latch (415 in all, named ``scan_lockup_*``) may sit between two
+a lockup latch (408 in all, named ``scan_lockup_*``) may sit between two
 flops. It adds no shift cycle. The chains and their lengths are listed
 below.
 
@@ -276,13 +279,76 @@ chain  flops   ``scan_out`` gives
 6-7    1,284   the bits shifted in
 =====  ======  =====================
 
-The twelve flops of the six reset synchronizers are not on the chains, and
-the memories are not scanned. Shift and capture are signed off at 100 MHz
+The twelve flops of the six reset synchronizers and the 84 spare flops are
+not on the chains, and the memories are not scanned. Shift and capture are signed off at 100 MHz
 in both corners. Capture at 850 MHz (launch and capture at speed) was
 not constrained or run.
 
-9. Not run or not checked
-=========================
+9. Spare cells and metal-only fixes
+===================================
+
+The block holds 42 identical clusters of spare cells for a later fix in
+metal alone (specification, section 15). Each cluster holds the cells
+listed below, all RVT, with every input on the cluster's tie cell and
+every output open.
+
+=========================================================  =====
+cells                                                      count
+=========================================================  =====
+INVx1                                                      3
+BUFx2, NAND2x1, NOR2x1, SDFHx1                             2 each
+NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,       1 each
+XOR2x2, XNOR2x2
+TIELOx1 (tie of the cluster's inputs)                      1
+=========================================================  =====
+
+The clusters stand on a 30 um grid over the standard-cell area, out of
+the macro halos and 3 um beyond them, the narrow gaps between macros, the
+clock spine strip and the core edges. Every logic cell has a cluster
+centre within 35 um by Manhattan distance. ``spare_cells.txt`` in the
+hand-off lists every spare with its master, its lower left corner in um,
+its orientation and its cluster. The cells are named
+``spare_<cluster>_<kind>_<n>``, the tie cell ``spare_<cluster>_tie`` and
+its net ``spare_<cluster>_tie_net``.
+
+A metal-only fix keeps to the rules below.
+
+1. Use the cluster nearest the changed logic, and a neighbouring one for
+   a second fix. The spares are fixed and dont_touch, and so is the tie
+   net: take dont_touch off the spares used and the tie net for the edit,
+   and put it back after.
+2. Take each used input off the tie net and connect it. Unused inputs
+   stay on the tie net, and unused outputs stay open.
+3. No cell moves or changes master, and no cell is added or removed, so
+   every base-layer shape stays. Only wires and vias of M2 to M7 change,
+   and the fillers stay.
+4. The detour through a cluster, both wire legs and the spare gate, may
+   take at most 147 ps of setup slack at SS, which the 35 um rule allows
+   for x1 cells (specification, section 15.3). The first leg also delays
+   the other loads of the tapped driver. The repair stage's report
+   ``6_spare_budget.rpt`` lists the endpoints with less slack, where a
+   fix needs more than metal. Use a BUFx2 of the cluster for a leg that
+   must drive more.
+5. A spare flop takes its clock from a leaf net of its own clock, ungated
+   or gated by the enable of the registers it joins, never from a trunk
+   net. The skew at SS is 78.2 ps against 80, so a fix register near the
+   latest sinks takes an earlier leaf, and the clock check of the fixed
+   database decides. Registers of the ring domain are outside the scope
+   of a metal fix, since they need more hold padding than a cluster
+   holds.
+6. With SE and SI left on the tie net a used spare flop is a register
+   outside the chains, which pattern generation must treat as non-scan. A
+   fix may link it into a chain (SE from the ``scan_en`` tree, SI and QN
+   in the chain). Two fix flops then go on two different chains, which
+   changes those chains' lengths and the scan files.
+7. The layout settings list the spares that the fix uses, so that the
+   spare check holds the rest to their ties. The fixed database is signed
+   off again in full, with its placement, pins and clock tree checked
+   unchanged against this release, and the fix's RTL checked for
+   equivalence with the netlist.
+
+10. Not run or not checked
+==========================
 
 - Capture at 850 MHz, and any test beyond the scan shift simulation
   through every chain. No pattern generation or fault coverage was run.
@@ -297,6 +363,9 @@ not constrained or run.
 - Timing of the block together with the top, with the top's parasitics
   over the block's pins.
 - A core reset pulse shorter than the path from the reset synchronizer to
-  the counters' clock gates, which the ECO's clear of the snapshot copies
-  answers, was argued from the timing report and not simulated with
-  delays.
+  the counters' clock gates, which the clear of the snapshot copies by the
+  core reset answers, was argued from the timing report and not simulated
+  with delays.
+- A fix through the spares. None was made, routed or timed on this
+  database, and the rules of section 9 rest on the specification's
+  derivation (section 15.3) and the design review's timing run.

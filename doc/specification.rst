@@ -33,8 +33,9 @@ multiple of 32 comes from. The ring refuses FOLLOW rows at or above
 other choice. The hit throughput does not depend on it.
 
 The block is hardened flat as one level, ``dfa_engine``, on ASAP7 with the
-approved cell list of section 11. The routed block holds 40,920 instances
-without taps and fill and ten SRAM macros (section 9.1). Port behaviour,
+approved cell list of section 11. The routed block of release 2.0 holds
+41,706 instances without taps, fill and spare cells, 840 spare and tie
+cells (section 15) and ten SRAM macros (section 9.1). Port behaviour,
 the ring protocol, the address map and the resets as seen at the ports are
 given in the interface specification (dfa_engine interface) and are not
 repeated here.
@@ -778,20 +779,23 @@ holds the core to 289.980 x 144.990 um.
 
 The first estimate of 48,000 instances was high. With ``NFA_STATES`` at
 its largest value of 256 the synthesized netlist has 28,867 cells, and the
-routed block has the instances listed below (runs 07 and 10). The logic
-with its repair buffers is 34,542 instances in release 1.1, about 28% below
-the estimate, and the outline, which was derived from the netlist and not
-from the estimate, is not affected.
+routed block has the instances listed below (runs 07, 10 and 17). The
+logic with its repair buffers is 34,542 instances in release 1.1, about
+28% below the estimate, and the outline, which was derived from the
+netlist and not from the estimate, is not affected. In release 2.0 the
+logic and the clock tree are counted together.
 
-=================================  =========  =========
-instances, taps and fill apart     run 07     run 10
-=================================  =========  =========
-logic, with setup and slew repair  34,497     34,542
-clock tree                         908        961
-hold padding (section 10.3)        7,505      5,002
-lockup latches (section 12)        0          415
-total                              42,910     40,920
-=================================  =========  =========
+=================================  =========  =========  =========
+instances, taps and fill apart     run 07     run 10     run 17
+=================================  =========  =========  =========
+logic, with setup and slew repair  34,497     34,542     36,754
+clock tree                         908        961        (with logic)
+hold padding (section 10.3)        7,505      5,002      4,544
+lockup latches (section 12)        0          415        408
+total without spares               42,910     40,920     41,706
+spare and tie cells (section 15)   0          0          840
+total                              42,910     40,920     42,546
+=================================  =========  =========  =========
 
 9.2 Regions
 -----------
@@ -885,8 +889,10 @@ rib ahead of the taps and their delay chains, and the clock tree stage
 delays it in steps of BUFx2_ASAP7_75t_L to 65 ps at SS, estimated, before
 the latest register tap. One cache bank, fed from the hit region's rib,
 is reached later than that aim. The skew over every sink then runs from
-the earliest SRAM to the latest register. In the release (run 10) it is
-70.9 ps at SS (249.1 to 320.1 ps) and 59.4 ps at FF (167.1 to 226.5 ps).
+the earliest SRAM to the latest register. In release 1.1 (run 10) it is
+70.9 ps at SS (249.1 to 320.1 ps) and 59.4 ps at FF (167.1 to 226.5 ps),
+and in release 2.0 (run 17) 78.2 ps at SS (254.3 to 332.5 ps) and 52.8 ps
+at FF (174.8 to 227.6 ps), 1.8 ps within the limit at SS.
 Moving the SRAM clock earlier shortens the time of every path into an
 SRAM and lengthens that of every path out of it.
 
@@ -902,8 +908,9 @@ buffers under its root, and the tap is balanced in shift against the
 register taps. The ring registers are then clocked at most 323.2 ps after
 the pin at SS, 9 ps after the latest core register (314.2 ps), and the
 skew over all sinks in shift is 64.6 ps (run 07). Fed from a register
-tap, as in run 06, they came at about 454 ps. In the release (run 10) the
-latest sink in shift and capture is a core register, at 320.1 ps.
+tap, as in run 06, they came at about 454 ps. In releases 1.1 and 2.0 the
+latest sink in shift and capture is a core register (320.1 ps in run 10,
+332.5 ps in run 17).
 
 9.6 Power grid
 --------------
@@ -1023,23 +1030,24 @@ dropped for paths between registers, because ``scan_en`` holds every
 scan flop on D (section 12). The ring's scan paths would otherwise take
 the 300 ps uncertainty as well, about 1,800 buffers in run 06.
 
-The padding of the release (run 10) and the budget of the layout
-settings are listed below. The budget is the ring share at its ceiling
+The padding of releases 1.1 (run 10) and 2.0 (run 17) and the budget of
+the layout settings are listed below. The budget is the ring share at its ceiling
 and the other classes as measured, rounded up. Hold repair stops just
 past it, and a stage that would pass it fails.
 
-=============================  ========  ==========  ======================
-class                          run 07    run 10      basis of the budget
-=============================  ========  ==========  ======================
-ring registers and ports       3,702     3,204       at most 3,770, derived
-SRAM inputs                    2,592     1,294       measured
-scan paths                     878       202         measured
-core ports                     264       233         measured
-core registers and crossings   69        69          measured
-total                          7,505     5,002       budget 5,600
-=============================  ========  ==========  ======================
+=============================  ========  ==========  ======  ======================
+class                          run 07    run 10      run 17  basis of the budget
+=============================  ========  ==========  ======  ======================
+ring registers and ports       3,702     3,204       3,144   at most 3,770, derived
+SRAM inputs                    2,592     1,294       878     measured
+scan paths                     878       202         180     measured
+core ports                     264       233         263     measured
+core registers and crossings   69        69          79      measured
+total                          7,505     5,002       4,544   budget 5,600
+=============================  ========  ==========  ======  ======================
 
-Run 10 also holds 415 lockup latches, which are not counted as padding.
+Runs 10 and 17 also hold 415 and 408 lockup latches, which are not counted
+as padding.
 
 10.4 Paths to watch
 -------------------
@@ -1268,8 +1276,10 @@ stepping. It takes the clearing snapshot of release 1.2 into the RTL
 (``ring_control.sv``, section 8.3), since the new stepping takes every
 layer again and the change was released as an ECO, and it adds the spare
 cells of section 15. The outline, the pins, the macro places, the power
-grid and the clocking of release 1.1 stay. Section 16 gives the earlier
-releases.
+grid and the clocking of release 1.1 stay. Release 2.0 (commit 6bf0f3b)
+was rebuilt from a clean checkout and gave SIGNOFF PASS in func, shift and
+capture at SS and FF, with every own check passing, the spare check among
+them (run 17). Section 16 gives the earlier releases.
 
 15. Spare cells
 ===============

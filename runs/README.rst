@@ -31,16 +31,31 @@ record                  commit   stage      WNS     TNS      hold  overflow  DRC
 ``11_eco_patch``        650c5d1  synthesis  n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``12_eco``              5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
 ``13_release``          5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
+``14_base_netlist``     9ad260f  routing    +46.4   0        +8.0  0         n/a  n/a       41593
+``15_spares``           ecc71ae  routing    +110.5  0        +8.6  0         n/a  n/a       42546
+``16_mutant_seeds``     9ad260f  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``17_release``          6bf0f3b  sign-off   +110.5  0        +8.6  0         0    7596      42546
 ======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
 and FF with extracted wires, and the instance count leaves out taps and
-fill. ``runs/signoff.csv`` is written by ``signoff run --record`` and
+fill. Overflow counts the gcell edges short of tracks at the end of
+global routing. The global router also reports some 42 to 58 tracks over
+their edges' capacity in those runs, one a gcell edge, which detailed
+routing resolves (0 violations). ``runs/signoff.csv`` is written by ``signoff run --record`` and
 holds the main figures of the last recorded run, which the sign-off
 command's ``record`` check compares with each new run.
 
-Runs 12 and 13 give the figures of the ECO database, whose sign-off
-configuration is ``signoff/dfa_engine_eco.toml``. The release 1.1
-database, which run 13 rebuilt and signed off first, keeps the figures of
-run 10. ``runs/signoff.csv`` holds one set of rows for each configuration,
-under its name.
+Runs 12 and 13 give the figures of the ECO database of release 1.2,
+whose sign-off configuration ``signoff/dfa_engine_eco.toml`` stands at
+its commit. The release 1.1 database, which run 13 rebuilt and signed off
+first, keeps the figures of run 10. ``runs/signoff.csv`` holds one set of
+rows for each configuration, under its name, and the rows of
+``dfa_engine-eco`` are those of release 1.2.
+
+From run 14 on the design is the new base stepping of release 2.0. Runs
+14 and 15 were timed with ``--only slack,electrical``, so their slacks are
+the sign-off command's and the other columns that it did not measure are
+n/a. Their instance counts are the placed cells without taps and fill,
+and from run 15 on they hold the 840 spare and tie cells, as does the
+area of run 17 (107.8 um2 of it). Run 16 ran the mutant check alone.
