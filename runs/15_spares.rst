@@ -3,9 +3,9 @@
 .. Spare clusters placed and routed with the new netlist
 .. ==================================================================
 
-==============================
+===============================
 15 Spare clusters in the layout
-==============================
+===============================
 
 1. Run
 ======
@@ -25,16 +25,16 @@ keep-outs of design review S1.
 The trials of the grid on run 14's placement are listed below. The
 distances are from every logic cell to the nearest cluster centre.
 
-=======================================  ========  =====================
-keep-outs                                clusters  worst distance
-=======================================  ========  =====================
-halo + 3 um, channel under 20 um between 29        95.3 um (review S1)
+==========================================  ========  ==========================
+keep-outs                                   clusters  worst distance
+==========================================  ========  ==========================
+halo + 3 um, channel under 20 um between    29        95.3 um (review S1)
 keep-outs
-halo + 3 um, channel under 20 um between 40        49.5 um, 179 cells
-halos                                              over 35 um
-halo + 3 um, channel under 8 um between  42        33.5 um
+halo + 3 um, channel under 20 um between    40        49.5 um, 179 cells over
+halos                                                 35 um
+halo + 3 um, channel under 8 um between     42        33.5 um
 halos
-=======================================  ========  =====================
+==========================================  ========  ==========================
 
 With the channel rule of the first plan, the follow and store channels
 (19.98 um between keep-outs) had no cluster. Measured between halos they
