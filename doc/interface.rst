@@ -244,7 +244,8 @@ a read of a write-only address and a write of a read-only one give error 3.
 =================  ==========  ======  =======================================
 address            name        access  content
 =================  ==========  ======  =======================================
-0x0000             CONTROL     RW      bit 0 enable; other bits read 0
+0x0000             CONTROL     RW      bit 0 enable, bit 1 bypass; other
+                                       bits read 0
 0x0001             STATUS      RO      bit 0 enable, bit 1 idle
 0x0002             SNAPSHOT    WO      copies the six counters; bit 0 = 1
                                        also restarts them from zero
@@ -321,6 +322,66 @@ clears the transition cache, starts a new epoch with no held states, and
 closes the flow of every context. Writing enable = 1 while it is already 1
 and writing enable = 0 are always accepted.
 
+6.4 Cache bypass
+----------------
+
+Bit 1 of CONTROL, ``bypass``, keeps miss results out of the transition
+cache. While it is set, each miss is carried out as usual, its state and
+records included, and its fill runs with the same cycles and ends with
+``fill_done`` (specification, section 4.5), but neither the cache word nor
+the way's valid flop is written. Lookups still read the cache, so entries
+written before the bit was set still hit. A host that writes enable and
+bypass together in one write that sets enable from 0 to 1 therefore runs
+the engine with an empty cache and every lookup a miss. The bit lets
+software tell a fault of the cache memories apart from one of the subset
+construction, since the bypassed engine gives its states without them.
+
+A CONTROL write that is carried out loads both bits at one core clock
+edge. A refused write (error 5) changes neither. A core reset clears the
+bit, and a ring reset alone keeps it, as it keeps the enable bit. Bits 31:2
+of CONTROL read 0. A block without bypass reads bit 1 as 0 whatever was
+written, so a host can find out whether the bit exists by setting it and
+reading it back.
+
+The cases listed below state what a bypass write meets.
+
+=======================================  ====================================
+case                                     outcome
+=======================================  ====================================
+bypass set or cleared while enable is    takes effect at the edge at which
+1 and traffic runs                       the write is carried out; no byte,
+                                         state or record changes
+a fill under way as bypass is set or     the fill is written when bypass is
+cleared                                  clear in its write cycle (S + 3),
+                                         else it is not; ``fill_done``
+                                         pulses in both cases and the next
+                                         miss is not held; order free
+an epoch flush under bypass              runs as without bypass, clears the
+                                         valid flops and counts one flush
+bypass with enable set from 0 to 1       every lookup misses until bypass is
+in the same write                        cleared
+a core reset with bypass set             bypass reads 0 after the reset
+a ring reset with bypass set             bypass keeps its value
+=======================================  ====================================
+
+The counters count as they do without bypass. The bytes counter counts
+every byte looked up, and each lookup counts as a hit or a miss. On an
+engine enabled with bypass the hits counter stays at 0 and the misses
+counter equals the bytes counter. Flushes come from the allocator alone
+(specification, section 5.5), so a bypassed engine flushes when the last
+free id of an epoch is handed out, as without bypass. Its misses look up
+again transitions that the cache would have served, and a set that is
+still in its bucket keeps its id, so the flushes counter can be compared
+with that of the same traffic without bypass only as far as the buckets
+hold every set.
+
+Every byte of a bypassed engine is a miss, and the miss engine takes the
+misses one at a time. A miss completes within 16 + A core cycles, where A
+is the number of NFA states active in its current set, so the engine takes
+at least one byte every 16 + A cycles. At 850.3 MHz that is at least
+8 x 850.3 / (16 + A) Mb/s, for example 283 Mb/s at A = 8 and 25 Mb/s at
+A = 256, against 6.80 Gb/s on a warm cache.
+
 7. Resets
 =========
 
@@ -335,7 +396,8 @@ moment a reset is asserted, its domain's valid and ready outputs are low.
 --------------------
 
 A core reset clears every context, the context buffers, the cache and all
-counters, clears the class map and accept mask, and clears the enable bit.
+counters, clears the class map and accept mask, and clears the enable and
+bypass bits.
 The contents of FOLLOW, REACH and START_SET are undefined after a core
 reset, because a reset that lands between two edges can corrupt a memory
 write in progress. The host must load every table again before it sets
@@ -355,10 +417,10 @@ the ring side sees the reset is answered by error 2. A pulse on
 
 A ring reset clears the ring side: ``ring_out_valid`` falls at once, and a
 command in progress is abandoned without an answer. Payload and match
-traffic go on, and the tables, enable bit and counters keep their values. The
-first flit taken after a ring reset is the one at the third rising
-``ring_clk`` edge after ``ring_rst_n`` rises. A pulse on ``ring_rst_n`` of
-any width is seen by the core side's crossing logic.
+traffic go on, and the tables, the enable and bypass bits and the counters
+keep their values. The first flit taken after a ring reset is the one at the
+third rising ``ring_clk`` edge after ``ring_rst_n`` rises. A pulse on
+``ring_rst_n`` of any width is seen by the core side's crossing logic.
 
 8. Requests that meet
 =====================

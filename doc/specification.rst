@@ -1590,3 +1590,105 @@ nets_rerouted     3,500      (836 + 227 + 390) nets x 1.2, doubled for
 
 The frozen bench still passes on the patched RTL, since it writes SNAPSHOT
 with data 0, and runs as an extra bench of the ECO configuration.
+
+16.3 Release 2.1, the cache bypass fix
+--------------------------------------
+
+Release 2.1 adds the cache bypass bit (interface specification, section
+6.4) as a metal-only fix on the routed database of release 2.0, through
+its spare cells. At its commit the RTL and bench changes are patches in
+``eco/``, which ``make`` applies to a copy of the sources, so that the
+database of release 2.0 is rebuilt unchanged.
+
+Change
+~~~~~~
+
+The RTL patch adds one register and gates the fill's write, as listed
+below.
+
+===========================  ================================================
+item                         change
+===========================  ================================================
+``u_ring.u_control.bypass``  new register, loaded from command data bit 1
+                             by every CONTROL write that is carried out,
+                             cleared by the core reset
+answer word bit 1            CONTROL reads return ``bypass`` in bit 1
+``u_lookup`` fill write      the cache banks' write enable and the set of
+                             the way's valid flop take the fill's write
+                             cycle only while ``bypass`` is 0
+===========================  ================================================
+
+``fill_done`` still pulses in the fill's write cycle, and the fill's
+read, modify and write cycles and its issue slots are unchanged, so the
+insert unit's handshake and the flush's wait for a pending fill stay as
+they are. The bypass register is written by the same select as the
+enable bit and loads the qualified command data, so the command crossing
+keeps its structure.
+
+Mapping
+~~~~~~~
+
+The patched RTL is synthesized by the script of release 2.0, and
+``flow/eco_cones.py`` lists the register inputs that differ from release
+2.0's netlist. The fix is then drawn by hand onto the routed netlist of
+release 2.0, in ``eco/bypass_fix.tcl``, since synthesis restructures the
+decoders and only a few nets carry the change. In that netlist the fill's
+write register reaches the bank write enables through three inverters and
+a buffer, and reaches the 1,024 valid flops through five decoder gates,
+each of which feeds valid flops alone. Every other load of that register
+(the fill's busy term, the insert unit's handshake and the scan link)
+keeps it.
+
+=============================  ==========================================
+spares                         function
+=============================  ==========================================
+one SDFHx1                     the bypass register
+AOI22, NAND2, INV              its next state, reset ANDed in, with the
+                               hold loop through the AOI22
+NAND2, NOR3, INV, NOR2         a CONTROL read term that ORs ``bypass`` into
+                               the answer register's bit 1
+NAND2, INV                     the gated write enable in both polarities,
+                               for the bank enables' buffer and the five
+                               decoder gates
+=============================  ==========================================
+
+The register and the first seven gates come from cluster x06y02 (about
+12 um from the ring control logic that they join), and the gated write
+from cluster x07y03 (about 6 um from the fill logic). Equivalence of the
+fixed netlist with the resynthesized RTL proves the mapping.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The bypass register takes its clock from the ungated leaf of the ring
+control's handshake registers, whose sinks arrive at about 232 ps at SS,
+in the middle of the 158 to 313 ps of the core's register sinks, so the
+added load moves no extreme of the skew. It is linked in metal into chain
+6 (1,284 flops), between two neighbouring flops of that chain, which then
+holds 1,285 like six others, and its scan enable comes from the enable net
+of the nearest scan flops. The fixed database's clock check in every mode
+and corner and the scan shift simulation decide.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/spare_fix.tcl`` reads the routed database of release 2.0,
+moves the used spares' inputs from their tie nets to the nets of the
+mapping, destroys the wires of every net whose pins changed, and routes
+those nets alone between M2 and M5 while every other net is held as a
+special net, so that its wires are obstacles and are not taken up. It
+then writes the fixed database through the same end sequence as the
+repair stage. Cells, fillers and places are not touched. The fix changes
+wires of M2 to M5 and vias V1 to V4, and holds M1, M6 to M9 and their
+vias, and every base layer.
+
+Sign-off
+~~~~~~~~
+
+The fix has its own configuration, ``signoff/dfa_engine_fix.toml``, with
+the locked limits, the patched RTL and bench, and the resynthesized
+netlist as ``files.synth``. Its ``[frozen]`` table starts from release
+2.0's routed DEF and keeps base layers, ports, pins, pin order, outline,
+placement and clock tree, with the bypass register's clock pin as the one
+exception. The goals are no cell added, removed, moved or resized, and a
+bound on rerouted nets derived from the mapping.
