@@ -5,6 +5,7 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/timing.tcl
+source $flow_dir/final_database.tcl
 set_thread_count $thread_count
 file mkdir $results_dir $reports_dir
 
@@ -480,29 +481,8 @@ for {set round 1} {$round <= 3 && ($worst_setup < 0 || $worst_hold < 0)} {incr r
 }
 
 # ------------------------------------------------------------------
-# Fillers and supplies
+# Fill, final database and reports
 # ------------------------------------------------------------------
 
-filler_placement $filler_cells
+write_final_database
 moved_cells final
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-write_db  $results_dir/6_final.odb
-write_def $results_dir/6_final.def
-
-# ------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------
-
-set spef_file $results_dir/6_final.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
-read_spef $spef_file
-
-set timing_report $reports_dir/6_final_timing.rpt
-write_timing_report $timing_report
-report_clock_latency -digits 1 >> $timing_report
-report_design_area
