@@ -5,6 +5,7 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 source $flow_dir/macro_roles.tcl
+source $flow_dir/scan_trace.tcl
 
 set floorplan_def [setting_from_env FLOORPLAN_DEF $results_dir/2_floorplan.def]
 set placed_def    [setting_from_env PLACED_DEF    $results_dir/3_place.def]
@@ -346,65 +347,6 @@ if {$pin_misses == 0} {
 # Scan chains
 # ------------------------------------------------------------------
 
-proc is_buffer {master} {
-    if {[$master isSequential] || [$master isBlock]} {
-        return 0
-    }
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
-            continue
-        }
-        switch [$mterm getIoType] {
-            INPUT  { incr inputs }
-            OUTPUT { incr outputs }
-        }
-    }
-    return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-# Scan inputs and chain ends reached from a net through buffers,
-# inverters and lockup latches
-proc chain_loads {net} {
-    set found {}
-    set nets [list $net]
-    set seen {}
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
-        if {[dict exists $seen $current]} {
-            continue
-        }
-        dict set seen $current 1
-        foreach bterm [$current getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
-            }
-        }
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst]
-            } elseif {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-                set output [[$inst findITerm Q] getNet]
-                if {$output ne "NULL"} {
-                    lappend nets $output
-                }
-            } elseif {[is_buffer [$inst getMaster]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
-
 # Free spare flops are tied off and on no chain, and the spare check
 # counts them
 set scan_flops 0
@@ -452,31 +394,18 @@ set lengths {}
 set stitched 0
 set segments {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        miss "chains: scan_in\[$chain\] drives nothing"
-        continue
+    lassign [trace_chain $block $chain $scan_flops] flops end problem
+    if {$problem ne ""} {
+        miss "chains: $problem"
+        if {[llength $flops] == 0} {
+            continue
+        }
+    } elseif {$end ne "scan_out\[$chain\]"} {
+        miss "chains: chain $chain ends on $end"
     }
-    set net [$bterm getNet]
-    set length 0
-    set last ""
     set in_ring 0
     set ring_segments 0
-    while 1 {
-        set loads [chain_loads $net]
-        if {[llength $loads] != 1} {
-            miss "chains: chain $chain branches or breaks after $length flops"
-            break
-        }
-        lassign [lindex $loads 0] kind item
-        if {$kind eq "port"} {
-            if {$item ne "scan_out\[$chain\]"} {
-                miss "chains: chain $chain ends on $item"
-            }
-            break
-        }
-        incr length
-        set last $item
+    foreach item $flops {
         if {[dict exists $ring_flops [$item getName]]} {
             if {!$in_ring} {
                 incr ring_segments
@@ -485,12 +414,9 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         } else {
             set in_ring 0
         }
-        set net [[$item findITerm QN] getNet]
-        if {$net eq "NULL" || $length > $scan_flops} {
-            miss "chains: chain $chain stops at [$item getName]"
-            break
-        }
     }
+    set length [llength $flops]
+    set last [lindex $flops end]
     if {$last ne "" && [regexp $sync_first_stage [$last getName]]} {
         miss "chains: chain $chain ends on synchronizer stage [$last getName]"
     }

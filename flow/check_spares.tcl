@@ -4,6 +4,13 @@
 # ==================================================================
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $flow_dir/scan_trace.tcl
+
+# A metal-only fix lists the spares that it uses in its own settings
+set spare_fix [setting_from_env SPARE_FIX ""]
+if {$spare_fix ne ""} {
+    source $spare_fix
+}
 
 set spare_db [setting_from_env SPARE_DB $results_dir/3_place.odb]
 if {![file exists $spare_db]} {
@@ -171,44 +178,20 @@ if {$misses == $before && [dict size $clusters] > 0} {
 }
 
 # A spare on a chain would take SI or drive a scan input or port, which
-# the tie and open output rules already bar. The chains are traced from
-# the scan ports here as well.
+# the tie and open output rules already bar. The chains are traced by
+# the floorplan check's tracer as well.
 set before $misses
 set chained 0
+set flop_limit [llength [$block getInsts]]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        miss "chains: scan_in\[$chain\] drives nothing"
-        continue
+    lassign [trace_chain $block $chain $flop_limit] flops end problem
+    if {$problem ne ""} {
+        miss "chains: $problem"
     }
-    set nets [list [$bterm getNet]]
-    set seen {}
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match ${spare_prefix}* [$inst getName]] && [$inst getName] ni $spare_used} {
-                miss "chains: [$inst getName] lies on chain $chain"
-                continue
-            }
-            set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                incr chained
-                lappend nets [[$inst findITerm QN] getNet]
-            } elseif {[regexp {^(BUF|INV|DLL)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
+    foreach inst $flops {
+        incr chained
+        if {[string match ${spare_prefix}* [$inst getName]] && [$inst getName] ni $spare_used} {
+            miss "chains: [$inst getName] lies on chain $chain"
         }
     }
 }
