@@ -72,7 +72,8 @@ ECO_LAYOUT_ENV := NUM_CORES=$(LAYOUT_THREADS) \
                   ECO_PATCH=$(abspath $(ECO_PATCH_FILE))
 
 ECO_LAYOUT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_FILE) $(SDC_FILES) \
-                     flow/settings.tcl flow/timing.tcl flow/functional_eco.tcl
+                     flow/settings.tcl flow/timing.tcl flow/functional_eco.tcl \
+                     flow/final_database.tcl
 
 $(eval $(call content_stamp,functional_eco,$(ECO_LAYOUT_INPUTS)))
 

@@ -67,7 +67,7 @@ ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
                 flow/timing.tcl flow/route.tcl
 REPAIR_INPUTS := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
                  constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
-                 flow/timing.tcl flow/repair.tcl
+                 flow/timing.tcl flow/repair.tcl flow/final_database.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
