@@ -320,15 +320,17 @@ def main():
 
     old_registers = {register_key(name): name for name in old.instances if old.is_register(name)}
     new_registers = {register_key(name): name for name in new.instances if new.is_register(name)}
-    if set(old_registers) != set(new_registers):
-        only_old = sorted(set(old_registers) - set(new_registers))
-        only_new = sorted(set(new_registers) - set(old_registers))
-        sys.exit(f"eco_cones: registers differ, old only {only_old[:5]}, new only {only_new[:5]}")
+    only_old = sorted(set(old_registers) - set(new_registers))
+    if only_old:
+        sys.exit(f"eco_cones: registers removed by the patch, {only_old[:5]}")
+    # A register that only the new netlist has is a changed register with
+    # every input pin changed
+    added = sorted(set(new_registers) - set(old_registers))
 
     # Random words first, then the solver on every pin that they leave equal
     differing = set()
     undecided = []
-    for key in sorted(new_registers):
+    for key in sorted(old_registers):
         old_inputs = old.register_inputs(old_registers[key])
         new_inputs = new.register_inputs(new_registers[key])
         if set(old_inputs) != set(new_inputs):
@@ -367,6 +369,9 @@ def main():
             differing.add((key, pin))
             unknown += answer == "unknown"
 
+    for key in added:
+        for pin in new.register_inputs(new_registers[key]):
+            differing.add((key, pin))
     changed = []
     for key in sorted(new_registers):
         pins = sorted(pin for register, pin in differing if register == key)
@@ -376,7 +381,8 @@ def main():
     # Cones of the changed pins in the new netlist
     roots = [new.register_inputs(new_registers[key])[pin] for key, pins in changed for pin in pins]
     cone_cells = sorted(new.cone(roots))
-    old_roots = [old.register_inputs(old_registers[key])[pin] for key, pins in changed for pin in pins]
+    old_roots = [old.register_inputs(old_registers[key])[pin] for key, pins in changed if key in old_registers
+                 for pin in pins]
     old_cone = old.cone(old_roots)
 
     # Gates of the old cone that nothing else reads
@@ -385,7 +391,7 @@ def main():
         for pin, net in connections.items():
             if old.pin_info(master, pin).get("direction") == "input":
                 readers.setdefault(net, set()).add((name, pin))
-    changed_pins = {(old_registers[key], pin) for key, pins in changed for pin in pins}
+    changed_pins = {(old_registers[key], pin) for key, pins in changed if key in old_registers for pin in pins}
     dead = set()
     progress = True
     while progress:
@@ -423,7 +429,12 @@ def main():
         lines.append(f"cell eco_cell_{index} {master}")
         for pin, net in sorted(connections.items()):
             lines.append(f"pin eco_cell_{index} {pin} {signal(net)}")
+    # The functional ECO stage creates no register, so an added one stops it
+    for key in added:
+        lines.append(f"register {key} {new.instances[new_registers[key]][0]}")
     for key, pins in changed:
+        if key not in old_registers:
+            continue
         for pin in pins:
             lines.append(f"drive {old_registers[key]} {pin} {signal(new.register_inputs(new_registers[key])[pin])}")
     Path(patch_path).write_text("\n".join(lines) + "\n")
@@ -432,6 +443,7 @@ def main():
         f"random words        {WORDS}",
         f"pins by the solver  {len(undecided)} ({unknown} unknown)",
         f"registers           {len(new_registers)}",
+        f"added registers     {len(added)}",
         f"changed registers   {len(changed)}",
         f"changed pins        {sum(len(pins) for _, pins in changed)}",
         f"cone cells (new)    {len(cone_cells)}",
@@ -442,7 +454,7 @@ def main():
         "",
         "changed register pins:",
     ]
-    report += [f"  {key} {' '.join(pins)}" for key, pins in changed]
+    report += [f"  {key} {' '.join(pins)}{' (added)' if key in added else ''}" for key, pins in changed]
     Path(report_path).write_text("\n".join(report) + "\n")
     print("\n".join(report[:10]))
 
