@@ -45,7 +45,7 @@ if {$corner eq "constraints"} {
     set dbu   [$block getDbUnitsPerMicron]
     set spares [open $handoff_dir/spare_cells.txt w]
     puts $spares "# spare cells of $design, written by make handoff"
-    puts $spares [format "# %-30s %-22s %9s %9s %-6s %s" name master x y orient cluster]
+    puts $spares [format "# %-30s %-22s %9s %9s %-6s %-7s %s" name master x y orient cluster state]
     set count 0
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
         if {![regexp "^${spare_prefix}(x\[0-9\]+y\[0-9\]+)_" [$inst getName]]} {
@@ -53,8 +53,15 @@ if {$corner eq "constraints"} {
         }
         set cluster [lindex [split [$inst getName] _] 1]
         lassign [$inst getLocation] x y
-        puts $spares [format "%-32s %-22s %9.3f %9.3f %-6s %s" [$inst getName] [[$inst getMaster] getName] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $cluster]
+        if {[string match *_tie [$inst getName]]} {
+            set state tie
+        } elseif {[is_free_spare $inst]} {
+            set state free
+        } else {
+            set state used
+        }
+        puts $spares [format "%-32s %-22s %9.3f %9.3f %-6s %-7s %s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $cluster $state]
         incr count
     }
     close $spares

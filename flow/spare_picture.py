@@ -1,8 +1,9 @@
 # ==================================================================
 # spare_picture.py
-# Picture of the routed layout with the spare clusters marked
+# Picture of a routed layout with spare clusters and used spares marked
 # ==================================================================
 
+import os
 import re
 import sys
 
@@ -35,6 +36,20 @@ for match in place.finditer(text):
 if not clusters:
     fail(f"no spare cell in {def_file}")
 
+# A fix's settings name the spares that it used
+used = {}
+fix_file = os.environ.get("SPARE_FIX", "")
+if fix_file:
+    with open(fix_file) as handle:
+        listed = re.search(r"set spare_used \{([^}]*)\}", handle.read())
+    if not listed:
+        fail(f"no spare_used list in {fix_file}")
+    for name in listed.group(1).split():
+        match = re.search(rf"^\s*- {re.escape(name)} \S+ .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M)
+        if not match:
+            fail(f"used spare {name} not in {def_file}")
+        used[name] = (int(match.group(1)), int(match.group(2)))
+
 # ------------------------------------------------------------------
 # Layout and marker layer
 # ------------------------------------------------------------------
@@ -54,6 +69,13 @@ for x0, y0, x1, y1 in clusters.values():
         round((x0 - margin) / scale), round((y0 - margin) / scale),
         round((x1 + 1.5 * units + margin) / scale), round((y1 + 0.3 * units + margin) / scale)))
 
+# Used spares stand out in blue, 4 um round each
+used_marker = layout.layer(db.LayerInfo(1001, 0, "used"))
+for x, y in used.values():
+    top.shapes(used_marker).insert(db.Box(
+        round((x - 4 * units) / scale), round((y - 4 * units) / scale),
+        round((x + 5 * units) / scale), round((y + 4.3 * units) / scale)))
+
 view.add_missing_layers()
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -61,6 +83,10 @@ while not iterator.at_end():
     if properties.source_layer == 1000:
         properties.fill_color = 0xff2020
         properties.frame_color = 0xff2020
+        properties.dither_pattern = 0
+    elif properties.source_layer == 1001:
+        properties.fill_color = 0x2040ff
+        properties.frame_color = 0x2040ff
         properties.dither_pattern = 0
     elif properties.source_layer in (20, 30, 40, 50, 235):
         properties.visible = True
@@ -73,4 +99,4 @@ view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.save_image(picture, 1200, 620)
-print(f"spare_picture: {len(clusters)} clusters marked in {picture}")
+print(f"spare_picture: {len(clusters)} clusters and {len(used)} used spares marked in {picture}")

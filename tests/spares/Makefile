@@ -1,6 +1,6 @@
 # ==================================================================
 # Makefile
-# Spare check on the placed design and broken copies
+# Spare check on the placed and fixed designs and broken copies
 # ==================================================================
 
 ROOT     := $(abspath ../..)
@@ -42,3 +42,22 @@ $(WORK)/%.odb: $(LAYOUT)/3_place.odb $(CASES_DIR)/spares_%.tcl
 	@mkdir -p $(WORK)
 	CASE_IN=$< CASE_OUT=$@ $(LAYOUT_TOOL) -exit $(CASES_DIR)/spares_$*.tcl > $(WORK)/$*.log 2>&1 \
 	    || { tail -20 $(WORK)/$*.log; exit 1; }
+
+# The fixed database with the fix's list of used spares, and a copy with
+# one used spare back on its tie net
+FIX_WORK := $(ROOT)/build/eco/layout_scratch
+
+.PHONY: fix_test
+fix_test:
+	@[ -f "$(FIXED_DB)" ] && [ -f "$(SPARE_FIX)" ] || { echo "fix_test: set FIXED_DB and SPARE_FIX"; exit 1; }
+	@mkdir -p $(FIX_WORK)
+	CASE_IN=$(FIXED_DB) CASE_OUT=$(FIX_WORK)/used_tied.odb $(LAYOUT_TOOL) -exit $(CASES_DIR)/spares_used_tied.tcl \
+	    > $(FIX_WORK)/used_tied.log 2>&1 || { tail -20 $(FIX_WORK)/used_tied.log; exit 1; }
+	@output=$$(cd $(ROOT) && SPARE_FIX=$(SPARE_FIX) SPARE_DB=$(FIX_WORK)/used_tied.odb \
+	    $(LAYOUT_TOOL) -exit flow/check_spares.tcl 2>&1); status=$$?; \
+	if [ $$status -eq 1 ] && printf '%s\n' "$$output" | grep -qF -f $(CURDIR)/used_tied.expected; then \
+	  echo "pass  used_tied (exit $$status)"; \
+	else \
+	  printf '%s\n' "$$output" | grep -E '^(MISS|check_spares|Error)'; \
+	  echo "FAIL  used_tied (exit $$status, expected 1)"; exit 1; \
+	fi
