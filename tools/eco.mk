@@ -1,6 +1,6 @@
 # ==================================================================
 # eco.mk
-# Functional ECO stages, included by the top Makefile
+# ECO and metal fix stages, included by the top Makefile
 # ==================================================================
 
 SYNTH_TOOL        ?= gatesyn
@@ -18,10 +18,11 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dfa_engine.v
 ECO_PATCH_DIR     := $(ECO_DIR)/patch
 ECO_PATCH_FILE    := $(ECO_PATCH_DIR)/patch.txt
 ECO_LAYOUT_DIR    := $(ECO_DIR)/layout
+FUNCTIONAL_DIR    := $(ECO_DIR)/functional
 ECO_MACRO_LIBS    := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x256 fakeram7_64x256,\
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: eco_synth eco_patch eco_layout
+.PHONY: eco_synth eco_patch eco_layout spare_fix
 
 # ------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -61,13 +62,13 @@ $(ECO_PATCH_FILE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco_cones.py
 	@cat $(ECO_PATCH_DIR)/eco_cones.log
 
 # ------------------------------------------------------------------
-# ECO on the routed database
+# Functional ECO on the routed database
 # ------------------------------------------------------------------
 
 ECO_LAYOUT_ENV := NUM_CORES=$(LAYOUT_THREADS) \
                   APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
                   SDC_FILE=$(abspath constraints/func.sdc) \
-                  RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
+                  RESULTS_DIR=$(abspath $(FUNCTIONAL_DIR)) \
                   ECO_BASE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
                   ECO_PATCH=$(abspath $(ECO_PATCH_FILE))
 
@@ -77,10 +78,34 @@ ECO_LAYOUT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_FILE) $(SDC_FILES) \
 
 $(eval $(call content_stamp,functional_eco,$(ECO_LAYOUT_INPUTS)))
 
-eco_layout: $(ECO_LAYOUT_DIR)/6_final.odb
+eco_layout: $(FUNCTIONAL_DIR)/6_final.odb
 
-$(ECO_LAYOUT_DIR)/6_final.odb: $(STAMPS)/functional_eco.sha
-	@mkdir -p $(ECO_LAYOUT_DIR)
+$(FUNCTIONAL_DIR)/6_final.odb: $(STAMPS)/functional_eco.sha
+	@mkdir -p $(FUNCTIONAL_DIR)
 	$(ECO_LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/functional_eco.tcl \
-	    > $(ECO_LAYOUT_DIR)/functional_eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/functional_eco.log; exit 1; }
-	@grep '^functional_eco:' $(ECO_LAYOUT_DIR)/functional_eco.log
+	    > $(FUNCTIONAL_DIR)/functional_eco.log 2>&1 || { tail -20 $(FUNCTIONAL_DIR)/functional_eco.log; exit 1; }
+	@grep '^functional_eco:' $(FUNCTIONAL_DIR)/functional_eco.log
+
+# ------------------------------------------------------------------
+# Metal-only fix through the spare cells
+# ------------------------------------------------------------------
+
+FIX_ENV := NUM_CORES=$(LAYOUT_THREADS) \
+           APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
+           SDC_FILE=$(abspath constraints/func.sdc) \
+           RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
+           FIX_BASE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
+           SPARE_FIX=$(abspath $(SPARE_FIX))
+
+FIX_INPUTS := $(LAYOUT_DIR)/6_final.odb $(SPARE_FIX) $(SDC_FILES) \
+              flow/settings.tcl flow/timing.tcl flow/spare_fix.tcl flow/final_database.tcl
+
+$(eval $(call content_stamp,spare_fix,$(FIX_INPUTS)))
+
+spare_fix: $(ECO_LAYOUT_DIR)/6_final.odb
+
+$(ECO_LAYOUT_DIR)/6_final.odb: $(STAMPS)/spare_fix.sha
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	$(FIX_ENV) $(LAYOUT_TOOL) -exit flow/spare_fix.tcl \
+	    > $(ECO_LAYOUT_DIR)/spare_fix.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/spare_fix.log; exit 1; }
+	@grep '^spare_fix:' $(ECO_LAYOUT_DIR)/spare_fix.log
