@@ -25,7 +25,11 @@ ECO plan before the ECO was run, and added E1 to E4. The spare cells of
 release 2.0 were reviewed against the requirements, the spare plan of the
 specification (section 15) and the stepping plan before the spare scripts
 were fixed, with cases measured on a trial layout of the new netlist
-without spares, and added S1 to S9. Each finding below gives
+without spares, and added S1 to S9. The cache bypass fix of release 2.1
+was reviewed against the requirements, the interface change (interface
+specification, section 6.4) and the fix plan (specification, section
+16.3) before the RTL patch and the spare mapping were written, with cases
+measured on the routed database of release 2.0, and added R1 to R5. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -488,3 +492,50 @@ The findings and their fixes are listed in the table below.
        taps are balanced in every run.
      - spare check ``keep-outs`` (trunk cells clear of the clusters), own
        clock check
+   * - R1
+     - The plan reroutes each changed net on M2 to M5 and holds M6, but
+       two nets that gain a pin carry M6 in release 2.0: command data bit
+       1 (a 35.2 um M6 run) and the buffered reset term. The router takes
+       a changed net up whole, so M6 and V5 would change.
+     - moderate
+     - The mapping touches no net with wires above M5. The register loads
+       the answer word's next bit, which equals command data bit 1 under
+       the CONTROL write select, and the inverted reset term of the same
+       tree, through a NAND2, an OAI21 and a NOR2 of the cluster.
+     - sign-off ``frozen`` of the fix (M6 to M9 and V5 to V8 held),
+       equivalence of the fix
+   * - R2
+     - The used spares are on no list, so the spare check of the fixed
+       database would fail on every rewired pin and on the flop's clock.
+     - low
+     - The fix's settings (``eco/bypass_fix.tcl``) list the ten spares, and
+       the check of the fixed database reads them.
+     - own check ``spares`` of the fix and its case ``used_tied``
+   * - R3
+     - The plan gives legs of about 12 um, but command data to the cluster
+       is 51 um, the register output to the second cluster 53 um and each
+       scan link 33 um, over the 37 um of section 15.3.
+     - low
+     - The documents give the measured legs and the slack that covers them
+       (at least 389 ps on the paths joined, crossings within their
+       1,176 ps bound).
+     - run 18, paths through each used spare
+   * - R4
+     - The plan places the leaf in a sink range of 158 to 313 ps, whose
+       low end is the ring domain's reset synchronizer. The clock check
+       measures 254.3 to 332.5 ps.
+     - low
+     - Section 16.3 quotes the clock check's range. The leaf holds neither
+       extreme.
+     - own clock check of the fix in every mode and corner
+   * - R5
+     - Interface section 6.4 names internal signals and a cycle that the
+       ports do not show, bounds queued misses by the uncontended bound,
+       says the hits counter stays at 0 whatever the cache holds, and
+       leaves out the two-write case (bypass, then enable with bit 1
+       clear).
+     - low
+     - Section 6.4 gives only port outcomes, the queued case and the
+       two-write case. The cycle detail moved to specification section
+       4.5.
+     - bench run ``bypass``

@@ -327,60 +327,64 @@ and writing enable = 0 are always accepted.
 
 Bit 1 of CONTROL, ``bypass``, keeps miss results out of the transition
 cache. While it is set, each miss is carried out as usual, its state and
-records included, and its fill runs with the same cycles and ends with
-``fill_done`` (specification, section 4.5), but neither the cache word nor
-the way's valid flop is written. Lookups still read the cache, so entries
-written before the bit was set still hit. A host that writes enable and
-bypass together in one write that sets enable from 0 to 1 therefore runs
-the engine with an empty cache and every lookup a miss. The bit lets
-software tell a fault of the cache memories apart from one of the subset
-construction, since the bypassed engine gives its states without them.
+records included, but its result is not stored, so the same transition
+misses again when it is met again. Lookups still read the cache, so entries
+stored before the bit was set go on hitting until the next epoch flush or
+enable. A host that sets enable and bypass in one write runs the engine
+with an empty cache and every lookup a miss. The bit lets software tell a
+fault of the cache memories apart from one of the subset construction,
+since the bypassed engine gives its states without them.
 
 A CONTROL write that is carried out loads both bits at one core clock
-edge. A refused write (error 5) changes neither. A core reset clears the
-bit, and a ring reset alone keeps it, as it keeps the enable bit. Bits 31:2
-of CONTROL read 0. A block without bypass reads bit 1 as 0 whatever was
-written, so a host can find out whether the bit exists by setting it and
-reading it back.
+edge, so a write with bit 1 clear clears bypass. A host that sets bypass
+and then sets enable in a second write must write bit 1 set again. A
+refused write (errors 1 to 3 and 5) changes neither bit. A core reset
+clears the bit, and a ring reset alone keeps it, as it keeps the enable
+bit. Bits 31:2 of CONTROL read 0. A block without bypass reads bit 1 as 0
+whatever was written, so a host can find out whether the bit exists by
+setting it and reading it back.
 
 The cases listed below state what a bypass write meets.
 
 =======================================  ====================================
 case                                     outcome
 =======================================  ====================================
-bypass set or cleared while enable is    takes effect at the edge at which
-1 and traffic runs                       the write is carried out; no byte,
-                                         state or record changes
-a fill under way as bypass is set or     the fill is written when bypass is
-cleared                                  clear in its write cycle (S + 3),
-                                         else it is not; ``fill_done``
-                                         pulses in both cases and the next
-                                         miss is not held; order free
-an epoch flush under bypass              runs as without bypass, clears the
-                                         valid flops and counts one flush
-bypass with enable set from 0 to 1       every lookup misses until bypass is
-in the same write                        cleared
-a core reset with bypass set             bypass reads 0 after the reset
+bypass set or cleared while enable is    no byte, state or record changes;
+1 and traffic runs                       misses that complete around the
+                                         write may be stored or not, order
+                                         free
+bypass set while the cache holds         those entries still hit, and the
+entries                                  hits counter goes on counting them
+enable and bypass set in one write       every lookup misses until bypass is
+                                         cleared
+enable set with bit 1 clear after a      bypass is cleared
+write that set bypass
+an epoch flush under bypass              runs as without bypass and counts
+                                         one flush
+a bypass write caught by a core reset    bypass reads 0 after the reset
+a bypass write abandoned by a ring       carried out in full or not at all,
+reset                                    with no answer (section 8.1)
 a ring reset with bypass set             bypass keeps its value
 =======================================  ====================================
 
 The counters count as they do without bypass. The bytes counter counts
 every byte looked up, and each lookup counts as a hit or a miss. On an
-engine enabled with bypass the hits counter stays at 0 and the misses
-counter equals the bytes counter. Flushes come from the allocator alone
-(specification, section 5.5), so a bypassed engine flushes when the last
-free id of an epoch is handed out, as without bypass. Its misses look up
-again transitions that the cache would have served, and a set that is
-still in its bucket keeps its id, so the flushes counter can be compared
-with that of the same traffic without bypass only as far as the buckets
-hold every set.
+engine enabled together with bypass the hits counter stays at 0 and the
+misses counter equals the bytes counter. An epoch flush comes when the
+last free state id of an epoch is handed out, as without bypass. A
+bypassed engine meets again transitions that the cache would have served,
+and each such miss may take a new id, so it can reach that point sooner
+than the same traffic without bypass.
 
-Every byte of a bypassed engine is a miss, and the miss engine takes the
-misses one at a time. A miss completes within 16 + A core cycles, where A
-is the number of NFA states active in its current set, so the engine takes
+Every byte of a bypassed engine is a miss, and the misses are taken one at
+a time. A miss that meets no other takes at most 16 + A core cycles, where
+A is the number of NFA positions active in its current set, and the next
+miss starts when it ends, so a bypassed engine with one busy context takes
 at least one byte every 16 + A cycles. At 850.3 MHz that is at least
 8 x 850.3 / (16 + A) Mb/s, for example 283 Mb/s at A = 8 and 25 Mb/s at
-A = 256, against 6.80 Gb/s on a warm cache.
+A = 256, against 6.80 Gb/s on a warm cache. Misses of several busy
+contexts queue and are served in turn, with the same spacing, and an
+epoch flush adds its own cycles.
 
 7. Resets
 =========

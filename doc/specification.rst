@@ -337,6 +337,14 @@ Each fill costs two issue cycles. A miss takes at least nine cycles, so
 fills take at most 2 of every 9 issue cycles while misses run back to back,
 and none on a warm cache.
 
+While the bypass bit is set (interface specification, section 6.4), the
+fill runs the same cycles and pulses ``fill_done`` at S + 3, but its write
+cycle neither writes the word nor sets the way's valid flop. The bit is
+read at S + 3, so a CONTROL write carried out at the edge that starts S + 3
+already decides that fill. The insert unit's handshake, the issue slots and
+the flush's wait for a pending fill are as without bypass, and no victim
+bit or valid flop is left out of step with its word.
+
 4.6 Flush and epoch restart
 ---------------------------
 
@@ -1432,7 +1440,12 @@ serving the east ports. The clock tree stage keeps the trunk's root, rib
 and tap buffers and the SRAM clock drivers 3 um clear of every cluster, as
 it does for the macros, so no trunk cell stands beside or among the
 spares. The trunk's M6 and M7 wires may pass over a cluster. A fix
-connects its spares on M2 to M5 and leaves those layers alone.
+connects its spares with wires of M2 to M5 and vias V1 to V4. Each V1 via
+lands on a cell pin with a pad of M1, so M1 changes by those pads alone.
+M6 to M9 with the trunk and the grid, the vias V5 to V8, and every base
+layer are held, so a fix changes nine masks (M1 to M5 and V1 to V4). The
+router takes up a changed net whole, so a fix touches no net that has
+wires above M5.
 
 15.6 Connection and names
 -------------------------
@@ -1464,8 +1477,10 @@ spares by kind and cluster against section 15.2, and checks that every
 free spare input is on its own cluster's tie net and every output open,
 that no free spare is on a chain or a clock net, that each spare is fixed
 and dont_touch, that no cluster cell is in a keep-out or beside a trunk
-cell, and the distance rule over every logic cell. The layout settings
-list the spares that a fix has used, none in release 2.0. A used spare
+cell, and the distance rule over every logic cell. The base layout's
+settings list no used spare. A fix lists the spares that it wires in with
+its own settings (``eco/bypass_fix.tcl`` in release 2.1), which the check
+of the fixed database reads. A used spare
 must not be free and meets the scan and clock rules as any cell does. The
 instance counts in the documents give the spares apart, so that they are
 never read as the block's size. The approved-list check counts them as it
@@ -1474,12 +1489,12 @@ counts every cell.
 15.8 Metal-only fix
 -------------------
 
-A metal-only fix is a layout stage of its own. It takes the routed
-database of this release, rewires the spares that the fix uses, routes the
-changed nets incrementally with the clock nets held as in the ECO of
-release 1.2 (section 16.2), and writes the fixed database. It adds and
-removes no cell, moves none, keeps every filler and changes only wires and
-vias of M2 to M7. The fix is signed off with its placement, pins, outline
+A metal-only fix is a layout stage of its own (``flow/spare_fix.tcl``).
+It takes the routed database of this release, rewires the spares that the
+fix uses, routes the changed nets alone with every other net held, and
+writes the fixed database through the end sequence of the repair stage.
+It adds and removes no cell, moves none, keeps every filler and changes
+only the wires and vias of section 15.5. The fix is signed off with its placement, pins, outline
 and clock tree held against this release (design review, S6).
 
 16. Releases
@@ -1630,57 +1645,66 @@ Mapping
 
 The patched RTL is synthesized by the script of release 2.0, and
 ``flow/eco_cones.py`` lists the register inputs that differ from release
-2.0's netlist. The fix is then drawn by hand onto the routed netlist of
-release 2.0, in ``eco/bypass_fix.tcl``, since synthesis restructures the
-decoders and only a few nets carry the change. In that netlist the fill's
-write register reaches the bank write enables through three inverters and
-a buffer, and reaches the 1,024 valid flops through five decoder gates,
-each of which feeds valid flops alone. Every other load of that register
-(the fill's busy term, the insert unit's handshake and the scan link)
-keeps it.
+2.0's netlist: the D inputs of the 1,024 cache valid flops, the write
+enables of the two cache banks, answer word bit 1 and the added bypass
+register (1,028 pins, run 18). The fix is drawn by hand onto the routed
+netlist of release 2.0, in ``eco/bypass_fix.tcl``, since synthesis
+restructures the decoders and only a few nets carry the change. In that
+netlist the fill's write register reaches the bank write enables through
+three inverters and a buffer, and reaches the valid flops through five
+decoder gates, each of which feeds valid flops alone. Every other load of
+that register (the fill's busy term, the insert unit's handshake and the
+scan link) keeps it. The spares and their functions are listed below.
 
-=============================  ==========================================
-spares                         function
-=============================  ==========================================
-one SDFHx1                     the bypass register
-AOI22, NAND2, INV              its next state, reset ANDed in, with the
-                               hold loop through the AOI22
-NAND2, NOR3, INV, NOR2         a CONTROL read term that ORs ``bypass`` into
-                               the answer register's bit 1
-NAND2, INV                     the gated write enable in both polarities,
-                               for the bank enables' buffer and the five
-                               decoder gates
-=============================  ==========================================
+===================  ======================================================
+spares               function
+===================  ======================================================
+SDFHx1               the bypass register
+NAND2, OAI21, NOR2   its next state: the answer word's next bit under the
+                     CONTROL write select, else its own value, ANDed with
+                     the reset term
+NAND2, NOR3, INV,    a term that ORs ``bypass`` into the answer word's bit
+NOR2                 1 on a CONTROL read
+NAND2, INV           the gated write in both polarities, for the bank
+                     enables' buffer and the five decoder gates
+===================  ======================================================
 
-The register and the first seven gates come from cluster x06y02 (about
-12 um from the ring control logic that they join), and the gated write
-from cluster x07y03 (about 6 um from the fill logic). Equivalence of the
-fixed netlist with the resynthesized RTL proves the mapping.
+Under the CONTROL write select the answer word's next bit equals command
+data bit 1, so the register loads that bit without a new branch on the
+command data net, whose M6 wire the fix must not change (design review,
+R1). The reset term is taken from the inverted copy in the same buffer
+tree for the same reason. The register and the first seven gates come
+from cluster x06y02, and the gated write from cluster x07y03. The legs
+are longer than the 37 um of section 15.3: 51 um from the answer word's
+next bit, 53 um from the register to x07y03 and 33 um on each scan link
+(design review, R3). Equivalence of the fixed netlist with the
+resynthesized RTL proves the mapping.
 
 Clock and scan
 ~~~~~~~~~~~~~~
 
 The bypass register takes its clock from the ungated leaf of the ring
-control's handshake registers, whose sinks arrive at about 232 ps at SS,
-in the middle of the 158 to 313 ps of the core's register sinks, so the
-added load moves no extreme of the skew. It is linked in metal into chain
-6 (1,284 flops), between two neighbouring flops of that chain, which then
-holds 1,285 like six others, and its scan enable comes from the enable net
-of the nearest scan flops. The fixed database's clock check in every mode
-and corner and the scan shift simulation decide.
+control's handshake registers (five sinks at 231.7 ps at SS, about 3 um
+from the cluster). The clock check measures the core clock's sinks from
+254.3 ps (an SRAM clock pin) to 332.5 ps in func at SS, and this leaf
+holds neither extreme, so the added load, about 1 ps on the leaf, leaves
+the skew as it was (design review, R4). The register is linked in metal
+into chain 6 between ``u_lookup.cache_valid[976]`` and
+``u_lookup.cache_valid[832]``, which then holds 1,285 flops like six
+others, and its scan enable comes from the net of the neighbouring
+handshake registers. The chain's inversion count changes by one, and the
+chain tracer and the scan shift simulation follow it.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
 
 The stage ``flow/spare_fix.tcl`` reads the routed database of release 2.0,
-moves the used spares' inputs from their tie nets to the nets of the
-mapping, destroys the wires of every net whose pins changed, and routes
-those nets alone between M2 and M5 while every other net is held as a
-special net, so that its wires are obstacles and are not taken up. It
-then writes the fixed database through the same end sequence as the
-repair stage. Cells, fillers and places are not touched. The fix changes
-wires of M2 to M5 and vias V1 to V4, and holds M1, M6 to M9 and their
-vias, and every base layer.
+moves the pins of the mapping, destroys the wires of every net whose pins
+changed, and routes those nets alone between M2 and M5 while every other
+net is held as a special net, so that its wires are obstacles and are not
+taken up. It then writes the fixed database through the end sequence of
+the repair stage. Cells, fillers and places are not touched. The fix
+changes the masks named in section 15.5.
 
 Sign-off
 ~~~~~~~~
@@ -1690,5 +1714,18 @@ the locked limits, the patched RTL and bench, and the resynthesized
 netlist as ``files.synth``. Its ``[frozen]`` table starts from release
 2.0's routed DEF and keeps base layers, ports, pins, pin order, outline,
 placement and clock tree, with the bypass register's clock pin as the one
-exception. The goals are no cell added, removed, moved or resized, and a
-bound on rerouted nets derived from the mapping.
+exception, and holds the layers M6 to M9 and V5 to V8. The goals, derived
+from the mapping before the final run, are listed below.
+
+================  =====  ==================================================
+figure            limit  derivation
+================  =====  ==================================================
+cells_added       0      metal alone
+cells_removed     0      metal alone
+cells_resized     0      metal alone
+cells_moved       0      metal alone
+nets_rerouted     26     10 new nets, 14 existing nets whose pins move and
+                         the two clusters' tie nets; every other net is
+                         held
+================  =====  ==================================================
+
