@@ -1,5 +1,5 @@
 diff --git a/tb/dfa_engine_tb.sv b/tb/dfa_engine_tb.sv
-index b1b222d..cc37c95 100644
+index b1b222d..70c1129 100644
 --- a/tb/dfa_engine_tb.sv
 +++ b/tb/dfa_engine_tb.sv
 @@ -90,6 +90,9 @@ module dfa_engine_tb;
@@ -182,9 +182,9 @@ index b1b222d..cc37c95 100644
        if (total[COUNT_MATCHES] != reference.match_count)
          fail($sformatf("matches counter total %0d, expected %0d", total[COUNT_MATCHES], reference.match_count));
        if (total[COUNT_STALLS] != stall_count)
-@@ -2722,6 +2777,471 @@ module dfa_engine_tb;
-       check_counters();
-     endtask
+@@ -1616,6 +1671,622 @@ module dfa_engine_tb;
+       push_flow(context_index, values, 1'b1, 1'b1);
+     endfunction
  
 +    // ----------------------------------------------------------------
 +    // Cache bypass
@@ -203,6 +203,35 @@ index b1b222d..cc37c95 100644
 +    task automatic read_control();
 +      bit [31:0] value;
 +      ring_read(ADDRESS_CONTROL, value);
++    endtask
++
++    // The reference check is masked off here so that the message names the write before the read
++    task automatic check_control(bit [31:0] expected, string after);
++      ring_command command;
++      ring_settle();
++      command = post(KIND_READ, ADDRESS_CONTROL, 0);
++      command.expect_mask = '0;
++      wait_finished(command);
++      if (command.refused || command.answer_kind != KIND_RESPONSE)
++        fail($sformatf("%s after %s: refusal %0d, answer kind %0d", command_text(command), after, command.refusal,
++                       command.answer_kind));
++      if (command.answer_data != expected)
++        fail($sformatf("CONTROL read %08h after %s, expected %08h", command.answer_data, after, expected));
++      if (reference.bypass_settled && (reference.bypass != expected[1] || reference.enable != expected[0]))
++        fail($sformatf("CONTROL expected %08h after %s, but the reference holds enable %0d and bypass %0d", expected,
++                       after, reference.enable, reference.bypass));
++    endtask
++
++    // Error 1 is certain for a command taken in the ring cycle after the node took one
++    task automatic refuse_busy_write(bit [31:0] data, bit [31:0] expected);
++      ring_command command;
++      ring_command second;
++      ring_settle();
++      command = direct(ring_edge + 3, KIND_READ, ADDRESS_STATUS, 0);
++      second  = direct(ring_edge + 4, KIND_WRITE, ADDRESS_CONTROL, data);
++      expect_refusal(second, 1);
++      wait_finished(command);
++      check_control(expected, $sformatf("a CONTROL write of %08h refused with error 1", data));
 +    endtask
 +
 +    // Counter events since the last call, each pass starting and ending on an idle engine
@@ -310,12 +339,12 @@ index b1b222d..cc37c95 100644
 +    task automatic bypass_read_back();
 +      bit [31:0] value;
 +      write_control(32'h2);
-+      read_control();
++      check_control(32'h2, "a CONTROL write of 00000002");
 +      ring_read(ADDRESS_STATUS, value);
 +      write_control(32'hFFFF_FFFE);
-+      read_control();
++      check_control(32'h2, "a CONTROL write of fffffffe");
 +      write_control(32'h0);
-+      read_control();
++      check_control(32'h0, "a CONTROL write of 00000000");
 +    endtask
 +
 +    // Misses run one at a time, and each ends within 16 + A cycles, so both the byte rate and the
@@ -412,24 +441,106 @@ index b1b222d..cc37c95 100644
 +      check_counters();
 +    endtask
 +
-+    // Errors 5 leave both bits as they were while the engine drains behind a held match port
++    // Bypass set with enable 1 on an idle engine and a warm cache. The stored entries go on hitting
++    // and the hits counter counts every one of them.
++    task automatic bypass_warm_cache(output word_t warm_words [$]);
++      dfa_reference::counter_set_t delta;
++      dfa_reference::counter_set_t again;
++      int                          warm_bytes;
++      restart_with(search_image('{"ab", "bc", "z"}), 1'b0);
++      counter_step(delta);
++      record_flows(8'h3C, 3, 12, "abz", warm_words);
++      warm_bytes = 0;
++      foreach (warm_words[i]) warm_bytes += warm_words[i].count;
++      replay_until_hits(warm_words, "warm flows before bypass");
++      probe_round(6);
++
++      write_control(32'h3);
++      check_control(32'h3, "a CONTROL write of 00000003 on a warm cache");
++      counter_step(delta);
++      replay(warm_words, delta);
++      replay(warm_words, again);
++      $display("warm flows under bypass: %0d and %0d hits in two passes of %0d lookups", delta[COUNT_HITS],
++               again[COUNT_HITS], warm_bytes);
++      expect_all_hits(delta, "warm flows after bypass set on an idle engine");
++      expect_all_hits(again, "warm flows after bypass set on an idle engine, second pass");
++      if (delta[COUNT_HITS] != warm_bytes || again[COUNT_HITS] != warm_bytes)
++        fail($sformatf("hits counter moved by %0d and %0d over two passes of %0d warm lookups under bypass",
++                       delta[COUNT_HITS], again[COUNT_HITS], warm_bytes));
++      probe(7, "z", 1'b1, 1'b1, HIT_LATENCY);
++      check_counters();
++    endtask
++
++    // Enable set in a second write after bypass. Bit 1 clear in that write clears bypass and
++    // fills are stored again, bit 1 set keeps bypass and every lookup misses.
++    task automatic bypass_two_writes(word_t words [$]);
++      dfa_reference::counter_set_t delta;
++      dfa_reference::counter_set_t again;
++      set_enable(1'b0);
++      wait_records();
++      wait_idle();
++      write_control(32'h2);
++      check_control(32'h2, "a CONTROL write of 00000002 with enable clear");
++      write_control(32'h1);
++      check_control(32'h1, "CONTROL writes of 00000002 and then 00000001");
++      probe_round(0);
++      replay_until_hits(words, "flows after enable set with bit 1 clear");
++      check_counters();
++
++      set_enable(1'b0);
++      wait_records();
++      wait_idle();
++      write_control(32'h2);
++      write_control(32'h3);
++      check_control(32'h3, "CONTROL writes of 00000002 and then 00000003");
++      counter_step(delta);
++      replay(words, delta);
++      replay(words, again);
++      expect_all_misses(delta, "flows after enable set with bit 1 set again");
++      expect_all_misses(again, "flows after enable set with bit 1 set again, second pass");
++      probe(0, "z", 1'b1, 1'b1);
++      probe(1, "z", 1'b1, 1'b1);
++      if (probe_latency == HIT_LATENCY)
++        fail("lookup of byte 7a under bypass hit after the same lookup had missed");
++      check_counters();
++    endtask
++
++    // Refused writes leave both bits as they were. Error 5 comes while the engine drains behind a
++    // held match port, error 1 from a write in the ring cycle after a read, and error 3 from
++    // writes of the same data to STATUS and to an unmapped address.
 +    task automatic bypass_refused();
 +      ring_command command;
 +      bit [31:0]   value;
++      bit [15:0]   unmapped [$];
++
++      // errors 1 and 3 on an idle engine
++      write_control(32'h3);
++      refuse_busy_write(32'h0, 32'h3);
++      write_control(32'h1);
++      refuse_busy_write(32'h3, 32'h1);
++      unmapped = '{ADDRESS_STATUS, 16'h0004, 16'h0040, 16'h0400, 16'h4000, 16'h8000};
++      foreach (unmapped[i]) begin
++        command = post(KIND_WRITE, unmapped[i], 32'h2);
++        expect_refusal(command, 3);
++      end
++      check_control(32'h1, "CONTROL data 00000002 written to STATUS and to unmapped addresses");
++
++      // error 5
 +      match_mode = READY_HELD;
 +      push_traffic(8'h0F, 120, "abz", 30, 0);
 +      core_cycles(500);
 +      set_enable(1'b0);
 +      engine_busy_known = 1'b1;
 +      write_control(32'h2);
-+      read_control();
++      check_control(32'h2, "a CONTROL write of 00000002 while the engine drains");
 +      command = post(KIND_WRITE, ADDRESS_CONTROL, 32'h1);
 +      expect_late_error(command, 5);
-+      read_control();
++      check_control(32'h2, "a CONTROL write of 00000001 refused with error 5");
++      refuse_busy_write(32'h0, 32'h2);
 +      write_control(32'h0);
 +      command = post(KIND_WRITE, ADDRESS_CONTROL, 32'h3);
 +      expect_late_error(command, 5);
-+      read_control();
++      check_control(32'h0, "a CONTROL write of 00000003 refused with error 5");
 +      ring_read(ADDRESS_STATUS, value);
 +      if (value[1]) fail("engine idle before the refused enable writes were checked");
 +      match_mode = READY_ALWAYS;
@@ -579,10 +690,13 @@ index b1b222d..cc37c95 100644
 +    endtask
 +
 +    // A core reset clears bypass. The first command that the ring serves after it reads or writes
-+    // CONTROL, and the next load behaves as without bypass.
++    // CONTROL, and the next load behaves as without bypass. A CONTROL write refused with error 2
++    // just before that slot must not set bypass.
 +    task automatic bypass_core_resets(dfa_reference::nfa_image image);
 +      ring_command early;
 +      ring_command first;
++      ring_command caught;
++      string       outcome;
 +      real         widths [2];
 +      real         phases [2];
 +      int          rise;
@@ -598,12 +712,13 @@ index b1b222d..cc37c95 100644
 +        #(widths[n]);
 +        core_reset_rise();
 +        rise  = core_rise_edge[core_rise_edge.size() - 1];
-+        early = direct(rise + 3, KIND_READ, ADDRESS_CONTROL, 0);
 +        if (n == 0) begin
++          early = direct(rise + 3, KIND_WRITE, ADDRESS_CONTROL, 32'h2);
 +          first = direct(rise + 4, KIND_READ, ADDRESS_CONTROL, 0);
 +          expect_refusal(early, 2);
 +          expect_response(first, 32'h0, 32'hFFFF_FFFF);
 +        end else begin
++          early = direct(rise + 3, KIND_READ, ADDRESS_CONTROL, 0);
 +          first = direct(rise + 4, KIND_WRITE, ADDRESS_CONTROL, 32'h2);
 +          expect_refusal(early, 2);
 +          wait_finished(first);
@@ -622,11 +737,33 @@ index b1b222d..cc37c95 100644
 +        wait_sent();
 +        check_counters();
 +      end
++
++      // bypass write caught in its crossing
++      push_traffic(8'hFF, 100, "abz", 30, 2);
++      core_cycles(200);
++      ring_settle();
++      caught = post(KIND_WRITE, ADDRESS_CONTROL, 32'h3);
++      wait_taken(caught);
++      core_reset_pulse(0.3, 4.0);
++      wait_finished(caught);
++      outcome = "no answer";
++      if (caught.refused || caught.answered) outcome = $sformatf("error %0d", caught.refused ? caught.refusal :
++                                                                  caught.answer_data);
++      $display("CONTROL write of 00000003 caught by a core reset: %s", outcome);
++      if ((caught.refused && caught.refusal != 2) ||
++          (caught.answered && !(caught.answer_kind == KIND_ERROR && caught.answer_data == ERROR_CORE_RESET)))
++        fail($sformatf("%s caught by a core reset: %s, expected error 2 or no answer", command_text(caught), outcome));
++      check_control(32'h0, "a CONTROL write of 00000003 caught by a core reset");
++      word_queue.delete();
++      bring_up(image);
++      probe_round(4);
++      check_counters();
 +    endtask
 +
 +    task automatic run_bypass();
 +      dfa_reference::nfa_image     image;
 +      dfa_reference::counter_set_t delta;
++      word_t                       words [$];
 +      pass_copies = '0;
 +      bypass_read_back();
 +
@@ -644,6 +781,8 @@ index b1b222d..cc37c95 100644
 +      bypass_throughput(8, 1'b0);
 +      bypass_throughput(32, 1'b1);
 +      bypass_in_traffic();
++      bypass_warm_cache(words);
++      bypass_two_writes(words);
 +      bypass_refused();
 +      bypass_fill_sweep();
 +      bypass_flush();
@@ -651,10 +790,22 @@ index b1b222d..cc37c95 100644
 +      bypass_core_resets(image);
 +    endtask
 +
- 
-     // nothing lost, nothing extra
-     task automatic run_end();
-@@ -2798,6 +3318,12 @@ module dfa_engine_tb;
++    // The bypass part starts as after power-on, from a core reset with the ring idle and no tables.
++    // Both parts together run longer than the watchdog allows one run.
++    task automatic run_snapshot_bypass();
++      run_snapshot();
++      wait_sent();
++      wait_records();
++      ring_settle();
++      core_reset_pulse(0.3, 4.0);
++      watchdog_ns = $realtime + 400000.0;
++      run_bypass();
++    endtask
++
+     // ----------------------------------------------------------------
+     // Runs
+     // ----------------------------------------------------------------
+@@ -2798,12 +3469,20 @@ module dfa_engine_tb;
      last_flushes         = 0;
      last_enable_rises    = 0;
      enable_rises         = 0;
@@ -667,14 +818,14 @@ index b1b222d..cc37c95 100644
      bench_running        = 1'b1;
      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
  
-@@ -2814,6 +3340,7 @@ module dfa_engine_tb;
-       "errors":       sequences.run_errors();
-       "random":       sequences.run_random();
-       "snapshot":     sequences.run_snapshot();
+     sequences = new();
+     sequences.power_on_reset();
+     case (test_name)
++      "snapshot_bypass": sequences.run_snapshot_bypass();
 +      "bypass":       sequences.run_bypass();
-       default:        fail({"unknown test ", test_name});
-     endcase
-     sequences.run_end();
+       "workload":     sequences.run_workload();
+       "miss":         sequences.run_miss();
+       "flush":        sequences.run_flush();
 diff --git a/tb/dfa_reference.sv b/tb/dfa_reference.sv
 index a5f2d36..ae06bbc 100644
 --- a/tb/dfa_reference.sv
