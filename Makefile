@@ -34,6 +34,7 @@ help:
 	@echo "make final_picture  picture of the routed layout"
 	@echo "make spare_picture  picture of the routed layout with the spare clusters marked"
 	@echo "make fix_picture  picture of the fixed layout with the used spares marked"
+	@echo "make fix_masks   layers of the fixed GDS that differ from the base GDS"
 	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
 	@echo "make model       cache protocol models (outside CI)"
 
@@ -171,6 +172,15 @@ $(ECO_GDS_FILE): $(ECO_LAYOUT_DIR)/6_final.odb flow/gds.py
 
 eco_gds: $(ECO_GDS_FILE)
 
+# Layers of the fixed GDS that differ from release 2.0's, the masks that
+# the fix changes
+.PHONY: fix_masks
+fix_masks: $(ECO_LAYOUT_DIR)/reports/fix_masks.rpt
+
+$(ECO_LAYOUT_DIR)/reports/fix_masks.rpt: $(GDS_FILE) $(ECO_GDS_FILE) flow/mask_diff.py
+	NUM_CORES=$(LAYOUT_THREADS) $(PYTHON_EXE) flow/mask_diff.py $(GDS_FILE) $(ECO_GDS_FILE) $@
+	@grep changed $@
+
 # ------------------------------------------------------------------
 # Picture of the routed layout
 # ------------------------------------------------------------------
@@ -286,7 +296,7 @@ define signoff_level
 endef
 
 .PHONY: signoff $(addprefix final_,$(OWN_CHECKS)) $(addprefix eco_final_,$(OWN_CHECKS))
-signoff: gds eco_gds eco_patch
+signoff: gds eco_gds eco_patch fix_masks
 	@status=0; \
 	$(call signoff_level,$(CONFIG),signoff,signoff_report.txt,); \
 	$(call signoff_level,$(ECO_CONFIG),signoff_eco,signoff_eco_report.txt,eco_); \

@@ -330,7 +330,7 @@ cache. While it is set, each miss is carried out as usual, its state and
 records included, but its result is not stored, so the same transition
 misses again when it is met again. Lookups still read the cache, so entries
 stored before the bit was set go on hitting until the next epoch flush or
-enable. A host that sets enable and bypass in one write runs the engine
+the next write that sets enable from 0 to 1. A host that sets enable and bypass in one write runs the engine
 with an empty cache and every lookup a miss. The bit lets software tell a
 fault of the cache memories apart from one of the subset construction,
 since the bypassed engine gives its states without them.
@@ -338,7 +338,7 @@ since the bypassed engine gives its states without them.
 A CONTROL write that is carried out loads both bits at one core clock
 edge, so a write with bit 1 clear clears bypass. A host that sets bypass
 and then sets enable in a second write must write bit 1 set again. A
-refused write (errors 1 to 3 and 5) changes neither bit. A core reset
+refused CONTROL write (error 1, 2 or 5) changes neither bit. A core reset
 clears the bit, and a ring reset alone keeps it, as it keeps the enable
 bit. Bits 31:2 of CONTROL read 0. A block without bypass reads bit 1 as 0
 whatever was written, so a host can find out whether the bit exists by
@@ -350,9 +350,10 @@ The cases listed below state what a bypass write meets.
 case                                     outcome
 =======================================  ====================================
 bypass set or cleared while enable is    no byte, state or record changes;
-1 and traffic runs                       misses that complete around the
-                                         write may be stored or not, order
-                                         free
+1 and traffic runs                       a miss that completes within a few
+                                         cycles of the write is stored or
+                                         not, as the write's cycle falls
+                                         (specification, section 4.5)
 bypass set while the cache holds         those entries still hit, and the
 entries                                  hits counter goes on counting them
 enable and bypass set in one write       every lookup misses until bypass is
@@ -363,7 +364,7 @@ an epoch flush under bypass              runs as without bypass and counts
                                          one flush
 a bypass write caught by a core reset    bypass reads 0 after the reset
 a bypass write abandoned by a ring       carried out in full or not at all,
-reset                                    with no answer (section 8.1)
+reset                                    with no answer (section 7.3)
 a ring reset with bypass set             bypass keeps its value
 =======================================  ====================================
 
@@ -453,6 +454,8 @@ a clearing snapshot caught by a core     error 2 or no answer; counters and
 reset                                    COUNTERS read 0 after the reset
 a clearing snapshot abandoned by a       carried out in full or not at all,
 ring reset                               with no answer (section 8.1)
+bypass writes against traffic, a fill,   section 6.4
+a flush or a reset
 records of two contexts                  order free
 records of one context                   byte order
 =======================================  ====================================

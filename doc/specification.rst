@@ -1215,6 +1215,14 @@ snapshot                clearing snapshots: the copying cycle with two matches,
                         reset, a ring reset at eight offsets, a core reset
 ======================  =========================================================
 
+The fix of release 2.1 (section 16.3) runs the bench with its patch, in
+which the run ``snapshot_bypass`` takes the place of ``snapshot``. It runs
+the snapshot sequences, a core reset and then the bypass sequences of
+interface section 6.4: the read-back, enable and bypass in one write, the
+throughput and miss spacing, bypass set on a warm cache and under
+traffic, the two-write case, refused writes, a write swept across a
+fill's write cycle, a flush and each reset alone.
+
 The random runs also mix clearing snapshots into their traffic. The
 workload run is the one
 named ``test=workload``. The two figures are
@@ -1440,11 +1448,12 @@ serving the east ports. The clock tree stage keeps the trunk's root, rib
 and tap buffers and the SRAM clock drivers 3 um clear of every cluster, as
 it does for the macros, so no trunk cell stands beside or among the
 spares. The trunk's M6 and M7 wires may pass over a cluster. A fix
-connects its spares with wires of M2 to M5 and vias V1 to V4. Each V1 via
-lands on a cell pin with a pad of M1, so M1 changes by those pads alone.
-M6 to M9 with the trunk and the grid, the vias V5 to V8, and every base
-layer are held, so a fix changes nine masks (M1 to M5 and V1 to V4). The
-router takes up a changed net whole, so a fix touches no net that has
+connects its spares with wires of M2 to M5 and vias V1 to V4, so it
+changes eight masks. Each V1 via lands on a cell pin with a pad of M1
+that lies within the pin, so the M1 mask stays as it is, although the
+database counts the pads as new M1 shapes. M1, M6 to M9 with the trunk
+and the grid, the vias V0 and V5 to V8, and every base layer are held.
+The router takes up a changed net whole, so a fix touches no net that has
 wires above M5.
 
 15.6 Connection and names

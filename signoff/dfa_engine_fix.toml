@@ -98,8 +98,9 @@ reason = "lockup latches on scan links between leaf clusters, open while the lau
 # ------------------------------------------------------------------
 
 # The fix starts from the routed database of release 2.0 and changes
-# wires of M2 to M5 and vias V1 to V4, whose M1 pads on the cell pins
-# change M1 too. The layers above are held.
+# wires of M2 to M5 and vias V1 to V4. M1 is not held here, because the
+# V1 vias' pads on the cell pins count as M1 shapes, although they lie
+# within the pins and leave the M1 mask as it is (make fix_masks).
 [frozen]
 start  = "build/layout/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
