@@ -13,7 +13,7 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 2.0 run (runs/17) unless a
+figures in these notes come from the release 2.1 run (runs/21) unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
@@ -23,19 +23,28 @@ grid and clocking are those of release 1.1, and a top built on release
 1.1 or 1.2 keeps its floorplan and pin connections, but takes the new
 views, since the cell places, the clock tree and the timing arcs differ.
 
-=======  ==========================  ==========================================
-release  database                    change
-=======  ==========================  ==========================================
-1.0      first signed-off layout     func and shift signed off (runs/08)
-1.1      routed database             capture mode, less hold padding (runs/10)
-1.2      ECO database on 1.1         clearing snapshot, as an ECO on release
-                                     1.1's database (runs/12, runs/13)
-2.0      ``build/layout/6_final``    clearing snapshot in the RTL, spare cells
-                                     for metal-only fixes (runs/17)
-=======  ==========================  ==========================================
+=======  ============================  ========================================
+release  database                      change
+=======  ============================  ========================================
+1.0      first signed-off layout       func and shift signed off (runs/08)
+1.1      routed database               capture mode, less hold padding
+                                       (runs/10)
+1.2      ECO database on 1.1           clearing snapshot, as an ECO on
+                                       release 1.1's database (runs/12, 13)
+2.0      ``build/layout/6_final``      clearing snapshot in the RTL, spare
+                                       cells for metal-only fixes (runs/17)
+2.1      ``build/eco/layout/6_final``  cache bypass bit, as a metal-only fix
+                                       on release 2.0's database (runs/18,
+                                       21)
+=======  ============================  ========================================
 
-``make handoff`` writes the views of the release 2.0 database, with its
-sign-off report and own checks.
+Release 2.1 changes only wires and vias of M2 to M5 against release 2.0
+(section 9.1), so a top built on release 2.0 keeps every cell and pin,
+takes the new GDS, netlist, SPEF and timing views, and
+gains bit 1 of CONTROL (interface specification, section 6.4). ``make
+handoff`` writes the views of the release 2.1 database, with its sign-off
+report and own checks and those of the release 2.0 database it started
+from.
 
 =====================  ===========================================================
 view                   file
@@ -50,11 +59,14 @@ constraints            ``dfa_engine_func.sdc``, ``dfa_engine_shift.sdc``,
                        ``dfa_engine_capture.sdc``
 approved cells         ``approved_cells.tcl`` and the cells it removed,
                        ``removed_cells.txt``
-spare cells            ``spare_cells.txt``: name, master, place, orientation
-                       and cluster of every spare and tie cell (section 9)
+spare cells            ``spare_cells.txt``: name, master, place, orientation,
+                       cluster and state (used, free or tie) of every spare
+                       and tie cell (section 9)
 sign-off               ``signoff_report.txt``, ``signoff_report.json``,
-                       ``own_checks.txt``
-manifest               ``manifest.txt``: commit, run, verdict, spare count,
+                       ``own_checks.txt`` of the fix, and
+                       ``base_signoff_report.txt``, ``base_own_checks.txt``
+                       of release 2.0
+manifest               ``manifest.txt``: commit, run, verdicts, spare counts,
                        checksum of each file
 =====================  ===========================================================
 
@@ -320,8 +332,9 @@ A metal-only fix keeps to the rules below.
 2. Take each used input off the tie net and connect it. Unused inputs
    stay on the tie net, and unused outputs stay open.
 3. No cell moves or changes master, and no cell is added or removed, so
-   every base-layer shape stays. Only wires and vias of M2 to M7 change,
-   and the fillers stay.
+   every base-layer shape stays. Only wires of M2 to M5 and vias V1 to V4
+   change, and the fillers stay. A changed net is routed again whole, so
+   a fix connects to no net that has wires on M6 or above.
 4. The detour through a cluster, both wire legs and the spare gate, may
    take at most 147 ps of setup slack at SS, which the 35 um rule allows
    for x1 cells (specification, section 15.3). The first leg also delays
@@ -341,11 +354,52 @@ A metal-only fix keeps to the rules below.
    fix may link it into a chain (SE from the ``scan_en`` tree, SI and QN
    in the chain). Two fix flops then go on two different chains, which
    changes those chains' lengths and the scan files.
-7. The layout settings list the spares that the fix uses, so that the
-   spare check holds the rest to their ties. The fixed database is signed
+7. The fix's own settings list the spares that it uses
+   (``eco/bypass_fix.tcl`` in release 2.1), so that the spare check holds
+   the rest to their ties. The fixed database is signed
    off again in full, with its placement, pins and clock tree checked
    unchanged against this release, and the fix's RTL checked for
    equivalence with the netlist.
+
+9.1 Release 2.1 fix
+-------------------
+
+The cache bypass fix uses the ten spares listed below. The reach is the
+Manhattan distance from the spare to the farthest pin of the nets that it
+serves (run 21).
+
+================================  ==========================================
+spare                             function
+================================  ==========================================
+``spare_x06y02_dff_0``            bypass register, on chain 6 between
+                                  ``u_lookup.cache_valid[976]`` and
+                                  ``[832]``, clock from the leaf of the ring
+                                  control's handshake registers
+``spare_x06y02_nand2_0``,         its next state
+``_oai21_0``, ``_nor2_0``
+``spare_x06y02_nand2_1``,         bypass into answer bit 1 on a CONTROL read
+``_nor3_0``, ``_inv_0``,
+``_nor2_1``
+``spare_x07y03_nand2_0``,         the fill's write gated by bypass
+``_inv_0``
+================================  ==========================================
+
+The fix changes the masks listed below against release 2.0, from the
+layer-by-layer comparison of the two GDS files (``make fix_masks``). Every
+other layer, M1 and the base layers included, is unchanged.
+
+=====  ==================  ========
+layer  changed polygons    area um2
+=====  ==================  ========
+M2     399                 1.700
+V1     104                 0.034
+M3     417                 1.721
+V2     179                 0.058
+M4     219                 3.459
+V3     93                  0.040
+M5     75                  2.584
+V4     50                  0.029
+=====  ==================  ========
 
 10. Not run or not checked
 ==========================
@@ -366,6 +420,7 @@ A metal-only fix keeps to the rules below.
   the counters' clock gates, which the clear of the snapshot copies by the
   core reset answers, was argued from the timing report and not simulated
   with delays.
-- A fix through the spares. None was made, routed or timed on this
-  database, and the rules of section 9 rest on the specification's
-  derivation (section 15.3) and the design review's timing run.
+- The rules of section 9 rest on one fix (release 2.1), whose legs were
+  longer than section 15.3 assumes and whose detours reached 185 ps on
+  paths with at least 197 ps of slack left (runs/18). No fix was made in
+  the ring domain or on a path under the detour budget.
