@@ -29,3 +29,18 @@ dfa_engine-eco,setup_slack_ns,0.018927
 dfa_engine-eco,synth_cells,28862
 dfa_engine-eco,timed_endpoints,72543
 dfa_engine-eco,wire_length_um,458650
+dfa_engine-fix,bench_hit_gbps,6.802
+dfa_engine-fix,bench_miss_slack_cycles,7
+dfa_engine-fix,cell_area_um2,7596.41
+dfa_engine-fix,core_area_um2,42044.2
+dfa_engine-fix,die_area_um2,43306.2
+dfa_engine-fix,excepted_endpoints,11023
+dfa_engine-fix,exceptions,13
+dfa_engine-fix,hold_slack_ns,0.008643
+dfa_engine-fix,max_delays_ns,1.176
+dfa_engine-fix,period_ns,1.176
+dfa_engine-fix,power_mw,51.5242
+dfa_engine-fix,setup_slack_ns,0.110499
+dfa_engine-fix,synth_cells,28989
+dfa_engine-fix,timed_endpoints,72495
+dfa_engine-fix,wire_length_um,475465
