@@ -957,6 +957,15 @@ module dfa_engine_tb;
       ring_write(16'(base + 7), row[255:224]);
     endtask
 
+    // A register read between two rows, at word addresses 0 to 5 in turn, must leave the staged words
+    task automatic read_between(int turn);
+      bit [15:0] addresses [6];
+      bit [31:0] value;
+      addresses = '{ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COUNTERS + 16'd2, ADDRESS_COUNTERS + 16'd3,
+                    ADDRESS_COUNTERS + 16'd4, ADDRESS_COUNTERS + 16'd5};
+      ring_read(addresses[turn % 6], value);
+    endtask
+
     task automatic load_tables(dfa_reference::nfa_image image, bit split_row = 1'b0, bit staged = 1'b0);
       int                        deferred;
       int                        rows [$];
@@ -981,12 +990,14 @@ module dfa_engine_tb;
         deferred_row = image.follow[deferred];
       end
       foreach (rows[i]) begin
+        if (staged && i % 8 == 0) read_between(i / 8);
         if (staged) write_row_staged(ADDRESS_FOLLOW + 16'(8 * rows[i]), image.follow[rows[i]]);
         else write_row(ADDRESS_FOLLOW + 16'(8 * rows[i]), image.follow[rows[i]], 7);
       end
       if (deferred >= 0) write_row(ADDRESS_FOLLOW + 16'(8 * deferred), deferred_row, 6);
       foreach (image.reach[c]) begin
         if (reference.reach_known[c] && reference.reach[c] == image.reach[c]) continue;
+        if (staged) read_between(c);
         if (staged) write_row_staged(ADDRESS_REACH + 16'(8 * c), image.reach[c]);
         else write_row(ADDRESS_REACH + 16'(8 * c), image.reach[c], 7);
       end
@@ -1302,6 +1313,35 @@ module dfa_engine_tb;
     endtask
 
     // In test mode core_clk clocks the ring side, so flits are driven on core edges
+    // In test mode core_clk alone clocks the ring flops, so a flit driven ahead of a core edge leaves
+    // after the next one
+    task automatic test_mode_forwarding(int count);
+      flit_t driven [$];
+      flit_t flit;
+      flit_t observed;
+      flit_t expected;
+      for (int n = 0; n < count; n++) begin
+        @(negedge core_clk);
+        if (n >= 2) begin
+          observed = {ring_out_valid, ring_out_kind, ring_out_hop, ring_out_address, ring_out_data};
+          expected = passthrough_result(driven[n - 2]);
+          if (observed != expected)
+            fail($sformatf("flit %0d passed in test mode as %s, expected %s", n - 2, flit_text(observed),
+                           flit_text(expected)));
+        end
+        flit.valid   = 1'b1;
+        flit.kind    = (n % 3 == 0) ? KIND_RESPONSE : KIND_READ;
+        flit.hop     = 4'(1 + n % 15);
+        flit.address = 16'($urandom);
+        flit.data    = $urandom;
+        driven.push_back(flit);
+        {ring_in_valid, ring_in_kind, ring_in_hop, ring_in_address, ring_in_data} = flit;
+      end
+      @(negedge core_clk);
+      ring_in_valid = 1'b0;
+      core_cycles(4);
+    endtask
+
     task automatic test_mode_write(bit [15:0] address, bit [31:0] data);
       @(negedge core_clk);
       {ring_in_valid, ring_in_kind, ring_in_hop, ring_in_address, ring_in_data} =
@@ -1584,6 +1624,69 @@ module dfa_engine_tb;
       return image;
     endfunction
 
+    // Byte c walks position 0 along 1 to 25, so a new epoch gives {j} the id j. Keys (1, x), (9, y),
+    // (17, w) and (25, v) share cache set 0C2, and (0, p) and (1, q) sit in bank 1 at addresses 45
+    // and 05. Bytes k to n lead through positions 32 to 35 to {10} to {13}, which with {8}, {9} fill
+    // bucket 0 in id order. Every other byte value reaches nothing.
+    function automatic dfa_reference::nfa_image cache_image();
+      dfa_reference::nfa_image image;
+      dfa_reference::state_set_t row;
+      string                     keys;
+      string                     detours;
+      int                        key_class [6];
+      keys      = "xqpywv";
+      key_class = '{3, 4, 5, 11, 19, 27};
+      detours = "klmn";
+      image = new();
+      image.class_map["c"] = 6'd2;
+      foreach (key_class[i]) image.class_map[keys[i]] = 6'(key_class[i]);
+      foreach (detours[i]) image.class_map[detours[i]] = 6'(6 + i);
+      image.start_set = 256'd1;
+      for (int s = 0; s < 25; s++) image.follow[s] = 256'd1 << (s + 1);
+      image.follow[25]  = '0;
+      image.follow[235] = '0;
+      foreach (image.follow[s]) begin
+        if (s == 0 || s == 1 || s == 9 || (s >= 10 && s <= 13) || s == 17 || s == 25) image.follow[s][235] = 1'b1;
+      end
+      for (int j = 10; j <= 13; j++) begin
+        image.follow[0][22 + j] = 1'b1;
+        image.follow[22 + j]    = 256'd1 << j;
+        image.reach[j - 4]      = 256'd1 << (22 + j);
+      end
+      row = '0;
+      for (int s = 1; s <= 25; s++) row[s] = 1'b1;
+      image.reach[0] = '0;
+      image.reach[2] = row;
+      foreach (keys[i]) image.reach[image.class_map[keys[i]]] = 256'd1 << 235;
+      image.accept[235] = 1'b1;
+      return image;
+    endfunction
+
+    function automatic void push_chain(int context_index, int length, bit finish);
+      byte unsigned values [$];
+      repeat (length) values.push_back("c");
+      push_flow(context_index, values, 1'b1, finish);
+    endfunction
+
+    // Class b[5:1] with bit 0 set so that the class has the parity of the byte. Odd classes
+    // reach the accepting position 1 and even ones position 2, and position 0 stays.
+    function automatic dfa_reference::nfa_image parity_image();
+      dfa_reference::nfa_image image;
+      image = new();
+      for (int b = 0; b < 256; b++) begin
+        bit [7:0] value;
+        value = 8'(b);
+        image.class_map[b] = {value[5:1], value[7] ^ value[6] ^ value[0]};
+      end
+      image.start_set = 256'd1;
+      image.follow[0] = 256'b111;
+      image.follow[1] = '0;
+      image.follow[2] = '0;
+      for (int c = 0; c < 64; c++) image.reach[c] = ($countones(c) % 2 == 1) ? 256'b011 : 256'b101;
+      image.accept[1] = 1'b1;
+      return image;
+    endfunction
+
     // Bytes 1 to 3 lead from position 0 to three fans, and every other byte value moves each position
     // s to s + 1, so a flow brings its fan out through the accepting position 255, one position a
     // byte. Classes 0, 4 and 5 reach nothing, and no byte maps to them.
@@ -1780,6 +1883,51 @@ module dfa_engine_tb;
       probe(1, "q", 1'b0, 1'b1);
       probe(2, "p", 1'b1, 1'b1, HIT_LATENCY);
       check_counters();
+
+      // A fill leaves the other sets of its bank alone, and bucket 0 keeps the four sets it took last
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      load_tables(cache_image());
+      set_enable(1'b1);
+      push_chain(0, 13, 1'b1);
+      probe(1, "p", 1'b1, 1'b1);
+      push_word(2, "c", 1, 1'b1, 1'b0);
+      probe(2, "q", 1'b0, 1'b1);
+      probe(3, "p", 1'b1, 1'b1, HIT_LATENCY);
+      for (int j = 10; j <= 13; j++) begin
+        push_chain(j % 8, j, 1'b0);
+        push_word(j % 8, "x", 1, 1'b0, 1'b1);
+      end
+      for (int j = 10; j <= 13; j++) begin
+        push_word(j % 8, {"c", 8'("k" + j - 10)}, 2, 1'b1, 1'b0);
+        probe(j % 8, "x", 1'b0, 1'b1, HIT_LATENCY);
+      end
+
+      // Four keys of one set in a new epoch. Key w misses twice, so its second fill finds it in a way
+      // and must leave the victim bit alone. Key v then takes the other way.
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      set_enable(1'b1);
+      push_chain(0, 25, 1'b1);
+      push_word(1, "c", 1, 1'b1, 1'b0);
+      probe(1, "x", 1'b0, 1'b1);
+      push_chain(2, 9, 1'b0);
+      probe(2, "y", 1'b0, 1'b1);
+      push_chain(3, 17, 1'b0);
+      push_chain(4, 17, 1'b0);
+      make_quiet();
+      engine_quiet = 1'b0;
+      push_word(3, "w", 1, 1'b0, 1'b1);
+      push_word(4, "w", 1, 1'b0, 1'b1);
+      push_chain(5, 25, 1'b0);
+      probe(5, "v", 1'b0, 1'b1);
+      push_chain(6, 17, 1'b0);
+      probe(6, "w", 1'b0, 1'b1, HIT_LATENCY);
+      push_chain(7, 25, 1'b0);
+      probe(7, "v", 1'b0, 1'b1, HIT_LATENCY);
+      check_counters();
     endtask
 
     task automatic run_flush();
@@ -1919,6 +2067,17 @@ module dfa_engine_tb;
 
       first  = search_image('{"ab", "cdd", "z"});
       second = search_image('{"ba", "ddc", "da", "z"});
+
+      // Start position 33w sits at bit w of start word w, and only digit w leads on from it
+      for (int w = 1; w < 8; w++) begin
+        int digit;
+        digit = second.class_of(8'("0" + w));
+        second.start_set[33 * w]      = 1'b1;
+        second.follow[33 * w]         = 256'd1 << (33 * w + 1);
+        second.follow[33 * w + 1]     = '0;
+        second.reach[digit]           = (256'd1 << (33 * w + 1)) | 256'd1;
+        second.accept[33 * w + 1]     = 1'b1;
+      end
       bring_up(first);
       probe_round(0);
 
@@ -1963,6 +2122,8 @@ module dfa_engine_tb;
       set_enable(1'b1);
       push_traffic(8'hFF, 200, "abcdz", 40, 2);
       wait_sent();
+      for (int w = 1; w < 8; w++) push_word(w, 64'("0" + w), 1, 1'b1, 1'b1);
+      wait_sent();
       check_counters();
       probe_round(3);
 
@@ -1996,8 +2157,8 @@ module dfa_engine_tb;
       check_counters();
 
       // Rows written in test mode land nothing, because the memories are held off. One row goes to
-      // each follow bank and one to the reach rows. Full rows written after them set the staging
-      // registers again, and the first fan now runs through the four rows.
+      // each follow bank, one to the reach rows and an empty one to the start set. Full rows written
+      // after them set the staging registers again, and the first fan now runs through the four rows.
       set_enable(1'b0);
       wait_records();
       wait_idle();
@@ -2009,6 +2170,8 @@ module dfa_engine_tb;
         for (int w = 0; w < 8; w++) test_mode_write(ADDRESS_FOLLOW + 16'(8 * s + w), 32'hFFFF_FFFF);
       end
       for (int w = 0; w < 8; w++) test_mode_write(ADDRESS_REACH + 16'(8 * 6 + w), 32'h0);
+      for (int w = 0; w < 8; w++) test_mode_write(ADDRESS_START_SET + 16'(w), 32'h0);
+      test_mode_forwarding(40);
       set_test_mode(1'b0);
       ring_cycles(4);
       outputs_judged = 1'b1;
@@ -2019,6 +2182,21 @@ module dfa_engine_tb;
       write_row(ADDRESS_REACH + 16'(8 * 1), fans[0], 7);
       set_enable(1'b1);
       chain_flow(3, 1, order);
+      wait_sent();
+      check_counters();
+
+      // Every class map entry written, each byte reporting by its own parity
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      load_tables(parity_image(), 1'b0, 1'b1);
+      set_enable(1'b1);
+      order.delete();
+      for (int b = 0; b < 256; b++) order.push_back(8'(b));
+      order.shuffle();
+      push_flow(5, order, 1'b1, 1'b1);
+      order.reverse();
+      push_flow(6, order, 1'b1, 1'b1);
       wait_sent();
       check_counters();
     endtask
