@@ -1627,7 +1627,8 @@ module dfa_engine_tb;
     // Byte c walks position 0 along 1 to 25, so a new epoch gives {j} the id j. Keys (1, x), (9, y),
     // (17, w) and (25, v) share cache set 0C2, and (0, p) and (1, q) sit in bank 1 at addresses 45
     // and 05. Bytes k to n lead through positions 32 to 35 to {10} to {13}, which with {8}, {9} fill
-    // bucket 0 in id order. Every other byte value reaches nothing.
+    // bucket 0 in id order. Byte g leads to {92, 94, 95} in bucket 34, from which x accepts. Every
+    // other byte value reaches nothing.
     function automatic dfa_reference::nfa_image cache_image();
       dfa_reference::nfa_image image;
       dfa_reference::state_set_t row;
@@ -1641,13 +1642,20 @@ module dfa_engine_tb;
       image.class_map["c"] = 6'd2;
       foreach (key_class[i]) image.class_map[keys[i]] = 6'(key_class[i]);
       foreach (detours[i]) image.class_map[detours[i]] = 6'(6 + i);
+      image.class_map["g"] = 6'd12;
       image.start_set = 256'd1;
       for (int s = 0; s < 25; s++) image.follow[s] = 256'd1 << (s + 1);
       image.follow[25]  = '0;
+      image.follow[92]  = '0;
+      image.follow[94]  = '0;
+      image.follow[95]  = '0;
       image.follow[235] = '0;
       foreach (image.follow[s]) begin
-        if (s == 0 || s == 1 || s == 9 || (s >= 10 && s <= 13) || s == 17 || s == 25) image.follow[s][235] = 1'b1;
+        if (s == 0 || s == 1 || s == 9 || (s >= 10 && s <= 13) || s == 17 || s == 25 || s == 92)
+          image.follow[s][235] = 1'b1;
       end
+      image.follow[0][95:92] = 4'b1101;
+      image.reach[12]        = 256'hD << 92;
       for (int j = 10; j <= 13; j++) begin
         image.follow[0][22 + j] = 1'b1;
         image.follow[22 + j]    = 256'd1 << j;
@@ -1927,6 +1935,26 @@ module dfa_engine_tb;
       probe(6, "w", 1'b0, 1'b1, HIT_LATENCY);
       push_chain(7, 25, 1'b0);
       probe(7, "v", 1'b0, 1'b1, HIT_LATENCY);
+      check_counters();
+
+      // Set {92, 94, 95} takes id 6 in one epoch and comes first in the next, where id 6 then goes to
+      // {6}. The bucket must have forgotten the old id, or byte x would run from {6}.
+      for (int epoch = 0; epoch < 2; epoch++) begin
+        set_enable(1'b0);
+        wait_records();
+        wait_idle();
+        set_enable(1'b1);
+        if (epoch == 0) begin
+          push_chain(0, 5, 1'b1);
+          make_quiet();
+          push_word(1, "g", 1, 1'b1, 1'b1);
+        end else begin
+          push_word(2, "g", 1, 1'b1, 1'b0);
+          make_quiet();
+          push_chain(0, 13, 1'b1);
+          probe(2, "x", 1'b0, 1'b1);
+        end
+      end
       check_counters();
     endtask
 
