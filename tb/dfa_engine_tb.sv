@@ -2001,33 +2001,38 @@ module dfa_engine_tb;
       wait_sent();
       check_counters();
 
-      // Contexts 0 to 3 pause in mid-flow, each after a word of another count, while contexts 4 to 7
-      // run the ids out. The paused flows then go on from their own states.
-      for (int round = 0; round < 2; round++) begin
+      // Four contexts pause in mid-flow, each after a word of another count, while the other four run
+      // the ids out. The paused flows then go on from their own states. Contexts 0 to 3 pause in the
+      // first two rounds and 4 to 7 in the third.
+      for (int round = 0; round < 3; round++) begin
+        int paused;
+        int running;
+        paused  = (round == 2) ? 4 : 0;
+        running = 4 - paused;
         set_enable(1'b0);
         wait_records();
         wait_idle();
         set_enable(1'b1);
-        for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 4; k++) begin
           bit [63:0] data;
           for (int i = 0; i < 8; i++) data[8 * i +: 8] = $urandom_range(1) ? "a" : "b";
-          push_word(c, data, 4 * round + c + 1, 1'b1, 1'b0);
+          push_word(paused + k, data, (round == 0) ? k + 1 : k + 5, 1'b1, 1'b0);
         end
         wait_sent();
         wait_records();
-        for (int c = 4; c < 8; c++) begin
+        for (int k = 0; k < 4; k++) begin
           byte unsigned values [$];
-          for (int i = 0; i < 160; i++) values.push_back(history[(c - 4) * 160 + i] ? "a" : "b");
-          push_flow(c, values, 1'b1, 1'b1);
+          for (int i = 0; i < 160; i++) values.push_back(history[k * 160 + i] ? "a" : "b");
+          push_flow(running + k, values, 1'b1, 1'b1);
         end
         interleave_words();
         wait_sent();
         wait_records();
         if (!reference.flush_sure()) fail($sformatf("only %0d sets in the epoch", reference.epoch_sets.num()));
-        for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 4; k++) begin
           byte unsigned values [$];
           for (int i = 0; i < 12; i++) values.push_back($urandom_range(1) ? "a" : "b");
-          push_flow(c, values, 1'b0, 1'b1);
+          push_flow(paused + k, values, 1'b0, 1'b1);
         end
         check_counters(1);
       end
