@@ -224,7 +224,7 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # of the release 2.0 database it started from, and a manifest of the
 # commit, the run and a checksum of each file. A missing or empty item
 # fails the target.
-HANDOFF_RUN   ?= 21_release
+HANDOFF_RUN   ?= 20_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \

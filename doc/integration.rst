@@ -13,7 +13,7 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 2.1 run (runs/21) unless a
+figures in these notes come from the release 2.1 run (runs/20) unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
@@ -35,7 +35,7 @@ release  database                      change
                                        cells for metal-only fixes (runs/17)
 2.1      ``build/eco/layout/6_final``  cache bypass bit, as a metal-only fix
                                        on release 2.0's database (runs/18,
-                                       21)
+                                       20)
 =======  ============================  ========================================
 
 Release 2.1 changes only wires and vias of M2 to M5 against release 2.0
@@ -366,7 +366,7 @@ A metal-only fix keeps to the rules below.
 
 The cache bypass fix uses the ten spares listed below. The reach is the
 Manhattan distance from the spare to the farthest pin of the nets that it
-serves (run 21).
+serves (run 20).
 
 ================================  ==========================================
 spare                             function

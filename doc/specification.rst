@@ -1191,9 +1191,13 @@ workload                four or more busy contexts on a warm cache, with
                         patterns that loop on existing states, prints
                         ``FIGURE hit_gbps`` and gives the activity for power
 miss                    uncontended misses over a range of A, prints
-                        ``FIGURE miss_slack_cycles``
-flush                   epoch flushes with contexts in mid-flow and misses
-                        queued
+                        ``FIGURE miss_slack_cycles``, then a table image
+                        whose keys test the cache way and victim rules,
+                        the bucket slots and the ids of a new epoch
+                        (sections 4.5, 4.7, 5.3 and 5.5)
+flush                   epoch flushes with contexts in mid-flow, contexts 0
+                        to 3 paused in two rounds and 4 to 7 in a third,
+                        and misses queued
 match back pressure     ``match_ready`` in the patterns 0, 1, 1, 0 and random,
                         and held low while misses complete into accepting
                         states, then toggling
@@ -1208,7 +1212,10 @@ core reset              a core reset alone in mid-traffic, a ring read caught
 ring reset              a ring reset alone in mid-traffic, an access in the
                         first cycle after release
 reload                  a table reload followed by traffic that only the new
-                        tables decide
+                        tables decide, start positions in every start
+                        word, register reads between staged rows, a
+                        START_SET row and passing flits in test mode, and
+                        a class map written in full
 snapshot                clearing snapshots: the copying cycle with two matches,
                         a series under traffic against free-running totals,
                         both kinds interleaved, the first command after each

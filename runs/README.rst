@@ -35,6 +35,8 @@ record                  commit   stage      WNS     TNS      hold  overflow  DRC
 ``15_spares``           ecc71ae  routing    +110.5  0        +8.6  0         n/a  n/a       42546
 ``16_mutant_seeds``     9ad260f  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``17_release``          6bf0f3b  sign-off   +110.5  0        +8.6  0         0    7596      42546
+``18_bypass_fix``       af7bc69  sign-off   +110.5  0        +8.6  0         0    7596      42546
+``19_mutant_survivors`` 4d3f974  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -59,3 +61,9 @@ the sign-off command's and the other columns that it did not measure are
 n/a. Their instance counts are the placed cells without taps and fill,
 and from run 15 on they hold the 840 spare and tie cells, as does the
 area of run 17 (107.8 um2 of it). Run 16 ran the mutant check alone.
+
+From run 18 on the figures are those of the fixed database of release
+2.1, signed off with ``signoff/dfa_engine_fix.toml``, whose rows in
+``runs/signoff.csv`` stand under ``dfa_engine-fix``. Its base database
+keeps the figures of run 17, and the rows of ``dfa_engine-eco`` are those
+of release 1.2. Run 19 ran the mutant check alone.
