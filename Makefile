@@ -262,7 +262,7 @@ handoff: eco_gds $(APPROVED)
 	  echo "database  release 2.0 with the cache bypass fix in metal"; \
 	  echo "verdict   base: $$(tail -1 base_signoff_report.txt)"; \
 	  echo "verdict   fix:  $$(tail -1 signoff_report.txt)"; \
-	  echo "spares    $$(grep -c ' used ' spare_cells.txt) used, $$(grep -c ' free ' spare_cells.txt) free, $$(grep -c ' tie ' spare_cells.txt) tie cells"; \
+	  echo "spares    $$(grep -c ' used$$' spare_cells.txt) used, $$(grep -c ' free$$' spare_cells.txt) free, $$(grep -c ' tie$$' spare_cells.txt) tie cells"; \
 	  echo "# sha256 and file"; \
 	  sha256sum $(HANDOFF_FILES); \
 	} > manifest.txt
