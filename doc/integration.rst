@@ -391,14 +391,14 @@ other layer, M1 and the base layers included, is unchanged.
 =====  ==================  ========
 layer  changed polygons    area um2
 =====  ==================  ========
-M2     399                 1.700
-V1     104                 0.034
-M3     417                 1.721
-V2     179                 0.058
-M4     219                 3.459
-V3     93                  0.040
-M5     75                  2.584
-V4     50                  0.029
+M2     379                 2.174
+V1     102                 0.033
+M3     405                 1.572
+V2     172                 0.056
+M4     205                 2.787
+V3     88                  0.038
+M5     73                  2.674
+V4     49                  0.028
 =====  ==================  ========
 
 10. Not run or not checked

@@ -1302,7 +1302,11 @@ cells of section 15. The outline, the pins, the macro places, the power
 grid and the clocking of release 1.1 stay. Release 2.0 (commit 6bf0f3b)
 was rebuilt from a clean checkout and gave SIGNOFF PASS in func, shift and
 capture at SS and FF, with every own check passing, the spare check among
-them (run 17). Section 16 gives the earlier releases.
+them (run 17). Release 2.1 (commit 0a64f34) adds the cache bypass bit
+as a metal-only fix on that database (section 16.3). Its clean checkout
+rebuilt release 2.0's database and gave SIGNOFF PASS on both databases,
+the fix's frozen layout and goals included, with every own check passing
+on each (run 20). Section 16 gives the earlier releases.
 
 15. Spare cells
 ===============

@@ -149,20 +149,23 @@ power                           51.5 mW      51.5 mW
 ========
 
 The layer-by-layer comparison of the fixed GDS with release 2.0's
-(``make fix_masks``) gives the changed layers below. The other 35 layers,
+(``make fix_masks``, figures of the release run, run 20) gives the
+changed layers below. A first comparison during the trials read the GDS of
+the stage version that kept the wires of nets gaining pins, whose routes
+differ, and is not given. The other 35 layers,
 M1, M6 to M9, their vias and every base layer among them, are unchanged.
 
 =====  ========  ========
 layer  polygons  area um2
 =====  ========  ========
-M2     399       1.700
-V1     104       0.034
-M3     417       1.721
-V2     179       0.058
-M4     219       3.459
-V3     93        0.040
-M5     75        2.584
-V4     50        0.029
+M2     379       2.174
+V1     102       0.033
+M3     405       1.572
+V2     172       0.056
+M4     205       2.787
+V3     88        0.038
+M5     73        2.674
+V4     49        0.028
 =====  ========  ========
 
 8. Checks and what failed

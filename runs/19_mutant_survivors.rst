@@ -17,9 +17,8 @@ every port. Only ``tb/dfa_engine_tb.sv`` changed (commits 39bdb24,
 4d3f974 and 113d7e3): no run was added, and the design, the draw and
 ``[[mutants.keep]]`` stayed as they were. The draws were run again with
 ``signoff run signoff/dfa_engine.toml --only mutants --seed N`` on the
-bench of commit 4d3f974, two at a time. The flush run's third round
-(commit 113d7e3) came after those draws, was not redrawn, and is covered
-by the sign-off draw of run 20.
+bench of commit 113d7e3, two at a time, with the machine loaded by other
+runs, so the wall times are longer than in run 16.
 
 2. New checks
 =============
@@ -55,8 +54,8 @@ seed 1   28   class map entry 79 stores bit 3 inverted    killed, reload: record
 seed 1   98   misses counter's gate enable stuck at 1     not observable (note C)
 seed 1   101  start word 1 load inverted                  killed, reload: record offset 0,
                                                           expected 2
-seed 1   106  l3_hit stuck at 1 in context 5's            not observable in the check's
-              parked_end enable                           model (note D)
+seed 1   106  l3_hit stuck at 1 in context 5's            killed, flush (note D)
+              parked_end enable
 seed 1   108  reach_select stuck at 1                     killed, reload: 12 match records
                                                           missing
 seed 4   0    way_valid[1] stuck at 0 in the way choice   killed, miss: a lookup after a
@@ -89,11 +88,11 @@ B. The entry's gate latches its enable while the clock is high and clocks
    edge in test mode differs.
 C. With the gate open every cycle and no event, the counter loads its own
    value. Counters and copies read the same, and only clock power differs.
-D. The flop never loads and keeps its power-up value, which is 0 in the
-   check's simulation, so the mutant then acts as seed 1 no. 0. Powered up
-   at 1 it could show at a flush during a pause of context 5, which the
-   bench cannot set up, since it cannot choose a power-up value. A
-   flush run with contexts 4 to 7 paused (commit 113d7e3) did not kill it.
+D. The flop never loads and keeps its power-up value. Powered up at 1,
+   context 5 drops its held id in mid-flow, which shows at a flush during
+   a pause of that context. The flush run's third round, in which contexts
+   4 to 7 pause across a flush (commit 113d7e3), kills it. A version with
+   two rounds killed it but lost seed 7 no. 91, which three rounds catch.
 E. The class map entry loads at the falling edge of the table write's
    cycle. Table writes need the enable bit clear and the engine idle, so
    no lookup reads the map then, and the map is write-only.
@@ -115,24 +114,24 @@ The draws after the change are listed below against run 16.
 =======  =========  ====================  ==============  ==============  ======
 draw     no mutant  failing runs          all, run 16     all, now        wall s
 =======  =========  ====================  ==============  ==============  ======
-default  12 pass    none                  29 / 30         29 / 30         198.3
-seed 1   12 pass    none                  25 / 30         28 / 30         196.2
-seed 2   9 pass     ring_reset, random    not run         not run         41.5
+default  12 pass    none                  29 / 30         29 / 30         217.5
+seed 1   12 pass    none                  25 / 30         28 / 30         208.3
+seed 2   9 pass     ring_reset, random    not run         not run         54.8
                     seed 3, snapshot
-seed 3   12 pass    none                  27 / 30         28 / 30         136.2
-seed 4   12 pass    none                  25 / 30         28 / 30         91.7
-seed 5   9 pass     as seed 2             not run         not run         39.4
-seed 6   11 pass    errors                not run         not run         35.5
-seed 7   12 pass    none                  23 / 30         29 / 30         129.9
-seed 8   10 pass    core_reset, snapshot  not run         not run         36.7
+seed 3   12 pass    none                  27 / 30         28 / 30         186.2
+seed 4   12 pass    none                  25 / 30         28 / 30         146.7
+seed 5   9 pass     as seed 2             not run         not run         63.9
+seed 6   11 pass    errors                not run         not run         60.5
+seed 7   12 pass    none                  23 / 30         29 / 30         178.0
+seed 8   10 pass    core_reset, snapshot  not run         not run         41.8
 =======  =========  ====================  ==============  ==============  ======
 
-The control draws are 18 of 20 for the default draw and seed 1 (16
-before), 20 of 20 for seeds 3 and 4, and 19 of 20 for seed 7. Seeds 2, 5,
+The control draws are 18 of 20 for the default draw, 19 of 20 for seed 1
+(16 before), 20 of 20 for seeds 3 and 4, and 19 of 20 for seed 7. Seeds 2, 5,
 6 and 8 stop before drawing, with the same lines as in run 16 (the reset
 edge through the mutant select). Every scored draw now meets the bar of
 26 of 30. The survivors left are the default draw's 22, 95 and 103, seed
-1's 0, 12, 98 and 106, seed 3's 13 and 21 (not examined), seed 4's 25 and
-27 and seed 7's 26 and 92. The bench check passed with 15.8 s of RTL
+1's 0, 12 and 98, seed 3's 13 and 21 (not examined), seed 4's 25 and 27
+and seed 7's 26 and 92. The bench check passed with 15.6 s of RTL
 simulation against 14.2 s before, and coverage stayed at 100% of lines
 and 99.1% of branches.

@@ -36,7 +36,8 @@ record                  commit   stage      WNS     TNS      hold  overflow  DRC
 ``16_mutant_seeds``     9ad260f  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``17_release``          6bf0f3b  sign-off   +110.5  0        +8.6  0         0    7596      42546
 ``18_bypass_fix``       af7bc69  sign-off   +110.5  0        +8.6  0         0    7596      42546
-``19_mutant_survivors`` 4d3f974  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``19_mutant_survivors`` 113d7e3  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``20_release``          0a64f34  sign-off   +110.5  0        +8.6  0         0    7596      42546
 ======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
