@@ -69,7 +69,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=snapshot"
+      "+test=snapshot_bypass"
     ]
   },
   "spec": "doc/specification.rst",

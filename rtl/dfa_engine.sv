@@ -99,6 +99,7 @@ module dfa_engine
   // Shared buses
   // ----------------------------------------------------------------
   logic                   enable;
+  logic                   bypass;
   logic                   epoch_restart;
   logic                   table_write;
   logic [15:0]            table_address;
@@ -244,6 +245,7 @@ module dfa_engine
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .epoch_restart     (epoch_restart),
+    .bypass            (bypass),
     .byte_available    (byte_available),
     .pop_valid         (pop_valid),
     .pop_context       (pop_context),
@@ -397,6 +399,7 @@ module dfa_engine
     .ring_out_address  (ring_out_address),
     .ring_out_data     (ring_out_data),
     .enable            (enable),
+    .bypass            (bypass),
     .epoch_restart     (epoch_restart),
     .engine_idle       (unpacker_idle & lookup_idle & miss_idle),
     .table_write       (table_write),

@@ -11,6 +11,7 @@ module lookup
   input  logic                        scan_en,
   input  logic                        scan_mode,
   input  logic                        epoch_restart,
+  input  logic                        bypass,
 
   // unpacker
   input  logic [CONTEXTS-1:0]         byte_available,
@@ -102,6 +103,7 @@ module lookup
   logic                     fill_read;
   logic                     fill_modify;
   logic                     fill_write;
+  logic                     fill_store;
   logic                     fill_busy;
   logic                     fill_start;
   logic [KEY_BITS-1:0]      fill_key;
@@ -206,8 +208,10 @@ module lookup
   logic        bank_access;
   logic [63:0] bank_read [2];
 
-  // The fill reads and writes in L1 slots that the arbiter left free
+  // The fill reads and writes in L1 slots that the arbiter left free.
+  // Under bypass its write cycle still takes the slot but stores nothing.
   assign fill_slot    = fill_read | fill_write;
+  assign fill_store   = fill_write & ~bypass;
   assign bank_address = fill_slot ? fill_set[7:0] : l1_set[7:0];
   assign bank_select  = fill_slot ? fill_set[8] : l1_set[8];
   assign bank_access  = fill_slot | l1_valid;
@@ -217,7 +221,7 @@ module lookup
       .clk        (clk),
       .scan_mode  (scan_mode),
       .enable     (bank_access & (bank_select == 1'(b))),
-      .write      (fill_write),
+      .write      (fill_store),
       .address    (bank_address),
       .write_data (fill_word),
       .read_data  (bank_read[b])
@@ -496,7 +500,7 @@ module lookup
       cache_valid <= '0;
     end else if (flush_done | epoch_restart) begin
       cache_valid <= '0;
-    end else if (fill_write) begin
+    end else if (fill_store) begin
       cache_valid[{fill_set, fill_way}] <= 1'b1;
     end
   end

@@ -25,6 +25,7 @@ module ring_control
 
   // engine control
   output logic        enable,
+  output logic        bypass,
   output logic        epoch_restart,
   input  logic        engine_idle,
   output logic        table_write,
@@ -138,11 +139,13 @@ module ring_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable        <= 1'b0;
+      bypass        <= 1'b0;
       epoch_restart <= 1'b0;
       table_write   <= 1'b0;
     end else begin
       if (execute & write_control & ~enable_refused) begin
         enable <= command_data[0];
+        bypass <= command_data[1];
       end
 
       epoch_restart <= execute & enable_rise & engine_idle;
@@ -221,7 +224,7 @@ module ring_control
   logic        exchange_clk;
 
   always_comb begin
-    read_data = {30'd0, engine_idle & command_address[0], enable};
+    read_data = {30'd0, command_address[0] ? engine_idle : bypass, enable};
     if (command_address[4]) begin
       case (command_address[2:0])
         3'd0:    read_data = snapshot[0];

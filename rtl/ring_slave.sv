@@ -34,6 +34,7 @@ module ring_slave
 
   // engine control
   output logic        enable,
+  output logic        bypass,
   output logic        epoch_restart,
   input  logic        engine_idle,
   output logic        table_write,
@@ -113,6 +114,7 @@ module ring_slave
     .answer_error       (answer_error),
     .answer_data        (answer_data),
     .enable             (enable),
+    .bypass             (bypass),
     .epoch_restart      (epoch_restart),
     .engine_idle        (engine_idle),
     .table_write        (table_write),

@@ -114,3 +114,10 @@ min    = 0
 [[goal]]
 figure = "die_area_um2"
 max    = 43306.3
+
+# Standard-cell area of release 3.0, which takes the ring domain's
+# register paths off the 300 ps hold padding: below release 2.1's
+# 7,596.4 um2 by at least half of that padding's area
+[[goal]]
+figure = "cell_area_um2"
+max    = 7540

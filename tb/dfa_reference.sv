@@ -143,6 +143,10 @@ package dfa_reference;
     bit [31:0]   start_stage [8];
     bit          enable;
 
+    // Bypass is settled when no CONTROL write that may change it is in flight
+    bit          bypass;
+    bit          bypass_settled;
+
     // contexts
     bit          flow_open [CONTEXT_COUNT];
     int          current [CONTEXT_COUNT];
@@ -155,10 +159,17 @@ package dfa_reference;
     state_set_t  set_value [$];
     int          memo_next [int];
 
-    // epoch bookkeeping for hit and miss expectations
+    // Epoch bookkeeping for hit and miss expectations. A key outside epoch_keys cannot be in the
+    // cache, and held_back keeps the keys looked up only while bypass was settled set.
     bit          epoch_sets [int];
     bit          epoch_keys [int];
+    bit          held_back [int];
+    int unsigned bypass_lookups;
     int unsigned epoch_misses;
+
+    // A repeated lookup of a held-back key misses only if bypass was still set when it was made,
+    // so these misses count once the engine is idle and bypass has stayed settled.
+    int unsigned held_misses;
     int unsigned least_misses;
     bit          flush_possible;
 
@@ -195,9 +206,11 @@ package dfa_reference;
       foreach (class_map[b]) class_map[b] = 6'd0;
       foreach (follow_known[s]) follow_known[s] = 1'b0;
       foreach (reach_known[c]) reach_known[c] = 1'b0;
-      accept      = '0;
-      start_known = 1'b0;
-      enable      = 1'b0;
+      accept         = '0;
+      start_known    = 1'b0;
+      enable         = 1'b0;
+      bypass         = 1'b0;
+      bypass_settled = 1'b1;
       for (int c = 0; c < CONTEXT_COUNT; c++) begin
         flow_open[c] = 1'b0;
         expected[c].delete();
@@ -217,7 +230,10 @@ package dfa_reference;
       least_misses += epoch_misses;
       epoch_sets.delete();
       epoch_keys.delete();
-      epoch_misses = 0;
+      held_back.delete();
+      bypass_lookups = 0;
+      epoch_misses   = 0;
+      held_misses    = 0;
     endfunction
 
     function void set_enable(bit value);
@@ -228,9 +244,10 @@ package dfa_reference;
       enable = value;
     endfunction
 
-    // Once more sets exist than ids, flushes may have emptied the cache
+    // Once more sets exist than ids, flushes may have emptied the cache. A bypassed miss may take a
+    // new id for a set that already has one, so each such lookup counts as a possible set.
     function bit epoch_certain();
-      return epoch_sets.num() < FLUSH_FREE_SETS;
+      return epoch_sets.num() + bypass_lookups < FLUSH_FREE_SETS;
     endfunction
 
     function bit flush_sure();
@@ -273,6 +290,35 @@ package dfa_reference;
         end
       end
       return keys;
+    endfunction
+
+    // --------------------------------------------------------------
+    // Bypass
+    // --------------------------------------------------------------
+    // A write that may clear bypass can let the fills of earlier lookups through
+    function void unsettle_bypass();
+      if (bypass) begin
+        foreach (held_back[key]) epoch_keys[key] = 1'b1;
+        held_back.delete();
+      end
+      bypass_settled = 1'b0;
+      held_misses    = 0;
+    endfunction
+
+    function void confirm_held_misses();
+      if (bypass_settled) epoch_misses += held_misses;
+      held_misses = 0;
+    endfunction
+
+    function void settle_bypass(bit value);
+      bypass         = value;
+      bypass_settled = 1'b1;
+    endfunction
+
+    // Only after a flush under a settled bypass, once every lookup of the flush traffic is done
+    function void forget_cache();
+      epoch_keys.delete();
+      held_back.delete();
     endfunction
 
     function int intern(state_set_t value);
@@ -391,9 +437,12 @@ package dfa_reference;
           note.key_new   = !epoch_keys.exists(key) && epoch_certain();
         end
         if (!epoch_keys.exists(key)) begin
-          epoch_keys[key] = 1'b1;
-          epoch_misses++;
+          if (held_back.exists(key)) held_misses++;
+          else epoch_misses++;
+          if (bypass && bypass_settled) held_back[key] = 1'b1;
+          else epoch_keys[key] = 1'b1;
         end
+        if (bypass || !bypass_settled) bypass_lookups++;
         following = next_index(current[context_index], class_index, determined);
         if (!determined) begin
           error_message = $sformatf("context %0d byte %02h (class %0d) from %h reaches an unloaded table row",
