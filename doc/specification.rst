@@ -1057,7 +1057,106 @@ total                          7,505     5,002       4,544   budget 5,600
 Runs 10 and 17 also hold 415 and 408 lockup latches, which are not counted
 as padding.
 
-10.4 Paths to watch
+10.4 Ring domain on both edges
+------------------------------
+
+Release 2.1 clocked every ring-domain register on the rising edge of
+``ring_clk``, so each register path took the clock's 300 ps of hold
+uncertainty and was padded to it. The padding of release 2.1 (run 21) is
+listed below by the path of each endpoint's worst hold check, at the clock
+tree stage with the buffers taken out and after repair.
+
+===========================  =========  ===========  =======  =======
+path                         endpoints  worst (ps)   tree     repair
+===========================  =========  ===========  =======  =======
+flit forwarding              6          -224.0       74       2
+command capture              50         -229.6       524      13
+state with feedback          3          -235.4       38       2
+answer into outgoing flit    46         -235.8       652      28
+others (synchronizers,       15         -269.9       137      2
+gate enables, state)
+register share                                       1,425    47
+ring inputs                  55         -310.3       922      55
+ring outputs                 55         -208.3       657      38
+===========================  =========  ===========  =======  =======
+
+The register share is 1,472 buffers (150 um2), a third of the block's
+padding. The ports keep theirs, since each port covers the full
+uncertainty under its 5 ns budget (section 10.2).
+
+Every ring-domain register of release 2.1 stays on the rising edge and
+keeps its function. Its next-state logic reads other ring-domain
+registers only through copies taken on the falling edge. A copy taken at
+the falling edge k + 1/2 holds the value of edge k, so each register
+computes at edge k + 1 the same function of the values of edge k as
+before, and the ring ports behave as interface sections 5 and 7 state. A
+path with logic then always runs from a copy on the falling edge to a
+register on the rising edge, and a copy is loaded from its register with
+no logic between. The copies are listed below.
+
+=========================================  ====  ===============================
+copied registers                           bits  read by
+=========================================  ====  ===============================
+``in_valid``, ``in_kind``, ``in_hop``,     55    flit decision, forwarding,
+``in_address``, ``in_data``                      command registers
+``held``, ``request``, ``pending``         3     command state, answer slot
+``command_address``, ``command_data``,     49    answer into the outgoing flit
+``answer_is_error``
+core running and acknowledge, outputs of   2     flit decision
+their synchronizers
+ring reset (``rst_n``)                     1     synchronous clears
+total                                      110
+=========================================  ====  ===============================
+
+``command_read`` is read by the core side alone and is not copied.
+``request`` and the command registers cross to the core side, which times
+them by the crossing's maximum delay (section 8.1).
+
+Six same-edge hops are left, all inside synchronizers and all without
+logic: the stage to output hop of the three ``reset_sync`` instances of
+the ring domain (ring reset, ring port reset and the core reset as the
+ring side sees it), of the two ``sync_bit`` instances, and the core reset
+release into the core-running synchronizer. They keep one edge, because
+their edge counts are the reset and crossing timing stated at the ports
+(interface section 7), and three of them have an asynchronous clear,
+which no falling-edge flop of the approved list has. At 17 buffers each
+they need about 100, under a tenth of release 2.1's register share.
+
+A path from a rising to a falling edge has half the period for setup. At
+SS it leaves 5,000 - 300 - 95 - 30 - 10 = 4,565 ps derated, about 4,350
+ps at library delay, for the flit decision and the answer select, which
+are about ten gate levels. The same half period holds in shift and
+capture, where ``core_clk`` clocks the ring domain with a 10 ns period
+and 8 ps of uncertainty. The budget assumes that each phase of
+``ring_clk`` lasts at least the slowest half-period path plus the 300 ps
+uncertainty (the integration notes give the measured figure). Hold at FF
+is checked against the opposite edge half a period earlier, which leaves
+about 5,000 - 300 - 10 = 4,690 ps before the clock-to-output and the path
+are counted, so no half-period path needs padding.
+
+A ring reset asserted in the half period before edge k + 1 reaches the
+synchronous clears through the reset copy at edge k + 2, one edge later
+than in release 2.1. ``ring_out_valid`` still falls at once (section 8.2),
+so the ring ports do not show it. In that edge the node can still take a
+command from the flit of edge k and raise ``request``. The core side
+treats it as a command caught by a ring reset (interface section 8.1): it
+is carried out in full or not at all, and it gets no answer.
+
+The copies are scan flops clocked on the falling edge (SDFL). In shift a
+chain must never pass from a rising-edge flop to a falling-edge one,
+because the falling-edge flop would take the bit that its neighbour took
+half a period before, and the chain would shift two stages in one cycle.
+Each chain therefore starts with its share of the ring-domain flops, the
+copies first and then the rising-edge flops, and continues with core
+flops. It passes between the two trees once. Lockup latches and padding
+follow section 12.
+
+The copies add 110 SDFLx1 of 0.3645 um2 (40.1 um2) and remove about 1,370
+pad buffers of 0.1021 um2 (140 um2), which takes the cell area to about
+7,500 um2. The ports keep their padding, at most 110 x 17 = 1,870 buffers
+(1,672 in release 2.1).
+
+10.5 Paths to watch
 -------------------
 
 The paths below are the first to check in each timing run.

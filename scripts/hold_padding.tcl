@@ -404,6 +404,92 @@ foreach class [lsort [dict keys $classes]] {
         [join $cells ", "]]
 }
 
+# ------------------------------------------------------------------
+# Ring domain by path
+# ------------------------------------------------------------------
+
+# Ring register endpoints are grouped by the path of their worst hold
+# check, ring ports by direction
+proc ring_group {endpoint} {
+    lassign [dict get $::worst $endpoint] slack scene start
+    set register [file dirname $endpoint]
+    set source   [file dirname $start]
+    if {[string first / $endpoint] < 0} {
+        return "ports, outputs"
+    }
+    if {[string first / $start] < 0} {
+        return "ports, inputs"
+    }
+    if {[regexp {u_node\.(held|request|pending)} $register]} {
+        return "state with feedback"
+    }
+    if {[regexp {u_node\.(command_|answer_is_error)} $register]} {
+        return "command capture"
+    }
+    if {[regexp {u_node\.ring_out_} $register]} {
+        if {[regexp {u_node\.in_} $source]} {
+            return "flit forwarding"
+        }
+        if {[regexp {u_node\.(command_|answer_is_error)} $source]} {
+            return "answer into outgoing flit"
+        }
+    }
+    return others
+}
+
+set ring_groups {}
+dict for {endpoint entry} $worst {
+    if {[class_of $endpoint] ni {func_ring ports_ring}} {
+        continue
+    }
+    set group [ring_group $endpoint]
+    dict update ring_groups $group record {
+        if {![info exists record]} {
+            set record [dict create endpoints 0 buffers 0 worst 1e9]
+        }
+        dict incr record endpoints
+        if {[lindex $entry 0] < [dict get $record worst]} {
+            dict set record worst [lindex $entry 0]
+        }
+    }
+}
+dict for {name entry} $buffer_endpoints {
+    set best_endpoint ""
+    set best_slack 1e9
+    foreach endpoint [lindex $entry 1] {
+        if {[dict exists $worst $endpoint] && [lindex [dict get $worst $endpoint] 0] < $best_slack} {
+            set best_slack [lindex [dict get $worst $endpoint] 0]
+            set best_endpoint $endpoint
+        }
+    }
+    if {$best_endpoint eq "" || [class_of $best_endpoint] ni {func_ring ports_ring}} {
+        continue
+    }
+    dict update ring_groups [ring_group $best_endpoint] record {
+        dict incr record buffers
+    }
+}
+puts "ring domain by path:"
+puts [format "%-28s %9s %9s %8s" group endpoints "worst ps" buffers]
+foreach group {"flit forwarding" "command capture" "state with feedback" "answer into outgoing flit" \
+               others "ports, inputs" "ports, outputs"} {
+    if {![dict exists $ring_groups $group]} {
+        puts [format "%-28s %9d %9s %8d" $group 0 - 0]
+        continue
+    }
+    set record [dict get $ring_groups $group]
+    set worst_text [expr {[dict get $record worst] < 1e8 ? [format %.1f [dict get $record worst]] : "-"}]
+    puts [format "%-28s %9d %9s %8d" $group [dict get $record endpoints] $worst_text [dict get $record buffers]]
+}
+
+# Endpoints of the ring domain outside the named paths
+dict for {endpoint entry} $worst {
+    if {[class_of $endpoint] in {func_ring ports_ring} && [ring_group $endpoint] eq "others"} {
+        lassign $entry slack scene start
+        puts [format "  others %8.1f  %-10s  %s <- %s" $slack $scene $endpoint $start]
+    }
+}
+
 # Worst endpoints of each class, with the scene and startpoint
 set detail [setting_from_env PADDING_DETAIL 0]
 if {$detail > 0} {
