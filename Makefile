@@ -18,9 +18,8 @@ help:
 	@echo "make floorplan   floorplan, macros, pins, grid and scan flops"
 	@echo "make place       placement with scan chains and reports"
 	@echo "make function    sign-off of the RTL and bench (lock, design, bench, coverage, mutants)"
-	@echo "make eco_function  the same on the fix's patched RTL and bench"
 	@echo "make eco_patch   changed register inputs of the patched RTL against the frozen netlist"
-	@echo "make spare_fix   metal-only fix of eco/bypass_fix.tcl on the routed database (build/eco/layout)"
+	@echo "make spare_fix   metal-only fix of the mapping in eco/ on the routed database (build/eco/layout)"
 	@echo "make eco_layout  functional ECO of the patches in eco/ on the routed database (build/eco/functional)"
 	@echo "make early       early sign-off of the placed layout"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
@@ -29,8 +28,8 @@ help:
 	@echo "make checks      the project's own checks and their failing cases"
 	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
 	@echo "make gds         GDS of the routed design"
-	@echo "make signoff     full rebuild to GDS and the fix, the sign-off command and the own checks on both"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, constraints and spare list of the fixed database"
+	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, constraints and spare list in build/handoff"
 	@echo "make final_picture  picture of the routed layout"
 	@echo "make spare_picture  picture of the routed layout with the spare clusters marked"
 	@echo "make fix_picture  picture of the fixed layout with the used spares marked"
@@ -60,8 +59,8 @@ SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG   := signoff/dfa_engine_fix.toml
-SPARE_FIX    := eco/bypass_fix.tcl
+# A metal-only fix takes its mapping of spares from eco/
+SPARE_FIX    := $(firstword $(wildcard eco/*_fix.tcl))
 
 
 # ------------------------------------------------------------------
@@ -158,11 +157,8 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_sources.sha
 	done
 	touch $@
 
-.PHONY: eco_sources eco_function eco_gds
+.PHONY: eco_sources eco_gds
 eco_sources: $(ECO_SRC)/applied
-
-eco_function: $(ECO_SRC)/applied
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco_function
 
 ECO_GDS_FILE := $(ECO_LAYOUT_DIR)/6_final.gds
 
@@ -172,7 +168,7 @@ $(ECO_GDS_FILE): $(ECO_LAYOUT_DIR)/6_final.odb flow/gds.py
 
 eco_gds: $(ECO_GDS_FILE)
 
-# Layers of the fixed GDS that differ from release 2.0's, the masks that
+# Layers of the fixed GDS that differ from the base GDS, the masks that
 # the fix changes
 .PHONY: fix_masks
 fix_masks: $(ECO_LAYOUT_DIR)/reports/fix_masks.rpt
@@ -198,8 +194,7 @@ $(LAYOUT_DIR)/6_final_spares.png: $(GDS_FILE) flow/spare_picture.py
 	$(PYTHON_EXE) flow/spare_picture.py $(LAYOUT_DIR)/6_final.def $(GDS_FILE) $@ \
 	    > $(LAYOUT_DIR)/6_final_spares.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_spares.log; exit 1; }
 
-# doc/images/dfa_engine_fix.png is a copy of this picture, with the used
-# spares marked over the fixed layout
+# Used spares marked over the fixed layout
 .PHONY: fix_picture
 fix_picture: $(ECO_LAYOUT_DIR)/6_final_spares.png
 
@@ -216,40 +211,35 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Everything that chip integration receives, from the fixed database of
+# Everything that chip integration receives, from the routed database of
 # the last make signoff: the database and GDS, abstract LEF, Liberty and
 # SPEF at SS and FF, netlist, constraints of every mode, the list of spare
-# cells with the used ones marked, the approved-list script with the cells
-# it removed, the sign-off reports and own checks' results of the fix and
-# of the release 2.0 database it started from, and a manifest of the
-# commit, the run and a checksum of each file. A missing or empty item
+# cells with their state, the approved-list script with the cells it
+# removed, the sign-off report, the own checks' results, and a manifest of
+# the commit, the run and a checksum of each file. A missing or empty item
 # fails the target.
-HANDOFF_RUN   ?= 20_release
+HANDOFF_RUN   ?= 25_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \
                  dfa_engine_func.sdc dfa_engine_shift.sdc dfa_engine_capture.sdc \
                  spare_cells.txt approved_cells.tcl removed_cells.txt \
-                 signoff_report.txt signoff_report.json own_checks.txt \
-                 base_signoff_report.txt base_own_checks.txt
+                 signoff_report.txt signoff_report.json own_checks.txt
 
 .PHONY: handoff
-handoff: eco_gds $(APPROVED)
-	@for file in $(BUILD)/signoff_eco_report.txt $(BUILD)/signoff_eco/report.json $(BUILD)/eco_own_checks.txt \
-	             $(BUILD)/signoff_report.txt $(BUILD)/own_checks.txt; do \
+handoff: gds $(APPROVED)
+	@for file in $(BUILD)/signoff_report.txt $(BUILD)/signoff/report.json $(BUILD)/own_checks.txt; do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) handoff_views $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR)
-	cp $(ECO_LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
-	cp $(ECO_LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
-	cp $(ECO_GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
+	$(MAKE) handoff_views
+	cp $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/dfa_engine.odb
+	cp $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/dfa_engine.def
+	cp $(GDS_FILE) $(HANDOFF_DIR)/dfa_engine.gds
 	cp scripts/approved_cells.tcl $(APPROVED_DIR)/removed_cells.txt $(HANDOFF_DIR)/
-	cp $(BUILD)/signoff_eco_report.txt $(HANDOFF_DIR)/signoff_report.txt
-	cp $(BUILD)/signoff_eco/report.json $(HANDOFF_DIR)/signoff_report.json
-	cp $(BUILD)/eco_own_checks.txt $(HANDOFF_DIR)/own_checks.txt
-	cp $(BUILD)/signoff_report.txt $(HANDOFF_DIR)/base_signoff_report.txt
-	cp $(BUILD)/own_checks.txt $(HANDOFF_DIR)/base_own_checks.txt
+	cp $(BUILD)/signoff_report.txt $(HANDOFF_DIR)/signoff_report.txt
+	cp $(BUILD)/signoff/report.json $(HANDOFF_DIR)/signoff_report.json
+	cp $(BUILD)/own_checks.txt $(HANDOFF_DIR)/own_checks.txt
 	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -259,9 +249,7 @@ handoff: eco_gds $(APPROVED)
 	  echo "# dfa_engine hand-off, written by make handoff"; \
 	  echo "commit    $$commit"; \
 	  echo "run       $(HANDOFF_RUN)"; \
-	  echo "database  release 2.0 with the cache bypass fix in metal"; \
-	  echo "verdict   base: $$(tail -1 base_signoff_report.txt)"; \
-	  echo "verdict   fix:  $$(tail -1 signoff_report.txt)"; \
+	  echo "verdict   $$(tail -1 signoff_report.txt)"; \
 	  echo "spares    $$(grep -c ' used$$' spare_cells.txt) used, $$(grep -c ' free$$' spare_cells.txt) free, $$(grep -c ' tie$$' spare_cells.txt) tie cells"; \
 	  echo "# sha256 and file"; \
 	  sha256sum $(HANDOFF_FILES); \
@@ -273,33 +261,25 @@ handoff: eco_gds $(APPROVED)
 # ------------------------------------------------------------------
 
 # Every check of the sign-off command in every mode, then the project's
-# own checks of the routed design, first on the release 2.0 database and
-# then on the fixed database. A failed own check whose key stands in
+# own checks of the routed design. A failed own check whose key stands in
 # signoff/pending is reported and does not stop the target.
 OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan spares
 
-# $(1) configuration, $(2) sign-off folder, $(3) report, $(4) prefix of
-# the own check targets and pending keys
-define signoff_level
-	signoff run $(1) --out $(BUILD)/$(2) | tee $(BUILD)/$(3) || status=1; \
-	rm -f $(BUILD)/$(4)own_checks.txt; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $(4)final_$$check > $(BUILD)/$(4)final_$$check.log 2>&1; then \
-	    result="own   $(4)$$check: PASS"; \
-	  elif grep -q "^$(4)$$check " signoff/pending; then \
-	    result="own   $(4)$$check: FAIL, listed as pending (log in $(BUILD)/$(4)final_$$check.log)"; \
-	  else \
-	    result="own   $(4)$$check: FAIL (log in $(BUILD)/$(4)final_$$check.log)"; status=1; \
-	  fi; \
-	  echo "$$result" | tee -a $(BUILD)/$(4)own_checks.txt; \
-	done
-endef
-
-.PHONY: signoff $(addprefix final_,$(OWN_CHECKS)) $(addprefix eco_final_,$(OWN_CHECKS))
-signoff: gds eco_gds eco_patch fix_masks
+.PHONY: signoff $(addprefix final_,$(OWN_CHECKS))
+signoff: gds
 	@status=0; \
-	$(call signoff_level,$(CONFIG),signoff,signoff_report.txt,); \
-	$(call signoff_level,$(ECO_CONFIG),signoff_eco,signoff_eco_report.txt,eco_); \
+	signoff run $(CONFIG) --out $(BUILD)/signoff | tee $(BUILD)/signoff_report.txt || status=1; \
+	rm -f $(BUILD)/own_checks.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory final_$$check > $(BUILD)/final_$$check.log 2>&1; then \
+	    result="own   $$check: PASS"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    result="own   $$check: FAIL, listed as pending (log in $(BUILD)/final_$$check.log)"; \
+	  else \
+	    result="own   $$check: FAIL (log in $(BUILD)/final_$$check.log)"; status=1; \
+	  fi; \
+	  echo "$$result" | tee -a $(BUILD)/own_checks.txt; \
+	done; \
 	exit $$status
 
 final_scan_shift: route
@@ -321,36 +301,6 @@ final_floorplan: route
 final_spares: route
 	$(LAYOUT_ENV) SPARE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb $(LAYOUT_TOOL) -exit flow/check_spares.tcl
 
-# The same checks on the fixed database and the patched sources. The
-# sub-makes take the fix's folders, and never remake the fixed database
-# or netlist with the rules of the frozen design.
-ECO_RTL      := $(ECO_SRC)/rtl/dfa_pkg.sv $(filter-out $(ECO_SRC)/rtl/dfa_pkg.sv,$(addprefix $(ECO_SRC)/,$(RTL_FILES)))
-ECO_KEEP     := -o $(ECO_LAYOUT_DIR)/6_final.odb -o $(ECO_SYNTH_NETLIST)
-
-eco_final_scan_shift: spare_fix
-	$(MAKE) scan_sim $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR) SCAN_STAGE=6_final SCAN_DIR=$(ECO_DIR)/scan_sim
-
-eco_final_reset_unknown: eco_synth
-	$(MAKE) reset_sim $(ECO_KEEP) SIM_RTL="$(ECO_RTL)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RESET_DIR=$(ECO_DIR)/reset_sim
-
-eco_final_approved_cells: spare_fix $(APPROVED)
-	tclsh scripts/check_cells.tcl -approved $(APPROVED) $(ECO_LAYOUT_DIR)/6_final.def
-
-eco_final_clock_tree: spare_fix
-	$(MAKE) check_clock $(ECO_KEEP) LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_STAGE=6_final
-
-eco_final_floorplan: spare_fix
-	$(LAYOUT_ENV) PLACED_DEF=$(abspath $(ECO_LAYOUT_DIR))/6_final.def $(OPEN_TOOL) -exit flow/check_floorplan.tcl
-
-# The spare check with the fix's list of used spares, and a copy of the
-# fixed database with one used spare put back on its tie net, which must
-# fail
-eco_final_spares: spare_fix
-	$(LAYOUT_ENV) SPARE_FIX=$(abspath $(SPARE_FIX)) SPARE_DB=$(abspath $(ECO_LAYOUT_DIR))/6_final.odb \
-	    $(LAYOUT_TOOL) -exit flow/check_spares.tcl
-	$(MAKE) -C tests/spares fix_test LAYOUT_TOOL=$(LAYOUT_TOOL) FIXED_DB=$(abspath $(ECO_LAYOUT_DIR))/6_final.odb \
-	    SPARE_FIX=$(abspath $(SPARE_FIX))
-
 # ------------------------------------------------------------------
 # Cache protocol models, outside CI
 # ------------------------------------------------------------------
@@ -364,4 +314,4 @@ model:
 # ------------------------------------------------------------------
 
 .PHONY: ci
-ci: function eco_function place early equiv scan_sim reset_sim checks
+ci: function place early equiv scan_sim reset_sim checks

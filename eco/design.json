@@ -1,98 +1,0 @@
-{
-  "top": "dfa_engine",
-  "files": [
-    "build/eco/src/rtl/dfa_pkg.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/clock_mux.sv",
-    "build/eco/src/rtl/insert.sv",
-    "build/eco/src/rtl/lookup.sv",
-    "build/eco/src/rtl/match_output.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/ring_control.sv",
-    "build/eco/src/rtl/ring_node.sv",
-    "build/eco/src/rtl/ring_slave.sv",
-    "build/eco/src/rtl/sram_256x128.sv",
-    "build/eco/src/rtl/sram_256x256.sv",
-    "build/eco/src/rtl/sram_256x64.sv",
-    "build/eco/src/rtl/sram_64x256.sv",
-    "build/eco/src/rtl/subset.sv",
-    "build/eco/src/rtl/subset_pick.sv",
-    "build/eco/src/rtl/sync_bit.sv",
-    "build/eco/src/rtl/unpacker.sv",
-    "build/eco/src/rtl/unpacker_fifo.sv",
-    "build/eco/src/rtl/dfa_engine.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "dfa_engine_tb",
-    "files": [
-      "build/eco/src/tb/dfa_reference.sv",
-      "build/eco/src/tb/dfa_engine_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=miss",
-      "+test=flush",
-      "+test=backpressure",
-      "+test=reload",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=errors",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=snapshot_bypass"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/dfa_reference.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram_256x128",
-    "fakeram7_256x256",
-    "fakeram7_64x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_hit_gbps",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
