@@ -105,6 +105,7 @@ $(eval $(call content_stamp,spare_fix,$(FIX_INPUTS)))
 spare_fix: $(ECO_LAYOUT_DIR)/6_final.odb
 
 $(ECO_LAYOUT_DIR)/6_final.odb: $(STAMPS)/spare_fix.sha
+	@[ -n "$(SPARE_FIX)" ] || { echo "spare_fix: eco/ holds no spare mapping (*_fix.tcl)"; exit 1; }
 	@mkdir -p $(ECO_LAYOUT_DIR)
 	$(FIX_ENV) $(LAYOUT_TOOL) -exit flow/spare_fix.tcl \
 	    > $(ECO_LAYOUT_DIR)/spare_fix.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/spare_fix.log; exit 1; }
