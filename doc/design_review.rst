@@ -29,7 +29,11 @@ without spares, and added S1 to S9. The cache bypass fix of release 2.1
 was reviewed against the requirements, the interface change (interface
 specification, section 6.4) and the fix plan (specification, section
 16.3) before the RTL patch and the spare mapping were written, with cases
-measured on the routed database of release 2.0, and added R1 to R5. Each finding below gives
+measured on the routed database of release 2.0, and added R1 to R5. The
+ring domain on both edges of release 3.0 (specification, section 10.4)
+was reviewed against the requirements, the plan, the interface and the
+RTL, constraints and scan scripts of release 2.1 before the RTL changed,
+with small synthesis and shift simulation trials, and added B1 to B7. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -539,3 +543,66 @@ The findings and their fixes are listed in the table below.
        two-write case. The cycle detail moved to specification section
        4.5.
      - bench run ``bypass``
+   * - B1
+     - The synthesis script bars DFFLQN, so a falling-edge copy maps to an
+       SDFH behind an INVx1 on its clock. With DFFLQN allowed, the layout's
+       swap matches only DFFHQN and leaves the 110 copies unscanned with a
+       note, and neither the floorplan check nor the chain list notices.
+     - serious
+     - DFFLQN is allowed, the swap takes DFFLQN to SDFL and stops on any
+       flop without a twin other than the reset synchronizers' twelve, and
+       the chain list knows SDFL.
+     - synthesis cell report (110 DFFLQNx1), ``scan_replace`` log, own
+       check ``scan_shift``
+   * - B2
+     - The stitch splices each chain's ring segment, sorted by height,
+       between two core flops, so a rising-edge flop can precede a copy. A
+       trial chain of scan input, rising flop, two SDFL and a core flop
+       gave 10 of 21 bits right, since the first pair shifts as one stage.
+     - serious
+     - Each chain starts with its ring segment, copies first, then the
+       ring's rising-edge flops, then the core flops. The floorplan check
+       misses any link from a rising-edge to a falling-edge flop.
+     - own check ``floorplan`` and its case ``scan_edge``, own check
+       ``scan_shift``
+   * - B3
+     - The reorder after the tree splits chains by domain only. On a run
+       of six copies and six rising flops it gave four rising-to-falling
+       links, and it reads the rising arrival for a falling-edge flop.
+     - serious
+     - The reorder holds the boundary between the copies and the rising
+       flops like a segment end, and reads the falling arrival of a copy.
+     - own check ``floorplan`` on the tree stage and the routed database
+   * - B4
+     - The shift simulation reads the chains and drives ``scan_in`` at the
+       falling edge, where the copies change, so a correct chain fails at
+       position 0.
+     - moderate
+     - The simulation reads and drives a quarter period into the low
+       phase.
+     - own check ``scan_shift`` and its cases
+   * - B5
+     - The shift constraints let ``scan_in`` change up to 4 ns after the
+       rising edge, and the head copy samples it at 5 ns. A tester that
+       drops ``scan_en`` 4 ns after the last rising shift edge makes every
+       copy load D.
+     - moderate
+     - ``scan_in`` and ``scan_en`` change only while ``core_clk`` is low
+       (interface, section 9), and ``scan_in`` is timed from the falling
+       edge in every mode.
+     - sign-off ``slack`` and ``sdc`` in shift and capture
+   * - B6
+     - The half-period budget assumes a duty cycle that no constraint or
+       document carries, and the functional clock has the default 50%
+       waveform.
+     - minor
+     - The interface and the integration notes require each phase of
+       ``ring_clk`` to last at least 4 ns, and the functional constraints
+       add 1 ns to the setup uncertainty of the half-period paths.
+     - sign-off ``slack`` in func
+   * - B7
+     - Specification section 12 still says every flop becomes an SDFH and
+       each chain passes between the trees twice, against section 10.4.
+     - low
+     - Section 12 gives the copies, the chain order and the single pass.
+     - document

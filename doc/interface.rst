@@ -113,7 +113,8 @@ A transfer on the payload port happens at a rising edge of ``core_clk`` at
 which ``payload_valid`` and ``payload_ready`` are both high, and likewise on
 the match port with ``match_valid`` and ``match_ready``. The ring has no back
 pressure: a flit is taken at every rising edge of ``ring_clk`` at which
-``ring_in_valid`` is high.
+``ring_in_valid`` is high. Each phase of ``ring_clk``, high and low, must
+last at least 4 ns, because the ring side also works on the falling edge.
 
 4. Payload and match ports
 ==========================
@@ -527,6 +528,12 @@ register captures only when the enable computed from the scanned state is
 true. Every other scan flop captures at each ``core_clk`` edge.
 ``scan_en`` must be stable from one test period before the capture edge
 until one period after it, because its change is timed in no mode.
+
+The first flops of each chain, copies inside the ring side, shift and
+capture on the falling edge of ``core_clk``, half a period after the
+rising edge of the same cycle. ``scan_in`` and ``scan_en`` therefore
+change only while ``core_clk`` is low, and ``scan_in`` at most 4 ns after
+the falling edge. A shift cycle then moves every chain by one flop.
 
 The chains invert. The RTL drives ``scan_out`` low and leaves ``scan_in``
 unread, and the chains are stitched in the layout. Where a chain passes

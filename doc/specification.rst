@@ -1129,7 +1129,10 @@ are about ten gate levels. The same half period holds in shift and
 capture, where ``core_clk`` clocks the ring domain with a 10 ns period
 and 8 ps of uncertainty. The budget assumes that each phase of
 ``ring_clk`` lasts at least the slowest half-period path plus the 300 ps
-uncertainty (the integration notes give the measured figure). Hold at FF
+uncertainty. The interface requires each phase to last at least 4 ns,
+and the functional constraints add the 1 ns that this takes from a half
+period to the setup uncertainty of the half-period paths, which leaves
+3,565 ps derated. Hold at FF
 is checked against the opposite edge half a period earlier, which leaves
 about 5,000 - 300 - 10 = 4,690 ps before the clock-to-output and the path
 are counted, so no half-period path needs padding.
@@ -1148,8 +1151,7 @@ because the falling-edge flop would take the bit that its neighbour took
 half a period before, and the chain would shift two stages in one cycle.
 Each chain therefore starts with its share of the ring-domain flops, the
 copies first and then the rising-edge flops, and continues with core
-flops. It passes between the two trees once. Lockup latches and padding
-follow section 12.
+flops (section 12).
 
 The copies add 110 SDFLx1 of 0.3645 um2 (40.1 um2) and remove about 1,370
 pad buffers of 0.1021 um2 (140 um2), which takes the cell area to about
@@ -1218,18 +1220,28 @@ on the routed database.
 ========
 
 The block has full scan in eight chains of equal length within one flop.
-Each flop outside the reset synchronizers becomes an SDFH scan flop. SDFH
-has only a QN output, so the chains invert. The flops are swapped in after
+Each flop outside the reset synchronizers becomes its scan twin, an SDFH
+on the rising edge or, for the 110 copies of the ring domain (section
+10.4), an SDFL on the falling edge. Both have only a QN output, so the
+chains invert. The flops are swapped in after
 the floorplan and stitched by location after a first global placement. The
 RTL therefore drives ``scan_out`` low and leaves ``scan_in`` unread.
 
 All chains shift on ``core_clk``. In test mode the ring-domain flops take
 ``core_clk`` through the clock mux, which the clock tree balances against
-the core registers (section 9.5). Each chain holds its share of the
-ring-domain flops as one segment, so it passes between the two trees only
-twice, and the trees are balanced. Once the tree is built, each chain is
+the core registers (section 9.5). Each chain starts with its share of the
+ring-domain flops as one segment, the falling-edge copies first and then
+the rising-edge flops, and continues with core flops, so it passes
+between the two trees once. A chain never passes from a rising-edge flop
+to a falling-edge one, which would shift two stages in one cycle, and the
+floorplan check misses any such link. The copies take ``scan_in`` at the
+falling edge, so the tester changes ``scan_in`` and ``scan_en`` only while
+``core_clk`` is low, and the constraints time ``scan_in`` from the falling
+edge. Once the tree is built, each chain is
 reordered within a reach of eight flops so that a scan path runs into a
-flop clocked no later than its neighbour where it can. A scan path into a
+flop clocked no later than its neighbour where it can. The boundary
+between the copies and the rising-edge flops stays, like the ends of the
+ring segment. A scan path into a
 flop clocked more than about 10 ps later at FF misses hold. Every link
 between two core flops whose hold slack at FF in shift or capture is still
 under 10 ps then takes a lockup latch (DLLx1_ASAP7_75t_R), which is open
@@ -1466,33 +1478,54 @@ two clusters (design review, S8).
 -------------
 
 A fix reaches its cluster over two wire legs, from the existing driver to
-a spare input and from the spare output to the existing load. The detour
-may take at most an eighth of the period at SS. A fix on a path with less
-setup slack than that also needs logic or placement changes, which metal
-alone cannot give. The repair stage lists those endpoints on each routed
-database (``reports/6_spare_budget.rpt``). The cluster distance is derived
-below from a placed timing run at SS with the flow's wire values, an INVx1
-driver and load, and each spare kind between them (design review, S3).
+a spare input and from the spare output to the existing load. A fix on a
+path with less setup slack than its detour also needs logic or placement
+changes, which metal alone cannot give. Release 2.0 set the budget at an
+eighth of the period (147 ps) from a placed estimate of one spare between
+two 28 um legs (118 ps). The cache bypass fix of release 2.1 (run 18)
+measured the detours below at SS on the routed database.
+
+============================================  ===========  ======  ===========
+fix input                                     legs (um)    stages  detour (ps)
+============================================  ===========  ======  ===========
+scan input of a valid flop                    53.4         0       68.5
+answer word bit 1                             52.9, 13.6   2       73.9
+bank write enable and valid decoder gates     53.4, 11.1   2       80.4 to
+(five loads behind one INVx1)                                      184.9
+============================================  ===========  ======  ===========
+
+The estimate fell short for two reasons. A leg runs from the cluster to
+the farthest pin of the net that it joins, so it is the cluster distance
+plus the span of that net: with every logic cell within 35 um of a
+cluster, the legs measured 51 to 53 um. And a gating fix takes two spare
+stages, a gate and an inverter for the polarity. The three slowest
+detours took the write enable after the three inverters of its buffer
+branch, where the decoder gates had taken it after one, and their INVx1
+drove five loads. A fix therefore takes a signal at the shallowest point
+of its buffer tree that carries it, and a spare stage that drives more
+than two loads is a BUFx2 of the cluster.
+
+The budget follows from the slowest measured fix with the 5% derate,
+184.9 x 1.05 = 194 ps, rounded to a sixth of the period.
 
 ==============================================  ============================
 item                                            value
 ==============================================  ============================
-detour budget                                   1,176 / 8 = 147 ps at SS
-detour with two 28 um legs                      about 118 ps
-detour with two 38 um legs                      144 to 151 ps (INVx1 spare
-                                                the slowest)
-legs that fit 147 ps                            about 37 um
-cluster half extent                             about 1.5 um
+detour budget                                   1,176 / 6 = 196 ps at SS
+reach of a leg                                  55 um (cluster distance
+                                                plus the net's span)
+stages of a fix                                 a gate and an inverter, or
+                                                a gate and a BUFx2
 distance rule                                   every logic cell has a
                                                 cluster centre within 35 um
                                                 (Manhattan)
 ==============================================  ============================
 
-The spare gate takes 33 to 73 ps of the detour at the 100 ps slew that a
-leg gives it, and the first leg adds about 7 fF to the existing net, which
-delays the driver's other loads by up to 45 ps. The budget covers those
-loads too, since they lie on paths through the same driver. A BUFx2 of the
-cluster can drive a leg that must carry more.
+The grid of section 15.4 and the mix of section 15.2 meet the rule, as
+run 18 measured, and stay. The repair stage lists the endpoints with less
+setup slack than the budget on each routed database
+(``reports/6_spare_budget.rpt``), and section 15.9 gives them for the
+released layout by unit.
 
 A fix register takes its clock from a leaf net of its own clock, either
 ungated or gated by the enable of the registers it joins, and never from
