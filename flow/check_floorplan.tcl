@@ -356,37 +356,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Ring-domain flops are behind the test clock mux, through buffers and
-# clock gates
+# Ring-domain flops
 set ring_flops {}
 set mux [$block findInst $test_clock_mux]
 if {$mux eq "NULL"} {
     miss "chains: test clock mux $test_clock_mux not found"
 } else {
-    set nets [list [[$mux findITerm Y] getNet]]
-    set seen {}
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
-        if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
-            continue
-        }
-        dict set seen [$current getName] 1
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[is_buffer [$inst getMaster]] || [string match ICG* [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } else {
-                dict set ring_flops [$inst getName] 1
-            }
-        }
-    }
+    set ring_flops [ring_domain_flops $mux]
 }
 
 set before $misses

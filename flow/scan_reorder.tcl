@@ -12,62 +12,13 @@
 # from a later clock to an earlier one. The first and last flop of each
 # chain, and the ends of its ring-domain segment, stay where they are.
 
-set block [ord::get_db_block]
+source $flow_dir/scan_trace.tcl
 
-# Ring-domain flops are behind the test clock mux, through the ring
-# domain's tree and its clock gates
-set ring_flops {}
-set open [list [[[$block findInst $test_clock_mux] findITerm Y] getNet]]
-while {[llength $open] > 0} {
-    set open [lassign $open net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend open [$output getNet]
-                }
-            }
-        } else {
-            dict set ring_flops [$inst getName] 1
-        }
-    }
-}
+set block [ord::get_db_block]
+set ring_flops [ring_domain_flops [$block findInst $test_clock_mux]]
 
 proc plain_name {name} {
     string map {\\ {}} $name
-}
-
-# Flop whose SI a net reaches through buffers, and the buffers passed
-proc scan_successor {net} {
-    set passed {}
-    set open [list $net]
-    set found {}
-    while {[llength $open] > 0} {
-        set open [lassign $open net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found $inst
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend passed $inst
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend open $output
-                }
-            }
-        }
-    }
-    if {[llength $found] > 1} {
-        error "scan_reorder: a chain branches to [llength $found] flops"
-    }
-    return [list [expr {[llength $found] ? [lindex $found 0] : "NULL"}] $passed]
 }
 
 proc shift_arrival {inst} {
@@ -122,6 +73,14 @@ proc reorder_run {run} {
     return $order
 }
 
+# Scan flops, free spares aside
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && ![is_free_spare $inst]} {
+        incr scan_flop_count
+    }
+}
+
 # Hold is closest at the fast corner, whose skews do not scale with the
 # slow corner's, where the taps were balanced
 set_scene shift_fast
@@ -133,23 +92,25 @@ set late_after  0
 set removed  {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
-    # Chain as stitched, from the net that feeds its first flop
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    lassign [scan_successor $port_net] flop passed
-    if {$flop eq "NULL"} {
+    # Chain as stitched. Restitching joins each flop straight to its new
+    # neighbour and drops the cells between flops, so these must be
+    # buffers.
+    lassign [trace_chain $block $chain $scan_flop_count] flops end problem links
+    if {$problem ne ""} {
+        error "scan_reorder: $problem"
+    }
+    if {[llength $flops] == 0} {
         error "scan_reorder: scan_in\[$chain\] reaches no flop"
     }
-    set head_net [[$flop findITerm SI] getNet]
-    set flops {}
-    while {$flop ne "NULL"} {
-        lappend flops $flop
+    set head_net [[[lindex $flops 0] findITerm SI] getNet]
+    foreach flop $flops {
         dict set arrivals $flop [shift_arrival $flop]
-        set output [[$flop findITerm QN] getNet]
-        if {$output eq "NULL"} {
-            break
+    }
+    foreach cell [concat {*}[lrange $links 1 end-1]] {
+        if {![string match BUF* [[$cell getMaster] getName]]} {
+            error "scan_reorder: chain $chain passes through [$cell getName], not a buffer"
         }
-        lassign [scan_successor $output] flop passed
-        lappend removed {*}$passed
+        lappend removed $cell
     }
 
     incr total [llength $flops]
@@ -208,12 +169,6 @@ foreach buffer [lreverse $removed] {
     if {$output ne "NULL" && [$output getITermCount] == 1 && [$output getBTermCount] == 0} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
-    }
-}
-set scan_flop_count 0
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && ![is_free_spare $inst]} {
-        incr scan_flop_count
     }
 }
 if {$total != $scan_flop_count} {

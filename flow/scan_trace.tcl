@@ -1,6 +1,6 @@
 # ==================================================================
 # scan_trace.tcl
-# Scan chains traced from the scan ports
+# Scan chains and ring-domain flops traced in the database
 # ==================================================================
 
 proc is_buffer {master} {
@@ -22,20 +22,21 @@ proc is_buffer {master} {
 }
 
 # Scan inputs and chain ends reached from a net through buffers,
-# inverters and lockup latches
+# inverters and lockup latches, each with the cells passed on its way
 proc chain_loads {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net {}]]
     set seen {}
     while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
+        set nets [lassign $nets entry]
+        lassign $entry current passed
         if {[dict exists $seen $current]} {
             continue
         }
         dict set seen $current 1
         foreach bterm [$current getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list port [$bterm getName] $passed]
             }
         }
         foreach iterm [$current getITerms] {
@@ -44,16 +45,16 @@ proc chain_loads {net} {
             }
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst]
+                lappend found [list flop $inst $passed]
             } elseif {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
                 set output [[$inst findITerm Q] getNet]
                 if {$output ne "NULL"} {
-                    lappend nets $output
+                    lappend nets [list $output [linsert $passed end $inst]]
                 }
             } elseif {[is_buffer [$inst getMaster]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
+                        lappend nets [list [$output getNet] [linsert $passed end $inst]]
                     }
                 }
             }
@@ -62,28 +63,62 @@ proc chain_loads {net} {
     return $found
 }
 
-# Flops of one chain in shift order, and the port that ends it or the
-# reason why the trace stopped. A trace stops after limit flops.
+# Flops of one chain in shift order, the port that ends it or the
+# reason why the trace stopped, and the cells passed before each flop
+# and before the port. A trace stops after limit flops.
 proc trace_chain {block chain limit} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        return [list {} "" "scan_in\[$chain\] drives nothing"]
+        return [list {} "" "scan_in\[$chain\] drives nothing" {}]
     }
     set net [$bterm getNet]
     set flops {}
+    set links {}
     while 1 {
         set loads [chain_loads $net]
         if {[llength $loads] != 1} {
-            return [list $flops "" "chain $chain branches or breaks after [llength $flops] flops"]
+            return [list $flops "" "chain $chain branches or breaks after [llength $flops] flops" $links]
         }
-        lassign [lindex $loads 0] kind item
+        lassign [lindex $loads 0] kind item passed
+        lappend links $passed
         if {$kind eq "port"} {
-            return [list $flops $item ""]
+            return [list $flops $item "" $links]
         }
         lappend flops $item
         set net [[$item findITerm QN] getNet]
         if {$net eq "NULL" || [llength $flops] > $limit} {
-            return [list $flops "" "chain $chain stops at [$item getName]"]
+            return [list $flops "" "chain $chain stops at [$item getName]" $links]
         }
     }
+}
+
+# Ring-domain flops by name, the loads behind the test clock mux through
+# buffers and clock gates
+proc ring_domain_flops {mux} {
+    set flops {}
+    set nets [list [[$mux findITerm Y] getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer [$inst getMaster]] || [string match ICG* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                dict set flops [$inst getName] 1
+            }
+        }
+    }
+    return $flops
 }
