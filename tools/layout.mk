@@ -61,7 +61,7 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
                 constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
-                flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl
+                flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
                 constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
                 flow/timing.tcl flow/route.tcl
