@@ -3,30 +3,15 @@
 # Core clock trunk, leaf clusters and timing repair
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-source $flow_dir/timing.tcl
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
+open_stage cts [list $sdc_file $results_dir/3_place.odb]
 
 # ------------------------------------------------------------------
 # Libraries and design
 # ------------------------------------------------------------------
 
-foreach path [list $sdc_file $results_dir/3_place.odb] {
-    if {![file exists $path]} {
-        error "cts: $path not found"
-    }
-}
-if {[llength $fast_libs] == 0} {
-    error "cts: no fast Liberty in $approved_dir"
-}
-
-foreach path [concat $slow_libs $fast_libs $macro_libs] {
-    read_liberty $path
-}
-read_db $results_dir/3_place.odb
-define_timing_scenes
-source $rc_file
+read_libraries slow fast
+read_stage $results_dir/3_place.odb scenes
 
 # The platform prices clock wires at 51 ohm/um, so the leaf clusters
 # are estimated on M5 (19 ohm/um), where they are routed

@@ -3,30 +3,21 @@
 # Outline, macros, pins, taps and power grid
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
+open_stage floorplan [list $tech_lef $netlist_file {*}$macro_lefs {*}$macro_libs]
 
 # ------------------------------------------------------------------
 # Libraries and netlist
 # ------------------------------------------------------------------
 
-if {[llength $cell_lefs] == 0 || [llength $slow_libs] == 0} {
-    error "floorplan: no approved LEF or slow Liberty in $approved_dir"
+if {[llength $cell_lefs] == 0} {
+    error "floorplan: no approved LEF in $approved_dir"
 }
-foreach path [list $tech_lef $netlist_file {*}$macro_lefs {*}$macro_libs] {
-    if {![file exists $path]} {
-        error "floorplan: $path not found"
-    }
-}
-
 read_lef $tech_lef
 foreach path [concat $cell_lefs $macro_lefs] {
     read_lef $path
 }
-foreach path [concat $slow_libs $macro_libs] {
-    read_liberty $path
-}
+read_libraries slow
 read_verilog $netlist_file
 link_design $design
 

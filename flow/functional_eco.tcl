@@ -3,32 +3,20 @@
 # Functional ECO on the signed-off routed database
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-source $flow_dir/timing.tcl
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
 source $flow_dir/final_database.tcl
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
 
 set base_db    [setting_from_env ECO_BASE_DB $project_dir/build/layout/6_final.odb]
 set patch_file [setting_from_env ECO_PATCH   $project_dir/build/eco/patch/patch.txt]
+open_stage functional_eco [list $sdc_file $base_db $patch_file]
 
 # ------------------------------------------------------------------
 # Libraries and design
 # ------------------------------------------------------------------
 
-foreach path [list $sdc_file $base_db $patch_file] {
-    if {![file exists $path]} {
-        error "functional_eco: $path not found"
-    }
-}
-
-foreach path [concat $slow_libs $fast_libs $macro_libs] {
-    read_liberty $path
-}
-read_db $base_db
+read_libraries slow fast
 set ::clock_tree_built 1
-define_timing_scenes
-source $rc_file
+read_stage $base_db scenes
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

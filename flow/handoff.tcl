@@ -3,8 +3,7 @@
 # Abstract, timing view, netlist, parasitics and constraints
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-set_thread_count $thread_count
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
 
 set corner      [setting_from_env HANDOFF_CORNER slow]
 set handoff_dir [setting_from_env HANDOFF_DIR $project_dir/build/handoff]
@@ -12,17 +11,12 @@ file mkdir $handoff_dir
 
 switch -- $corner {
     constraints -
-    slow    { set libs $slow_libs }
-    fast    { set libs $fast_libs }
+    slow    { set library_corner slow }
+    fast    { set library_corner fast }
     default { error "handoff: $corner is not slow, fast or constraints" }
 }
-if {![file exists $results_dir/6_final.odb]} {
-    error "handoff: $results_dir/6_final.odb not found"
-}
-
-foreach path [concat $libs $macro_libs] {
-    read_liberty $path
-}
+open_stage handoff [list $results_dir/6_final.odb]
+read_libraries $library_corner
 read_db $results_dir/6_final.odb
 set ::clock_tree_built 1
 

@@ -3,25 +3,15 @@
 # Global placement, scan chains, repair and legal placement
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
+open_stage place [list $sdc_file $results_dir/2_floorplan.odb]
 
 # ------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------
 
-foreach path [list $sdc_file $results_dir/2_floorplan.odb] {
-    if {![file exists $path]} {
-        error "place: $path not found"
-    }
-}
-foreach path [concat $slow_libs $macro_libs] {
-    read_liberty $path
-}
-read_db $results_dir/2_floorplan.odb
-read_sdc $sdc_file
-source $rc_file
+read_libraries slow
+read_stage $results_dir/2_floorplan.odb sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjust

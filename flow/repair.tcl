@@ -3,29 +3,17 @@
 # Timing repair on the routed database, fill and final database
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-source $flow_dir/timing.tcl
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
 source $flow_dir/final_database.tcl
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
+open_stage repair [list $sdc_file $results_dir/5_route.odb]
 
 # ------------------------------------------------------------------
 # Libraries and design
 # ------------------------------------------------------------------
 
-foreach path [list $sdc_file $results_dir/5_route.odb] {
-    if {![file exists $path]} {
-        error "repair: $path not found"
-    }
-}
-
-foreach path [concat $slow_libs $fast_libs $macro_libs] {
-    read_liberty $path
-}
-read_db $results_dir/5_route.odb
+read_libraries slow fast
 set ::clock_tree_built 1
-define_timing_scenes
-source $rc_file
+read_stage $results_dir/5_route.odb scenes
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $trunk_layers

@@ -3,36 +3,17 @@
 # Global and detailed routing
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-source $flow_dir/timing.tcl
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
+open_stage route [list $sdc_file $results_dir/4_cts.odb]
 
 # ------------------------------------------------------------------
 # Libraries and design
 # ------------------------------------------------------------------
 
-foreach path [list $sdc_file $results_dir/4_cts.odb] {
-    if {![file exists $path]} {
-        error "route: $path not found"
-    }
-}
-
 define_corners {*}$corner_names
-foreach path $slow_libs {
-    read_liberty -corner slow $path
-}
-foreach path $fast_libs {
-    read_liberty -corner fast $path
-}
-foreach path $macro_libs {
-    read_liberty -corner slow $path
-    read_liberty -corner fast $path
-}
-read_db $results_dir/4_cts.odb
+read_libraries -corner {*}$corner_names
 set ::clock_tree_built 1
-read_sdc $sdc_file
-source $rc_file
+read_stage $results_dir/4_cts.odb sdc
 
 set block [ord::get_db_block]
 

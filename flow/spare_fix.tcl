@@ -3,35 +3,23 @@
 # Metal-only fix through spare cells on the routed database
 # ==================================================================
 
-source [file join [file dirname [file normalize [info script]]] settings.tcl]
-source $flow_dir/timing.tcl
+source [file join [file dirname [file normalize [info script]]] open_stage.tcl]
 source $flow_dir/final_database.tcl
-set_thread_count $thread_count
-file mkdir $results_dir $reports_dir
 
 set base_db  [setting_from_env FIX_BASE_DB $project_dir/build/layout/6_final.odb]
 set fix_file [setting_from_env SPARE_FIX   ""]
+open_stage spare_fix [list $sdc_file $base_db $fix_file]
 
 # ------------------------------------------------------------------
 # Libraries, design and the fix
 # ------------------------------------------------------------------
 
-foreach path [list $sdc_file $base_db $fix_file] {
-    if {![file isfile $path]} {
-        error "spare_fix: $path not found"
-    }
-}
-
 # The fix file sets spare_used, fix_connections and fix_layers
 source $fix_file
 
-foreach path [concat $slow_libs $fast_libs $macro_libs] {
-    read_liberty $path
-}
-read_db $base_db
+read_libraries slow fast
 set ::clock_tree_built 1
-define_timing_scenes
-source $rc_file
+read_stage $base_db scenes
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $trunk_layers

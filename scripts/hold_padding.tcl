@@ -10,8 +10,7 @@
 # writes the names of the hold buffers, and PADDING_EXCLUDE lists those
 # of an earlier stage, which are not counted again.
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
-source $flow_dir/timing.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow open_stage.tcl]
 
 proc give_up {message} {
     puts "hold_padding: $message"
@@ -33,14 +32,10 @@ if {[llength $fast_libs] == 0 || [llength $slow_libs] == 0} {
     give_up "no approved Liberty in $approved_dir"
 }
 
-set_thread_count $thread_count
-foreach path [concat $slow_libs $fast_libs $macro_libs] {
-    read_liberty $path
-}
-read_db $layout
+open_stage hold_padding {}
+read_libraries slow fast
 set ::clock_tree_built 1
-define_timing_scenes
-source $rc_file
+read_stage $layout scenes
 
 set block [ord::get_db_block]
 
