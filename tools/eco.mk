@@ -73,8 +73,7 @@ ECO_LAYOUT_ENV := NUM_CORES=$(LAYOUT_THREADS) \
                   ECO_PATCH=$(abspath $(ECO_PATCH_FILE))
 
 ECO_LAYOUT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(ECO_PATCH_FILE) $(SDC_FILES) \
-                     flow/settings.tcl flow/timing.tcl flow/functional_eco.tcl \
-                     flow/final_database.tcl
+                     $(STAGE_OPENING) flow/functional_eco.tcl flow/final_database.tcl
 
 $(eval $(call content_stamp,functional_eco,$(ECO_LAYOUT_INPUTS)))
 
@@ -98,7 +97,7 @@ FIX_ENV := NUM_CORES=$(LAYOUT_THREADS) \
            SPARE_FIX=$(abspath $(SPARE_FIX))
 
 FIX_INPUTS := $(LAYOUT_DIR)/6_final.odb $(SPARE_FIX) $(SDC_FILES) \
-              flow/settings.tcl flow/timing.tcl flow/spare_fix.tcl flow/final_database.tcl
+              $(STAGE_OPENING) flow/spare_fix.tcl flow/final_database.tcl
 
 $(eval $(call content_stamp,spare_fix,$(FIX_INPUTS)))
 

@@ -18,11 +18,14 @@ LAYOUT_ENV      := NUM_CORES=$(LAYOUT_THREADS) \
                    SDC_FILE=$(abspath $(LAYOUT_SDC)) \
                    RESULTS_DIR=$(abspath $(LAYOUT_DIR))
 
+# Every stage opens with these scripts
+STAGE_OPENING   := flow/open_stage.tcl flow/settings.tcl flow/timing.tcl
+
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt \
-                    flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+                    $(STAGE_OPENING) flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_roles.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/common.sdc \
-                    flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+                    $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl
 
 .PHONY: floorplan place place_picture check_floorplan
 
@@ -60,14 +63,14 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
-                flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl
+                constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
+                flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
-                constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
-                flow/timing.tcl flow/route.tcl
+                constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
+                flow/route.tcl
 REPAIR_INPUTS := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
-                 constraints/shift.sdc constraints/capture.sdc flow/settings.tcl \
-                 flow/timing.tcl flow/repair.tcl flow/final_database.tcl
+                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
+                 flow/repair.tcl flow/final_database.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
@@ -133,7 +136,7 @@ HANDOFF_DIR  ?= build/handoff
 handoff_views: $(HANDOFF_DIR)/dfa_engine_slow.lib $(HANDOFF_DIR)/dfa_engine_fast.lib \
                $(HANDOFF_DIR)/dfa_engine.lef
 
-HANDOFF_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_SDC) \
+HANDOFF_INPUTS := $(LAYOUT_DIR)/6_final.odb $(STAGE_OPENING) flow/handoff.tcl $(LAYOUT_SDC) \
                   constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
 
 define handoff_run
