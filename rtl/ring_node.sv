@@ -78,8 +78,27 @@ module ring_node
   logic [15:0] in_address;
   logic [31:0] in_data;
 
+  // falling-edge copies and command state
+  logic        reset_copy;
+  logic        core_running_copy;
+  logic        acknowledge_copy;
+  logic        in_valid_copy;
+  logic [1:0]  in_kind_copy;
+  logic [3:0]  in_hop_copy;
+  logic [15:0] in_address_copy;
+  logic [31:0] in_data_copy;
+  logic        held_copy;
+  logic        request_copy;
+  logic        pending_copy;
+  logic [15:0] command_address_copy;
+  logic [31:0] command_data_copy;
+  logic        answer_is_error_copy;
+  logic        held;
+  logic        pending;
+  logic        answer_is_error;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_copy) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= ring_in_valid;
@@ -94,6 +113,30 @@ module ring_node
   end
 
   // ----------------------------------------------------------------
+  // Falling-edge copies
+  // ----------------------------------------------------------------
+  // The registers below read each other only through these copies, so
+  // every path with logic runs from the falling edge to the rising one
+  // and needs no padding for the clock's hold uncertainty. A copy holds
+  // the value of the last rising edge, so the function is unchanged.
+  always_ff @(negedge clk) begin
+    reset_copy           <= rst_n;
+    core_running_copy    <= core_running;
+    acknowledge_copy     <= acknowledge_sync;
+    in_valid_copy        <= in_valid;
+    in_kind_copy         <= in_kind;
+    in_hop_copy          <= in_hop;
+    in_address_copy      <= in_address;
+    in_data_copy         <= in_data;
+    held_copy            <= held;
+    request_copy         <= request;
+    pending_copy         <= pending;
+    command_address_copy <= command_address;
+    command_data_copy    <= command_data;
+    answer_is_error_copy <= answer_is_error;
+  end
+
+  // ----------------------------------------------------------------
   // Address map
   // ----------------------------------------------------------------
   logic follow_row;
@@ -101,28 +144,25 @@ module ring_node
   logic read_mapped;
   logic mapped;
 
-  assign follow_row = {1'b0, in_address[10:3]} < 9'(NFA_STATES);
+  assign follow_row = {1'b0, in_address_copy[10:3]} < 9'(NFA_STATES);
 
-  assign write_mapped = (in_address == ADDRESS_CONTROL)
-                      | (in_address == ADDRESS_SNAPSHOT)
-                      | (in_address[15:8] == ADDRESS_CLASS_MAP[15:8])
-                      | (in_address[15:4] == ADDRESS_ACCEPT[15:4])
-                      | ((in_address[15:11] == ADDRESS_FOLLOW[15:11]) & follow_row)
-                      | (in_address[15:9] == ADDRESS_REACH[15:9]);
+  assign write_mapped = (in_address_copy == ADDRESS_CONTROL)
+                      | (in_address_copy == ADDRESS_SNAPSHOT)
+                      | (in_address_copy[15:8] == ADDRESS_CLASS_MAP[15:8])
+                      | (in_address_copy[15:4] == ADDRESS_ACCEPT[15:4])
+                      | ((in_address_copy[15:11] == ADDRESS_FOLLOW[15:11]) & follow_row)
+                      | (in_address_copy[15:9] == ADDRESS_REACH[15:9]);
 
-  assign read_mapped = (in_address == ADDRESS_CONTROL)
-                     | (in_address == ADDRESS_STATUS)
-                     | ((in_address[15:3] == ADDRESS_COUNTERS[15:3])
-                        & (in_address[2:0] < 3'(COUNTERS)));
+  assign read_mapped = (in_address_copy == ADDRESS_CONTROL)
+                     | (in_address_copy == ADDRESS_STATUS)
+                     | ((in_address_copy[15:3] == ADDRESS_COUNTERS[15:3])
+                        & (in_address_copy[2:0] < 3'(COUNTERS)));
 
-  assign mapped = (in_kind == KIND_READ) ? read_mapped : write_mapped;
+  assign mapped = (in_kind_copy == KIND_READ) ? read_mapped : write_mapped;
 
   // ----------------------------------------------------------------
   // Flit decision
   // ----------------------------------------------------------------
-  logic        held;
-  logic        pending;
-  logic        answer_is_error;
   logic        in_command;
   logic        for_node;
   logic        forward;
@@ -136,17 +176,17 @@ module ring_node
   logic        request_next;
   logic        pending_next;
 
-  assign in_command = in_valid & ((in_kind == KIND_WRITE) | (in_kind == KIND_READ));
-  assign for_node   = in_command & (in_hop == 4'd0);
-  assign forward    = in_valid & ~for_node;
+  assign in_command = in_valid_copy & ((in_kind_copy == KIND_WRITE) | (in_kind_copy == KIND_READ));
+  assign for_node   = in_command & (in_hop_copy == 4'd0);
+  assign forward    = in_valid_copy & ~for_node;
 
   // Checks in order: core reset, busy, address
-  assign busy   = held | acknowledge_sync;
-  assign take   = for_node & core_running & ~busy & mapped;
+  assign busy   = held_copy | acknowledge_copy;
+  assign take   = for_node & core_running_copy & ~busy & mapped;
   assign reject = for_node & ~take;
 
   always_comb begin
-    if (!core_running) begin
+    if (!core_running_copy) begin
       reason = ERROR_CORE_RESET;
     end else if (busy) begin
       reason = ERROR_BUSY;
@@ -159,23 +199,23 @@ module ring_node
   // replaces any answer that has not left yet, and the node is free at
   // once. A command taken while that error still waits leaves its own
   // slot empty, so the error goes out in that slot.
-  assign abort   = held & ~core_running & (request | pending);
-  assign capture = held & request & core_running & acknowledge_sync;
-  assign send    = ~forward & ~reject & (pending | abort);
+  assign abort   = held_copy & ~core_running_copy & (request_copy | pending_copy);
+  assign capture = held_copy & request_copy & core_running_copy & acknowledge_copy;
+  assign send    = ~forward & ~reject & (pending_copy | abort);
 
-  assign request_next = take | (request & ~abort & ~capture);
-  assign pending_next = (pending | abort | (capture & answer_valid)) & ~send;
+  assign request_next = take | (request_copy & ~abort & ~capture);
+  assign pending_next = (pending_copy | abort | (capture & answer_valid)) & ~send;
 
   // ----------------------------------------------------------------
   // Command state
   // ----------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_copy) begin
       held    <= 1'b0;
       request <= 1'b0;
       pending <= 1'b0;
     end else begin
-      held    <= take | (held & ~abort & (request_next | pending_next | acknowledge_sync));
+      held    <= take | (held_copy & ~abort & (request_next | pending_next | acknowledge_copy));
       request <= request_next;
       pending <= pending_next;
     end
@@ -202,14 +242,14 @@ module ring_node
   );
 
   always_ff @(posedge command_clk) begin
-    command_read    <= (in_kind == KIND_READ);
-    command_address <= in_address;
+    command_read    <= (in_kind_copy == KIND_READ);
+    command_address <= in_address_copy;
   end
 
   // The write data register holds the answer once the core has replied
   always_ff @(posedge exchange_clk) begin
     if (take) begin
-      command_data    <= in_data;
+      command_data    <= in_data_copy;
       answer_is_error <= 1'b0;
     end else if (abort) begin
       command_data    <= ERROR_CORE_RESET;
@@ -224,7 +264,7 @@ module ring_node
   // Output registers
   // ----------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_copy) begin
       ring_out_valid_reg <= 1'b0;
     end else begin
       ring_out_valid_reg <= forward | reject | send;
@@ -233,20 +273,20 @@ module ring_node
 
   always_ff @(posedge clk) begin
     if (forward) begin
-      ring_out_kind    <= in_kind;
-      ring_out_hop     <= in_command ? in_hop - 4'd1 : in_hop;
-      ring_out_address <= in_address;
-      ring_out_data    <= in_data;
+      ring_out_kind    <= in_kind_copy;
+      ring_out_hop     <= in_command ? in_hop_copy - 4'd1 : in_hop_copy;
+      ring_out_address <= in_address_copy;
+      ring_out_data    <= in_data_copy;
     end else if (reject) begin
       ring_out_kind    <= KIND_ERROR;
       ring_out_hop     <= 4'd0;
-      ring_out_address <= in_address;
+      ring_out_address <= in_address_copy;
       ring_out_data    <= reason;
     end else begin
-      ring_out_kind    <= (abort | answer_is_error) ? KIND_ERROR : KIND_RESPONSE;
+      ring_out_kind    <= (abort | answer_is_error_copy) ? KIND_ERROR : KIND_RESPONSE;
       ring_out_hop     <= 4'd0;
-      ring_out_address <= command_address;
-      ring_out_data    <= abort ? ERROR_CORE_RESET : command_data;
+      ring_out_address <= command_address_copy;
+      ring_out_data    <= abort ? ERROR_CORE_RESET : command_data_copy;
     end
   end
 
