@@ -42,9 +42,9 @@ foreach macro $macros {
 }
 
 # Flops without a scan twin stay out, so that layout can swap every
-# flop for an SDFH. The reset synchronizers keep DFFASRHQNx1, since no
+# flop for an SDFH, or an SDFL on the falling edge. The reset synchronizers keep DFFASRHQNx1, since no
 # scan flop has an asynchronous reset and they stay off the chains.
-set barred {DFFHQx4_* DFFLQx4_* DFFLQN*_* DHL*_* DLL*_* SDF*_*}
+set barred {DFFHQx4_* DFFLQx4_* DHL*_* DLL*_* SDF*_*}
 read_liberty -dont_use $barred $libraries
 
 read_lef [file join $kit lef asap7_tech_1x_201209.lef]
