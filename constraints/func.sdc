@@ -15,6 +15,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold  300 [get_clocks ring_clk]
 
+# Half-period paths of the ring domain also carry the duty cycle: each
+# phase of ring_clk may be as short as 4 ns
+set_clock_uncertainty -rise_from [get_clocks ring_clk] -fall_to [get_clocks ring_clk] -setup 1300
+set_clock_uncertainty -fall_from [get_clocks ring_clk] -rise_to [get_clocks ring_clk] -setup 1300
+
 # Operation holds scan_mode low, so the test clock mux passes ring_clk
 set_case_analysis 0 [get_ports scan_mode]
 # Operation holds scan_en low, so the clock gates follow their enables
@@ -41,11 +46,16 @@ set_output_delay {*}$core_edge -max 471 $core_outputs
 set_output_delay {*}$core_edge -min 0   $core_outputs
 
 # scan ports
-set scan_inputs  [get_ports {scan_en scan_mode scan_in[*]}]
+set scan_inputs  [get_ports {scan_en scan_mode}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$core_edge -max 471 $scan_inputs
 set_input_delay  {*}$core_edge -min 0   $scan_inputs
+
+# The chains start with falling-edge flops, so scan_in changes while
+# core_clk is low
+set_input_delay  {*}$core_edge -clock_fall -max 471 [get_ports scan_in[*]]
+set_input_delay  {*}$core_edge -clock_fall -min 0   [get_ports scan_in[*]]
 set_output_delay {*}$core_edge -max 471 $scan_outputs
 set_output_delay {*}$core_edge -min 0   $scan_outputs
 

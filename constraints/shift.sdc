@@ -34,7 +34,7 @@ set core_edge [at_mean_arrival core_clk]
 
 set data_inputs [get_ports {payload_valid payload_data[*] payload_context[*]
                             payload_count[*] payload_start payload_end match_ready
-                            ring_in_* scan_en scan_mode scan_in[*]}]
+                            ring_in_* scan_en scan_mode}]
 set data_outputs [get_ports {payload_ready match_valid match_record[*]
                              ring_out_* scan_out[*]}]
 
@@ -42,3 +42,8 @@ set_input_delay  {*}$core_edge -max 4000 $data_inputs
 set_input_delay  {*}$core_edge -min 0    $data_inputs
 set_output_delay {*}$core_edge -max 4000 $data_outputs
 set_output_delay {*}$core_edge -min 0    $data_outputs
+
+# The tester changes scan_in only while core_clk is low, since the flops
+# at the head of each chain take it at the falling edge
+set_input_delay  {*}$core_edge -clock_fall -max 4000 [get_ports scan_in[*]]
+set_input_delay  {*}$core_edge -clock_fall -min 0    [get_ports scan_in[*]]

@@ -366,6 +366,7 @@ if {$mux eq "NULL"} {
 }
 
 set before $misses
+set edge_links 0
 set lengths {}
 set stitched 0
 set segments {}
@@ -379,6 +380,17 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     } elseif {$end ne "scan_out\[$chain\]"} {
         miss "chains: chain $chain ends on $end"
     }
+    # A falling-edge flop after a rising-edge one would take its
+    # neighbour's new bit, and the chain would shift two stages at once
+    set previous_falling 1
+    foreach item $flops {
+        set falling [string match SDFL* [[$item getMaster] getName]]
+        if {$falling && !$previous_falling} {
+            incr edge_links
+        }
+        set previous_falling $falling
+    }
+
     set in_ring 0
     set ring_segments 0
     foreach item $flops {
@@ -411,6 +423,9 @@ if {[llength $lengths] == $target_chains} {
 }
 if {$stitched != $scan_flops} {
     miss "chains: $stitched of $scan_flops scan flops on the chains"
+}
+if {$edge_links > 0} {
+    miss "chains: $edge_links scan links from a rising-edge to a falling-edge flop"
 }
 if {$misses == $before} {
     pass "chains: lengths {$lengths}, ring-domain segments {$segments}"

@@ -36,13 +36,13 @@ set unscanned {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
-    if {![regexp $scan_flop_pattern $master_name -> drive flavour]} {
+    if {![regexp $scan_flop_pattern $master_name -> edge drive flavour]} {
         if {[$master isSequential] && ![$master isBlock] && ![string match ICG* $master_name]} {
             dict lappend unscanned $master_name [$inst getName]
         }
         continue
     }
-    set twin_name [format $scan_twin_format $drive $flavour]
+    set twin_name [format $scan_twin_format $edge $drive $flavour]
     set twin [$db findMaster $twin_name]
     if {$twin eq "NULL"} {
         error "scan_replace: no scan twin $twin_name for [$inst getName]"
@@ -82,4 +82,9 @@ dict for {master names} $unscanned {
 }
 if {$swapped == 0} {
     error "scan_replace: no flop matched $scan_flop_pattern"
+}
+dict for {master names} $unscanned {
+    if {![string match DFFASRHQN* $master]} {
+        error "scan_replace: [llength $names] $master flops have no scan twin"
+    }
 }

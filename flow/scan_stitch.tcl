@@ -87,8 +87,10 @@ proc distance {first second} {
 #
 # In shift the ring domain is clocked through the test clock mux and its
 # own tree, so each chain takes its share of the ring-domain flops as one
-# segment. The chain then passes between the two trees only twice, where
-# the segment is spliced in at the least added wire.
+# segment at its head, and passes between the two trees once. The
+# segment starts with its falling-edge flops: a rising-edge flop ahead of
+# a falling-edge one would pass its new bit on half a period later, and
+# the chain would shift two stages in one cycle.
 set chain_length [expr {$flop_count / $scan_chains}]
 set longer       [expr {$flop_count % $scan_chains}]
 set ring_count   [llength $ring_entries]
@@ -121,22 +123,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # Splice the segment between two core flops, never at the chain's end
-    if {[llength $segment] > 0} {
-        set best       0
-        set best_added 1e12
-        for {set index 0} {$index < [llength $order] - 1} {incr index} {
-            set before [lindex $order $index]
-            set after  [lindex $order [expr {$index + 1}]]
-            set added [expr {[distance $before [lindex $segment 0]] + [distance [lindex $segment end] $after]
-                             - [distance $before $after]}]
-            if {$added < $best_added} {
-                set best       $index
-                set best_added $added
-            }
+    set falling {}
+    set rising  {}
+    foreach entry $segment {
+        if {[string match SDFL* [[[lindex $entry 0] getMaster] getName]]} {
+            lappend falling $entry
+        } else {
+            lappend rising $entry
         }
-        set order [linsert $order [expr {$best + 1}] {*}$segment]
     }
+    set order [concat $falling $rising $order]
 
     # The chain must not end on a synchronizer's first stage, whose
     # output would then reach a port unsynchronized
@@ -149,7 +145,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend chains $order
 }
-puts "scan_stitch: $ring_count ring-domain flops, one segment in each chain"
+puts "scan_stitch: $ring_count ring-domain flops, one segment at the head of each chain"
 
 # ------------------------------------------------------------------
 # Stitch

@@ -153,9 +153,9 @@ set worst_paths       20
 # Scan
 # ------------------------------------------------------------------
 
-# Flops that gain a scan twin, and the twin's name pattern
-set scan_flop_pattern {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$}
-set scan_twin_format  {SDFHx%s_ASAP7_75t_%s}
+# Flops that gain a scan twin, and the twin's name pattern, by edge
+set scan_flop_pattern {^DFF(H|L)QNx([0-9]+)_ASAP7_75t_(R|L|SL)$}
+set scan_twin_format  {SDF%sx%s_ASAP7_75t_%s}
 set scan_tie_master   TIELOx1_ASAP7_75t_R
 set scan_enable_port  scan_en
 

@@ -11,10 +11,11 @@ OPEN_TOOL ?= openroad
 # case        placed DEF                          expected exit
 CASES    := clean:$(LAYOUT)/3_place.def:0 \
             pin_west:$(WORK)/pin_west.def:1 \
-            scan_enable:$(WORK)/scan_enable.def:1
+            scan_enable:$(WORK)/scan_enable.def:1 \
+            scan_edge:$(WORK)/scan_edge.def:1
 
 .PHONY: test
-test: $(WORK)/pin_west.def $(WORK)/scan_enable.def
+test: $(WORK)/pin_west.def $(WORK)/scan_enable.def $(WORK)/scan_edge.def
 	@passed=0; failed=0; \
 	for entry in $(CASES); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; input=$${rest%%:*}; expected=$${rest#*:}; \
@@ -41,3 +42,8 @@ $(WORK)/scan_enable.def: $(LAYOUT)/3_place.def $(ROOT)/tests/cases/floorplan_sca
 	@mkdir -p $(WORK)
 	awk -f $(ROOT)/tests/cases/floorplan_scan_enable.awk $< > $@
 	@! cmp -s $< $@ || { echo "the case took no SE pin off scan_en"; exit 1; }
+
+$(WORK)/scan_edge.def: $(LAYOUT)/3_place.def $(ROOT)/tests/cases/floorplan_scan_edge.awk
+	@mkdir -p $(WORK)
+	awk -f $(ROOT)/tests/cases/floorplan_scan_edge.awk $< > $@
+	@! cmp -s $< $@ || { echo "the case changed no flop"; exit 1; }

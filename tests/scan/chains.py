@@ -13,7 +13,7 @@ CHAINS = 8
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LOCKUP = re.compile(r"^DLL")
-SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_FLOP = re.compile(r"^SDF[HL]")
 SPARE_TIE = re.compile(r"^spare_x[0-9]+y[0-9]+_tie_net$")
 SCAN_INPUTS = ("CLK", "D", "SE", "SI")
 

@@ -123,7 +123,10 @@ module scan_tb;
         shadow[chain] = {shadow[chain][LONGEST-2:0], scan_in[chain]};
         filled[chain] = {filled[chain][LONGEST-2:0], 1'b1} & length[chain];
       end
+      // Flops on the falling edge lead each chain, so the state is read,
+      // and scan_in driven, a quarter period into the low phase
       @(negedge core_clk);
+      #(PERIOD_NS / 4);
 
       for (int chain = 0; chain < CHAINS; chain++) begin
         automatic int last = CHAIN_LENGTH[chain] - 1;
