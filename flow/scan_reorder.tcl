@@ -21,9 +21,15 @@ proc plain_name {name} {
     string map {\\ {}} $name
 }
 
+proc falling_edge {inst} {
+    string match SDFL* [[$inst getMaster] getName]
+}
+
+# Clock arrival at the flop's active edge
 proc shift_arrival {inst} {
     set pin [sta::find_pin "[plain_name [$inst getName]]/CLK"]
-    set arrival [get_property $pin arrival_max_rise]
+    set edge [expr {[falling_edge $inst] ? "arrival_max_fall" : "arrival_max_rise"}]
+    set arrival [get_property $pin $edge]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         error "scan_reorder: no clock arrival at [$inst getName] in shift at FF"
     }
@@ -115,18 +121,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     incr total [llength $flops]
 
-    # Runs of one clock domain keep their ends
+    # Runs of one clock domain and one edge keep their ends, so the
+    # falling-edge copies stay ahead of every rising-edge flop
     set runs {}
     set run  {}
-    set run_ring -1
+    set run_kind -1
     foreach flop $flops {
-        set ring [dict exists $ring_flops [$flop getName]]
-        if {$ring != $run_ring && [llength $run] > 0} {
+        set kind [list [dict exists $ring_flops [$flop getName]] [falling_edge $flop]]
+        if {$kind ne $run_kind && [llength $run] > 0} {
             lappend runs $run
             set run {}
         }
         lappend run $flop
-        set run_ring $ring
+        set run_kind $kind
     }
     lappend runs $run
     set order {}
