@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt \
                     $(STAGE_OPENING) flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_roles.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/common.sdc \
-                    $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl
+                    $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 .PHONY: floorplan place place_picture check_floorplan
 
@@ -64,7 +64,7 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
-                flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl
+                flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/scan_lockup.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
                 flow/route.tcl
