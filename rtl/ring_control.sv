@@ -183,6 +183,18 @@ module ring_control
     );
 
     logic [31:0] value;
+    logic [31:0] value_next;
+
+    // The sums depend on the count alone, so the late event bits only
+    // select one of them and never enter a carry chain
+    always_comb begin
+      case (count_step[index])
+        2'd0:    value_next = value;
+        2'd1:    value_next = value + 32'd1;
+        2'd2:    value_next = value + 32'd2;
+        default: value_next = value + 32'd3;
+      endcase
+    end
 
     always_ff @(posedge counter_clk[index]) begin
       if (!rst_n) begin
@@ -190,7 +202,7 @@ module ring_control
       end else if (clear) begin
         value <= 32'(count_step[index]);
       end else begin
-        value <= value + 32'(count_step[index]);
+        value <= value_next;
       end
     end
 
