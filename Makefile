@@ -35,6 +35,7 @@ help:
 	@echo "make fix_picture  picture of the fixed layout with the used spares marked"
 	@echo "make fix_masks   layers of the fixed GDS that differ from the base GDS"
 	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
+	@echo "make ring_ports  earliest and latest changes at the ring ports"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
