@@ -125,6 +125,14 @@ hold_padding: $(LAYOUT_DIR)/6_final.odb scripts/hold_padding.tcl
 	  sed -n '/^hold_padding: .*wires/,/^worst of/p' $(LAYOUT_DIR)/reports/hold_padding_$$stage.log | grep -v '^worst of'; \
 	done
 
+# Earliest and latest changes at the ring ports of the routed database
+.PHONY: ring_ports
+ring_ports: $(LAYOUT_DIR)/6_final.odb scripts/ring_ports.tcl
+	$(LAYOUT_ENV) PORTS_DB=$(abspath $(LAYOUT_DIR))/6_final.odb PORTS_SPEF=$(abspath $(LAYOUT_DIR))/6_final.spef \
+	    $(LAYOUT_TOOL) -exit scripts/ring_ports.tcl > $(LAYOUT_DIR)/reports/ring_ports.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/ring_ports.log; exit 1; }
+	@grep '^ring_ports:' $(LAYOUT_DIR)/reports/ring_ports.log
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
