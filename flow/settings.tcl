@@ -193,7 +193,7 @@ set spare_prefix       spare_
 set spare_tie_master   TIELOx1_ASAP7_75t_R
 
 # Setup slack in ps at SS that a fix through a cluster may take
-set spare_detour_budget 147
+set spare_detour_budget 196
 
 # Spares that a metal fix has wired in, by name, none in this stepping
 set spare_used         {}
@@ -313,10 +313,10 @@ set repair_max_wire    100
 set hold_margin        [setting_from_env HOLD_MARGIN 5]
 
 # Hold padding budget of the block, derived in the specification: the
-# ring domain's 230 endpoints at the 300 ps uncertainty, the SRAM inputs
-# at their 50 ps hold time, and the scan and other paths. Repair stops
-# just past it, and a stage whose padding passes it fails.
-set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 5600]
+# measured padding with the ring domain on both edges and a margin of 250
+# buffers. Repair stops just past it, and a stage whose padding passes it
+# fails.
+set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 3100]
 set hold_dont_use      {*_ASAP7_75t_SL *_ASAP7_75t_SRAM BUF*}
 
 # Setup repair may take SLVT for logic, never the SRAM threshold flavour,
