@@ -1015,12 +1015,13 @@ BUFx4_ASAP7_75t_SRAM leads on both counts and is the pad cell. It gives
 SS than at FF (design review, C4), and the setup slack of the padded paths
 carries that. The padding falls into the classes below.
 
-- The ring domain needs 300 ps of hold uncertainty on its 120 register
-  endpoints (D pins of ring-domain flops fed from the ring domain) and on
-  its 110 ports (55 inputs and 55 outputs). Each endpoint misses by at
-  most that uncertainty less its own path, 270 ps at the worst register
-  and 305 ps at the worst port, so it takes at most 300 / 18.3 = 17
-  buffers. The ring share is at most 230 x 300 / 18.3 = 3,770 buffers.
+- The ring domain needs 300 ps of hold uncertainty on its 110 ports (55
+  inputs and 55 outputs). Each port misses by at most that uncertainty
+  less its own path, 305 ps at the worst, so it takes at most 300 / 18.3
+  = 17 buffers, and the ports at most 1,870. Its register paths run
+  between opposite edges since release 3.0 (section 10.4), except six
+  synchronizer hops, which take at most 6 x 17 = 102 buffers. Release 2.1
+  padded 120 register endpoints with 1,472 buffers.
 - Each SRAM input needs 50 ps of hold. Most are written from registers
   with no logic between, so the SRAM clock pins are clocked ahead of the
   registers (section 9.5), by as much as the 80 ps skew over every sink
@@ -1038,24 +1039,32 @@ dropped for paths between registers, because ``scan_en`` holds every
 scan flop on D (section 12). The ring's scan paths would otherwise take
 the 300 ps uncertainty as well, about 1,800 buffers in run 06.
 
-The padding of releases 1.1 (run 10) and 2.0 (run 17) and the budget of
-the layout settings are listed below. The budget is the ring share at its ceiling
-and the other classes as measured, rounded up. Hold repair stops just
-past it, and a stage that would pass it fails.
+The padding of releases 1.1 (run 10), 2.0 (run 17) and 3.0 (run 22, the
+first layout of the ring domain on both edges) is listed below. The
+budget of the layout settings is run 22's total with a margin of 250
+buffers (about 9%), which covers the spread of the SRAM and port classes
+between layouts of one netlist. Hold repair stops just past it, and a
+stage that would pass it fails.
 
-=============================  ========  ==========  ======  ======================
-class                          run 07    run 10      run 17  basis of the budget
-=============================  ========  ==========  ======  ======================
-ring registers and ports       3,702     3,204       3,144   at most 3,770, derived
-SRAM inputs                    2,592     1,294       878     measured
-scan paths                     878       202         180     measured
-core ports                     264       233         263     measured
-core registers and crossings   69        69          79      measured
-total                          7,505     5,002       4,544   budget 5,600
-=============================  ========  ==========  ======  ======================
+=============================  ========  ==========  ======  ======
+class                          run 07    run 10      run 17  run 22
+=============================  ========  ==========  ======  ======
+ring registers                 n/a       n/a         1,472   91
+ring ports                     3,702     3,204       1,672   1,654
+SRAM inputs                    2,592     1,294       878     624
+scan paths                     878       202         204     164
+core ports                     264       233         263     222
+core registers and crossings   69        69          55      98
+total                          7,505     5,002       4,544   2,853
+budget                                               5,600   3,100
+=============================  ========  ==========  ======  ======
 
-Runs 10 and 17 also hold 415 and 408 lockup latches, which are not counted
-as padding.
+Runs 07 and 10 give the ring registers and ports together, in the ports'
+row. Run 17's rows are those of the later breakdown of the same database
+by the report's present classes (run 21).
+
+Runs 10, 17 and 22 also hold 415, 408 and 495 lockup latches, which are
+not counted as padding.
 
 10.4 Ring domain on both edges
 ------------------------------
