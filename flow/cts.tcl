@@ -555,8 +555,9 @@ if {$clock_trunk && $mux_pin ne "NULL"} {
 # Taps nearer the pin, or with shallower clusters, are reached early.
 # Each such tap gets a chain of delay buffers at its input, which grows
 # by one buffer a round while the tap stays a buffer's delay or more
-# ahead of the latest. The delay of a buffer is measured in the first
-# round. The test clock mux ends a tap's sinks, because in shift the ring
+# ahead of the latest, and loses its last buffer again if that took it
+# past the latest. The delay of a buffer is measured in the first round.
+# The test clock mux ends a tap's sinks, because in shift the ring
 # domain's tree stands behind it.
 proc tap_sinks {net} {
     set pins {}
@@ -589,6 +590,25 @@ proc tap_latest {pins} {
     return $latest
 }
 
+# Latest arrival behind each tap, the ring tap (timed in shift) and each
+# SRAM driver
+proc balance_times {} {
+    estimate_parasitics -placement
+    set times {}
+    dict for {name pins} $::tap_pins {
+        dict set times $name [tap_latest $pins]
+    }
+    if {$::ring_tap ne "NULL"} {
+        set_mode shift
+        dict set times [$::ring_tap_net getName] [tap_latest $::ring_pins]
+        set_mode func
+    }
+    dict for {name pins} $::sram_sinks {
+        dict set times $name [tap_latest $pins]
+    }
+    return $times
+}
+
 if {$clock_trunk} {
     set tap_pins {}
     foreach net $tap_nets {
@@ -605,42 +625,16 @@ if {$clock_trunk} {
     set step   $balance_step
     set sram_step $sram_delay_step
     set before {}
+    set chains {}
+    set held   {}
     set target 0.0
     for {set round 1} {$round <= $balance_rounds} {incr round} {
-        estimate_parasitics -placement
-        set latest {}
-        dict for {name pins} $tap_pins {
-            dict set latest $name [tap_latest $pins]
-        }
+        set latest [balance_times]
         if {$round == 1} {
-            set target [tcl::mathfunc::max {*}[dict values $latest]]
-            set ranked [lsort -real -decreasing -stride 2 -index 1 $latest]
+            set register_taps [dict filter $latest key {*}[dict keys $tap_pins]]
+            set target [tcl::mathfunc::max {*}[dict values $register_taps]]
+            set ranked [lsort -real -decreasing -stride 2 -index 1 $register_taps]
             puts "cts: latest taps [lrange $ranked 0 7]"
-        }
-
-        # The ring tap aims at the same arrival, timed in shift
-        if {$ring_tap ne "NULL"} {
-            set_mode shift
-            set ring_latest [tap_latest $ring_pins]
-            set_mode func
-            dict set latest [$ring_tap_net getName] $ring_latest
-            puts [format "cts: round %d, ring domain reached at %.1f ps in shift, %d registers" \
-                $round $ring_latest [llength $ring_pins]]
-            if {$round == 1 && $ring_latest > $target} {
-                puts "cts: the ring domain is reached after the latest register tap"
-            }
-        }
-        # The SRAM drivers aim at a lead before the latest tap, and come
-        # within half a buffer of it on either side
-        if {[dict size $sram_sinks] > 0} {
-            set sram_times {}
-            dict for {name pins} $sram_sinks {
-                lappend sram_times [tap_latest $pins]
-                dict set latest $name [lindex $sram_times end]
-            }
-            puts [format "cts: round %d, SRAMs reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
-                $round [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
-                [expr {$target - $sram_clock_lead}] $sram_step]
         }
         if {$round == 2} {
             set gains {}
@@ -659,6 +653,46 @@ if {$clock_trunk} {
                 set sram_step [lindex [lsort -real $sram_gains] [expr {[llength $sram_gains] / 2}]]
             }
         }
+
+        # A buffer's delay varies from tap to tap around the measured step,
+        # so a chain can take its tap past the aim, and every ps past it
+        # adds to the skew over the SRAMs' lead. Such a tap loses the last
+        # buffer of its chain and takes no more.
+        set taken {}
+        dict for {name chain} $chains {
+            if {![dict exists $sram_sinks $name] && [llength $chain] > 0
+                    && [dict get $latest $name] > $target} {
+                lappend taken [lindex $chain end]
+                dict set chains $name [lrange $chain 0 end-1]
+                dict set held $name 1
+            }
+        }
+        if {[llength $taken] > 0} {
+            remove_buffers {*}$taken
+            foreach buffer $taken {
+                set trunk_insts [lsearch -all -inline -not -exact $trunk_insts $buffer]
+            }
+            puts "cts: round $round, [llength $taken] delay buffers past the aim taken out"
+            set latest [balance_times]
+        }
+
+        # The ring tap aims at the same arrival, timed in shift
+        if {$ring_tap ne "NULL"} {
+            set ring_latest [dict get $latest [$ring_tap_net getName]]
+            puts [format "cts: round %d, ring domain reached at %.1f ps in shift, %d registers" \
+                $round $ring_latest [llength $ring_pins]]
+            if {$round == 1 && $ring_latest > $target} {
+                puts "cts: the ring domain is reached after the latest register tap"
+            }
+        }
+        # The SRAM drivers aim at a lead before the latest tap, and come
+        # within half a buffer of it on either side
+        if {[dict size $sram_sinks] > 0} {
+            set sram_times [dict values [dict filter $latest key {*}[dict keys $sram_sinks]]]
+            puts [format "cts: round %d, SRAMs reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
+                $round [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
+                [expr {$target - $sram_clock_lead}] $sram_step]
+        }
         set tap_times [dict values [dict remove $latest {*}[dict keys $sram_sinks]]]
         puts [format "cts: round %d, taps reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
             $round [tcl::mathfunc::min {*}$tap_times] [tcl::mathfunc::max {*}$tap_times] $target $step]
@@ -666,6 +700,9 @@ if {$clock_trunk} {
         # One more buffer wherever it does not pass the aim
         set before {}
         dict for {name time} $latest {
+            if {[dict exists $held $name]} {
+                continue
+            }
             set aim   $target
             set short $step
             set cell  $balance_cell
@@ -688,9 +725,10 @@ if {$clock_trunk} {
                 -buffer_name "clock_trunk_delay_$delay_count" \
                 -net_name    "clock_trunk_delay_${delay_count}_net"]
             lappend trunk_insts [get_full_name $buffer]
+            dict lappend chains $name [get_full_name $buffer]
             [[$tap findITerm A] getNet] setSigType CLOCK
         }
-        if {[dict size $before] == 0} {
+        if {[dict size $before] == 0 && [llength $taken] == 0} {
             break
         }
         detailed_placement
@@ -698,7 +736,7 @@ if {$clock_trunk} {
     foreach name $trunk_insts {
         [$block findInst $name] setPlacementStatus FIRM
     }
-    puts "cts: $delay_count delay buffers at the taps"
+    puts "cts: [llength [concat {*}[dict values $chains]]] delay buffers at the taps"
 }
 
 detailed_placement
