@@ -344,10 +344,11 @@ if {!$clock_trunk} {
     set tap_nets [list $clock_net]
 } else {
 
-    # The root stands at the clock pin. The spine runs east along the south
-    # strip, and each column has a rib buffer on the spine whose rib runs
-    # north to the column's taps. The last column is the hit region, so its
-    # rib is the spine's way north.
+    # The root stands at the clock pin and feeds the spine driver, which
+    # drives the spine from the middle of its loads (below). The spine runs
+    # along the south strip, and each column has a rib buffer on the spine
+    # whose rib runs north to the column's taps. The last column is the hit
+    # region, so its rib is the spine's way north.
     set row_height_dbu [expr {round($row_height * $dbu)}]
     set spine_y [expr {$core_ly + ($trunk_spine_row + 0.5) * $row_height}]
 
@@ -355,10 +356,12 @@ if {!$clock_trunk} {
     set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set root     clock_trunk_root
     place_inst -name $root -cell $trunk_root_cell -location [list $pin_x $spine_y] -status PLACED
+    set feed_net  [clock_net_create clock_trunk_feed]
     set spine_net [clock_net_create clock_trunk_spine]
     [[$block findInst $root] findITerm A] connect $clock_net
-    [[$block findInst $root] findITerm Y] connect $spine_net
-    set trunk_nets [list $spine_net]
+    [[$block findInst $root] findITerm Y] connect $feed_net
+    set trunk_nets [list $feed_net $spine_net]
+    set rib_nets    {}
     set trunk_insts [list $root]
     set tap_nets {}
 
@@ -377,6 +380,7 @@ if {!$clock_trunk} {
         [[$block findInst $rib] findITerm A] connect $spine_net
         [[$block findInst $rib] findITerm Y] connect $rib_net
         lappend trunk_nets $rib_net
+        lappend rib_nets $rib_net
         lappend trunk_insts $rib
 
         set row_index 0
@@ -415,7 +419,7 @@ if {!$clock_trunk} {
         lassign $sink iterm pin_x pin_y
         set best_rib NULL
         set best_distance 1e9
-        foreach net [lrange $trunk_nets 1 end] {
+        foreach net $rib_nets {
             lassign [inst_center [[$net getFirstOutput] getInst]] rib_x rib_y
             if {abs($rib_x - $pin_x) < $best_distance} {
                 set best_distance [expr {abs($rib_x - $pin_x)}]
@@ -470,6 +474,25 @@ if {!$clock_trunk} {
         puts [format "cts: tap %-24s at %7.2f %7.2f  test clock mux, on the spine" \
             $ring_tap $ring_tap_x $ring_tap_y]
     }
+
+    # The trunk rule's wide spacing makes the spine lighter than the
+    # estimate prices it, and the error grows along the spine. Driven from
+    # the pin's end, the ribs near the pin took delay chains against the far
+    # ribs' estimate and came last once routed. Driven from the middle of
+    # its loads, every rib lies within half the spine of its driver.
+    set spine_xs {}
+    foreach iterm [$spine_net getITerms] {
+        lappend spine_xs [lindex [inst_center [$iterm getInst]] 0]
+    }
+    set spine_mid [expr {([tcl::mathfunc::min {*}$spine_xs] + [tcl::mathfunc::max {*}$spine_xs]) / 2.0}]
+    lassign [clear_of_macros $spine_mid $spine_y] driver_x driver_y
+    set spine_driver clock_trunk_spine_driver
+    place_inst -name $spine_driver -cell $trunk_root_cell -location [list $driver_x $driver_y] -status PLACED
+    [[$block findInst $spine_driver] findITerm A] connect $feed_net
+    [[$block findInst $spine_driver] findITerm Y] connect $spine_net
+    lappend trunk_insts $spine_driver
+    puts [format "cts: spine driver at %7.2f %7.2f, spine loads from %.2f to %.2f" \
+        $driver_x $driver_y [tcl::mathfunc::min {*}$spine_xs] [tcl::mathfunc::max {*}$spine_xs]]
 
     # Legal sites for the trunk, which then stays where it is
     detailed_placement
@@ -552,9 +575,9 @@ if {$clock_trunk && $mux_pin ne "NULL"} {
 # Tap balance
 # ------------------------------------------------------------------
 
-# Taps nearer the pin, or with shallower clusters, are reached early.
-# Each such tap gets a chain of delay buffers at its input, which grows
-# by one buffer a round while the tap stays a buffer's delay or more
+# Taps nearer the spine driver, or with shallower clusters, are reached
+# early. Each such tap gets a chain of delay buffers at its input, which
+# grows by one buffer a round while the tap stays a buffer's delay or more
 # ahead of the latest, and loses its last buffer again if that took it
 # past the latest. The delay of a buffer is measured in the first round.
 # The test clock mux ends a tap's sinks, because in shift the ring
