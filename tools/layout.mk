@@ -91,17 +91,22 @@ $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/repair.sha
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/repair.tcl \
 	    > $(LAYOUT_DIR)/6_repair.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_repair.log; exit 1; }
 
-# Insertion delay and skew in each mode and corner, in a session of its own
+# Insertion delay and skew in each mode and corner, in a session of its
+# own. A failing mode or corner does not stop the others, so that each is
+# reported before the verdict.
 CLOCK_STAGE  ?= 4_cts
 
 check_clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/check_clock.tcl
+	@failed=""; \
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    $(LAYOUT_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	        CLOCK_DEF=$(abspath $(LAYOUT_DIR))/$(CLOCK_STAGE).def \
-	        $(OPEN_TOOL) -exit scripts/check_clock.tcl || exit 1; \
+	        $(OPEN_TOOL) -exit scripts/check_clock.tcl || failed="$$failed $$mode/$$corner"; \
 	  done; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "check_clock: FAIL in$$failed"; exit 1; fi; \
+	echo "check_clock: PASS in func, shift and capture at slow and fast"
 
 # Hold padding by class at the clock tree stage, timed with its hold
 # buffers taken out, and at the repair stage on the routed database
