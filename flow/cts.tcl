@@ -329,11 +329,10 @@ if {!$clock_trunk} {
     set tap_nets [list $clock_net]
 } else {
 
-    # The root stands at the clock pin and feeds the spine driver, which
-    # drives the spine from the middle of its loads (below). The spine runs
-    # along the south strip, and each column has a rib buffer on the spine
-    # whose rib runs north to the column's taps. The last column is the hit
-    # region, so its rib is the spine's way north.
+    # The root stands at the clock pin. The spine runs east along the south
+    # strip, and each column has a rib buffer on the spine whose rib runs
+    # north to the column's taps. The last column is the hit region, so its
+    # rib is the spine's way north.
     set row_height_dbu [expr {round($row_height * $dbu)}]
     set spine_y [expr {$core_ly + ($trunk_spine_row + 0.5) * $row_height}]
 
@@ -341,12 +340,10 @@ if {!$clock_trunk} {
     set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set root     clock_trunk_root
     place_inst -name $root -cell $trunk_root_cell -location [list $pin_x $spine_y] -status PLACED
-    set feed_net  [clock_net_create clock_trunk_feed]
     set spine_net [clock_net_create clock_trunk_spine]
     [[$block findInst $root] findITerm A] connect $clock_net
-    [[$block findInst $root] findITerm Y] connect $feed_net
-    set trunk_nets [list $feed_net $spine_net]
-    set rib_nets    {}
+    [[$block findInst $root] findITerm Y] connect $spine_net
+    set trunk_nets [list $spine_net]
     set trunk_insts [list $root]
     set tap_nets {}
 
@@ -365,7 +362,6 @@ if {!$clock_trunk} {
         [[$block findInst $rib] findITerm A] connect $spine_net
         [[$block findInst $rib] findITerm Y] connect $rib_net
         lappend trunk_nets $rib_net
-        lappend rib_nets $rib_net
         lappend trunk_insts $rib
 
         set row_index 0
@@ -404,7 +400,7 @@ if {!$clock_trunk} {
         lassign $sink iterm pin_x pin_y
         set best_rib NULL
         set best_distance 1e9
-        foreach net $rib_nets {
+        foreach net [lrange $trunk_nets 1 end] {
             lassign [inst_center [[$net getFirstOutput] getInst]] rib_x rib_y
             if {abs($rib_x - $pin_x) < $best_distance} {
                 set best_distance [expr {abs($rib_x - $pin_x)}]
@@ -459,25 +455,6 @@ if {!$clock_trunk} {
         puts [format "cts: tap %-24s at %7.2f %7.2f  test clock mux, on the spine" \
             $ring_tap $ring_tap_x $ring_tap_y]
     }
-
-    # The trunk rule's wide spacing makes the spine lighter than the
-    # estimate prices it, and the error grows along the spine. Driven from
-    # the pin's end, the ribs near the pin took delay chains against the far
-    # ribs' estimate and came last once routed. Driven from the middle of
-    # its loads, every rib lies within half the spine of its driver.
-    set spine_xs {}
-    foreach iterm [$spine_net getITerms] {
-        lappend spine_xs [lindex [inst_center [$iterm getInst]] 0]
-    }
-    set spine_mid [expr {([tcl::mathfunc::min {*}$spine_xs] + [tcl::mathfunc::max {*}$spine_xs]) / 2.0}]
-    lassign [clear_of_macros $spine_mid $spine_y] driver_x driver_y
-    set spine_driver clock_trunk_spine_driver
-    place_inst -name $spine_driver -cell $trunk_root_cell -location [list $driver_x $driver_y] -status PLACED
-    [[$block findInst $spine_driver] findITerm A] connect $feed_net
-    [[$block findInst $spine_driver] findITerm Y] connect $spine_net
-    lappend trunk_insts $spine_driver
-    puts [format "cts: spine driver at %7.2f %7.2f, spine loads from %.2f to %.2f" \
-        $driver_x $driver_y [tcl::mathfunc::min {*}$spine_xs] [tcl::mathfunc::max {*}$spine_xs]]
 
     # Legal sites for the trunk, which then stays where it is
     detailed_placement
@@ -560,12 +537,11 @@ if {$clock_trunk && $mux_pin ne "NULL"} {
 # Tap balance
 # ------------------------------------------------------------------
 
-# Taps nearer the spine driver, or with shallower clusters, are reached
-# early. Each such tap gets a chain of delay buffers at its input, which
-# grows by one buffer a round while the tap stays a buffer's delay or more
-# ahead of the latest, and loses its last buffer again if that took it
-# past the latest. The delay of a buffer is measured in the first round.
-# The test clock mux ends a tap's sinks, because in shift the ring
+# Taps nearer the pin, or with shallower clusters, are reached early.
+# Each such tap gets a chain of delay buffers at its input, which grows
+# by one buffer a round while the tap stays a buffer's delay or more
+# ahead of the latest. The delay of a buffer is measured in the first
+# round. The test clock mux ends a tap's sinks, because in shift the ring
 # domain's tree stands behind it.
 proc tap_sinks {net} {
     set pins {}
@@ -598,25 +574,6 @@ proc tap_latest {pins} {
     return $latest
 }
 
-# Latest arrival behind each tap, the ring tap (timed in shift) and each
-# SRAM driver
-proc balance_times {} {
-    estimate_parasitics -placement
-    set times {}
-    dict for {name pins} $::tap_pins {
-        dict set times $name [tap_latest $pins]
-    }
-    if {$::ring_tap ne "NULL"} {
-        set_mode shift
-        dict set times [$::ring_tap_net getName] [tap_latest $::ring_pins]
-        set_mode func
-    }
-    dict for {name pins} $::sram_sinks {
-        dict set times $name [tap_latest $pins]
-    }
-    return $times
-}
-
 if {$clock_trunk} {
     set tap_pins {}
     foreach net $tap_nets {
@@ -633,16 +590,42 @@ if {$clock_trunk} {
     set step   $balance_step
     set sram_step $sram_delay_step
     set before {}
-    set chains {}
-    set held   {}
     set target 0.0
     for {set round 1} {$round <= $balance_rounds} {incr round} {
-        set latest [balance_times]
+        estimate_parasitics -placement
+        set latest {}
+        dict for {name pins} $tap_pins {
+            dict set latest $name [tap_latest $pins]
+        }
         if {$round == 1} {
-            set register_taps [dict filter $latest key {*}[dict keys $tap_pins]]
-            set target [tcl::mathfunc::max {*}[dict values $register_taps]]
-            set ranked [lsort -real -decreasing -stride 2 -index 1 $register_taps]
+            set target [tcl::mathfunc::max {*}[dict values $latest]]
+            set ranked [lsort -real -decreasing -stride 2 -index 1 $latest]
             puts "cts: latest taps [lrange $ranked 0 7]"
+        }
+
+        # The ring tap aims at the same arrival, timed in shift
+        if {$ring_tap ne "NULL"} {
+            set_mode shift
+            set ring_latest [tap_latest $ring_pins]
+            set_mode func
+            dict set latest [$ring_tap_net getName] $ring_latest
+            puts [format "cts: round %d, ring domain reached at %.1f ps in shift, %d registers" \
+                $round $ring_latest [llength $ring_pins]]
+            if {$round == 1 && $ring_latest > $target} {
+                puts "cts: the ring domain is reached after the latest register tap"
+            }
+        }
+        # The SRAM drivers aim at a lead before the latest tap, and come
+        # within half a buffer of it on either side
+        if {[dict size $sram_sinks] > 0} {
+            set sram_times {}
+            dict for {name pins} $sram_sinks {
+                lappend sram_times [tap_latest $pins]
+                dict set latest $name [lindex $sram_times end]
+            }
+            puts [format "cts: round %d, SRAMs reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
+                $round [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
+                [expr {$target - $sram_clock_lead}] $sram_step]
         }
         if {$round == 2} {
             set gains {}
@@ -661,46 +644,6 @@ if {$clock_trunk} {
                 set sram_step [lindex [lsort -real $sram_gains] [expr {[llength $sram_gains] / 2}]]
             }
         }
-
-        # A buffer's delay varies from tap to tap around the measured step,
-        # so a chain can take its tap past the aim, and every ps past it
-        # adds to the skew over the SRAMs' lead. Such a tap loses the last
-        # buffer of its chain and takes no more.
-        set taken {}
-        dict for {name chain} $chains {
-            if {![dict exists $sram_sinks $name] && [llength $chain] > 0
-                    && [dict get $latest $name] > $target} {
-                lappend taken [lindex $chain end]
-                dict set chains $name [lrange $chain 0 end-1]
-                dict set held $name 1
-            }
-        }
-        if {[llength $taken] > 0} {
-            remove_buffers {*}$taken
-            foreach buffer $taken {
-                set trunk_insts [lsearch -all -inline -not -exact $trunk_insts $buffer]
-            }
-            puts "cts: round $round, [llength $taken] delay buffers past the aim taken out"
-            set latest [balance_times]
-        }
-
-        # The ring tap aims at the same arrival, timed in shift
-        if {$ring_tap ne "NULL"} {
-            set ring_latest [dict get $latest [$ring_tap_net getName]]
-            puts [format "cts: round %d, ring domain reached at %.1f ps in shift, %d registers" \
-                $round $ring_latest [llength $ring_pins]]
-            if {$round == 1 && $ring_latest > $target} {
-                puts "cts: the ring domain is reached after the latest register tap"
-            }
-        }
-        # The SRAM drivers aim at a lead before the latest tap, and come
-        # within half a buffer of it on either side
-        if {[dict size $sram_sinks] > 0} {
-            set sram_times [dict values [dict filter $latest key {*}[dict keys $sram_sinks]]]
-            puts [format "cts: round %d, SRAMs reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
-                $round [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
-                [expr {$target - $sram_clock_lead}] $sram_step]
-        }
         set tap_times [dict values [dict remove $latest {*}[dict keys $sram_sinks]]]
         puts [format "cts: round %d, taps reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
             $round [tcl::mathfunc::min {*}$tap_times] [tcl::mathfunc::max {*}$tap_times] $target $step]
@@ -708,9 +651,6 @@ if {$clock_trunk} {
         # One more buffer wherever it does not pass the aim
         set before {}
         dict for {name time} $latest {
-            if {[dict exists $held $name]} {
-                continue
-            }
             set aim   $target
             set short $step
             set cell  $balance_cell
@@ -733,10 +673,9 @@ if {$clock_trunk} {
                 -buffer_name "clock_trunk_delay_$delay_count" \
                 -net_name    "clock_trunk_delay_${delay_count}_net"]
             lappend trunk_insts [get_full_name $buffer]
-            dict lappend chains $name [get_full_name $buffer]
             [[$tap findITerm A] getNet] setSigType CLOCK
         }
-        if {[dict size $before] == 0 && [llength $taken] == 0} {
+        if {[dict size $before] == 0} {
             break
         }
         detailed_placement
@@ -744,7 +683,7 @@ if {$clock_trunk} {
     foreach name $trunk_insts {
         [$block findInst $name] setPlacementStatus FIRM
     }
-    puts "cts: [llength [concat {*}[dict values $chains]]] delay buffers at the taps"
+    puts "cts: $delay_count delay buffers at the taps"
 }
 
 detailed_placement
