@@ -1658,6 +1658,43 @@ It adds and removes no cell, moves none, keeps every filler and changes
 only the wires and vias of section 15.5. The fix is signed off with its placement, pins, outline
 and clock tree held against this release (design review, S6).
 
+15.9 Endpoints under the detour budget
+--------------------------------------
+
+The routed database of release 3.0 (runs 22 and 25) has 40 core-domain
+endpoints with less setup slack at SS than the 196 ps budget, by the
+repair stage's timer (``reports/6_spare_budget.rpt``). They are grouped
+below by unit and path, with the reason each stays.
+
+==============  =====  ==================================  =============================
+unit            count  endpoints (slack, ps)               reason
+==============  =====  ==================================  =============================
+``u_lookup``    16     cache bank address and enable       L1 class map read, set XOR
+                       pins (155.1 to 194.7)               and bank select into the
+                                                           macro setup, inside the
+                                                           four-cycle hit recurrence
+``u_lookup``    3      ``l1_byte`` (185.9 to 195.6)        L0 arbiter, whose grant
+                                                           selects the head byte
+``u_insert``    7      state store address pins (178.8     bucket to store, macro to
+                       to 194.0)                           macro
+``u_insert``    1      ``equal_q`` (149.8)                 256-bit compare of the store
+                                                           output
+``u_unpacker``  13     FIFO levels, ``available``, entry   L0 pop in the grant's cycle
+                       gate enables and                    and the payload handshake
+                       ``payload_ready_reg`` (169.0 to
+                       194.3)
+==============  =====  ==================================  =============================
+
+Each stays because it lies on a path of section 10.5 whose stage count the
+hit recurrence, the miss bound or a port budget fixes, so neither a stage
+nor a move of registers lifts it without changing the latency. A fix on
+one of them needs logic changes as well as metal. The event counters of
+``ring_control``, which led release 2.1's worst setup paths at +110.5 ps,
+were lifted in the RTL: each counter's sums come from the count alone,
+and the late event bits only select one. No counter endpoint is under the
+budget in release 3.0. The ring domain is outside the scope of a metal
+fix (section 15.1).
+
 16. Releases
 ============
 
