@@ -493,9 +493,12 @@ The findings and their fixes are listed in the table below.
      - low
      - No change. The tap places follow the sinks of each netlist, and the
        trunk's structure, cells and rule are those of release 1.1. The
-       taps are balanced in every run.
+       taps are balanced in every run. Run 23 found every tap of release
+       2.0 within 1.4 um of the centre of its loads, so the clusters did
+       not raise its skew, which came from the trunk's estimate and from
+       delay buffers past the aim.
      - spare check ``keep-outs`` (trunk cells clear of the clusters), own
-       clock check
+       clock check in every mode and corner, run 23
    * - R1
      - The plan reroutes each changed net on M2 to M5 and holds M6, but
        two nets that gain a pin carry M6 in release 2.0: command data bit
