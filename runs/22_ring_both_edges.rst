@@ -65,7 +65,7 @@ check against release 2.1's routed database (run 20).
 figure                          release 2.1  run 22
 ==============================  ===========  ==========
 setup func SS                   +110.5 ps    +163.6 ps
-hold func FF                    +13.2 ps     +10.0 ps
+hold func FF                    +13.2 ps     +5.0 ps
 hold shift and capture FF       +8.6 ps      +7.1 ps
 clock SS, insertion and skew    332.5, 78.2  318.0, 72.0
 clock FF, insertion and skew    227.6, 52.8  225.2, 55.8
