@@ -13,12 +13,12 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 2.1 run (runs/20) unless a
+figures in these notes come from the release 3.0 run (runs/25) unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
-Each release holds the database listed below. Release 2.0 is a new base
-stepping, so every layer is new. Its outline, pins, macro places, power
+Each release holds the database listed below. Releases 2.0 and 3.0 are
+new base steppings, so every layer is new in each. Its outline, pins, macro places, power
 grid and clocking are those of release 1.1, and a top built on release
 1.1 or 1.2 keeps its floorplan and pin connections, but takes the new
 views, since the cell places, the clock tree and the timing arcs differ.
@@ -36,15 +36,19 @@ release  database                      change
 2.1      ``build/eco/layout/6_final``  cache bypass bit, as a metal-only fix
                                        on release 2.0's database (runs/18,
                                        20)
+3.0      ``build/layout/6_final``      cache bypass in the RTL, ring domain on
+                                       both edges, 1,691 fewer pad buffers
+                                       (runs/21 to 25)
 =======  ============================  ========================================
 
-Release 2.1 changes only wires and vias of M2 to M5 against release 2.0
-(section 9.1), so a top built on release 2.0 keeps every cell and pin,
-takes the new GDS, netlist, SPEF and timing views, and
-gains bit 1 of CONTROL (interface specification, section 6.4). ``make
-handoff`` writes the views of the release 2.1 database, with its sign-off
-report and own checks and those of the release 2.0 database it started
-from.
+Release 3.0 keeps the outline, the pins, the macro places, the power grid
+and the clocking of release 2.1, and the behaviour at every port,
+CONTROL bit 1 included. A top built on release 2.0 or 2.1 keeps its
+floorplan and pin connections and takes the new views. Two rules are new
+at the ports: each phase of ``ring_clk`` must last at least 4 ns (section
+3), and the tester changes ``scan_in`` and ``scan_en`` only while
+``core_clk`` is low (section 8). ``make handoff`` writes the views of the
+release 3.0 database with its sign-off report and own checks.
 
 =====================  ===========================================================
 view                   file
@@ -63,9 +67,7 @@ spare cells            ``spare_cells.txt``: name, master, place, orientation,
                        cluster and state (used, free or tie) of every spare
                        and tie cell (section 9)
 sign-off               ``signoff_report.txt``, ``signoff_report.json``,
-                       ``own_checks.txt`` of the fix, and
-                       ``base_signoff_report.txt``, ``base_own_checks.txt``
-                       of release 2.0
+                       ``own_checks.txt``
 manifest               ``manifest.txt``: commit, run, verdicts, spare counts,
                        checksum of each file
 =====================  ===========================================================
@@ -114,7 +116,9 @@ keeps around its own memories, leaves the pins their access.
 =========
 
 ``core_clk`` enters at the southwest corner and ``ring_clk`` on the north
-edge. The ring clock is asynchronous to the core clock in operation. In
+edge. The ring clock is asynchronous to the core clock in operation. The ring
+side works on both edges of ``ring_clk`` (specification, section 10.4), so
+each phase, high and low, must last at least 4 ns. In
 shift and capture the ring-domain registers take ``core_clk`` through the
 block's test clock mux, ``ring_clk`` reaches no register, and every chain
 shifts on ``core_clk``. The SRAM clock pins are clocked ahead of the
@@ -129,14 +133,14 @@ pin that the clock reaches in the mode.
 =========  =======  ======  =========  ==================
 clock      mode     corner  mean       range
 =========  =======  ======  =========  ==================
-core_clk   func     SS      280.2      254.3 to 332.5
-core_clk   func     FF      196.2      174.8 to 227.6
-core_clk   shift    SS      280.3      254.3 to 332.5
-core_clk   shift    FF      196.3      174.8 to 227.6
-core_clk   capture  SS      280.3      254.3 to 332.5
-core_clk   capture  FF      196.3      174.8 to 227.6
-ring_clk   func     SS      157.0      (ring registers)
-ring_clk   func     FF      85.9       (ring registers)
+core_clk   func     SS      273.9      246.1 to 318.0
+core_clk   func     FF      192.5      169.3 to 225.2
+core_clk   shift    SS      273.9      246.1 to 318.0
+core_clk   shift    FF      192.5      169.3 to 225.2
+core_clk   capture  SS      273.9      246.1 to 318.0
+core_clk   capture  FF      192.5      169.3 to 225.2
+ring_clk   func     SS      133.9      (ring registers)
+ring_clk   func     FF      76.2       (ring registers)
 =========  =======  ======  =========  ==================
 
 The top balances its own tree to the mean arrival of each clock. The
@@ -172,6 +176,25 @@ constraints in a session of its own, without the input drivers, which the
 top's constraints give. Shift and capture are not in the views: the top
 times them from ``dfa_engine_shift.sdc`` and ``dfa_engine_capture.sdc``
 with the netlist and its SPEF, or leaves them to the block's sign-off.
+
+In a chain of engines each side of the ring covers the ring clock's full
+300 ps of hold uncertainty under its budget, so the wire between two
+engines needs no padding of its own. The figures below are from ``make
+ring_ports`` on the release 3.0 database. Times count from the
+``ring_clk`` edge at the block's pin.
+
+=======================================  ==============================
+item                                     value
+=======================================  ==============================
+earliest change at ``ring_out``, FF      384.3 ps after the edge
+latest change at ``ring_out``, SS        1,149.5 ps after the edge
+hold slack of ``ring_in``, FF, for a     +5.6 ps
+change at the mean clock arrival
+=======================================  ==============================
+
+A chain of sixteen engines with the clock distributed to each within the
+300 ps of uncertainty passes every flit in one ``ring_clk`` cycle per
+engine.
 
 The memories have typical-only timing views, so every arc that passes
 through a memory, the read paths to the registers and the setup and hold
@@ -275,20 +298,24 @@ generation must treat the memories' read data as X sources and mask what
 they reach. ``scan_en`` opens every clock gate and selects the scan input
 of every scan flop. In capture the clock gates follow their enables.
 ``scan_en`` must be stable from one test period before the capture edge
-until one period after it (dfa_engine interface, section 9).
+until one period after it (dfa_engine interface, section 9). The first
+flops of each chain, the ring side's 110 copies, shift and capture on the
+falling edge of ``core_clk``, so ``scan_in`` and ``scan_en`` change only
+while ``core_clk`` is low, ``scan_in`` at most 4 ns after the falling
+edge. A shift cycle then moves every chain by one flop.
 
 The eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Every flop
 inverts, so a chain of odd length returns the complement of the bits
 shifted in. Where a chain passes between leaf clusters of the clock tree,
-a lockup latch (408 in all, named ``scan_lockup_*``) may sit between two
+a lockup latch (495 in all, named ``scan_lockup_*``) may sit between two
 flops. It adds no shift cycle. The chains and their lengths are listed
 below.
 
 =====  ======  =====================
 chain  flops   ``scan_out`` gives
 =====  ======  =====================
-0-5    1,285   the complement
-6-7    1,284   the bits shifted in
+0-4    1,299   the complement
+5-7    1,298   the bits shifted in
 =====  ======  =====================
 
 The twelve flops of the six reset synchronizers and the 84 spare flops are
@@ -335,17 +362,19 @@ A metal-only fix keeps to the rules below.
    every base-layer shape stays. Only wires of M2 to M5 and vias V1 to V4
    change, and the fillers stay. A changed net is routed again whole, so
    a fix connects to no net that has wires on M6 or above.
-4. The detour through a cluster, both wire legs and the spare gate, may
-   take at most 147 ps of setup slack at SS, which the 35 um rule allows
-   for x1 cells (specification, section 15.3). The first leg also delays
+4. The detour through a cluster, both wire legs and the spare gates, may
+   take at most 196 ps of setup slack at SS, which legs of up to 55 um
+   and two spare stages allow (specification, section 15.3). Take a
+   signal at the shallowest point of its buffer tree, and drive more than
+   two loads from a BUFx2 of the cluster. The first leg also delays
    the other loads of the tapped driver. The repair stage's report
    ``6_spare_budget.rpt`` lists the endpoints with less slack, where a
-   fix needs more than metal. Use a BUFx2 of the cluster for a leg that
-   must drive more.
+   fix needs more than metal (40 in release 3.0, specification section
+   15.9).
 5. A spare flop takes its clock from a leaf net of its own clock, ungated
    or gated by the enable of the registers it joins, never from a trunk
-   net. The skew at SS is 78.2 ps against 80, so a fix register near the
-   latest sinks takes an earlier leaf, and the clock check of the fixed
+   net. The skew at SS is 72.0 ps against 80, so a fix register near the
+   latest sinks may take an earlier leaf, and the clock check of the fixed
    database decides. Registers of the ring domain are outside the scope
    of a metal fix, since they need more hold padding than a cluster
    holds.
@@ -355,7 +384,8 @@ A metal-only fix keeps to the rules below.
    in the chain). Two fix flops then go on two different chains, which
    changes those chains' lengths and the scan files.
 7. The fix's own settings list the spares that it uses
-   (``eco/bypass_fix.tcl`` in release 2.1), so that the spare check holds
+   (as ``eco/bypass_fix.tcl`` did in release 2.1), so that the spare
+   check holds
    the rest to their ties. The fixed database is signed
    off again in full, with its placement, pins and clock tree checked
    unchanged against this release, and the fix's RTL checked for
@@ -364,7 +394,8 @@ A metal-only fix keeps to the rules below.
 9.1 Release 2.1 fix
 -------------------
 
-The cache bypass fix uses the ten spares listed below. The reach is the
+Release 3.0 carries the bypass in its RTL, and every spare is free again.
+The fix of release 2.1 used the ten spares listed below. The reach is the
 Manhattan distance from the spare to the farthest pin of the nets that it
 serves (run 20).
 
@@ -420,7 +451,6 @@ V4     49                  0.028
   the counters' clock gates, which the clear of the snapshot copies by the
   core reset answers, was argued from the timing report and not simulated
   with delays.
-- The rules of section 9 rest on one fix (release 2.1), whose legs were
-  longer than section 15.3 assumes and whose detours reached 185 ps on
-  paths with at least 197 ps of slack left (runs/18). No fix was made in
-  the ring domain or on a path under the detour budget.
+- The rules of section 9 rest on one fix (release 2.1), whose measured
+  legs and detours section 15.3 now uses (runs/18, 24). No fix was made
+  in the ring domain or on a path under the detour budget.

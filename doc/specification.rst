@@ -1436,7 +1436,14 @@ them (run 17). Release 2.1 (commit 0a64f34) adds the cache bypass bit
 as a metal-only fix on that database (section 16.3). Its clean checkout
 rebuilt release 2.0's database and gave SIGNOFF PASS on both databases,
 the fix's frozen layout and goals included, with every own check passing
-on each (run 20). Section 16 gives the earlier releases.
+on each (run 20). Release 3.0 (commit de8880f) is a new base stepping on
+the same outline, pins, macro places, power grid and clocking. It takes
+the bypass into the RTL, runs the ring domain's register paths between
+opposite edges (section 10.4), takes the event counters' late inputs out
+of their carry chains and re-derives the spare plan (section 15.3). Its
+clean checkout gave SIGNOFF PASS in func, shift and capture at SS and FF,
+the cell area goal included, with every own check passing (run 25).
+Section 16 gives the earlier releases.
 
 15. Spare cells
 ===============
@@ -1817,6 +1824,11 @@ with data 0, and runs as an extra bench of the ECO configuration.
 16.3 Release 2.1, the cache bypass fix
 --------------------------------------
 
+The fix's configuration (``signoff/dfa_engine_fix.toml``), patches and
+spare mapping stand at the commit of release 2.1 (0a64f34) and left main
+with release 3.0, which carries the change in its RTL. The fix stage and
+its scripts stay for a later fix.
+
 Release 2.1 adds the cache bypass bit (interface specification, section
 6.4) as a metal-only fix on the routed database of release 2.0, through
 its spare cells. At its commit the RTL and bench changes are patches in
@@ -1937,3 +1949,29 @@ nets_rerouted     26     10 new nets, 14 existing nets whose pins move and
                          held
 ================  =====  ==================================================
 
+16.4 Release 3.0, the ring domain on both edges
+-----------------------------------------------
+
+Release 3.0 is a new base stepping. Its changes and their reasons are
+listed below.
+
+==================================  ==========================================
+change                              reason
+==================================  ==========================================
+bypass in ``ring_control``,         the released fix of release 2.1, its
+``ring_slave``, ``lookup`` and      patch applied unchanged
+``dfa_engine``
+falling-edge copies in              1,472 pad buffers of the ring registers
+``ring_node`` (section 10.4)        (run 21), 91 after (run 22)
+counter sums from the count alone   the counters led release 2.1's worst setup
+                                    paths at +110.5 ps
+spare detour budget 196 ps          the fix of release 2.1 measured detours
+(section 15.3)                      to 185 ps (run 24)
+scan order, constraints and shift   the copies on the falling edge (design
+simulation for flops of both edges  review B1 to B7)
+==================================  ==========================================
+
+The plan of section 10.4 was reviewed before the RTL changed (design
+review B1 to B7). The tree stage changes tried for the clock skew were
+not kept (run 23), and the skew of 72.0 ps at SS comes from the new
+netlist with the tree stage of release 2.1.

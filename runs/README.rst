@@ -15,30 +15,35 @@ corner with 5% OCV. Placement figures use ideal clocks and placement
 parasitics. Area is the standard-cell area without fill and taps, memories
 apart. The record of each run is the file named in the first column.
 
-======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
-record                  commit   stage      WNS     TNS      hold  overflow  DRC  area um2  instances
-======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
-``01_first_synthesis``  ae4b010  synthesis  -272    -26160   n/a   n/a       n/a  4980      28585
-``02_clock_mux``        ae4b010  placement  -4005   -431297  n/a   44        n/a  n/a       n/a
-``03_trial_placement``  b92708c  placement  +31.6   0        n/a   44        n/a  6564      38221
-``04_first_mutants``    e8135f9  routing    -6.6    -19.3    -173  0         6    n/a       n/a
-``05_first_full_pass``  8ac3014  sign-off   +111    0        -156  0         0    7389      42434
-``06_signoff_pass``     bc6445e  sign-off   +85.7   0        +6.1  0         0    7921      47113
-``07_hold_padding``     df66887  sign-off   +77.9   0        +3.0  0         0    7652      42910
-``08_release``          b1ccf40  sign-off   +77.9   0        +3.0  0         0    7652      42910
-``09_capture_padding``  6c4c7c8  sign-off   +111.6  0        +4.1  0         0    7497      40920
-``10_release``          f577f8e  sign-off   +111.6  0        +4.1  0         0    7497      40920
-``11_eco_patch``        650c5d1  synthesis  n/a     n/a      n/a   n/a       n/a  n/a       n/a
-``12_eco``              5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
-``13_release``          5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
-``14_base_netlist``     9ad260f  routing    +46.4   0        +8.0  0         n/a  n/a       41593
-``15_spares``           ecc71ae  routing    +110.5  0        +8.6  0         n/a  n/a       42546
-``16_mutant_seeds``     9ad260f  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
-``17_release``          6bf0f3b  sign-off   +110.5  0        +8.6  0         0    7596      42546
-``18_bypass_fix``       af7bc69  sign-off   +110.5  0        +8.6  0         0    7596      42546
-``19_mutant_survivors`` 113d7e3  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
-``20_release``          0a64f34  sign-off   +110.5  0        +8.6  0         0    7596      42546
-======================  =======  =========  ======  =======  ====  ========  ===  ========  =========
+========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
+record                    commit   stage      WNS     TNS      hold  overflow  DRC  area um2  instances
+========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
+``01_first_synthesis``    ae4b010  synthesis  -272    -26160   n/a   n/a       n/a  4980      28585
+``02_clock_mux``          ae4b010  placement  -4005   -431297  n/a   44        n/a  n/a       n/a
+``03_trial_placement``    b92708c  placement  +31.6   0        n/a   44        n/a  6564      38221
+``04_first_mutants``      e8135f9  routing    -6.6    -19.3    -173  0         6    n/a       n/a
+``05_first_full_pass``    8ac3014  sign-off   +111    0        -156  0         0    7389      42434
+``06_signoff_pass``       bc6445e  sign-off   +85.7   0        +6.1  0         0    7921      47113
+``07_hold_padding``       df66887  sign-off   +77.9   0        +3.0  0         0    7652      42910
+``08_release``            b1ccf40  sign-off   +77.9   0        +3.0  0         0    7652      42910
+``09_capture_padding``    6c4c7c8  sign-off   +111.6  0        +4.1  0         0    7497      40920
+``10_release``            f577f8e  sign-off   +111.6  0        +4.1  0         0    7497      40920
+``11_eco_patch``          650c5d1  synthesis  n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``12_eco``                5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
+``13_release``            5c5c807  sign-off   +18.9   0        +2.5  0         0    7521      41088
+``14_base_netlist``       9ad260f  routing    +46.4   0        +8.0  0         n/a  n/a       41593
+``15_spares``             ecc71ae  routing    +110.5  0        +8.6  0         n/a  n/a       42546
+``16_mutant_seeds``       9ad260f  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``17_release``            6bf0f3b  sign-off   +110.5  0        +8.6  0         0    7596      42546
+``18_bypass_fix``         af7bc69  sign-off   +110.5  0        +8.6  0         0    7596      42546
+``19_mutant_survivors``   113d7e3  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``20_release``            0a64f34  sign-off   +110.5  0        +8.6  0         0    7596      42546
+``21_padding_report``     d2bb700  report     n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``22_ring_both_edges``    d5e391d  sign-off   +163.6  0        +5.0  0         n/a  7488      39225
+``23_clock_skew``         e94d760  sign-off   +133.3  0        +5.4  0         n/a  n/a       n/a
+``24_spare_plan``         de8880f  routing    +149.8  0        +5.6  0         n/a  7488      39225
+``25_release``            de8880f  sign-off   +163.6  0        +5.0  0         0    7488      39225
+========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
 and FF with extracted wires, and the instance count leaves out taps and
@@ -68,3 +73,12 @@ From run 18 on the figures are those of the fixed database of release
 ``runs/signoff.csv`` stand under ``dfa_engine-fix``. Its base database
 keeps the figures of run 17, and the rows of ``dfa_engine-eco`` are those
 of release 1.2. Run 19 ran the mutant check alone.
+
+From run 21 on the design is the new base stepping of release 3.0. Run
+21 broke release 2.1's padding down and timed nothing new. Runs 22 and 23
+were timed with ``--only slack,electrical,clocks``, and run 23's row is
+the tree stage trial on release 3.0's netlist that was not kept. Run 24's
+slacks are the repair stage's own timer. The full sign-off of the release
+3.0 layout was recorded with ``--record`` before the release run, so the
+rows of ``dfa_engine`` in ``runs/signoff.csv`` are release 3.0's, and
+those of ``dfa_engine-fix`` stay from release 2.1.
