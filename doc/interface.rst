@@ -145,8 +145,10 @@ for it, and while it waits no other word is taken, whatever its context.
 ----------------------
 
 The engine holds up to eight records in a store behind the one offered at
-the port. While ``match_ready`` is low and that store is full, lookups stop, the context
-buffers fill and ``payload_ready`` falls. No record is lost or repeated.
+the port. A byte is looked up only while the free entries of that store are
+at least the lookups under way plus two, so while ``match_ready`` is low the
+lookups stop with one or two entries still free, the context buffers fill
+and ``payload_ready`` falls. No record is lost or repeated.
 Records of one context leave in byte order. The order between records of
 different contexts is free.
 
@@ -307,6 +309,10 @@ effect when its word 7 is written, together with the words 0 to 6 written
 last to the same table. Write each row's words in the order 0 to 7. ACCEPT
 and CLASS_MAP words take effect one at a time.
 
+Neither reset clears the words held for a row, and test mode overwrites
+them. After power-up and after test mode, the first row written to each of
+the three tables must therefore hold all eight words.
+
 6.3 Enable and idle
 -------------------
 
@@ -425,8 +431,13 @@ A ring reset clears the ring side: ``ring_out_valid`` falls at once, and a
 command in progress is abandoned without an answer. Payload and match
 traffic go on, and the tables, the enable and bypass bits and the counters
 keep their values. The first flit taken after a ring reset is the one at the
-third rising ``ring_clk`` edge after ``ring_rst_n`` rises. A pulse on
-``ring_rst_n`` of any width is seen by the core side's crossing logic.
+third rising ``ring_clk`` edge after ``ring_rst_n`` rises. A command for this
+node in that flit is checked as section 5.3 states, with one exception: after
+a pulse that falls and rises within one low phase of ``ring_clk``, the core
+side may still be carrying out the abandoned command (section 8.1), and the
+command in the first flit then gets error 1, busy. The node is free again for
+the command in the next flit. A pulse on ``ring_rst_n`` of any width is seen
+by the core side's crossing logic.
 
 8. Requests that meet
 =====================
@@ -474,12 +485,19 @@ from zero. The first command that is not refused after the reset (section
 since the reset ended.
 
 A ring reset abandons a command without an answer (section 7.3), but the
-core side may already have taken it. The core side takes a command only
-before it sees the ring reset, which is two or three core clock edges after
-``ring_rst_n`` falls (three when the fall lands in the setup window of the
-first synchronizer flop). An abandoned clearing snapshot is therefore either
-carried out in full, with its copies and the restart at one copying edge,
-or not at all. Carried out, COUNTERS hold its copies until the next SNAPSHOT
+core side may already have taken it, or may still take it. A command in a
+flit taken before ``ring_rst_n`` falls can be carried out, except the one
+taken at the last rising ``ring_clk`` edge before a fall in the high phase.
+No command in a flit taken after the fall is carried out. The core side
+takes a command before it sees the ring reset, which is two or three core
+clock edges after ``ring_rst_n`` falls (three when the fall lands in the
+setup window of the first synchronizer flop). After a pulse that falls and
+rises within one low phase of ``ring_clk``, the node can still take the
+command of the flit taken at the last rising edge before the fall, and the
+core side can then take it once it has seen the reset end, within about ten
+nanoseconds of the fall. An abandoned clearing snapshot is therefore either
+carried out in full, with its copies and the restart at one copying edge, or
+not at all. Carried out, COUNTERS hold its copies until the next SNAPSHOT
 write, and the next interval starts at its copying edge. Not carried out,
 COUNTERS keep the previous copies and the counters keep counting from the
 clearing snapshot before it. In both cases the sum rule of section 6.1
