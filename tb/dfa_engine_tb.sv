@@ -1367,33 +1367,44 @@ module dfa_engine_tb;
       scan_mode = value;
     endtask
 
-    // In test mode core_clk clocks the ring side, so flits are driven on core edges
-    // In test mode core_clk alone clocks the ring flops, so a flit driven ahead of a core edge leaves
-    // after the next one
+    // In test mode core_clk alone clocks the ring side, rising edges for the ring registers and
+    // falling edges for their copies. Flits change a quarter period after a rising edge, so a flit
+    // driven after edge n is taken at edge n + 1 and leaves after edge n + 2. ring_out is sampled a
+    // quarter period after both edges and must never change at a falling edge.
     task automatic test_mode_forwarding(int count);
       flit_t driven [$];
       flit_t flit;
       flit_t observed;
       flit_t expected;
-      for (int n = 0; n < count; n++) begin
-        @(negedge core_clk);
+      flit_t after_fall;
+      for (int n = 0; n < count + 2; n++) begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        observed = {ring_out_valid, ring_out_kind, ring_out_hop, ring_out_address, ring_out_data};
         if (n >= 2) begin
-          observed = {ring_out_valid, ring_out_kind, ring_out_hop, ring_out_address, ring_out_data};
           expected = passthrough_result(driven[n - 2]);
           if (observed != expected)
             fail($sformatf("flit %0d passed in test mode as %s, expected %s", n - 2, flit_text(observed),
                            flit_text(expected)));
         end
-        flit.valid   = 1'b1;
-        flit.kind    = (n % 3 == 0) ? KIND_RESPONSE : KIND_READ;
-        flit.hop     = 4'(1 + n % 15);
-        flit.address = 16'($urandom);
-        flit.data    = $urandom;
-        driven.push_back(flit);
-        {ring_in_valid, ring_in_kind, ring_in_hop, ring_in_address, ring_in_data} = flit;
+        if (n < count) begin
+          flit.valid   = 1'b1;
+          flit.kind    = (n % 3 == 0) ? KIND_RESPONSE : KIND_READ;
+          flit.hop     = 4'(1 + n % 15);
+          flit.address = 16'($urandom);
+          flit.data    = $urandom;
+          driven.push_back(flit);
+          {ring_in_valid, ring_in_kind, ring_in_hop, ring_in_address, ring_in_data} = flit;
+        end else begin
+          ring_in_valid = 1'b0;
+        end
+        @(negedge core_clk);
+        #(core_period / 4.0);
+        after_fall = {ring_out_valid, ring_out_kind, ring_out_hop, ring_out_address, ring_out_data};
+        if (after_fall != observed)
+          fail($sformatf("ring_out changed at a falling edge of core_clk in test mode, from %s to %s",
+                         flit_text(observed), flit_text(after_fall)));
       end
-      @(negedge core_clk);
-      ring_in_valid = 1'b0;
       core_cycles(4);
     endtask
 
