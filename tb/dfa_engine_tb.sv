@@ -1408,6 +1408,44 @@ module dfa_engine_tb;
       core_cycles(4);
     endtask
 
+    // A short shift, after which both resets are pulsed. On a netlist the chains really shift, so
+    // every scan flop holds chain data and nothing is judged until both resets are asserted. The
+    // shift also loads the staging words of the row tables, so words 0 to 6 of FOLLOW and REACH are
+    // written once before the next staged load.
+    task automatic shift_and_reset(int cycles);
+      ring_settle();
+      bench_running  = 1'b0;
+      outputs_judged = 1'b0;
+      set_test_mode(1'b1);
+      scan_en = 1'b1;
+      repeat (cycles) begin
+        scan_in = 8'($urandom);
+        @(negedge core_clk);
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      core_cycles(2);
+      set_test_mode(1'b0);
+
+      // both resets, as at power-on
+      wait_reset_moment(0.3);
+      outputs_judged = 1'b1;
+      ring_reset_fall();
+      core_reset_fall();
+      bench_running = 1'b1;
+      #40.0;
+      wait_reset_moment(0.3);
+      core_reset_rise();
+      #2.1;
+      ring_reset_rise();
+      while (ring_edge < ring_first_take + 1 || ring_edge < core_rise_edge[core_rise_edge.size() - 1] + 5)
+        @(negedge ring_clk);
+      for (int w = 0; w < 7; w++) begin
+        ring_write(ADDRESS_FOLLOW + 16'(w), 32'h0);
+        ring_write(ADDRESS_REACH + 16'(w), 32'h0);
+      end
+    endtask
+
     task automatic test_mode_write(bit [15:0] address, bit [31:0] data);
       @(negedge core_clk);
       {ring_in_valid, ring_in_kind, ring_in_hop, ring_in_address, ring_in_data} =
@@ -2900,10 +2938,13 @@ module dfa_engine_tb;
       wait_sent();
       check_counters();
 
-      // Every class map entry written, each byte reporting by its own parity
+      // A shift in test mode needs both resets and every table loaded again
       set_enable(1'b0);
       wait_records();
       wait_idle();
+      shift_and_reset(16);
+
+      // Every class map entry written, each byte reporting by its own parity
       load_tables(parity_image(), 1'b0, 1'b1);
       set_enable(1'b1);
       order.delete();
