@@ -1707,6 +1707,40 @@ module dfa_engine_tb;
       return image;
     endfunction
 
+    // Tag byte k ("0" to "7") takes the start set to {11 + k}, which stays, and bytes a and b then
+    // shift a ten-byte history through positions 1 to 10 as in the counting image, so the sets of
+    // two contexts never meet. Byte x keeps {11} as it is and byte z takes it to {31}. Only 11 and
+    // 31 accept. With classes a = 1 and x = 62, key {1, x} shares its cache set with {510, a} and
+    // {447, b} alone.
+    function automatic dfa_reference::nfa_image tagged_image();
+      dfa_reference::nfa_image   image;
+      dfa_reference::state_set_t tags;
+      image = new();
+      image.class_map["a"] = 6'd1;
+      image.class_map["x"] = 6'd62;
+      image.class_map["z"] = 6'd61;
+      tags = '0;
+      for (int k = 0; k < 8; k++) begin
+        image.class_map[8'("0" + k)] = 6'(40 + k);
+        image.reach[40 + k] = 256'd1 << (11 + k);
+        image.follow[11 + k] = (256'd1 << (11 + k)) | 256'd2;
+        tags[11 + k] = 1'b1;
+      end
+      image.follow[11][31] = 1'b1;
+      image.follow[31] = '0;
+      image.start_set = 256'd1;
+      image.follow[0] = tags;
+      for (int s = 1; s < 10; s++) image.follow[s] = 256'd1 << (s + 1);
+      image.follow[10] = '0;
+      image.reach[1] = tags | (256'h7FF & ~256'd1);
+      image.reach[0] = image.reach[1] & ~256'd2;
+      image.reach[62] = 256'd1 << 11;
+      image.reach[61] = 256'd1 << 31;
+      image.accept[11] = 1'b1;
+      image.accept[31] = 1'b1;
+      return image;
+    endfunction
+
     // Byte p takes the start set to {1}, bytes c step it through {2}, {3} and {4}, and byte q then
     // takes {4} to {5}. Sets {1} and {5} accept.
     function automatic dfa_reference::nfa_image bank_pair_image();
@@ -2678,6 +2712,83 @@ module dfa_engine_tb;
       check_counters();
     endtask
 
+    // Context 0 must keep its id across an epoch flush that falls between two bytes of one word.
+    // After enable, context 0 takes id 1 and then only hits, while every lookup of the seven filler
+    // contexts reaches a new set and takes an id, 506 in all. Behind a held match port the eighth
+    // record of context 0 leaves one FIFO entry free, which stops issue before its byte z. Five of
+    // the seven filler misses queued by then spend the epoch, so the flush runs while context 0
+    // waits, and the other two take the first ids of the new epoch. Byte z then reaches {31} only
+    // if id 1 stayed held. Filler 2 waits on its miss with an end byte at the head of its FIFO.
+    task automatic flush_window();
+      bit        bits [$];
+      bit        seen [1024];
+      int        window;
+      int        walked [8];
+      int        walk_total;
+      bit [31:0] opening [4];
+      bit [31:0] held [4];
+
+      foreach (seen[i]) seen[i] = 1'b0;
+      window  = 0;
+      seen[0] = 1'b1;
+      for (int i = 0; i < 1023; i++) begin
+        int next;
+        next = ((window << 1) | 1) & 32'h3FF;
+        if (seen[next]) next = (window << 1) & 32'h3FF;
+        if (seen[next]) break;
+        seen[next] = 1'b1;
+        window = next;
+        bits.push_back(next[0]);
+      end
+
+      set_enable(1'b0);
+      wait_records();
+      wait_idle();
+      load_tables(tagged_image(), 1'b0, 1'b1);
+      set_enable(1'b1);
+
+      // id 1 goes to {11}, then x hits
+      push_word(0, {40'd0, "x", "x", "0"}, 3, 1'b1, 1'b0);
+      make_quiet();
+
+      // Each filler takes one id with its tag and one with every byte, which leaves five ids
+      walk_total = 511 - 5 - 1 - 7;
+      for (int k = 1; k < 8; k++) begin
+        byte unsigned values [$];
+        walked[k] = walk_total / 7 + ((k <= walk_total % 7) ? 1 : 0);
+        values.push_back(8'("0" + k));
+        for (int i = 0; i < walked[k]; i++) values.push_back(bits[i] ? "a" : "b");
+        push_flow(k, values, 1'b1, 1'b0);
+      end
+      interleave_words();
+      wait_sent();
+      make_quiet();
+      ring_write(ADDRESS_SNAPSHOT, 32'h0);
+      for (int i = 0; i < 4; i++) ring_read(ADDRESS_COUNTERS + 16'(i), opening[i]);
+
+      // Eight records of context 0 leave one FIFO entry free, so byte z waits
+      match_mode = READY_HELD;
+      push_word(0, {40'd0, "x", "x", "x"}, 3, 1'b0, 1'b0);
+      push_word(0, {16'd0, "z", "x", "x", "x", "x", "x"}, 6, 1'b0, 1'b1);
+      for (int k = 1; k < 8; k++) begin
+        if (k != 2) push_word(k, {56'd0, bits[walked[k]] ? "a" : "b"}, 1, 1'b0, 1'b0);
+      end
+      push_word(2, {48'd0, bits[walked[2] + 1] ? "a" : "b", bits[walked[2]] ? "a" : "b"}, 2, 1'b0, 1'b1);
+      wait_sent();
+      core_cycles(300);
+      ring_write(ADDRESS_SNAPSHOT, 32'h0);
+      for (int i = 0; i < 4; i++) ring_read(ADDRESS_COUNTERS + 16'(i), held[i]);
+      $display("flush window: bytes %0d hits %0d misses %0d flushes %0d behind the held port",
+               held[COUNT_BYTES] - opening[COUNT_BYTES], held[COUNT_HITS] - opening[COUNT_HITS],
+               held[COUNT_MISSES] - opening[COUNT_MISSES], held[COUNT_FLUSHES] - opening[COUNT_FLUSHES]);
+      if (held[COUNT_FLUSHES] - opening[COUNT_FLUSHES] != 1 || held[COUNT_BYTES] - opening[COUNT_BYTES] != 15 ||
+          held[COUNT_HITS] - opening[COUNT_HITS] != 8)
+        fail("flush window: expected one flush, 15 bytes and 8 hits behind the held port");
+      match_mode = READY_ALWAYS;
+      wait_sent();
+      check_counters(1);
+    endtask
+
     task automatic run_flush();
       dfa_reference::nfa_image image;
       bit                      history [$];
@@ -2756,6 +2867,7 @@ module dfa_engine_tb;
         end
         check_counters(1);
       end
+      flush_window();
     endtask
 
     task automatic run_backpressure();
