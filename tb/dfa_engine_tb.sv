@@ -2786,6 +2786,7 @@ module dfa_engine_tb;
         fail("flush window: expected one flush, 15 bytes and 8 hits behind the held port");
       match_mode = READY_ALWAYS;
       wait_sent();
+      wait_records(2000);
       check_counters(1);
     endtask
 
