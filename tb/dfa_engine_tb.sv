@@ -171,6 +171,7 @@ module dfa_engine_tb;
   string       test_name;
   int unsigned seed;
   real         core_period;
+  real         ring_high;
   real         watchdog_ns;
   bit          bench_running;
   bit          outputs_judged;
@@ -270,12 +271,16 @@ module dfa_engine_tb;
     end
   end
 
-  // Ring edges rise 3.37 ns into every 10 ns, so they drift against the core edges
+  // Ring edges rise 3.37 ns into every 10 ns, so they drift against the core edges. The high
+  // phase may be set anywhere from 4 to 6 ns, the least phase that the ring side must meet.
   initial begin
+    if (!$value$plusargs("ring_high_ns=%f", ring_high)) ring_high = 5.0;
     #3.37;
     forever begin
-      ring_clk = ~ring_clk;
-      #5.0;
+      ring_clk = 1'b1;
+      #(ring_high);
+      ring_clk = 1'b0;
+      #(10.0 - ring_high);
     end
   end
 
@@ -903,7 +908,17 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // time since the last ring edge, rising or falling
     function automatic real ring_phase(realtime moment);
-      return moment - 3.37 - 5.0 * $floor((moment - 3.37) / 5.0);
+      real since_rise;
+      since_rise = moment - 3.37 - 10.0 * $floor((moment - 3.37) / 10.0);
+      return (since_rise < ring_high) ? since_rise : since_rise - ring_high;
+    endfunction
+
+    // within 0.3 ns of a ring edge, rising or falling
+    function automatic bit near_ring_edge(realtime moment);
+      real since_rise;
+      since_rise = moment - 3.37 - 10.0 * $floor((moment - 3.37) / 10.0);
+      return ring_phase(moment) < 0.3 || (since_rise < ring_high && ring_high - since_rise < 0.3) ||
+             10.0 - since_rise < 0.3;
     endfunction
 
     // A reset edge is kept clear of both ring edges, so that its ring edge count is exact, and of the
@@ -944,7 +959,7 @@ module dfa_engine_tb;
 
     // A pulse can fall between two core edges, so the release count restarts here as well
     task automatic core_reset_rise();
-      if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+      if (near_ring_edge($realtime)) #0.7;
       core_rst_n    = 1'b1;
       release_count = 0;
       core_rise_edge[core_rise_edge.size() - 1] = ring_edge;
@@ -1288,7 +1303,7 @@ module dfa_engine_tb;
       #(offset);
       ring_reset_fall();
       #(width);
-      if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+      if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
       direct_passthrough(ring_first_take - 1);
       first = direct(ring_first_take, KIND_READ, ADDRESS_STATUS, 0);
@@ -1324,7 +1339,7 @@ module dfa_engine_tb;
       if (core_edge != core_before) fail("core edge between the request and the ring reset");
       ring_reset_fall();
       #25.0;
-      if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+      if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
       if (!dropped.lost) fail({command_text(dropped), " survived the ring reset"});
       control = post(KIND_READ, ADDRESS_CONTROL, 0);
@@ -1363,7 +1378,7 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // The select changes while both clocks are low, so that the ring clock mux makes no edge
     task automatic set_test_mode(bit value);
-      do @(negedge core_clk); while (ring_clk || ring_phase($realtime) > 4.5);
+      do @(negedge core_clk); while (ring_clk || ring_phase($realtime) > 9.5 - ring_high);
       scan_mode = value;
     endtask
 
@@ -2346,7 +2361,7 @@ module dfa_engine_tb;
         #(offsets[n]);
         ring_reset_fall();
         #(widths[n]);
-        if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+        if (near_ring_edge($realtime)) #0.7;
         ring_reset_rise();
         direct_passthrough(ring_first_take - 1);
         if (n == 0) begin
@@ -3480,7 +3495,7 @@ module dfa_engine_tb;
       #(offset);
       ring_reset_fall();
       #9.0;
-      if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+      if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
       read_copies(later);
       changed = later != earlier;
@@ -3521,7 +3536,7 @@ module dfa_engine_tb;
         #(n == 0 ? 2.3 : 7.1);
         ring_reset_fall();
         #(n == 0 ? 14.0 : 0.6);
-        if (ring_phase($realtime) < 0.3 || ring_phase($realtime) > 4.7) #0.7;
+        if (near_ring_edge($realtime)) #0.7;
         ring_reset_rise();
         dropped = direct(ring_first_take - 1, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
         first   = direct(ring_first_take, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
@@ -3794,6 +3809,7 @@ module dfa_engine_tb;
   initial begin
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.176;
+    if (!$value$plusargs("ring_high_ns=%f", ring_high)) ring_high = 5.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
@@ -3852,7 +3868,9 @@ module dfa_engine_tb;
     gap_watch            = 1'b0;
     record_gap_most      = 0;
     bench_running        = 1'b1;
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("test %s, seed %0d, core period %0.3f ns, ring_clk high for %0.1f ns of 10 ns", test_name, seed,
+             core_period, ring_high);
+    if (ring_high < 4.0 || ring_high > 6.0) fail("each ring_clk phase must last at least 4 ns");
 
     sequences = new();
     sequences.power_on_reset();
