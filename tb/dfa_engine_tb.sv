@@ -230,6 +230,9 @@ module dfa_engine_tb;
   int          ring_first_take;
   realtime     ring_reset_time;
   realtime     core_reset_time;
+  int          ring_fall_edge;
+  int          ring_taking_from;
+  bit          ring_quiet;
   int          passthrough_percent;
   int          command_total;
   int          core_fall_edge [$];
@@ -292,7 +295,14 @@ module dfa_engine_tb;
     if (ring_edge_time.exists(ring_edge - 64)) ring_edge_time.delete(ring_edge - 64);
     if (sent_flit.exists(ring_edge - 64)) sent_flit.delete(ring_edge - 64);
     if (sent_command.exists(ring_edge - 64)) sent_command.delete(ring_edge - 64);
+    if (ring_edge > ring_first_take) ring_quiet = 1'b0;
   end
+
+  // From the fall of ring_rst_n until the first flit taken after the release leaves
+  always @(posedge ring_out_valid)
+    if (outputs_judged && ring_quiet)
+      fail($sformatf("ring_out_valid rose %0.3f ns after ring_rst_n fell, ahead of the first flit after the release",
+                     $realtime - ring_reset_time));
 
   // ----------------------------------------------------------------
   // Watchdog
@@ -550,7 +560,7 @@ module dfa_engine_tb;
     if (!ring_rst_n || (ring_edge_time.exists(slot - 1) && ring_reset_time > ring_edge_time[slot - 1])) begin
       // ring reset since the flit was taken
       if (outputs_judged && observed.valid) fail("ring_out_valid high across a ring reset");
-      if (has_command) lose_command(command);
+      if (has_command) lose_command(command, slot - 1 >= ring_taking_from && slot - 1 <= ring_fall_edge);
     end else if (!outputs_judged) begin
       if (has_command) lose_command(command);
     end else begin
@@ -639,11 +649,12 @@ module dfa_engine_tb;
   // ----------------------------------------------------------------
   // Command outcomes
   // ----------------------------------------------------------------
-  // A lost write that the node had taken leaves bypass unsettled until the next CONTROL write
-  task automatic lose_command(ring_command command);
+  // A lost write that the node had taken, or may have taken from a flit ahead of a ring reset,
+  // leaves bypass unsettled until the next CONTROL write or read
+  task automatic lose_command(ring_command command, bit maybe_taken = 1'b0);
     if (enable_set_pending == command.id && !command.taken) enable_set_pending = 0;
     if (bypass_pending == command.id) begin
-      if (!command.taken) reference.settle_bypass(reference.bypass);
+      if (!command.taken && !maybe_taken) reference.settle_bypass(reference.bypass);
       bypass_pending = 0;
     end
     command.lost     = 1'b1;
@@ -669,7 +680,8 @@ module dfa_engine_tb;
     node_command     = command;
     node_held        = 1'b1;
     node_accept_edge = flit_edge;
-    if (core_reset_view(flit_edge) == 1) catch_in_reset(command);
+    if (core_reset_view(flit_edge) == 1 || core_fall_edge[core_fall_edge.size() - 1] >= flit_edge)
+      catch_in_reset(command);
     outstanding.push_back(command);
     if (command.kind == KIND_WRITE && command.expect_error == 0) apply_write(command);
   endtask
@@ -966,9 +978,12 @@ module dfa_engine_tb;
     endtask
 
     task automatic ring_reset_fall();
-      ring_rst_n      = 1'b0;
-      ring_reset_time = $realtime;
-      ring_first_take = NEVER;
+      ring_rst_n       = 1'b0;
+      ring_reset_time  = $realtime;
+      ring_fall_edge   = ring_edge;
+      ring_taking_from = ring_first_take;
+      ring_first_take  = NEVER;
+      ring_quiet       = 1'b1;
       foreach (outstanding[i]) lose_command(outstanding[i]);
       outstanding.delete();
       node_held       = 1'b0;
@@ -1280,13 +1295,17 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Reset pulses
     // ----------------------------------------------------------------
-    // The ring refuses commands up to the fourth ring edge after the release and serves the next
     task automatic core_reset_pulse(real phase, real width);
+      wait_reset_moment(phase);
+      core_reset_fall();
+      core_reset_end(width);
+    endtask
+
+    // The ring refuses commands up to the fourth ring edge after the release and serves the next
+    task automatic core_reset_end(real width);
       ring_command early;
       ring_command first;
       int          rise;
-      wait_reset_moment(phase);
-      core_reset_fall();
       #(width);
       core_reset_rise();
       rise  = core_rise_edge[core_rise_edge.size() - 1];
@@ -3852,6 +3871,9 @@ module dfa_engine_tb;
     ring_first_take      = NEVER;
     ring_reset_time      = 0.0;
     core_reset_time      = 0.0;
+    ring_fall_edge       = 0;
+    ring_taking_from     = NEVER;
+    ring_quiet           = 1'b0;
     passthrough_percent  = 0;
     command_total        = 0;
     enable_set_pending   = 0;
