@@ -99,6 +99,14 @@ module dfa_engine_tb;
   localparam int READY_PATTERN = 2;
   localparam int READY_RANDOM  = 3;
 
+  localparam int TRIAL_WRITE    = 0;
+  localparam int TRIAL_READ     = 1;
+  localparam int TRIAL_SNAPSHOT = 2;
+
+  localparam int TAKE_SURE  = 0;
+  localparam int TAKE_OPEN  = 1;
+  localparam int TAKE_NEVER = 2;
+
   typedef struct packed {
     logic        valid;
     logic [1:0]  kind;
@@ -176,6 +184,7 @@ module dfa_engine_tb;
   bit          bench_running;
   bit          outputs_judged;
   bit          trace;
+  string       trial_label;
 
   dfa_reference::reference_model reference;
 
@@ -190,6 +199,7 @@ module dfa_engine_tb;
   int unsigned stall_count;
   int unsigned words_taken;
   int          core_edge;
+  realtime     core_edge_time [512];
 
   // round-robin watch
   bit          turn_watch;
@@ -258,6 +268,7 @@ module dfa_engine_tb;
   // Failure
   // ----------------------------------------------------------------
   task automatic fail(string message);
+    if (trial_label != "") message = {message, ", in trial: ", trial_label};
     $display("BENCH FAIL %s (test %s, %0.3f ns)", message, test_name, $realtime);
     $error("%s", message);
     $finish;
@@ -287,7 +298,10 @@ module dfa_engine_tb;
     end
   end
 
-  always @(posedge core_clk) core_edge++;
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_edge_time[core_edge % 512] = $realtime;
+  end
 
   always @(posedge ring_clk) begin
     ring_edge++;
@@ -800,9 +814,11 @@ module dfa_engine_tb;
     dfa_reference::counter_set_t flush_copies [int];
     dfa_reference::counter_set_t flush_totals;
     dfa_reference::counter_set_t pass_copies;
+    int                          sweep_trials;
 
     function new();
       topping = 1'b0;
+      sweep_trials = 0;
       foreach (flow_left[c]) flow_left[c] = 0;
       last_copies = '0;
       phase_edge  = 0;
@@ -1390,6 +1406,355 @@ module dfa_engine_tb;
       ring_cycles(10);
       control = post(KIND_READ, ADDRESS_CONTROL, 0);
       expect_response(control, 32'h0, 32'hFFFF_FFFF);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Reset sweeps
+    // ----------------------------------------------------------------
+    // Offsets from the rising ring edge before the fall, next to each ring edge and between. At
+    // whole tenths of a nanosecond a fall never meets a core edge.
+    function automatic real sweep_offset(int index);
+      real anchors [10];
+      anchors = '{0.1, 0.3, ring_high / 2.0, ring_high - 0.3, ring_high - 0.1, ring_high + 0.1, ring_high + 0.3,
+                  5.0 + ring_high / 2.0, 9.7, 9.9};
+      return $floor(anchors[index % 10] * 10.0 + 0.5) / 10.0;
+    endfunction
+
+    // from several ring periods down to under a core period
+    function automatic real sweep_width(int index);
+      real widths [6];
+      widths = '{45.0, 17.2, 9.0, 2.5, 0.8, 0.4};
+      return widths[index % 6];
+    endfunction
+
+    function automatic string kind_text(int kind);
+      string names [3];
+      names = '{"write", "read", "clearing snapshot"};
+      return names[kind];
+    endfunction
+
+    function automatic string group_text(int kind, int lead);
+      return $sformatf("%s at ring edge k-%0d", kind_text(kind), lead);
+    endfunction
+
+    function automatic string trial_text(int kind, int lead, real offset, real width);
+      return $sformatf("%s, reset falling at k + %0.1f ns for %0.1f ns", group_text(kind, lead), offset, width);
+    endfunction
+
+    // first rising core edge after a moment, among the last 512
+    function automatic int core_edge_after(realtime moment);
+      int index;
+      index = core_edge;
+      while (index > 1 && index > core_edge - 511 && core_edge_time[(index - 1) % 512] > moment) index--;
+      return (core_edge_time[index % 512] > moment) ? index : index + 1;
+    endfunction
+
+    // The node raises request at the ring edge after the flit's, and the core side takes the
+    // command at its third rising edge after that, behind the request synchronizer. It sees a ring
+    // reset at its second or third edge after the fall, so a take by the first edge is sure and
+    // one after the third is never made.
+    function automatic int take_class(int flit_edge, realtime fall);
+      int take_edge;
+      int seen_edge;
+      take_edge = core_edge_after(ring_edge_time[flit_edge + 1]) + 2;
+      seen_edge = core_edge_after(fall);
+      if (take_edge <= seen_edge) return TAKE_SURE;
+      if (take_edge <= seen_edge + 2) return TAKE_OPEN;
+      return TAKE_NEVER;
+    endfunction
+
+    // A ring reset falls a given time after rising ring edge k, with a command for this node in the
+    // flit of edge k - lead and passing flits behind it. The command gets no answer and is carried
+    // out in full or not at all, as take_class allows. A write flips bypass and the first read
+    // after the release shows it. For a clearing snapshot the copies and the live counters in an
+    // idle engine must fit exactly one of the two outcomes. A passing flit at the second ring edge
+    // after the release is dropped and the read at the third is served.
+    task automatic ring_reset_trial(int kind, int lead, real offset, real width, output string outcome,
+                                    output int allowed);
+      dfa_reference::counter_set_t earlier;
+      dfa_reference::counter_set_t later;
+      dfa_reference::counter_set_t live;
+      ring_command                 swept;
+      ring_command                 first;
+      int                          flit_edge;
+      realtime                     fall;
+      bit                          carried;
+      bit                          skipped;
+
+      if (kind == TRIAL_SNAPSHOT) take_snapshot(1'b1, earlier);
+      ring_settle();
+      flit_edge   = ring_edge + 3;
+      trial_label = {"ring reset, ", trial_text(kind, lead, offset, width)};
+      case (kind)
+        TRIAL_WRITE: swept = direct(flit_edge, KIND_WRITE, ADDRESS_CONTROL, {30'd0, !reference.bypass, 1'b1});
+        TRIAL_READ:  swept = direct(flit_edge, KIND_READ, ADDRESS_STATUS, 0);
+        default:     swept = direct(flit_edge, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
+      endcase
+      for (int e = 1; e <= lead + 1; e++) direct_passthrough(flit_edge + e);
+
+      // reset and release
+      while (ring_edge < flit_edge + lead - 1) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(offset);
+      fall = $realtime;
+      ring_reset_fall();
+      #(width);
+      if (near_ring_edge($realtime)) #0.7;
+      ring_reset_rise();
+      direct_passthrough(ring_first_take - 1);
+      first = direct(ring_first_take, KIND_READ, (kind == TRIAL_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 0);
+      expect_response(first, 32'h1, (kind == TRIAL_WRITE) ? 32'hFFFF_FFFD : 32'h1);
+      wait_finished(swept);
+      allowed = take_class(flit_edge, fall);
+      if (kind == TRIAL_READ) begin
+        outcome     = swept.answered ? "answered" : "no answer";
+        trial_label = "";
+        return;
+      end
+
+      // carried out or not
+      if (kind == TRIAL_WRITE) begin
+        carried = first.answer_data[1] == swept.data[1];
+        reference.settle_bypass(first.answer_data[1]);
+      end else begin
+        read_copies(later);
+        make_quiet();
+        take_snapshot(1'b0, live);
+        carried = totals_fit(live, later);
+        skipped = totals_fit(live, '0);
+        if (carried && skipped) fail("abandoned clearing snapshot: the counts fit both outcomes");
+        if (!carried && !skipped)
+          fail($sformatf("abandoned clearing snapshot: live %s with copies %s fit neither outcome", copies_text(live),
+                         copies_text(later)));
+        if (later != earlier && !carried)
+          fail($sformatf("abandoned clearing snapshot half done: COUNTERS changed to %s, the counters did not restart",
+                         copies_text(later)));
+        if (carried) reference.take_clearing(later);
+      end
+      outcome = carried ? "carried out" : "not carried out";
+      if (carried && allowed == TAKE_NEVER)
+        fail("abandoned command carried out, though the core side saw the ring reset before its request arrived");
+      if (!carried && allowed == TAKE_SURE)
+        fail("abandoned command not carried out, though the core side took it before it saw the ring reset");
+      trial_label = "";
+    endtask
+
+    // One summary line per group of trials. Each offset is tried with the widths listed, or with
+    // the next width in turn where none are.
+    task automatic ring_reset_group(int kind, int lead, int indices [$], int widths [$], string alphabet);
+      string summary;
+      string outcome;
+      int    allowed;
+      int    carried;
+      int    skipped;
+      int    open;
+      int    silent;
+      summary = "";
+      silent  = 0;
+      carried = 0;
+      skipped = 0;
+      open    = 0;
+      if (widths.size() == 0) widths.push_back(-1);
+      for (int n = 0; n < indices.size() * widths.size(); n++) begin
+        real offset;
+        real width;
+        int  choice;
+        choice = widths[n % widths.size()];
+        if (choice < 0) choice = sweep_trials++;
+        offset = sweep_offset(indices[n / widths.size()]);
+        width  = sweep_width(choice);
+        if (kind == TRIAL_SNAPSHOT) begin
+          push_traffic(8'hFF, 80, "az", 40, 2);
+          core_cycles(60);
+        end else if (word_queue.size() < 40) begin
+          push_traffic(8'hFF, 60, alphabet, 30, 2);
+        end
+        ring_reset_trial(kind, lead, offset, width, outcome, allowed);
+        if (outcome == "carried out") carried++;
+        if (outcome == "not carried out") skipped++;
+        if (allowed == TAKE_OPEN) open++;
+        if (outcome == "no answer") silent++;
+        if (n > 0) summary = {summary, ", "};
+        summary = $sformatf("%s%0.1f/%0.1f %s", summary, offset, width, (outcome == "carried out") ? "c" :
+                            (outcome == "not carried out") ? "n" : (outcome == "no answer") ? "-" : "a");
+      end
+      if (kind == TRIAL_READ)
+        $display("ring reset sweep, %s, offset/width (ns): %s; no answer in %0d of %0d", group_text(kind, lead),
+                 summary, silent, indices.size() * widths.size());
+      else
+        $display("ring reset sweep, %s, offset/width (ns): %s; carried out %0d, not carried out %0d, %s %0d",
+                 group_text(kind, lead), summary, carried, skipped, "either allowed in", open);
+    endtask
+
+    // Every group runs in mid-traffic: payload words, match_ready in a pattern or at random, and
+    // passing flits. The compact form keeps the offsets next to the ring edges.
+    task automatic ring_reset_sweep(bit compact, string alphabet);
+      int all [$];
+      int edges [$];
+      int some [$];
+      int turn [$];
+      int short [$];
+      int ends [$];
+      int every [$];
+      all   = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+      edges = '{0, 4, 5, 9};
+      short = '{4, 5};
+      ends  = '{0, 5};
+      every = '{0, 1, 2, 3, 4, 5};
+      passthrough_percent = 30;
+      match_mode          = READY_PATTERN;
+      match_pattern       = 4'b0110;
+      if (compact) begin
+        ring_reset_group(TRIAL_WRITE, 0, edges, short, alphabet);
+        ring_reset_group(TRIAL_WRITE, 1, edges, turn, alphabet);
+        some = '{4, 9};
+        ring_reset_group(TRIAL_WRITE, 2, some, turn, alphabet);
+        match_mode           = READY_RANDOM;
+        match_random_percent = 60;
+        ring_reset_group(TRIAL_READ, 0, edges, turn, alphabet);
+        some = '{5};
+        ring_reset_group(TRIAL_READ, 1, some, turn, alphabet);
+        ring_reset_group(TRIAL_SNAPSHOT, 0, some, turn, alphabet);
+        some = '{0, 9};
+        ring_reset_group(TRIAL_SNAPSHOT, 1, some, turn, alphabet);
+      end else begin
+        ring_reset_group(TRIAL_WRITE, 0, all, every, alphabet);
+        ring_reset_group(TRIAL_WRITE, 1, all, turn, alphabet);
+        some = '{0, 2, 4, 6, 8};
+        ring_reset_group(TRIAL_WRITE, 2, some, turn, alphabet);
+        match_mode           = READY_RANDOM;
+        match_random_percent = 70;
+        ring_reset_group(TRIAL_READ, 0, all, ends, alphabet);
+        some = '{1, 3, 5, 7, 9};
+        ring_reset_group(TRIAL_READ, 1, some, turn, alphabet);
+        some = '{0, 2, 4, 6, 8};
+        ring_reset_group(TRIAL_READ, 2, some, turn, alphabet);
+        match_pattern = 4'b1011;
+        match_mode    = READY_PATTERN;
+        some = '{0, 4, 5, 6, 7, 9};
+        ring_reset_group(TRIAL_SNAPSHOT, 0, some, ends, alphabet);
+        some = '{0, 1, 2, 5, 9};
+        ring_reset_group(TRIAL_SNAPSHOT, 1, some, turn, alphabet);
+        some = '{2};
+        ring_reset_group(TRIAL_SNAPSHOT, 2, some, turn, alphabet);
+      end
+      wait_sent();
+      match_mode          = READY_ALWAYS;
+      passthrough_percent = 0;
+      if (reference.bypass) write_control(32'h1);
+      check_counters();
+    endtask
+
+    // A core reset falls a given time after rising ring edge k, with a command for this node in
+    // the flit of edge k - lead and passing flits while the ring side sees the reset. The command
+    // bookkeeping takes error 2 from a caught command, a response from a read only, and requires
+    // one answer for a read. CONTROL reads 0 after the reset, and after a snapshot trial so do
+    // COUNTERS and the counters.
+    task automatic core_reset_trial(int kind, int lead, real offset, real width, output string outcome);
+      dfa_reference::counter_set_t copies;
+      ring_command                 swept;
+      int                          flit_edge;
+      ring_settle();
+      flit_edge   = ring_edge + 3;
+      trial_label = {"core reset, ", trial_text(kind, lead, offset, width)};
+      case (kind)
+        TRIAL_WRITE: swept = direct(flit_edge, KIND_WRITE, ADDRESS_CONTROL, {30'd0, 1'b1, reference.enable});
+        TRIAL_READ:  swept = direct(flit_edge, KIND_READ, ADDRESS_CONTROL, 0);
+        default:     swept = direct(flit_edge, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
+      endcase
+      // The slots after edges k and k + 1 stay free for an answer that may still leave normally
+      for (int e = flit_edge + 1; e <= flit_edge + lead + 1; e++) directed_flit[e] = '0;
+      direct_passthrough(flit_edge + lead + 2);
+      direct_passthrough(flit_edge + lead + 3);
+
+      // reset and release, with the words still queued dropped
+      while (ring_edge < flit_edge + lead - 1) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(offset);
+      core_reset_fall();
+      payload_hold = 1'b1;
+      word_queue.delete();
+      bus_loaded   = 1'b0;
+      core_reset_end(width);
+      wait_finished(swept);
+
+      if (swept.refused) outcome = $sformatf("error %0d in its own slot", swept.refusal);
+      else if (!swept.answered) outcome = "no answer";
+      else if (swept.answer_kind == KIND_RESPONSE) outcome = "response";
+      else outcome = $sformatf("error %0d", swept.answer_data);
+
+      // engine state after the reset
+      check_control(32'h0, "the core reset");
+      if (kind == TRIAL_SNAPSHOT) begin
+        read_copies(copies);
+        if (copies != '0) fail($sformatf("COUNTERS read %s after the core reset, expected 0", copies_text(copies)));
+        check_counters();
+      end
+      payload_hold = 1'b0;
+      trial_label  = "";
+    endtask
+
+    // Trials with traffic load a small image first, because the core reset leaves the tables
+    // undefined. The others meet a disabled engine with a word waiting, whose stalls count.
+    task automatic core_reset_sweep(bit compact);
+      dfa_reference::nfa_image image;
+      int                      kinds [$];
+      int                      leads [$];
+      int                      indices [$];
+      int                      traffic [$];
+      string                   summary [3];
+      image = search_image('{"z"});
+      if (compact) begin
+        kinds   = '{TRIAL_WRITE, TRIAL_READ, TRIAL_SNAPSHOT, TRIAL_WRITE, TRIAL_READ, TRIAL_SNAPSHOT};
+        leads   = '{0, 0, 0, 0, 3, 1};
+        indices = '{0, 4, 5, 9, 9, 0};
+        traffic = '{1, 1, 0, 1, 0, 1};
+      end else begin
+        for (int n = 0; n < 20; n++) begin
+          kinds.push_back(n % 3);
+          leads.push_back(0);
+          indices.push_back(n % 10);
+          traffic.push_back(n % 4 != 3);
+        end
+        kinds   = {kinds, TRIAL_WRITE, TRIAL_READ, TRIAL_READ, TRIAL_READ, TRIAL_SNAPSHOT, TRIAL_SNAPSHOT, TRIAL_WRITE};
+        leads   = {leads, 1, 2, 3, 4, 1, 3, 2};
+        indices = {indices, 1, 3, 5, 8, 9, 0, 7};
+        traffic = {traffic, 1, 1, 0, 1, 1, 0, 1};
+      end
+      foreach (summary[k]) summary[k] = "";
+      passthrough_percent = 25;
+      foreach (kinds[n]) begin
+        string outcome;
+        real   offset;
+        real   width;
+        if (traffic[n] != 0) begin
+          if (!reference.enable) bring_up(image);
+          match_mode    = READY_PATTERN;
+          match_pattern = 4'b1101;
+          push_traffic(8'h3F, 60, "az", 20, 2);
+          core_cycles(80);
+        end else begin
+          push_word(1, "zzzzzzzz", 8, 1'b1, 1'b1);
+          ring_cycles(2);
+        end
+        // kinds and widths turn over at different rates
+        offset = sweep_offset(indices[n]);
+        width  = sweep_width(n + n / 6);
+        core_reset_trial(kinds[n], leads[n], offset, width, outcome);
+        if (summary[kinds[n]] != "") summary[kinds[n]] = {summary[kinds[n]], ", "};
+        summary[kinds[n]] = $sformatf("%sk-%0d +%0.1f/%0.1f %s", summary[kinds[n]], leads[n], offset, width,
+                                      outcome);
+      end
+      foreach (summary[k])
+        $display("core reset sweep, %s, flit/offset/width (ns): %s", kind_text(k), summary[k]);
+      match_mode          = READY_ALWAYS;
+      passthrough_percent = 0;
+
+      // traffic again
+      bring_up(image);
+      push_traffic(8'h3F, 40, "az", 20, 2);
+      wait_sent();
+      check_counters();
     endtask
 
     // ----------------------------------------------------------------
@@ -3152,6 +3517,7 @@ module dfa_engine_tb;
       push_traffic(8'h3F, 100, "abxz", 30, 2);
       wait_sent();
       check_counters();
+      core_reset_sweep(1'b0);
     endtask
 
     task automatic run_core_reset_window();
@@ -3173,32 +3539,14 @@ module dfa_engine_tb;
 
     task automatic run_ring_reset();
       dfa_reference::nfa_image image;
-      ring_command             abandoned;
-      real                     widths [2];
-      real                     offsets [2];
-      widths  = '{25.0, 2.5};
-      offsets = '{3.1, 6.2};
-
       image = search_image('{"ab", "bb", "z"});
       bring_up(image);
       probe_round(1);
 
-      foreach (widths[n]) begin
-        match_mode           = READY_RANDOM;
-        match_random_percent = 80;
-        passthrough_percent  = 40;
-        push_traffic(8'hFF, 400, "abx", 40, 2);
-        core_cycles(300);
-
-        // a read in progress is abandoned without an answer, while payload traffic goes on
-        abandoned = post(KIND_READ, ADDRESS_STATUS, 0);
-        wait_taken(abandoned);
-        ring_reset_pulse(offsets[n], widths[n]);
-        if (!abandoned.lost && !abandoned.answered) fail("read in progress at the ring reset not accounted for");
-        wait_sent();
-        match_mode = READY_ALWAYS;
-      end
-      check_counters();
+      // commands abandoned across the ring period, while payload traffic goes on
+      push_traffic(8'hFF, 300, "abx", 40, 2);
+      core_cycles(200);
+      ring_reset_sweep(1'b0, "abx");
       probe_round(6);
 
       // a write caught by a ring reset in its crossing
@@ -3490,52 +3838,16 @@ module dfa_engine_tb;
       check_counters(reference.flush_sure());
     endtask
 
-    // The ring reset lands a given time after the ring edge that takes the clearing snapshot. The
-    // core side may have taken it or not, and the copies read after the reset and the live
-    // counters in an idle engine must fit exactly one of the two.
+    // The ring reset lands a given time after the ring edge that takes the clearing snapshot
     task automatic abandon_snapshot(real offset);
-      dfa_reference::counter_set_t earlier;
-      dfa_reference::counter_set_t later;
-      dfa_reference::counter_set_t live;
-      ring_command                 snapshot;
-      int                          flit_edge;
-      bit                          changed;
-      bit                          carried;
-      bit                          skipped;
-      string                       outcome;
+      int    lead;
+      int    allowed;
+      string outcome;
       push_traffic(8'hFF, 80, "az", 40, 2);
       core_cycles(60);
-      take_snapshot(1'b1, earlier);
-      ring_settle();
-      flit_edge = ring_edge + 3;
-      snapshot  = direct(flit_edge, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
-      while (ring_edge < flit_edge - 1) @(negedge ring_clk);
-      @(posedge ring_clk);
-      #(offset);
-      ring_reset_fall();
-      #9.0;
-      if (near_ring_edge($realtime)) #0.7;
-      ring_reset_rise();
-      read_copies(later);
-      changed = later != earlier;
-
-      // outcome from the totals
-      make_quiet();
-      take_snapshot(1'b0, live);
-      carried = totals_fit(live, later);
-      skipped = totals_fit(live, '0);
-      if (carried) outcome = skipped ? "both outcomes" : "carried out";
-      else outcome = skipped ? "not carried out" : "neither outcome";
-      $display("clearing snapshot abandoned %0.1f ns after its ring edge: COUNTERS %0s, counts fit %0s", offset,
-               changed ? "changed" : "kept", outcome);
-      if (carried && skipped) fail("abandoned clearing snapshot: the counts fit both outcomes");
-      if (!carried && !skipped)
-        fail($sformatf("abandoned clearing snapshot: live %s with copies %s fit neither outcome", copies_text(live),
-                       copies_text(later)));
-      if (changed && !carried)
-        fail($sformatf("abandoned clearing snapshot half done: COUNTERS changed to %s, the counters did not restart",
-                       copies_text(later)));
-      if (carried) reference.take_clearing(later);
+      lead = int'($floor(offset / 10.0));
+      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed);
+      $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s", offset, outcome);
     endtask
 
     task automatic snapshot_ring_resets();
@@ -3838,6 +4150,7 @@ module dfa_engine_tb;
     reference            = new();
     watchdog_ns          = 400000.0;
     outputs_judged       = 1'b0;
+    trial_label          = "";
     bus_word             = '{0, 0, 0, 0, 0};
     bus_loaded           = 1'b0;
     bus_taken            = 1'b0;
@@ -3874,6 +4187,7 @@ module dfa_engine_tb;
     ring_fall_edge       = 0;
     ring_taking_from     = NEVER;
     ring_quiet           = 1'b0;
+    foreach (core_edge_time[i]) core_edge_time[i] = 0.0;
     passthrough_percent  = 0;
     command_total        = 0;
     enable_set_pending   = 0;
