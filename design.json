@@ -67,8 +67,8 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=2 +ring_high_ns=4.0 +reset_sweep",
+      "+test=random +seed=3 +ring_high_ns=6.0 +reset_sweep",
       "+test=snapshot_bypass"
     ]
   },

@@ -3742,6 +3742,14 @@ module dfa_engine_tb;
         if (phase % 2 == 1) check_counters(1'b0, 1'($urandom_range(1)), 31'($urandom));
       end
       probe_round($urandom_range(7));
+
+      // both resets next to the ring edges
+      if ($test$plusargs("reset_sweep")) begin
+        push_traffic(8'hFF, 200, {alphabet, "xz"}, 40, 2);
+        core_cycles(100);
+        ring_reset_sweep(1'b1, {alphabet, "xz"});
+        core_reset_sweep(1'b1);
+      end
     endtask
 
     // ----------------------------------------------------------------
