@@ -242,6 +242,9 @@ module dfa_engine_tb;
   realtime     core_reset_time;
   int          ring_fall_edge;
   int          ring_taking_from;
+  bit          ring_fall_command;
+  bit          ring_low_pulse;
+  ring_command abandoned [$];
   bit          ring_quiet;
   int          passthrough_percent;
   int          command_total;
@@ -535,6 +538,12 @@ module dfa_engine_tb;
     return 1;
   endfunction
 
+  // After a pulse on ring_rst_n inside one low phase, the core side may still be carrying out the
+  // command that the node took from the flit of the last rising edge before the fall
+  function automatic bit ring_busy_excused();
+    return ring_low_pulse && ring_fall_command;
+  endfunction
+
   function automatic bit [3:0] immediate_allowed(ring_command command, int flit_edge);
     bit [3:0] allowed;
     int       view;
@@ -545,10 +554,26 @@ module dfa_engine_tb;
     if (view == 1) allowed[2] = 1'b1;
     busy = node_busy(flit_edge);
     if (busy == 2) return allowed | 4'b0010;
-    if (busy == 1) allowed[1] = 1'b1;
+    if (busy == 1 || (flit_edge == ring_first_take && ring_busy_excused())) allowed[1] = 1'b1;
     if (dfa_reference::address_mapped(command.kind, command.address)) allowed[0] = 1'b1;
     else allowed[3] = 1'b1;
     return allowed;
+  endfunction
+
+  function automatic string refusal_text(ring_command command, int code, int flit_edge, bit [3:0] allowed);
+    string rule;
+    rule = $sformatf("%s refused with error %0d in its own slot, allowed errors %b", command_text(command), code,
+                     allowed);
+    if (code != 1 || ring_first_take == NEVER) return rule;
+    if (flit_edge == ring_first_take && !ring_low_pulse)
+      return {"first flit after a ring reset refused as busy, but the pulse did not fall and rise within one ",
+              "low phase of ring_clk: ", rule};
+    if (flit_edge == ring_first_take)
+      return {"first flit after a ring reset refused as busy, but the flit of the last rising edge before the ",
+              "fall held no command that the node could take: ", rule};
+    if (flit_edge == ring_first_take + 1)
+      return {"second flit after a ring reset refused as busy, but the node is free again by then: ", rule};
+    return rule;
   endfunction
 
   task automatic ring_slot();
@@ -574,11 +599,17 @@ module dfa_engine_tb;
     if (!ring_rst_n || (ring_edge_time.exists(slot - 1) && ring_reset_time > ring_edge_time[slot - 1])) begin
       // ring reset since the flit was taken
       if (outputs_judged && observed.valid) fail("ring_out_valid high across a ring reset");
-      if (has_command) lose_command(command, slot - 1 >= ring_taking_from && slot - 1 <= ring_fall_edge);
+      if (has_command) begin
+        lose_command(command, slot - 1 >= ring_taking_from && slot - 1 <= ring_fall_edge);
+        abandoned.push_back(command);
+      end
     end else if (!outputs_judged) begin
       if (has_command) lose_command(command);
     end else begin
-      if (has_command && !taken) lose_command(command);
+      if (has_command && !taken) begin
+        lose_command(command);
+        abandoned.push_back(command);
+      end
       if (taken && !is_command_for_node(offered)) begin
         if (observed != passthrough_result(offered))
           fail($sformatf("flit taken at ring edge %0d (%s) left as %s, expected %s", slot - 1, flit_text(offered),
@@ -586,12 +617,15 @@ module dfa_engine_tb;
         explained = 1'b1;
       end else if (taken && has_command) begin
         bit [3:0] allowed;
+        bit       refusal;
         allowed = immediate_allowed(command, slot - 1);
-        if (observed.valid && observed.kind == KIND_ERROR && observed.hop == 4'd0 &&
-            observed.address == command.address && observed.data >= 1 && observed.data <= 3 &&
-            allowed[observed.data[1:0]]) begin
+        refusal = observed.valid && observed.kind == KIND_ERROR && observed.hop == 4'd0 &&
+                  observed.address == command.address && observed.data >= 1 && observed.data <= 3;
+        if (refusal && allowed[observed.data[1:0]]) begin
           refuse_command(command, observed.data);
           explained = 1'b1;
+        end else if (refusal && !(allowed[0] && answer_waiting(observed, slot))) begin
+          fail(refusal_text(command, observed.data, slot - 1, allowed));
         end else if (!allowed[0]) begin
           fail($sformatf("%s answered in its own slot by %s, allowed errors %b", command_text(command),
                          flit_text(observed), allowed));
@@ -742,24 +776,29 @@ module dfa_engine_tb;
     return command.expect_error != 0 && !command.reset_caught;
   endfunction
 
+  function automatic bit answer_fits(ring_command command, flit_t observed, int slot);
+    if (command.answered || command.address != observed.address) return 1'b0;
+    if (observed.kind == KIND_RESPONSE)
+      return command.kind == KIND_READ && (!command.reset_caught || slot <= command.normal_until);
+    if (observed.data == ERROR_CORE_RESET && command.reset_caught) return 1'b1;
+    if (command.expect_error != 0 && observed.data == command.expect_error)
+      return !command.reset_caught || slot <= command.normal_until;
+    return 1'b0;
+  endfunction
+
+  function automatic bit answer_waiting(flit_t observed, int slot);
+    foreach (outstanding[i]) if (answer_fits(outstanding[i], observed, slot)) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic late_answer(flit_t observed, int slot);
     if (observed.hop != 4'd0 || observed.kind == KIND_WRITE || observed.kind == KIND_READ)
       fail($sformatf("flit %s left ring_out at ring edge %0d with nothing to forward", flit_text(observed),
                      slot));
     foreach (outstanding[i]) begin
       ring_command command;
-      bit          fits;
       command = outstanding[i];
-      if (command.answered || command.address != observed.address) continue;
-      fits = 1'b0;
-      if (observed.kind == KIND_RESPONSE) begin
-        fits = command.kind == KIND_READ && (!command.reset_caught || slot <= command.normal_until);
-      end else if (observed.data == ERROR_CORE_RESET && command.reset_caught) begin
-        fits = 1'b1;
-      end else if (command.expect_error != 0 && observed.data == command.expect_error) begin
-        fits = !command.reset_caught || slot <= command.normal_until;
-      end
-      if (!fits) continue;
+      if (!answer_fits(command, observed, slot)) continue;
       if (observed.kind == KIND_RESPONSE && ((observed.data ^ command.expect_data) & command.expect_mask) != 0)
         fail($sformatf("%s read %08h, expected %08h under mask %08h", command_text(command), observed.data,
                        command.expect_data, command.expect_mask));
@@ -774,6 +813,10 @@ module dfa_engine_tb;
       outstanding.delete(i);
       return;
     end
+    foreach (abandoned[i])
+      if (abandoned[i].address == observed.address)
+        fail($sformatf("answer %s at ring edge %0d for %s, which a ring reset abandoned", flit_text(observed), slot,
+                       command_text(abandoned[i])));
     fail($sformatf("answer %s at ring edge %0d matches no command", flit_text(observed), slot));
   endtask
 
@@ -994,20 +1037,33 @@ module dfa_engine_tb;
     endtask
 
     task automatic ring_reset_fall();
+      bit [3:0] allowed;
       ring_rst_n       = 1'b0;
       ring_reset_time  = $realtime;
       ring_fall_edge   = ring_edge;
       ring_taking_from = ring_first_take;
+      ring_fall_command = 1'b0;
+      if (sent_command.exists(ring_edge) && ring_edge >= ring_first_take) begin
+        allowed = immediate_allowed(sent_command[ring_edge], ring_edge);
+        ring_fall_command = allowed[0];
+      end
       ring_first_take  = NEVER;
       ring_quiet       = 1'b1;
-      foreach (outstanding[i]) lose_command(outstanding[i]);
+      abandoned.delete();
+      foreach (outstanding[i]) begin
+        lose_command(outstanding[i]);
+        abandoned.push_back(outstanding[i]);
+      end
       outstanding.delete();
       node_held       = 1'b0;
       #0.01;
       if (outputs_judged && ring_out_valid) fail("ring_out_valid still high after ring_rst_n fell");
     endtask
 
+    // fell after the falling edge of ring_clk and rises before its next rising edge
     task automatic ring_reset_rise();
+      ring_low_pulse  = ring_edge == ring_fall_edge && ring_edge_time.exists(ring_fall_edge) &&
+                        ring_reset_time - ring_edge_time[ring_fall_edge] > ring_high;
       ring_rst_n      = 1'b1;
       ring_first_take = ring_edge + 3;
     endtask
@@ -1452,8 +1508,8 @@ module dfa_engine_tb;
     // The node raises request at the ring edge after the flit's, and the core side takes the
     // command at its third rising edge after that, behind the request synchronizer. It sees a ring
     // reset at its second or third edge after the fall, so a take by the first edge is sure and
-    // one after the third is never made.
-    function automatic int take_class(int flit_edge, realtime fall);
+    // one after the third comes too late.
+    function automatic int core_take_class(int flit_edge, realtime fall);
       int take_edge;
       int seen_edge;
       take_edge = core_edge_after(ring_edge_time[flit_edge + 1]) + 2;
@@ -1463,20 +1519,38 @@ module dfa_engine_tb;
       return TAKE_NEVER;
     endfunction
 
+    // The command of the last rising edge before a fall in the low phase can still be taken by the
+    // core side once it has seen the reset end, so either outcome is allowed for it
+    function automatic int take_class(int flit_edge, realtime fall);
+      if (flit_edge > ring_fall_edge) return TAKE_NEVER;
+      if (flit_edge == ring_fall_edge)
+        return (fall - ring_edge_time[flit_edge] > ring_high) ? TAKE_OPEN : TAKE_NEVER;
+      return core_take_class(flit_edge, fall);
+    endfunction
+
     // A ring reset falls a given time after rising ring edge k, with a command for this node in the
     // flit of edge k - lead and passing flits behind it. The command gets no answer and is carried
-    // out in full or not at all, as take_class allows. A write flips bypass and the first read
-    // after the release shows it. For a clearing snapshot the copies and the live counters in an
-    // idle engine must fit exactly one of the two outcomes. A passing flit at the second ring edge
-    // after the release is dropped and the read at the third is served.
+    // out in full or not at all, as take_class allows. Where the reference allows it, the flit of
+    // edge k + 1 holds a CONTROL write that would clear enable, which must never be carried out. A
+    // write flips bypass, and a read after the release shows it. For a clearing snapshot the copies
+    // and the live counters in an idle engine must fit exactly one of the two outcomes.
+    //
+    // After the release a passing flit at the second ring edge is dropped. The third carries a read
+    // of SNAPSHOT, which has no read register, so it gets error 3, or error 1 where the bookkeeping
+    // excuses a busy node. The fourth carries a read that must be served, since the node is free
+    // again by then.
     task automatic ring_reset_trial(int kind, int lead, real offset, real width, output string outcome,
-                                    output int allowed);
+                                    output int allowed, output bit late, output bit first_busy);
       dfa_reference::counter_set_t earlier;
       dfa_reference::counter_set_t later;
       dfa_reference::counter_set_t live;
       ring_command                 swept;
+      ring_command                 after;
       ring_command                 first;
+      ring_command                 second;
+      bit                          after_sent;
       int                          flit_edge;
+      int                          timing;
       realtime                     fall;
       bit                          carried;
       bit                          skipped;
@@ -1490,7 +1564,14 @@ module dfa_engine_tb;
         TRIAL_READ:  swept = direct(flit_edge, KIND_READ, ADDRESS_STATUS, 0);
         default:     swept = direct(flit_edge, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
       endcase
-      for (int e = 1; e <= lead + 1; e++) direct_passthrough(flit_edge + e);
+      for (int e = 1; e <= lead; e++) direct_passthrough(flit_edge + e);
+
+      // A write trial leaves bypass open until the read, so the write after the fall would take over
+      // its bookkeeping. It is sent only where bypass is settled.
+      after_sent = kind != TRIAL_WRITE && reference.enable && reference.bypass_settled;
+      if (after_sent) after = direct(flit_edge + lead + 1, KIND_WRITE, ADDRESS_CONTROL,
+                                     {30'd0, reference.bypass, 1'b0});
+      else direct_passthrough(flit_edge + lead + 1);
 
       // reset and release
       while (ring_edge < flit_edge + lead - 1) @(negedge ring_clk);
@@ -1502,20 +1583,38 @@ module dfa_engine_tb;
       if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
       direct_passthrough(ring_first_take - 1);
-      first = direct(ring_first_take, KIND_READ, (kind == TRIAL_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 0);
-      expect_response(first, 32'h1, (kind == TRIAL_WRITE) ? 32'hFFFF_FFFD : 32'h1);
+      first  = direct(ring_first_take, KIND_READ, ADDRESS_SNAPSHOT, 0);
+      second = direct(ring_first_take + 1, KIND_READ, (kind == TRIAL_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 0);
+      second.expect_mask[0] = 1'b0;
+
+      // first and second flit after the release
+      wait_finished(first);
+      if (!first.refused || (first.refusal != 3 && first.refusal != 1))
+        fail($sformatf("%s in the first flit after a ring reset: expected error 3 or an excused error 1, refusal %0d",
+                       command_text(first), first.refusal));
+      first_busy = first.refusal == 1;
+      wait_finished(second);
+      if (second.refused || !second.answered || second.answer_kind != KIND_RESPONSE)
+        fail($sformatf("%s in the flit after the first after a ring reset not served: refusal %0d answer %0d/%08h",
+                       command_text(second), second.refusal, second.answer_kind, second.answer_data));
+      if (after_sent && !second.answer_data[0])
+        fail({command_text(after), " cleared enable, though its flit was taken after ring_rst_n fell"});
+      expect_response(second, 32'h1, (kind == TRIAL_WRITE) ? 32'hFFFF_FFFD : 32'h1);
+      if (after_sent) wait_finished(after);
       wait_finished(swept);
       allowed = take_class(flit_edge, fall);
+      timing  = core_take_class(flit_edge, fall);
+      late    = 1'b0;
       if (kind == TRIAL_READ) begin
-        outcome     = swept.answered ? "answered" : "no answer";
+        outcome     = "no answer";
         trial_label = "";
         return;
       end
 
       // carried out or not
       if (kind == TRIAL_WRITE) begin
-        carried = first.answer_data[1] == swept.data[1];
-        reference.settle_bypass(first.answer_data[1]);
+        carried = second.answer_data[1] == swept.data[1];
+        reference.settle_bypass(second.answer_data[1]);
       end else begin
         read_copies(later);
         make_quiet();
@@ -1532,6 +1631,9 @@ module dfa_engine_tb;
         if (carried) reference.take_clearing(later);
       end
       outcome = carried ? "carried out" : "not carried out";
+      late    = carried && lead == 0 && ring_low_pulse && timing == TAKE_NEVER;
+      if (carried && lead == 0 && allowed == TAKE_NEVER)
+        fail("abandoned command carried out, though its flit came at the last rising edge before a fall in the high phase");
       if (carried && allowed == TAKE_NEVER)
         fail("abandoned command carried out, though the core side saw the ring reset before its request arrived");
       if (!carried && allowed == TAKE_SURE)
@@ -1545,15 +1647,21 @@ module dfa_engine_tb;
       string summary;
       string outcome;
       int    allowed;
+      bit    late;
+      bit    first_busy;
       int    carried;
       int    skipped;
       int    open;
       int    silent;
-      summary = "";
-      silent  = 0;
-      carried = 0;
-      skipped = 0;
-      open    = 0;
+      int    after_end;
+      int    busy;
+      summary   = "";
+      silent    = 0;
+      carried   = 0;
+      skipped   = 0;
+      open      = 0;
+      after_end = 0;
+      busy      = 0;
       if (widths.size() == 0) widths.push_back(-1);
       for (int n = 0; n < indices.size() * widths.size(); n++) begin
         real offset;
@@ -1569,21 +1677,26 @@ module dfa_engine_tb;
         end else if (word_queue.size() < 40) begin
           push_traffic(8'hFF, 60, alphabet, 30, 2);
         end
-        ring_reset_trial(kind, lead, offset, width, outcome, allowed);
+        ring_reset_trial(kind, lead, offset, width, outcome, allowed, late, first_busy);
         if (outcome == "carried out") carried++;
         if (outcome == "not carried out") skipped++;
         if (allowed == TAKE_OPEN) open++;
         if (outcome == "no answer") silent++;
+        if (late) after_end++;
+        if (first_busy) busy++;
         if (n > 0) summary = {summary, ", "};
-        summary = $sformatf("%s%0.1f/%0.1f %s", summary, offset, width, (outcome == "carried out") ? "c" :
-                            (outcome == "not carried out") ? "n" : (outcome == "no answer") ? "-" : "a");
+        summary = $sformatf("%s%0.1f/%0.1f %s%s", summary, offset, width, (outcome == "carried out") ? "c" :
+                            (outcome == "not carried out") ? "n" : (outcome == "no answer") ? "-" : "a",
+                            first_busy ? "b" : "");
       end
       if (kind == TRIAL_READ)
-        $display("ring reset sweep, %s, offset/width (ns): %s; no answer in %0d of %0d", group_text(kind, lead),
-                 summary, silent, indices.size() * widths.size());
+        $display("ring reset sweep, %s, offset/width (ns): %s; no answer in %0d of %0d, first flit busy %0d",
+                 group_text(kind, lead), summary, silent, indices.size() * widths.size(), busy);
       else
-        $display("ring reset sweep, %s, offset/width (ns): %s; carried out %0d, not carried out %0d, %s %0d",
-                 group_text(kind, lead), summary, carried, skipped, "either allowed in", open);
+        $display("ring reset sweep, %s, offset/width (ns): %s; carried out %0d, not carried out %0d, %s",
+                 group_text(kind, lead), summary, carried, skipped,
+                 $sformatf("either allowed in %0d, carried out after the reset end %0d, first flit busy %0d", open,
+                           after_end, busy));
     endtask
 
     // Every group runs in mid-traffic: payload words, match_ready in a pattern or at random, and
@@ -3850,12 +3963,15 @@ module dfa_engine_tb;
     task automatic abandon_snapshot(real offset);
       int    lead;
       int    allowed;
+      bit    late;
+      bit    first_busy;
       string outcome;
       push_traffic(8'hFF, 80, "az", 40, 2);
       core_cycles(60);
       lead = int'($floor(offset / 10.0));
-      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed);
-      $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s", offset, outcome);
+      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed, late, first_busy);
+      $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s%s", offset, outcome,
+               first_busy ? ", first flit busy" : "");
     endtask
 
     task automatic snapshot_ring_resets();
@@ -4194,6 +4310,8 @@ module dfa_engine_tb;
     core_reset_time      = 0.0;
     ring_fall_edge       = 0;
     ring_taking_from     = NEVER;
+    ring_fall_command    = 1'b0;
+    ring_low_pulse       = 1'b0;
     ring_quiet           = 1'b0;
     foreach (core_edge_time[i]) core_edge_time[i] = 0.0;
     passthrough_percent  = 0;
