@@ -2746,6 +2746,7 @@ module dfa_engine_tb;
     task automatic bypass_fill_trial(int delay, int key_class, output bit written [2], output int spacing);
       ring_command clear;
       int          base;
+      int          earlier;
       write_control(32'h3);
       make_quiet();
       payload_hold = 1'b1;
@@ -2762,10 +2763,13 @@ module dfa_engine_tb;
       wait_finished(clear);
       if (clear.refused || clear.answered) fail({command_text(clear), " refused or answered"});
       wait_records();
-      spacing = record_edge[1] - record_edge[0];
 
+      // Misses of two contexts are served in turn, in either order, so written is kept by the
+      // order of their records
+      earlier = (record_edge[1] < record_edge[0]) ? 1 : 0;
+      spacing = record_edge[1 - earlier] - record_edge[earlier];
       for (int k = 0; k < 2; k++) begin
-        probe(2 + k, 8'(8'h80 + key_class + k), 1'b1, 1'b1);
+        probe(2 + k, 8'(8'h80 + key_class + (earlier ^ k)), 1'b1, 1'b1);
         written[k] = probe_latency == HIT_LATENCY;
       end
     endtask
@@ -2796,14 +2800,14 @@ module dfa_engine_tb;
           if (d > 0 && written[d][k] != written[d - 1][k]) changes[k]++;
         end
       end
-      $display("bypass cleared across two misses at offsets %0d to %0d, fills written (w): first %s, second %s, records at most %0d cycles apart",
+      $display("bypass cleared across two misses at offsets %0d to %0d, fills written (w): earlier miss %s, later miss %s, records at most %0d cycles apart",
                BYPASS_FIRST, BYPASS_FIRST + BYPASS_SWEEP - 1, pattern[0], pattern[1], spacing_most);
       for (int k = 0; k < 2; k++) begin
         if (changes[k] > 1 || written[0][k])
-          fail($sformatf("bypass sweep: fill outcomes of miss %0d (%s) do not change once, from suppressed to written",
-                         k, pattern[k]));
+          fail($sformatf("bypass sweep: fill outcomes of the %s miss (%s) do not change once, from suppressed to written",
+                         (k == 0) ? "earlier" : "later", pattern[k]));
       end
-      if (changes[0] == 0) fail($sformatf("bypass sweep: the first fill was never written (%s), so the sweep missed its write cycle",
+      if (changes[0] == 0) fail($sformatf("bypass sweep: the earlier fill was never written (%s), so the sweep missed its write cycle",
                                           pattern[0]));
       check_counters();
     endtask
