@@ -102,6 +102,8 @@ module dfa_engine_tb;
   localparam int TRIAL_WRITE    = 0;
   localparam int TRIAL_READ     = 1;
   localparam int TRIAL_SNAPSHOT = 2;
+  localparam int TRIAL_IDLE_WRITE    = 3;
+  localparam int TRIAL_IDLE_SNAPSHOT = 4;
 
   localparam int TAKE_SURE  = 0;
   localparam int TAKE_OPEN  = 1;
@@ -1484,12 +1486,16 @@ module dfa_engine_tb;
     endfunction
 
     function automatic string kind_text(int kind);
-      string names [3];
-      names = '{"write", "read", "clearing snapshot"};
+      string names [5];
+      names = '{"write", "read", "clearing snapshot", "CONTROL write", "clearing snapshot"};
       return names[kind];
     endfunction
 
     function automatic string group_text(int kind, int lead);
+      string before_fall;
+      before_fall = (lead == 0) ? "no command before" : "a read answered before";
+      if (kind >= TRIAL_IDLE_WRITE)
+        return $sformatf("%s at ring edge k+1 to an idle node, %s", kind_text(kind), before_fall);
       return $sformatf("%s at ring edge k-%0d", kind_text(kind), lead);
     endfunction
 
@@ -1528,17 +1534,38 @@ module dfa_engine_tb;
       return core_take_class(flit_edge, fall);
     endfunction
 
-    // A ring reset falls a given time after rising ring edge k, with a command for this node in the
-    // flit of edge k - lead and passing flits behind it. The command gets no answer and is carried
-    // out in full or not at all, as take_class allows. Where the reference allows it, the flit of
-    // edge k + 1 holds a CONTROL write that would clear enable, which must never be carried out. A
-    // write flips bypass, and a read after the release shows it. For a clearing snapshot the copies
-    // and the live counters in an idle engine must fit exactly one of the two outcomes.
-    //
     // After the release a passing flit at the second ring edge is dropped. The third carries a read
     // of SNAPSHOT, which has no read register, so it gets error 3, or error 1 where the bookkeeping
     // excuses a busy node. The fourth carries a read that must be served, since the node is free
-    // again by then.
+    // again by then. Bits of the read outside the mask are left to the caller.
+    task automatic release_flits(bit [15:0] address, bit [31:0] mask, output ring_command first,
+                                 output ring_command second, output bit first_busy);
+      direct_passthrough(ring_first_take - 1);
+      first  = direct(ring_first_take, KIND_READ, ADDRESS_SNAPSHOT, 0);
+      second = direct(ring_first_take + 1, KIND_READ, address, 0);
+      second.expect_mask &= mask;
+
+      wait_finished(first);
+      if (!first.refused || (first.refusal != 3 && first.refusal != 1))
+        fail($sformatf("%s in the first flit after a ring reset: expected error 3 or an excused error 1, refusal %0d",
+                       command_text(first), first.refusal));
+      first_busy = first.refusal == 1;
+      wait_finished(second);
+      if (second.refused || !second.answered || second.answer_kind != KIND_RESPONSE)
+        fail($sformatf("%s in the flit after the first after a ring reset not served: refusal %0d answer %0d/%08h",
+                       command_text(second), second.refusal, second.answer_kind, second.answer_data));
+    endtask
+
+    // A ring reset falls a given time after rising ring edge k, with a command for this node in the
+    // flit of edge k - lead and passing flits behind it. The command gets no answer and is carried
+    // out in full or not at all, as take_class allows. A write flips bypass, and a read after the
+    // release shows it. For a clearing snapshot the copies and the live counters in an idle engine
+    // must fit exactly one of the two outcomes.
+    //
+    // Where the reference allows it, the flit of edge k + 1 holds a CONTROL write that would clear
+    // enable. The node still holds the trial's command there or drops the flit in the reset, so the
+    // write only shows that a flit refused after the fall does nothing. ring_reset_idle_trial covers
+    // a free node.
     task automatic ring_reset_trial(int kind, int lead, real offset, real width, output string outcome,
                                     output int allowed, output bit late, output bit first_busy);
       dfa_reference::counter_set_t earlier;
@@ -1582,21 +1609,8 @@ module dfa_engine_tb;
       #(width);
       if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
-      direct_passthrough(ring_first_take - 1);
-      first  = direct(ring_first_take, KIND_READ, ADDRESS_SNAPSHOT, 0);
-      second = direct(ring_first_take + 1, KIND_READ, (kind == TRIAL_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 0);
-      second.expect_mask[0] = 1'b0;
-
-      // first and second flit after the release
-      wait_finished(first);
-      if (!first.refused || (first.refusal != 3 && first.refusal != 1))
-        fail($sformatf("%s in the first flit after a ring reset: expected error 3 or an excused error 1, refusal %0d",
-                       command_text(first), first.refusal));
-      first_busy = first.refusal == 1;
-      wait_finished(second);
-      if (second.refused || !second.answered || second.answer_kind != KIND_RESPONSE)
-        fail($sformatf("%s in the flit after the first after a ring reset not served: refusal %0d answer %0d/%08h",
-                       command_text(second), second.refusal, second.answer_kind, second.answer_data));
+      release_flits((kind == TRIAL_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 32'hFFFF_FFFE, first, second,
+                    first_busy);
       if (after_sent && !second.answer_data[0])
         fail({command_text(after), " cleared enable, though its flit was taken after ring_rst_n fell"});
       expect_response(second, 32'h1, (kind == TRIAL_WRITE) ? 32'hFFFF_FFFD : 32'h1);
@@ -1641,6 +1655,76 @@ module dfa_engine_tb;
       trial_label = "";
     endtask
 
+    // A ring reset falls a given time after rising ring edge k while the node is free, with no
+    // command for it in the flits before the fall, or with a read whose answer has already left.
+    // The flit of edge k + 1 carries a command for this node, a CONTROL write that clears enable and
+    // flips bypass, or a clearing snapshot. It must get no answer and never be carried out. The
+    // flits after the release are checked as in ring_reset_trial, and the first may not be refused
+    // as busy, because nothing was taken before the fall.
+    task automatic ring_reset_idle_trial(int kind, int lead, real offset, real width, output bit first_busy);
+      dfa_reference::counter_set_t earlier;
+      dfa_reference::counter_set_t later;
+      dfa_reference::counter_set_t live;
+      ring_command                 earlier_read;
+      ring_command                 after;
+      ring_command                 first;
+      ring_command                 second;
+      bit [31:0]                   value;
+      bit [1:0]                    control;
+      int                          fall_edge;
+
+      if (kind == TRIAL_IDLE_SNAPSHOT) take_snapshot(1'b1, earlier);
+      ring_settle();
+      if (!reference.bypass_settled) begin
+        ring_read(ADDRESS_CONTROL, value);
+        reference.settle_bypass(value[1]);
+      end
+      trial_label = {"ring reset, ", trial_text(kind, lead, offset, width)};
+      if (lead > 0) begin
+        earlier_read = direct(ring_edge + 2, KIND_READ, ADDRESS_STATUS, 0);
+        expect_response(earlier_read, {31'd0, reference.enable}, 32'h1);
+      end
+
+      // passing flits up to the fall, the command just after it
+      fall_edge = ring_edge + 2;
+      direct_passthrough(fall_edge);
+      control = {reference.bypass, reference.enable};
+      if (kind == TRIAL_IDLE_WRITE)
+        after = direct(fall_edge + 1, KIND_WRITE, ADDRESS_CONTROL, {30'd0, ~control[1], 1'b0});
+      else
+        after = direct(fall_edge + 1, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), 1'b1});
+
+      // reset and release
+      while (ring_edge < fall_edge - 1) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(offset);
+      ring_reset_fall();
+      #(width);
+      if (near_ring_edge($realtime)) #0.7;
+      ring_reset_rise();
+      release_flits((kind == TRIAL_IDLE_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 32'hFFFF_FFFC, first, second,
+                    first_busy);
+      wait_finished(after);
+
+      // never carried out
+      if (kind == TRIAL_IDLE_WRITE) begin
+        if (second.answer_data[1:0] != control)
+          fail($sformatf("%s changed CONTROL from %0d to %0d, though its flit was taken after ring_rst_n fell",
+                         command_text(after), control, second.answer_data[1:0]));
+      end else begin
+        read_copies(later);
+        make_quiet();
+        take_snapshot(1'b0, live);
+        if (later != earlier)
+          fail($sformatf("%s changed COUNTERS from %s to %s, though its flit was taken after ring_rst_n fell",
+                         command_text(after), copies_text(earlier), copies_text(later)));
+        if (!totals_fit(live, '0))
+          fail($sformatf("%s restarted the counters (live %s), though its flit was taken after ring_rst_n fell",
+                         command_text(after), copies_text(live)));
+      end
+      trial_label = "";
+    endtask
+
     // One summary line per group of trials. Each offset is tried with the widths listed, or with
     // the next width in turn where none are.
     task automatic ring_reset_group(int kind, int lead, int indices [$], int widths [$], string alphabet);
@@ -1671,13 +1755,20 @@ module dfa_engine_tb;
         if (choice < 0) choice = sweep_trials++;
         offset = sweep_offset(indices[n / widths.size()]);
         width  = sweep_width(choice);
-        if (kind == TRIAL_SNAPSHOT) begin
+        if (kind == TRIAL_SNAPSHOT || kind == TRIAL_IDLE_SNAPSHOT) begin
           push_traffic(8'hFF, 80, "az", 40, 2);
           core_cycles(60);
         end else if (word_queue.size() < 40) begin
           push_traffic(8'hFF, 60, alphabet, 30, 2);
         end
-        ring_reset_trial(kind, lead, offset, width, outcome, allowed, late, first_busy);
+        if (kind >= TRIAL_IDLE_WRITE) begin
+          ring_reset_idle_trial(kind, lead, offset, width, first_busy);
+          outcome = "not carried out";
+          allowed = TAKE_NEVER;
+          late    = 1'b0;
+        end else begin
+          ring_reset_trial(kind, lead, offset, width, outcome, allowed, late, first_busy);
+        end
         if (outcome == "carried out") carried++;
         if (outcome == "not carried out") skipped++;
         if (allowed == TAKE_OPEN) open++;
@@ -1692,6 +1783,9 @@ module dfa_engine_tb;
       if (kind == TRIAL_READ)
         $display("ring reset sweep, %s, offset/width (ns): %s; no answer in %0d of %0d, first flit busy %0d",
                  group_text(kind, lead), summary, silent, indices.size() * widths.size(), busy);
+      else if (kind >= TRIAL_IDLE_WRITE)
+        $display("ring reset sweep, %s, offset/width (ns): %s; not carried out and no answer in %0d of %0d",
+                 group_text(kind, lead), summary, skipped, indices.size() * widths.size());
       else
         $display("ring reset sweep, %s, offset/width (ns): %s; carried out %0d, not carried out %0d, %s",
                  group_text(kind, lead), summary, carried, skipped,
@@ -1709,11 +1803,13 @@ module dfa_engine_tb;
       int short [$];
       int ends [$];
       int every [$];
+      int spread [$];
       all   = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
       edges = '{0, 4, 5, 9};
       short = '{4, 5};
       ends  = '{0, 5};
       every = '{0, 1, 2, 3, 4, 5};
+      spread = '{0, 3, 5};
       passthrough_percent = 30;
       match_mode          = READY_PATTERN;
       match_pattern       = 4'b0110;
@@ -1730,6 +1826,10 @@ module dfa_engine_tb;
         ring_reset_group(TRIAL_SNAPSHOT, 0, some, turn, alphabet);
         some = '{0, 9};
         ring_reset_group(TRIAL_SNAPSHOT, 1, some, turn, alphabet);
+        some = '{4, 5, 9};
+        ring_reset_group(TRIAL_IDLE_WRITE, 0, some, turn, alphabet);
+        some = '{6};
+        ring_reset_group(TRIAL_IDLE_SNAPSHOT, 0, some, turn, alphabet);
       end else begin
         ring_reset_group(TRIAL_WRITE, 0, all, every, alphabet);
         ring_reset_group(TRIAL_WRITE, 1, all, turn, alphabet);
@@ -1750,6 +1850,12 @@ module dfa_engine_tb;
         ring_reset_group(TRIAL_SNAPSHOT, 1, some, turn, alphabet);
         some = '{2};
         ring_reset_group(TRIAL_SNAPSHOT, 2, some, turn, alphabet);
+        ring_reset_group(TRIAL_IDLE_WRITE, 0, all, spread, alphabet);
+        ring_reset_group(TRIAL_IDLE_WRITE, 1, edges, turn, alphabet);
+        some = '{0, 4, 5, 7, 9};
+        ring_reset_group(TRIAL_IDLE_SNAPSHOT, 0, some, turn, alphabet);
+        some = '{5};
+        ring_reset_group(TRIAL_IDLE_SNAPSHOT, 1, some, turn, alphabet);
       end
       wait_sent();
       match_mode          = READY_ALWAYS;
