@@ -3334,25 +3334,14 @@ module dfa_engine_tb;
       check_counters();
     endtask
 
-    // Context 0 must keep its id across an epoch flush that falls between two bytes of one word.
-    // After enable, context 0 takes id 1 and then only hits, while every lookup of the seven filler
-    // contexts reaches a new set and takes an id, 506 in all. Behind a held match port the eighth
-    // record of context 0 leaves one FIFO entry free, which stops issue before its byte z. Five of
-    // the seven filler misses queued by then spend the epoch, so the flush runs while context 0
-    // waits, and the other two take the first ids of the new epoch. Byte z then reaches {31} only
-    // if id 1 stayed held. Filler 2 waits on its miss with an end byte at the head of its FIFO.
-    task automatic flush_window();
-      bit        bits [$];
-      bit        seen [1024];
-      int        window;
-      int        walked [8];
-      int        walk_total;
-      bit [31:0] opening [4];
-      bit [31:0] held [4];
-
+    // De Bruijn walk over ten-bit histories, preferring a 1, so that no history repeats
+    function automatic void de_bruijn_bits(output bit bits [$]);
+      bit seen [1024];
+      int window;
       foreach (seen[i]) seen[i] = 1'b0;
       window  = 0;
       seen[0] = 1'b1;
+      bits.delete();
       for (int i = 0; i < 1023; i++) begin
         int next;
         next = ((window << 1) | 1) & 32'h3FF;
@@ -3362,6 +3351,23 @@ module dfa_engine_tb;
         window = next;
         bits.push_back(next[0]);
       end
+    endfunction
+
+    // Context 0 must keep its id across an epoch flush that falls between two bytes of one word.
+    // After enable, context 0 takes id 1 and then only hits, while every lookup of the seven filler
+    // contexts reaches a new set and takes an id, 506 in all. Behind a held match port the eighth
+    // record of context 0 leaves one FIFO entry free, which stops issue before its byte z. Five of
+    // the seven filler misses queued by then spend the epoch, so the flush runs while context 0
+    // waits, and the other two take the first ids of the new epoch. Byte z then reaches {31} only
+    // if id 1 stayed held. Filler 2 waits on its miss with an end byte at the head of its FIFO.
+    task automatic flush_window();
+      bit        bits [$];
+      int        walked [8];
+      int        walk_total;
+      bit [31:0] opening [4];
+      bit [31:0] held [4];
+
+      de_bruijn_bits(bits);
 
       set_enable(1'b0);
       wait_records();
@@ -3415,28 +3421,15 @@ module dfa_engine_tb;
     task automatic run_flush();
       dfa_reference::nfa_image image;
       bit                      history [$];
-      bit                      seen [1024];
-      int                      window;
 
       image = counting_image(256'd1 << 10);
       bring_up(image);
       probe_round(0);
       check_counters();
 
-      // De Bruijn order of ten-byte histories (prefer a), so nearly every byte reaches a new set
-      foreach (seen[i]) seen[i] = 1'b0;
-      for (int i = 0; i < 10; i++) history.push_back(1'b0);
-      window = 0;
-      seen[0] = 1'b1;
-      forever begin
-        int next;
-        next = ((window << 1) | 1) & 32'h3FF;
-        if (seen[next]) next = (window << 1) & 32'h3FF;
-        if (seen[next]) break;
-        seen[next] = 1'b1;
-        window = next;
-        history.push_back(next[0]);
-      end
+      // ten bytes of b, then a De Bruijn walk, so nearly every byte reaches a new set
+      de_bruijn_bits(history);
+      for (int i = 0; i < 10; i++) history.push_front(1'b0);
 
       // eight contexts in mid-flow while the ids run out
       for (int c = 0; c < 8; c++) begin
@@ -4224,20 +4217,10 @@ module dfa_engine_tb;
     // Context 0 walks a De Bruijn order of ten-byte histories, so every byte takes a new id and no
     // set is searched twice, and the epoch runs out of ids well before the port stops stalling.
     function automatic void make_flush_history();
-      bit seen [1024];
-      int window;
-      foreach (seen[i]) seen[i] = 1'b0;
-      window  = 0;
-      seen[0] = 1'b1;
+      bit bits [$];
+      de_bruijn_bits(bits);
       flush_history.delete();
-      while (flush_history.size() < 8 * FLUSH_WORDS) begin
-        int next;
-        next = ((window << 1) | 1) & 32'h3FF;
-        if (seen[next]) next = (window << 1) & 32'h3FF;
-        seen[next] = 1'b1;
-        window = next;
-        flush_history.push_back(next[0] ? "a" : "b");
-      end
+      for (int i = 0; i < 8 * FLUSH_WORDS; i++) flush_history.push_back(bits[i] ? "a" : "b");
     endfunction
 
     function automatic void push_flush_words();
