@@ -33,7 +33,9 @@ measured on the routed database of release 2.0, and added R1 to R5. The
 ring domain on both edges of release 3.0 (specification, section 10.4)
 was reviewed against the requirements, the plan, the interface and the
 RTL, constraints and scan scripts of release 2.1 before the RTL changed,
-with small synthesis and shift simulation trials, and added B1 to B7. Each finding below gives
+with small synthesis and shift simulation trials, and added B1 to B7. The
+testbench of release 3.1 tested release 3.0 against the interface and
+found the cases V1 to V4, which have the same form. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -95,19 +97,24 @@ The findings and their fixes are listed in the table below.
      - moderate
      - The valid and ready outputs are ANDed with the output of their
        domain's reset synchronizer, asserted asynchronously.
-     - ``core_reset``, ``ring_reset``
+     - ``core_reset`` (``payload_ready`` low at each fall of the core
+       reset sweep), ``ring_reset`` (``ring_out_valid`` low from each fall
+       of the ring reset sweep)
    * - R7
      - A ring read taken just before a core reset got no answer, and the
        master hangs.
      - moderate
      - A command taken when the core enters reset is answered by error 2.
-     - ``core_reset`` (a read caught in the crossing, exactly one answer)
+     - ``core_reset`` (a read caught in the crossing, exactly one answer,
+       and a read in each read trial of the core reset sweep)
    * - R8
      - "The first flit after a ring reset is taken" was false at the port,
        because the synchronizer delays the release by two edges.
      - moderate
      - The interface states the first cycle in port terms for each reset.
-     - ``core_reset``, ``ring_reset`` (an access in exactly that cycle)
+     - ``core_reset``, ``ring_reset`` (an access in exactly that cycle
+       after every trial of the sweeps, and the one before it refused or
+       dropped), ``random`` with seeds 2 and 3
    * - R9
      - Two contexts missing on one key could fill both ways of a set with
        that key and give an unrelated id.
@@ -182,8 +189,8 @@ The findings and their fixes are listed in the table below.
        observing domain, which stretches short pulses, and then passes a
        bit synchronizer. The core side also waits for the ring side to have
        seen its reset before it takes a command.
-     - ``core_reset`` and ``ring_reset`` (pulses shorter than one ring
-       period)
+     - ``core_reset`` and ``ring_reset`` (sweeps with pulses from 0.4 ns
+       to 45 ns at offsets across the ``ring_clk`` period)
    * - D5
      - A core reset landing near an edge can corrupt a memory write in
        progress, for example into the row of the start state.
@@ -366,8 +373,9 @@ The findings and their fixes are listed in the table below.
      - moderate
      - The RTL patch clears the copies on the core reset too. This adds the
        192 snapshot bits to the patch.
-     - ``snapshot`` (clearing snapshot caught by a core reset, COUNTERS
-       read 0); the gate-delay case is argued, not simulated
+     - ``snapshot_bypass`` (clearing snapshot caught by a core reset,
+       COUNTERS read 0), ``core_reset`` (snapshot trials of the sweep); the
+       gate-delay case is argued, not simulated
    * - E3
      - Section 8.1 told the host to wait ten ring cycles after sending a
        clearing snapshot before a ring reset. The ten cycles of section 5.3
@@ -380,8 +388,9 @@ The findings and their fixes are listed in the table below.
      - The host reads a register of the node after a clearing snapshot and
        resets the ring only once the read has returned a response. Section
        8.1 says two or three edges.
-     - ``snapshot`` (ring reset at eight offsets after the take edge, both
-       outcomes seen)
+     - ``snapshot_bypass`` (ring reset at eight offsets after the take
+       edge, both outcomes seen), ``ring_reset`` (snapshot trials of the
+       sweep)
    * - E4
      - The ECO design named a ``snapshot`` run, but no bench patch existed,
        so the copied frozen bench failed with an unknown test, and the plan
@@ -391,8 +400,8 @@ The findings and their fixes are listed in the table below.
        interface specification, adds the ``snapshot`` run and clearing
        snapshots in the random runs. The frozen bench runs on the patched
        RTL as an extra bench.
-     - ``snapshot``, ``random``; sign-off ``bench``, ``coverage`` and
-       ``mutants`` of the ECO configuration
+     - ``snapshot_bypass``, ``random``, since release 2.0 in the bench
+       itself
    * - S1
      - The keep-outs of the first plan broke the distance rule. The
        follow and store channels are 29.98 um between macros, 19.98 um
@@ -447,8 +456,8 @@ The findings and their fixes are listed in the table below.
        layers was not taken: the spare flops stay off the tree, so that
        the tree is balanced and signed off without them and they add no
        clock load or power.
-     - own clock check on the fixed database (release 2.1), section 15.6
-       and integration notes, section 9; open until a fix is run
+     - own clock check on the fixed database of release 2.1 (run 20),
+       section 15.6 and integration notes, section 9
    * - S5
      - A fix register in the ring domain needs up to 300 ps of hold
        padding for the ring clock's uncertainty, and a cluster's cells
@@ -545,7 +554,7 @@ The findings and their fixes are listed in the table below.
      - Section 6.4 gives only port outcomes, the queued case and the
        two-write case. The cycle detail moved to specification section
        4.5.
-     - bench run ``bypass``
+     - ``snapshot_bypass``, which runs the bypass sequences
    * - B1
      - The synthesis script bars DFFLQN, so a falling-edge copy maps to an
        SDFH behind an INVx1 on its clock. With DFFLQN allowed, the layout's
@@ -609,3 +618,50 @@ The findings and their fixes are listed in the table below.
      - low
      - Section 12 gives the copies, the chain order and the single pass.
      - document
+   * - V1
+     - Section 10.4 held that a command which the node still takes after
+       a ring reset falls is carried out in full or not at all with no
+       answer, and that the ports behave as interface section 7 states. A
+       pulse of 0.4 ns that falls 5.1 ns after a rising edge and rises in
+       the same low phase lets the node take the command of the flit
+       before it. The core side has by then seen the reset and its end,
+       takes the request about 8 ns after the fall, and its acknowledge
+       keeps the node busy, so the read in the first flit after the
+       release gets error 1. Interface sections 7.3 and 8.1 promised
+       neither.
+     - moderate
+     - The interface (sections 7.3 and 8.1) states both cases, since the
+       RTL is frozen in this release. The next stepping can clear the
+       node's command state with the live synchronized reset as well as
+       its copy, or arm the core side only on an echo of the node's reset.
+       Both change ring-domain logic, which is outside the scope of a
+       metal fix (S5).
+     - ``ring_reset`` (the sweep at 5 ns phases), ``random`` with seeds 2
+       and 3 (4 ns high and 4 ns low phase), run 26
+   * - V2
+     - Interface section 6.2 lets a row take effect with the words 0 to 6
+       written last. Neither reset clears those words, and a shift in test
+       mode loads them with chain data, so a host that writes only word 7
+       of the first row after test mode stores scan data.
+     - low
+     - Section 6.2 requires the first row of each table after power-up
+       and after test mode to hold all eight words.
+     - ``reload`` (a shift in test mode, both resets, the tables loaded
+       again), run 27
+   * - V3
+     - Interface section 4.3 said lookups stop when the record store is
+       full. They stop while its free entries are fewer than the lookups
+       under way plus two (specification, section 4.3), one or two entries
+       earlier.
+     - low
+     - Section 4.3 gives the reservation.
+     - ``flush`` (the flush window counts bytes and hits behind a held
+       match port), run 27
+   * - V4
+     - Two RTL branches are reached by no input sequence: the zero field
+       of the fill when way 1 is filled while way 0 is invalid (a set's way
+       1 becomes valid only after way 0, and valid flops clear only all
+       together), and a counter step of 3 (at most two records a cycle).
+     - low
+     - None in this stepping. The next stepping can drop both arms.
+     - coverage list, run 27

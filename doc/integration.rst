@@ -13,8 +13,8 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 3.0 run (runs/25) unless a
-section names another run. ``make handoff`` writes every view named here to
+figures in these notes come from the release 3.1 run (runs/28), whose
+database is that of release 3.0, unless a section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
 Each release holds the database listed below. Releases 2.0 and 3.0 are
@@ -39,16 +39,22 @@ release  database                      change
 3.0      ``build/layout/6_final``      cache bypass in the RTL, ring domain on
                                        both edges, 1,691 fewer pad buffers
                                        (runs/21 to 25)
+3.1      ``build/layout/6_final``      release 3.0's database, with the
+                                       testbench's reset sweeps and the
+                                       interface corrected (runs/26 to 28)
 =======  ============================  ========================================
 
 Release 3.0 keeps the outline, the pins, the macro places, the power grid
 and the clocking of release 2.1, and the behaviour at every port,
-CONTROL bit 1 included. A top built on release 2.0 or 2.1 keeps its
-floorplan and pin connections and takes the new views. Two rules are new
-at the ports: each phase of ``ring_clk`` must last at least 4 ns (section
-3), and the tester changes ``scan_in`` and ``scan_en`` only while
-``core_clk`` is low (section 8). ``make handoff`` writes the views of the
-release 3.0 database with its sign-off report and own checks.
+CONTROL bit 1 included, except after a short ring reset (section 6). A top
+built on release 2.0 or 2.1 keeps its floorplan and pin connections and
+takes the new views. Two rules are new at the ports: each phase of
+``ring_clk`` must last at least 4 ns (section 3), and the tester changes
+``scan_in`` and ``scan_en`` only while ``core_clk`` is low (section 8).
+Release 3.1 is the same database with the testbench that found the short
+ring reset case, and the interface states that case. ``make handoff``
+writes the views of the release 3.1 database with its sign-off report and
+own checks.
 
 =====================  ===========================================================
 view                   file
@@ -248,6 +254,14 @@ undefined, and the host must load every table again before it sets enable
 command in progress without an answer and leaves payload and match traffic
 running (section 7.3). Neither port takes or offers a transfer while the
 logic behind it is in reset.
+
+A ``ring_rst_n`` pulse that falls and rises within one low phase of
+``ring_clk`` behaves differently in release 3.0 (interface specification,
+sections 7.3 and 8.1). The command in the flit taken at the rising edge
+before the fall can still be carried out, about 8 ns after the fall and
+with no answer, and the command in the first flit after the release can
+get error 1, which the master answers by sending it again. A pulse of at
+least one ``ring_clk`` period avoids both.
 
 7. Ring
 =======

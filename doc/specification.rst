@@ -1158,11 +1158,23 @@ are counted, so no half-period path needs padding.
 
 A ring reset asserted in the half period before edge k + 1 reaches the
 synchronous clears through the reset copy at edge k + 2, one edge later
-than in release 2.1. ``ring_out_valid`` still falls at once (section 8.2),
-so the ring ports do not show it. In that edge the node can still take a
-command from the flit of edge k and raise ``request``. The core side
-treats it as a command caught by a ring reset (interface section 8.1): it
-is carried out in full or not at all, and it gets no answer.
+than in release 2.1. ``ring_out_valid`` still falls at once (section 8.2).
+In that edge the node can still take a command from the flit of edge k and
+raise ``request``, which it clears at edge k + 2, and the command gets no
+answer. After a long pulse the core side sees the request only while it
+sees the ring reset, and never carries the command out. After a pulse that
+falls and rises within one low phase, the core side has seen the reset and
+its end before the request arrives, re-arms, and carries the command out
+about 8 ns after the fall. Its acknowledge then stays high until the
+request has fallen, and the node's synchronized copy of it makes the node
+busy for the first flit after the release, which gets error 1. The next
+flit is served. The testbench's reset sweeps found this (run 26), and
+interface sections 7.3 and 8.1 state it. Release 2.1 cleared the node at
+the fall and showed neither effect. The next stepping can restore that by
+clearing ``held`` and ``request`` with the synchronized reset as well as
+its copy, a same-edge path of three registers that needs about 17 pad
+buffers each, or by letting the core side arm only on an echo of the
+node's reset copy.
 
 The copies are scan flops clocked on the falling edge (SDFL). In shift a
 chain must never pass from a rising-edge flop to a falling-edge one,
@@ -1312,57 +1324,76 @@ the comparison.
 The self-checking testbench is written from the interface specification
 and this one, by an engineer other than the RTL's author. It has at most
 twelve runs, which together take less than 40 seconds. Each run asserts the
-miss bound on each uncontended miss. The runs and what each covers are listed below.
+miss bound on each uncontended miss. The runs, named by their plusargs, and
+what each covers are listed below.
 
-======================  =========================================================
-run                     covers
-======================  =========================================================
-workload                four or more busy contexts on a warm cache, with
-                        patterns that loop on existing states, prints
-                        ``FIGURE hit_gbps`` and gives the activity for power
-miss                    uncontended misses over a range of A, prints
-                        ``FIGURE miss_slack_cycles``, then a table image
-                        whose keys test the cache way and victim rules,
-                        the bucket slots and the ids of a new epoch
-                        (sections 4.5, 4.7, 5.3 and 5.5)
-flush                   epoch flushes with contexts in mid-flow, contexts 0
-                        to 3 paused in two rounds and 4 to 7 in a third,
-                        and misses queued
-match back pressure     ``match_ready`` in the patterns 0, 1, 1, 0 and random,
-                        and held low while misses complete into accepting
-                        states, then toggling
-payload back pressure   full context FIFOs and the skid buffer
-same key                two contexts that start equal flows in the same cycle
-flows                   flow start and end, words outside a flow, counts of 0
-                        and above 8
-ring errors             errors 1 to 5
-core reset              a core reset alone in mid-traffic, a ring read caught
-                        in the crossing, an access in the first cycle after
-                        release
-ring reset              a ring reset alone in mid-traffic, an access in the
-                        first cycle after release
-reload                  a table reload followed by traffic that only the new
-                        tables decide, start positions in every start
-                        word, register reads between staged rows, a
-                        START_SET row and passing flits in test mode, and
-                        a class map written in full
-snapshot                clearing snapshots: the copying cycle with two matches,
-                        a series under traffic against free-running totals,
-                        both kinds interleaved, the first command after each
-                        reset, a ring reset at eight offsets, a core reset
-======================  =========================================================
+=================================  ==============================================
+run                                covers
+=================================  ==============================================
+``workload``                       four or more busy contexts on a warm cache,
+                                   with patterns that loop on existing states,
+                                   prints ``FIGURE hit_gbps`` and gives the
+                                   activity for power
+``miss``                           uncontended misses over a range of A, prints
+                                   ``FIGURE miss_slack_cycles``, then a table
+                                   image whose keys test the cache way and
+                                   victim rules, the bucket slots and the ids of
+                                   a new epoch (sections 4.5, 4.7, 5.3 and 5.5)
+``flush``                          epoch flushes with contexts in mid-flow,
+                                   contexts 0 to 3 paused in two rounds and 4 to
+                                   7 in a third, misses queued, and a flush
+                                   placed between two bytes of one end word of a
+                                   context in a flow (the flush window)
+``backpressure``                   ``match_ready`` in the patterns 0, 1, 1, 0 and
+                                   random, held low while misses complete into
+                                   accepting states, full context buffers and
+                                   the input buffer
+``reload``                         a table reload followed by traffic that only
+                                   the new tables decide, start positions in
+                                   every start word, register reads between
+                                   staged rows, a START_SET row, passing flits in
+                                   test mode checked at each ``core_clk`` edge, a
+                                   shift in test mode followed by both resets and
+                                   a full reload, and a class map written in full
+``core_reset``                     a core reset alone in mid-traffic, a ring read
+                                   caught in the crossing, an access in the first
+                                   cycle after release, and the core reset sweep
+``ring_reset``                     the ring reset sweep, then a write caught in
+                                   its crossing
+``errors``                         errors 1 to 5, flow start and end, words
+                                   outside a flow, counts of 0 and above 8
+``random`` with seeds 1, 2 and 3   random traffic with two contexts that start
+                                   equal flows in the same cycle, clearing
+                                   snapshots and each reset; seed 2 runs
+                                   ``ring_clk`` with a 4 ns high phase and seed 3
+                                   with a 4 ns low phase, and both end with a
+                                   compact form of both sweeps
+``snapshot_bypass``                the clearing snapshot sequences (the copying
+                                   cycle with two matches, a series against
+                                   free-running totals, both kinds interleaved,
+                                   the first command after each reset, a ring
+                                   reset at eight offsets, a core reset), then
+                                   the bypass sequences of interface section 6.4
+=================================  ==============================================
 
-The fix of release 2.1 (section 16.3) runs the bench with its patch, in
-which the run ``snapshot_bypass`` takes the place of ``snapshot``. It runs
-the snapshot sequences, a core reset and then the bypass sequences of
-interface section 6.4: the read-back, enable and bypass in one write, the
-throughput and miss spacing, bypass set on a warm cache and under
-traffic, the two-write case, refused writes, a write swept across a
-fill's write cycle, a flush and each reset alone.
+The ring reset sweep drops ``ring_rst_n`` at offsets next to each edge of
+``ring_clk`` and between, for 0.4 to 45 ns, in mid-traffic, with a CONTROL
+write, a read or a clearing snapshot for this node one to three flits
+before the fall, and with a command in the first flit after the fall while
+the node is free. Each trial checks that ``ring_out_valid`` falls at once
+and stays low until the first flit after the release leaves, that the
+abandoned command gets no answer and is carried out in full or not at all
+as interface section 8.1 allows, that payload and match traffic go on,
+and that the first flit after the release is taken and answered and the
+next one served (interface section 7.3). The core reset sweep drops
+``core_rst_n`` at offsets across the ``ring_clk`` period for 0.4 to 45 ns,
+with a command for this node one to five flits before the fall, and checks
+error 2 or the normal answer, exactly one answer for a read, CONTROL and
+COUNTERS at 0 after the reset, the first command not refused at the fourth
+rising edge after release, forwarding throughout and ``payload_ready`` low
+at once. Runs 26 and 27 give the sizes and the outcomes seen.
 
-The random runs also mix clearing snapshots into their traffic. The
-workload run is the one
-named ``test=workload``. The two figures are
+The workload run is the one named ``test=workload``. The two figures are
 defined as follows.
 
 - ``hit_gbps`` is bytes x 8 / (cycles x period in ns) over the steady window
@@ -1975,3 +2006,33 @@ The plan of section 10.4 was reviewed before the RTL changed (design
 review B1 to B7). The tree stage changes tried for the clock skew were
 not kept (run 23), and the skew of 72.0 ps at SS comes from the new
 netlist with the tree stage of release 2.1.
+
+16.5 Release 3.1, the testbench after the ring change
+-----------------------------------------------------
+
+Release 3.1 keeps the RTL, the constraints, the layout scripts and the
+settings of release 3.0, so its routed database is that of release 3.0
+(run 28). It adds the reset sweeps of section 13.2, which test the ring
+domain on both edges from the ports at both least phases of ``ring_clk``,
+tighter checks for three mutants that survived the earlier testbench, and
+a shift in test mode (run 27). The interface specification changed as
+listed below.
+
+=======  =============================================  ======================
+section  change                                         reason
+=======  =============================================  ======================
+7.3      after a ``ring_rst_n`` pulse that falls and    design review V1,
+         rises within one low phase, the first flit     run 26
+         after the release can get error 1, and the
+         next one is served
+8.1      which flits a ring reset leaves to be          design review V1,
+         carried out, and the command that the core     run 26
+         side can take after it has seen the reset end
+6.2      the first row of each table after power-up     design review V2,
+         or test mode holds all eight words             run 27
+4.3      the issue reservation of section 4.3, which    design review V3,
+         stops lookups one or two entries early         run 27
+=======  =============================================  ======================
+
+The ring reset case of design review V1 and the two branches of V4, which
+no port reaches, are left to the next stepping.

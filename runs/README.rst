@@ -43,6 +43,8 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``23_clock_skew``         e94d760  sign-off   +133.3  0        +5.4  0         n/a  n/a       n/a
 ``24_spare_plan``         de8880f  routing    +149.8  0        +5.6  0         n/a  7488      39225
 ``25_release``            de8880f  sign-off   +163.6  0        +5.0  0         0    7488      39225
+``26_reset_sweeps``       ebcf166  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``27_mutant_survivors``   ebcf166  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -82,3 +84,8 @@ slacks are the repair stage's own timer. The full sign-off of the release
 3.0 layout was recorded with ``--record`` before the release run, so the
 rows of ``dfa_engine`` in ``runs/signoff.csv`` are release 3.0's, and
 those of ``dfa_engine-fix`` stay from release 2.1.
+
+Runs 26 and 27 changed the testbench of release 3.1 and ran its checks
+on the RTL of release 3.0 (bench, coverage and mutants), with no new
+layout. Run 28 rebuilt the release 3.0 database from release 3.1's
+commit and signed it off with the new testbench.
