@@ -45,6 +45,7 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``25_release``            de8880f  sign-off   +163.6  0        +5.0  0         0    7488      39225
 ``26_reset_sweeps``       ebcf166  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``27_mutant_survivors``   ebcf166  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``28_release``            1bd13bd  sign-off   +163.6  0        +5.0  0         0    7488      39225
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
