@@ -1474,7 +1474,10 @@ opposite edges (section 10.4), takes the event counters' late inputs out
 of their carry chains and re-derives the spare plan (section 15.3). Its
 clean checkout gave SIGNOFF PASS in func, shift and capture at SS and FF,
 the cell area goal included, with every own check passing (run 25).
-Section 16 gives the earlier releases.
+Release 3.1 (commit 1bd13bd) keeps that database and adds the testbench
+of section 16.5. Its clean checkout rebuilt the same routed DEF and GDS
+and gave SIGNOFF PASS with the new testbench, with every own check
+passing (run 28). Section 16 gives the earlier releases.
 
 15. Spare cells
 ===============
