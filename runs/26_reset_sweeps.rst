@@ -103,23 +103,25 @@ command                  carried     not carried     either  after the reset end
 write, flit k            4           56              30      4                    4
 write, flit k - 1        9           1               2       0                    0
 write, flit k - 2        5           0               0       0                    0
-read, flits k to k - 2   no answer in 30 of 30                                    2
+read, flits k to k - 2   n/a         n/a             n/a     n/a                  2
 snapshot, flit k         2           10              8       2                    2
 snapshot, flit k - 1     3           2               2       0                    0
 snapshot, flit k - 2     1           0               0       0                    0
 after the fall, free     0           40              0       0                    0
 =======================  ==========  ==============  ======  ===================  ==========
 
-Every busy first flit followed a pulse of 0.4 or 0.8 ns that fell 0.1 or
-0.3 ns after the falling edge, and in every such write or snapshot trial
-the abandoned command was carried out. The compact sweeps of the random
-runs gave the same pattern at both least phases: 3 abandoned commands
-carried out after the reset end and 3 busy first flits in each. In the
-core sweep every command in the flit of edge k got error 2, reads two or
-more flits earlier got their response or error 2, and the earlier writes
-and snapshots got no answer. The eight abandoned snapshots of the
-``snapshot_bypass`` run (9 ns pulses) were not carried out at 3.1 and 8.8
-ns after their take edge and carried out from 10.4 ns on.
+Every abandoned read got no answer (30 of 30). Every busy first flit
+followed a pulse of 0.4 or 0.8 ns that fell 0.1 or 0.3 ns after the
+falling edge, and in every such write or snapshot trial the abandoned
+command was carried out. The compact sweeps of the random runs gave the
+same pattern at both least phases: 3 abandoned commands carried out after
+the reset end and 3 busy first flits in each. In the core sweep every
+command in the flit of edge k or one flit earlier got error 2, reads two
+or more flits earlier got their response or error 2, and writes and
+snapshots two or more flits earlier got no answer. The eight abandoned
+snapshots of the ``snapshot_bypass`` run (9 ns pulses) were not carried
+out at 3.1 and 8.8 ns after their take edge and carried out from 10.4 ns
+on.
 
 5. Checks seen to fail
 ======================
