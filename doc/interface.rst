@@ -432,12 +432,10 @@ command in progress is abandoned without an answer. Payload and match
 traffic go on, and the tables, the enable and bypass bits and the counters
 keep their values. The first flit taken after a ring reset is the one at the
 third rising ``ring_clk`` edge after ``ring_rst_n`` rises. A command for this
-node in that flit is checked as section 5.3 states, with one exception: after
-a pulse that falls and rises within one low phase of ``ring_clk``, the core
-side may still be carrying out the abandoned command (section 8.1), and the
-command in the first flit then gets error 1, busy. The node is free again for
-the command in the next flit. A pulse on ``ring_rst_n`` of any width is seen
-by the core side's crossing logic.
+node in that flit is checked as section 5.3 states, and the abandoned
+command never makes it busy. A pulse on ``ring_rst_n`` of any width, at any
+point of the ``ring_clk`` period, is seen by the node and by the core side's
+crossing logic.
 
 8. Requests that meet
 =====================
@@ -485,30 +483,27 @@ from zero. The first command that is not refused after the reset (section
 since the reset ended.
 
 A ring reset abandons a command without an answer (section 7.3), but the
-core side may already have taken it, or may still take it. A command in a
-flit taken before ``ring_rst_n`` falls can be carried out, except the one
-taken at the last rising ``ring_clk`` edge before a fall in the high phase.
-No command in a flit taken after the fall is carried out. The core side
-takes a command before it sees the ring reset, which is two or three core
-clock edges after ``ring_rst_n`` falls (three when the fall lands in the
-setup window of the first synchronizer flop). After a pulse that falls and
-rises within one low phase of ``ring_clk``, the node can still take the
-command of the flit taken at the last rising edge before the fall, and the
-core side can then take it once it has seen the reset end, within about ten
-nanoseconds of the fall. An abandoned clearing snapshot is therefore either
-carried out in full, with its copies and the restart at one copying edge, or
-not at all. Carried out, COUNTERS hold its copies until the next SNAPSHOT
-write, and the next interval starts at its copying edge. Not carried out,
-COUNTERS keep the previous copies and the counters keep counting from the
-clearing snapshot before it. In both cases the sum rule of section 6.1
-holds over the snapshots that were carried out. The host can tell the two
-cases apart only by COUNTERS: copies that differ from those it read last
-show that the snapshot was carried out, while equal copies leave it
-undecided. A host that must keep an exact series therefore reads a
-register of the node after each clearing snapshot, and asserts
-``ring_rst_n`` only once that read has returned a response. The node holds
-one command at a time, so the response shows that the snapshot was done.
-A busy error (error 1) shows nothing, and the read is sent again.
+core side may already have taken it. The core side takes a command only
+before it sees the ring reset, which is two or three core clock edges after
+``ring_rst_n`` falls (three when the fall lands in the setup window of the
+first synchronizer flop). A command in a flit taken before ``ring_rst_n``
+falls can be carried out, except the one in the flit taken at the last
+rising ``ring_clk`` edge before the fall, and no command in a flit taken
+after the fall is carried out. A fall within the setup time of a rising edge
+(tens of picoseconds) can count as a fall just after that edge. An abandoned
+clearing snapshot is therefore either carried out in full, with its copies
+and the restart at one copying edge, or not at all. Carried out, COUNTERS
+hold its copies until the next SNAPSHOT write, and the next interval starts
+at its copying edge. Not carried out, COUNTERS keep the previous copies and
+the counters keep counting from the clearing snapshot before it. In both
+cases the sum rule of section 6.1 holds over the snapshots that were carried
+out. The host can tell the two cases apart only by COUNTERS: copies that
+differ from those it read last show that the snapshot was carried out, while
+equal copies leave it undecided. A host that must keep an exact series
+therefore reads a register of the node after each clearing snapshot, and
+asserts ``ring_rst_n`` only once that read has returned a response. The node
+holds one command at a time, so the response shows that the snapshot was
+done. A busy error (error 1) shows nothing, and the read is sent again.
 
 The first flit taken after a ring reset (section 7.3) may carry a clearing
 snapshot, which is carried out as any other.

@@ -697,7 +697,11 @@ and its end four edges after it rises (two in ``reset_sync`` and two in
 ``sync_bit``). While it sees the core in reset it refuses commands for this
 node, and it answers a command that it holds with error 2 and frees the
 node. The core side, while it sees the ring in reset, drops its acknowledge
-and ignores requests. The resulting port timing is given in the interface
+and ignores requests. Once it sees the end of the ring reset, it arms again
+only after it has seen ``request`` low, so a request that the node raised
+before it cleared is never executed after the reset. The node clears its
+command state at the first rising ``ring_clk`` edge after ``ring_rst_n``
+falls (section 10.4). The resulting port timing is given in the interface
 specification (dfa_engine interface, section 7).
 
 8.3 Command crossing
@@ -1030,8 +1034,9 @@ carries that. The padding falls into the classes below.
   less its own path, 305 ps at the worst, so it takes at most 300 / 18.3
   = 17 buffers, and the ports at most 1,870. Its register paths run
   between opposite edges since release 3.0 (section 10.4), except six
-  synchronizer hops, which take at most 6 x 17 = 102 buffers. Release 2.1
-  padded 120 register endpoints with 1,472 buffers.
+  synchronizer hops and, since release 4.0, the three paths of the reset
+  into the command state, which take at most 9 x 17 = 153 buffers.
+  Release 2.1 padded 120 register endpoints with 1,472 buffers.
 - Each SRAM input needs 50 ps of hold. Most are written from registers
   with no logic between, so the SRAM clock pins are clocked ahead of the
   registers (section 9.5), by as much as the 80 ps skew over every sink
@@ -1131,15 +1136,18 @@ total                                      110
 ``request`` and the command registers cross to the core side, which times
 them by the crossing's maximum delay (section 8.1).
 
-Six same-edge hops are left, all inside synchronizers and all without
-logic: the stage to output hop of the three ``reset_sync`` instances of
-the ring domain (ring reset, ring port reset and the core reset as the
-ring side sees it), of the two ``sync_bit`` instances, and the core reset
-release into the core-running synchronizer. They keep one edge, because
-their edge counts are the reset and crossing timing stated at the ports
-(interface section 7), and three of them have an asynchronous clear,
-which no falling-edge flop of the approved list has. At 17 buffers each
-they need about 100, under a tenth of release 2.1's register share.
+Nine same-edge paths are left, none with more than one gate. Six are
+hops inside synchronizers: the stage to output hop of the three
+``reset_sync`` instances of the ring domain (ring reset, ring port reset
+and the core reset as the ring side sees it), of the two ``sync_bit``
+instances, and the core reset release into the core-running synchronizer.
+They keep one edge, because their edge counts are the reset and crossing
+timing stated at the ports (interface section 7), and three of them have an
+asynchronous clear, which no falling-edge flop of the approved list has.
+The other three run from the synchronized ring reset into the command state
+(``held``, ``request`` and ``pending``), described below. At about 17
+buffers each the nine need about 150, a tenth of release 2.1's register
+share.
 
 A path from a rising to a falling edge has half the period for setup. At
 SS it leaves 5,000 - 300 - 95 - 30 - 10 = 4,565 ps derated, about 4,350
@@ -1156,25 +1164,50 @@ is checked against the opposite edge half a period earlier, which leaves
 about 5,000 - 300 - 10 = 4,690 ps before the clock-to-output and the path
 are counted, so no half-period path needs padding.
 
-A ring reset asserted in the half period before edge k + 1 reaches the
-synchronous clears through the reset copy at edge k + 2, one edge later
-than in release 2.1. ``ring_out_valid`` still falls at once (section 8.2).
-In that edge the node can still take a command from the flit of edge k and
-raise ``request``, which it clears at edge k + 2, and the command gets no
-answer. After a long pulse the core side sees the request only while it
-sees the ring reset, and never carries the command out. After a pulse that
-falls and rises within one low phase, the core side has seen the reset and
-its end before the request arrives, re-arms, and carries the command out
-about 8 ns after the fall. Its acknowledge then stays high until the
-request has fallen, and the node's synchronized copy of it makes the node
-busy for the first flit after the release, which gets error 1. The next
-flit is served. The testbench's reset sweeps found this (run 26), and
-interface sections 7.3 and 8.1 state it. Release 2.1 cleared the node at
-the fall and showed neither effect. The next stepping can restore that by
-clearing ``held`` and ``request`` with the synchronized reset as well as
-its copy, a same-edge path of three registers that needs about 17 pad
-buffers each, or by letting the core side arm only on an echo of the
-node's reset copy.
+Every synchronous clear of the ring domain reads the reset copy, so a ring
+reset asserted in the half period before edge k + 1 reaches those clears at
+edge k + 2, one edge later than in release 2.1. ``ring_out_valid`` still
+falls at once (section 8.2), and ``in_valid`` is clear before the first
+flit after the release. The command state is the exception. ``held``,
+``request`` and ``pending`` clear when either the reset copy or the
+synchronized reset itself is low. The synchronized reset asserts
+asynchronously, so the command state clears at the first rising edge after
+``ring_rst_n`` falls, wherever the fall lands in the period, as in release
+2.1. The node never takes the command of the flit taken at the last rising
+edge before the fall, and a request raised earlier falls at that edge. A
+fall within the setup time of an edge (tens of picoseconds) can count as a
+fall just after it, so the command of the flit before it can then be
+taken at that edge and cleared at the next.
+
+The core side arms again after the reset only once it has seen ``request``
+low (section 8.2). With the command state cleared at the first edge after
+the fall, ``request`` is low from then until the first flit after the
+release has been decided, so the core side carries out no command after it
+has seen the ring reset, whatever the width of the pulse. Its acknowledge
+falls while it sees the reset and is low at the node two edges later, so
+the first flit after the release, taken at the third rising edge after
+``ring_rst_n`` rises and decided at the fourth, finds the node free. The
+direct term is inactive from the second rising edge after the release, one
+edge before that flit is taken, and changes no other cycle of the ring
+ports.
+
+Release 3.0 cleared the command state through the copy alone. After a
+pulse that fell and rose within one low phase, the node took the command
+of the flit before the fall at edge k + 1, the core side saw the reset and
+its end before the request arrived, armed again and carried the command out
+about 8 ns after the fall, and its lingering acknowledge made the first
+flit after the release get error 1 (design review V1, run 26). The direct
+term removes that case.
+
+The direct term costs three same-edge paths from ``u_ring_reset_sync``,
+each padded for the 300 ps of hold uncertainty like the synchronizer hops
+(about 17 buffers each, about 51 buffers or 5.2 um\ :sup:`2`), and one
+gate in each of the three next-state functions (about 0.3 um\ :sup:`2`).
+That takes the cell area of release 3.0 (7,487.6 um\ :sup:`2`) to about
+7,493 um\ :sup:`2`, under the goal of 7,540 um\ :sup:`2`. The hold padding
+report counts these paths as their own group, reset into command state.
+The paths carry no timing exception. In shift and capture ``scan_mode``
+holds the synchronized reset high, so the term is constant there.
 
 The copies are scan flops clocked on the falling edge (SDFL). In shift a
 chain must never pass from a rising-edge flop to a falling-edge one,
