@@ -13,30 +13,11 @@
 # clocked by ring_clk would take its 300 ps hold uncertainty in func, and
 # so do links out of a synchronizer's first stage.
 
+source $flow_dir/scan_trace.tcl
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
-
-# Ring-domain flops are behind the test clock mux
-set ring_flops {}
-set open [list [[[$block findInst $test_clock_mux] findITerm Y] getNet]]
-while {[llength $open] > 0} {
-    set open [lassign $open net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend open [$output getNet]
-                }
-            }
-        } else {
-            dict set ring_flops [$inst getName] 1
-        }
-    }
-}
+set ring_flops [ring_domain_flops [$block findInst $test_clock_mux]]
 
 # Worst hold slack of each scan input below the threshold, over the
 # test modes at FF

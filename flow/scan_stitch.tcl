@@ -3,6 +3,8 @@
 # Scan chains stitched by placed location
 # ==================================================================
 
+source $flow_dir/scan_trace.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -35,33 +37,11 @@ if {$flop_count < $scan_chains} {
 # Clock domains
 # ------------------------------------------------------------------
 
-# The ring-domain flops are those behind the test clock mux, followed
-# through buffers and clock gates
 set mux [$block findInst $test_clock_mux]
 if {$mux eq "NULL"} {
     error "scan_stitch: test clock mux $test_clock_mux not found"
 }
-set ring_flops {}
-set open [list [[$mux findITerm Y] getNet]]
-while {[llength $open] > 0} {
-    set open [lassign $open net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(ICG|BUF|INV)} $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend open [$output getNet]
-                }
-            }
-        } else {
-            dict set ring_flops [$inst getName] 1
-        }
-    }
-}
+set ring_flops [ring_domain_flops $mux]
 
 set core_entries {}
 set ring_entries {}

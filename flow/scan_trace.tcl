@@ -93,8 +93,13 @@ proc trace_chain {block chain limit} {
 }
 
 # Ring-domain flops by name, the loads behind the test clock mux through
-# buffers and clock gates
-proc ring_domain_flops {mux} {
+# buffers, inverters and clock gates. With -gates the clock gates are
+# named too. Buffers are told by their pins rather than their names, so
+# a clock inverter (CKINVDC) is passed through, not taken for a flop.
+proc ring_domain_flops {mux {option ""}} {
+    if {$option ni {"" -gates}} {
+        error "ring_domain_flops: unknown option $option"
+    }
     set flops {}
     set nets [list [[$mux findITerm Y] getNet]]
     set seen {}
@@ -109,7 +114,11 @@ proc ring_domain_flops {mux} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[is_buffer [$inst getMaster]] || [string match ICG* [[$inst getMaster] getName]]} {
+            set gate [string match ICG* [[$inst getMaster] getName]]
+            if {$gate && $option eq "-gates"} {
+                dict set flops [$inst getName] 1
+            }
+            if {$gate || [is_buffer [$inst getMaster]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend nets [$output getNet]

@@ -11,6 +11,7 @@
 # of an earlier stage, which are not counted again.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow open_stage.tcl]
+source $flow_dir/scan_trace.tcl
 
 proc give_up {message} {
     puts "hold_padding: $message"
@@ -55,41 +56,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Registers behind the test clock mux form the ring domain. Its output
-# net is followed through buffers and clock gates to the registers.
-set mux [$block findInst u_ring_clock_mux.u_cell]
+# The ring domain's registers and clock gates, by the timer's names
+set mux [$block findInst $test_clock_mux]
 if {$mux eq "NULL"} {
-    give_up "test clock mux u_ring_clock_mux.u_cell not found"
+    give_up "test clock mux $test_clock_mux not found"
 }
 set ring_registers {}
-set queue [list [[$mux findITerm Y] getNet]]
-set seen  {}
-while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] || [regexp {^(BUF|INV)} $master]} {
-            if {[string match ICG* $master]} {
-                dict set ring_registers [plain [$inst getName]] 1
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        } else {
-            dict set ring_registers [plain [$inst getName]] 1
-        }
-    }
+foreach name [dict keys [ring_domain_flops $mux -gates]] {
+    dict set ring_registers [plain $name] 1
 }
 puts "hold_padding: [dict size $ring_registers] registers and clock gates in the ring domain"
 
