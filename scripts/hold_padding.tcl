@@ -378,7 +378,9 @@ foreach class [lsort [dict keys $classes]] {
 # ------------------------------------------------------------------
 
 # Ring register endpoints are grouped by the path of their worst hold
-# check, ring ports by direction
+# check, ring ports by direction. A clear of the node's command state
+# from the ring reset synchronizer is counted apart from the state's
+# own feedback.
 proc ring_group {endpoint} {
     lassign [dict get $::worst $endpoint] slack scene start
     set register [file dirname $endpoint]
@@ -390,6 +392,9 @@ proc ring_group {endpoint} {
         return "ports, inputs"
     }
     if {[regexp {u_node\.(held|request|pending)} $register]} {
+        if {[file tail $endpoint] eq "D" && [string first u_ring_reset_sync $source] >= 0} {
+            return "reset into command state"
+        }
         return "state with feedback"
     }
     if {[regexp {u_node\.(command_|answer_is_error)} $register]} {
@@ -440,8 +445,8 @@ dict for {name entry} $buffer_endpoints {
 }
 puts "ring domain by path:"
 puts [format "%-28s %9s %9s %8s" group endpoints "worst ps" buffers]
-foreach group {"flit forwarding" "command capture" "state with feedback" "answer into outgoing flit" \
-               others "ports, inputs" "ports, outputs"} {
+foreach group {"flit forwarding" "command capture" "state with feedback" "reset into command state" \
+               "answer into outgoing flit" others "ports, inputs" "ports, outputs"} {
     if {![dict exists $ring_groups $group]} {
         puts [format "%-28s %9d %9s %8d" $group 0 - 0]
         continue
