@@ -25,7 +25,8 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt \
                     $(STAGE_OPENING) flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_roles.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/common.sdc \
-                    $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
+                    $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+                    flow/spares.tcl
 
 .PHONY: floorplan place place_picture check_floorplan
 
@@ -116,7 +117,7 @@ check_clock: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/check_clock.tcl
 PADDING_NAMES := $(abspath $(LAYOUT_DIR))/reports/hold_cts_names.txt
 
 .PHONY: hold_padding
-hold_padding: $(LAYOUT_DIR)/6_final.odb scripts/hold_padding.tcl
+hold_padding: $(LAYOUT_DIR)/6_final.odb scripts/hold_padding.tcl flow/scan_trace.tcl
 	$(LAYOUT_ENV) PADDING_DB=$(abspath $(LAYOUT_DIR))/4_cts.odb PADDING_REMOVE=1 \
 	    PADDING_NAMES=$(PADDING_NAMES) PADDING_DETAIL=5 \
 	    $(LAYOUT_TOOL) -exit scripts/hold_padding.tcl > $(LAYOUT_DIR)/reports/hold_padding_cts.log 2>&1 \
