@@ -35,7 +35,11 @@ was reviewed against the requirements, the plan, the interface and the
 RTL, constraints and scan scripts of release 2.1 before the RTL changed,
 with small synthesis and shift simulation trials, and added B1 to B7. The
 testbench of release 3.1 tested release 3.0 against the interface and
-found the cases V1 to V4, which have the same form. Each finding below gives
+found the cases V1 to V4, which have the same form. The direct clear of
+the node's command state in release 4.0 (specification, sections 8.2 and
+10.4) was reviewed against the requirements, the specification and the
+interface alone before the RTL changed, working each ring reset case edge
+by edge at both least phases, and added N1 to N17. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -630,14 +634,13 @@ The findings and their fixes are listed in the table below.
        release gets error 1. Interface sections 7.3 and 8.1 promised
        neither.
      - moderate
-     - The interface (sections 7.3 and 8.1) states both cases, since the
-       RTL is frozen in this release. The next stepping can clear the
-       node's command state with the live synchronized reset as well as
-       its copy, or arm the core side only on an echo of the node's reset.
-       Both change ring-domain logic, which is outside the scope of a
-       metal fix (S5).
+     - Release 3.1 stated both cases in the interface (sections 7.3 and
+       8.1), since its RTL was frozen. Release 4.0 clears the node's
+       command state with the synchronized reset as well as its copy
+       (specification, section 10.4), and the interface states the
+       release 2.1 behaviour again (N1 to N17).
      - ``ring_reset`` (the sweep at 5 ns phases), ``random`` with seeds 2
-       and 3 (4 ns high and 4 ns low phase), run 26
+       and 3 (4 ns high and 4 ns low phase), runs 26 and 30
    * - V2
      - Interface section 6.2 lets a row take effect with the words 0 to 6
        written last. Neither reset clears those words, and a shift in test
@@ -663,5 +666,151 @@ The findings and their fixes are listed in the table below.
        1 becomes valid only after way 0, and valid flops clear only all
        together), and a counter step of 3 (at most two records a cycle).
      - low
-     - None in this stepping. The next stepping can drop both arms.
-     - coverage list, run 27
+     - Release 4.0 drops both arms.
+     - coverage list, runs 27 and 30
+   * - N1
+     - The testbench of release 3.1 accepted the release 3.0 outcome. With
+       a CONTROL write in the flit of edge k and a pulse from 6.0 to 8.0 ns
+       after edge k, the node takes the write at edge k + 1 without the
+       direct clear, the core side carries it out after it has seen the
+       reset end, and the read in the first flit after the release gets
+       error 1, which the bench excused. A mutant that drops the direct
+       clear would survive.
+     - moderate
+     - The ``ring_reset`` checks require that the command of the flit taken
+       at the last rising edge before the fall is never carried out in
+       either phase, and that the first flit after the release gets the
+       answer of interface section 5.3 (error 3 for its read of
+       SNAPSHOT), never error 1. Specification section 13.2 states both.
+     - ``ring_reset``, ``random`` with seeds 2 and 3, run 30 (they fail on
+       the RTL of release 3.0 at the 0.8 ns pulse)
+   * - N2
+     - A fall that comes less than the delay of the reset into the command
+       state (W) before a rising edge counts as a fall after that edge. The
+       hold padding of the new paths makes W about 1 ns at SS, not tens of
+       picoseconds. The core side must then see a request raised at that
+       edge before it can see the reset end, at least two core periods
+       after the rise, so W, the clock-to-output of ``request`` and the
+       crossing delay must add up to less than 2,352 ps.
+     - moderate
+     - The paths keep their padding, like the synchronizer hops. The
+       specification (section 10.4) gives W and the crossing delay as
+       measured at SS, and interface section 8.1 gives the window in
+       nanoseconds. A hold exception on the three paths, which their
+       clear through the copy at the release edge would justify, was not
+       taken, since the sum stays about 1 ns under the bound.
+     - timing reports of the final layout, run 32
+   * - N3
+     - Specification section 10.3 lists no class for the new paths, and its
+       budget of 3,100 buffers was derived for the netlist of release 3.0.
+       The cell-area goal is not among the targets of section 2.
+     - low
+     - Section 10.3 names the group and gives its measured padding,
+       section 2 gives the goal.
+     - ``make hold_padding``, run 32
+   * - N4
+     - Section 10.4 said that the direct term is inactive from the second
+       rising edge after the release. It is still active at that edge,
+       where the synchronized reset is released, and first inactive at the
+       third, which takes the first flit.
+     - low
+     - Sentence corrected.
+     - ``ring_reset`` (first flit after the release served)
+   * - N5
+     - In func the clear through the copy is implied by the direct clear,
+       because the synchronized reset rises only just after a rising edge.
+       A mutant that drops the copy term from the command state changes no
+       RTL simulation.
+     - low
+     - Section 10.4 states it. The copy term stays for capture, where the
+       synchronized reset is held high, and for the release edge.
+     - none, an equivalent mutant if drawn
+   * - N6
+     - Sections 8.2, 10.4, 14, 16 and the release 3.1 table still
+       described the old clear or named no release 4.0, and section 10.4
+       said that the nine same-edge paths have at most one gate.
+     - low
+     - Sections corrected, section 16.6 added.
+     - none, documents only
+   * - N7
+     - A rise of ``ring_rst_n`` within the recovery time of a rising edge
+       can release the synchronizer one edge later, so the first flit is
+       the one at the fourth edge. The interface gives exact edge counts
+       for the rise.
+     - low
+     - Interface section 7.1 states that such a rise can count as a rise
+       after that edge.
+     - none, zero-delay simulation cannot place it
+   * - N8
+     - A read whose answer waits for an empty slot when ``ring_rst_n``
+       falls gets no answer, which interface section 5.3 (exactly one
+       answer for a read) did not allow, and a flit that is on ``ring_out``
+       at the fall is cut short.
+     - low
+     - Interface sections 5.3 and 7.3 state both.
+     - none
+   * - N9
+     - An acknowledge that the core side raised before it saw the reset can
+       still be high at the node at the third edge after the release.
+       Section 8.3 did not say that the node takes an answer only while its
+       request is high, so the abandoned read could have been answered.
+     - low
+     - Section 8.3 states the rule, which the RTL already follows.
+     - ``ring_reset`` (reads one and two flits before the fall, carried out
+       before the fall)
+   * - N10
+     - The core side arms again only after it has seen ``request`` low, so
+       every statement on the ring reset holds only while ``core_clk``
+       runs.
+     - low
+     - Interface section 7.3 states it.
+     - none, a system rule
+   * - N11
+     - A pulse on ``ring_rst_n`` narrower than the clear pulse of the
+       synchronizer flops can be seen by one side and not the other.
+     - low
+     - Interface section 7.1 gives a least pulse width of 0.2 ns, about four
+       times the flops' minimum clear pulse at SS.
+     - none, the bench pulses are 0.4 ns and wider
+   * - N12
+     - The documents did not say that a ring reset leaves the ring side's
+       two synchronizers running, which decides whether the first flit
+       after a ring reset alone gets error 2.
+     - low
+     - Section 10.4 states it.
+     - ``ring_reset`` (first flit served with the core running)
+   * - N13
+     - The outcome of a command caught first by a core reset and then by a
+       ring reset before its error 2 has left is not listed.
+     - low
+     - Interface section 8 lists it: error 2, its normal answer, or no
+       answer.
+     - none
+   * - N14
+     - ``ring_out_valid`` can pulse for a few tens of picoseconds after the
+       release edge, when the port reset releases at the edge at which the
+       output register clears. The cause dates from release 3.0.
+     - low
+     - Interface section 5.2 states that the ring outputs are sampled only
+       at rising edges of ``ring_clk``. No RTL change in this stepping.
+     - none, zero-delay simulation cannot show it
+   * - N15
+     - In test mode the synchronized reset is held high, so the direct
+       clear cannot be tested by scan, and leaving test mode with
+       ``ring_rst_n`` high shows scanned values on ``ring_out`` until the
+       reset.
+     - low
+     - Specification section 12 and interface section 9 state both.
+     - ``reload`` (test mode, then both resets)
+   * - N16
+     - The need for a ring reset after power-up is not stated, and
+       ``request`` is unknown until one.
+     - low
+     - Interface section 7.1 states it.
+     - own check ``reset_unknown``
+   * - N17
+     - The interface bounds each phase of ``ring_clk`` but not its
+       period, so 4 ns high and 4 ns low was undefined.
+     - low
+     - Interface section 3 gives the 10 ns period.
+     - none
