@@ -474,9 +474,10 @@ module lookup
     end
   end
 
-  // Fields of invalid ways are zeroed to keep unwritten words defined
+  // Fields of invalid ways are zeroed to keep unwritten words defined.
+  // Way 1 is filled only while way 0 is valid, so field 0 keeps its word.
   assign replace     = (&way_valid) & ~(|way_match);
-  assign field_0     = (fill_way_next == 1'b0) ? fill_entry : (way_valid[0] ? read_word[24:0] : '0);
+  assign field_0     = (fill_way_next == 1'b0) ? fill_entry : read_word[24:0];
   assign field_1     = (fill_way_next == 1'b1) ? fill_entry : (way_valid[1] ? read_word[49:25] : '0);
   assign victim_next = replace ? ~read_word[50] : ((|way_valid) & read_word[50]);
 

@@ -191,8 +191,7 @@ module ring_control
       case (count_step[index])
         2'd0:    value_next = value;
         2'd1:    value_next = value + 32'd1;
-        2'd2:    value_next = value + 32'd2;
-        default: value_next = value + 32'd3;
+        default: value_next = value + 32'd2;
       endcase
     end
 

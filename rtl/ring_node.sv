@@ -209,8 +209,11 @@ module ring_node
   // ----------------------------------------------------------------
   // Command state
   // ----------------------------------------------------------------
+  // The synchronized reset clears the command state directly as well,
+  // at the first edge after the fall. Through the copy alone a fall in
+  // the low phase lets the node take the command of the flit before it.
   always_ff @(posedge clk) begin
-    if (!reset_copy) begin
+    if (!reset_copy || !rst_n) begin
       held    <= 1'b0;
       request <= 1'b0;
       pending <= 1'b0;
