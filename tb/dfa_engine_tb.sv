@@ -244,7 +244,6 @@ module dfa_engine_tb;
   realtime     core_reset_time;
   int          ring_fall_edge;
   int          ring_taking_from;
-  bit          ring_fall_command;
   bit          ring_low_pulse;
   ring_command abandoned [$];
   bit          ring_quiet;
@@ -540,12 +539,6 @@ module dfa_engine_tb;
     return 1;
   endfunction
 
-  // After a pulse on ring_rst_n inside one low phase, the core side may still be carrying out the
-  // command that the node took from the flit of the last rising edge before the fall
-  function automatic bit ring_busy_excused();
-    return ring_low_pulse && ring_fall_command;
-  endfunction
-
   function automatic bit [3:0] immediate_allowed(ring_command command, int flit_edge);
     bit [3:0] allowed;
     int       view;
@@ -556,7 +549,7 @@ module dfa_engine_tb;
     if (view == 1) allowed[2] = 1'b1;
     busy = node_busy(flit_edge);
     if (busy == 2) return allowed | 4'b0010;
-    if (busy == 1 || (flit_edge == ring_first_take && ring_busy_excused())) allowed[1] = 1'b1;
+    if (busy == 1) allowed[1] = 1'b1;
     if (dfa_reference::address_mapped(command.kind, command.address)) allowed[0] = 1'b1;
     else allowed[3] = 1'b1;
     return allowed;
@@ -567,12 +560,12 @@ module dfa_engine_tb;
     rule = $sformatf("%s refused with error %0d in its own slot, allowed errors %b", command_text(command), code,
                      allowed);
     if (code != 1 || ring_first_take == NEVER) return rule;
-    if (flit_edge == ring_first_take && !ring_low_pulse)
-      return {"first flit after a ring reset refused as busy, but the pulse did not fall and rise within one ",
-              "low phase of ring_clk: ", rule};
+    if (flit_edge == ring_first_take && ring_low_pulse)
+      return {"first flit after a ring reset refused as busy, after a pulse that fell and rose within one low ",
+              "phase of ring_clk, but the abandoned command never makes the node busy: ", rule};
     if (flit_edge == ring_first_take)
-      return {"first flit after a ring reset refused as busy, but the flit of the last rising edge before the ",
-              "fall held no command that the node could take: ", rule};
+      return {"first flit after a ring reset refused as busy, but the abandoned command never makes the node ",
+              "busy: ", rule};
     if (flit_edge == ring_first_take + 1)
       return {"second flit after a ring reset refused as busy, but the node is free again by then: ", rule};
     return rule;
@@ -1039,16 +1032,10 @@ module dfa_engine_tb;
     endtask
 
     task automatic ring_reset_fall();
-      bit [3:0] allowed;
       ring_rst_n       = 1'b0;
       ring_reset_time  = $realtime;
       ring_fall_edge   = ring_edge;
       ring_taking_from = ring_first_take;
-      ring_fall_command = 1'b0;
-      if (sent_command.exists(ring_edge) && ring_edge >= ring_first_take) begin
-        allowed = immediate_allowed(sent_command[ring_edge], ring_edge);
-        ring_fall_command = allowed[0];
-      end
       ring_first_take  = NEVER;
       ring_quiet       = 1'b1;
       abandoned.delete();
@@ -1535,21 +1522,21 @@ module dfa_engine_tb;
     endfunction
 
     // After the release a passing flit at the second ring edge is dropped. The third carries a read
-    // of SNAPSHOT, which has no read register, so it gets error 3, or error 1 where the bookkeeping
-    // excuses a busy node. The fourth carries a read that must be served, since the node is free
-    // again by then. Bits of the read outside the mask are left to the caller.
+    // of SNAPSHOT, which has no read register, so it gets error 3. The abandoned command never makes
+    // the node busy for it. The fourth carries a read that must be served. Bits of the read outside
+    // the mask are left to the caller.
     task automatic release_flits(bit [15:0] address, bit [31:0] mask, output ring_command first,
-                                 output ring_command second, output bit first_busy);
+                                 output ring_command second, output int first_refusal);
       direct_passthrough(ring_first_take - 1);
       first  = direct(ring_first_take, KIND_READ, ADDRESS_SNAPSHOT, 0);
       second = direct(ring_first_take + 1, KIND_READ, address, 0);
       second.expect_mask &= mask;
 
       wait_finished(first);
-      if (!first.refused || (first.refusal != 3 && first.refusal != 1))
-        fail($sformatf("%s in the first flit after a ring reset: expected error 3 or an excused error 1, refusal %0d",
-                       command_text(first), first.refusal));
-      first_busy = first.refusal == 1;
+      if (!first.refused || first.refusal != 3)
+        fail($sformatf("%s in the first flit after a ring reset: expected error 3, refusal %0d answer %0d/%08h",
+                       command_text(first), first.refusal, first.answer_kind, first.answer_data));
+      first_refusal = first.refusal;
       wait_finished(second);
       if (second.refused || !second.answered || second.answer_kind != KIND_RESPONSE)
         fail($sformatf("%s in the flit after the first after a ring reset not served: refusal %0d answer %0d/%08h",
@@ -1567,7 +1554,7 @@ module dfa_engine_tb;
     // write only shows that a flit refused after the fall does nothing. ring_reset_idle_trial covers
     // a free node.
     task automatic ring_reset_trial(int kind, int lead, real offset, real width, output string outcome,
-                                    output int allowed, output bit late, output bit first_busy);
+                                    output int allowed, output bit late, output int first_refusal);
       dfa_reference::counter_set_t earlier;
       dfa_reference::counter_set_t later;
       dfa_reference::counter_set_t live;
@@ -1610,7 +1597,7 @@ module dfa_engine_tb;
       if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
       release_flits((kind == TRIAL_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 32'hFFFF_FFFE, first, second,
-                    first_busy);
+                    first_refusal);
       if (after_sent && !second.answer_data[0])
         fail({command_text(after), " cleared enable, though its flit was taken after ring_rst_n fell"});
       expect_response(second, 32'h1, (kind == TRIAL_WRITE) ? 32'hFFFF_FFFD : 32'h1);
@@ -1659,9 +1646,8 @@ module dfa_engine_tb;
     // command for it in the flits before the fall, or with a read whose answer has already left.
     // The flit of edge k + 1 carries a command for this node, a CONTROL write that clears enable and
     // flips bypass, or a clearing snapshot. It must get no answer and never be carried out. The
-    // flits after the release are checked as in ring_reset_trial, and the first may not be refused
-    // as busy, because nothing was taken before the fall.
-    task automatic ring_reset_idle_trial(int kind, int lead, real offset, real width, output bit first_busy);
+    // flits after the release are checked as in ring_reset_trial.
+    task automatic ring_reset_idle_trial(int kind, int lead, real offset, real width, output int first_refusal);
       dfa_reference::counter_set_t earlier;
       dfa_reference::counter_set_t later;
       dfa_reference::counter_set_t live;
@@ -1703,7 +1689,7 @@ module dfa_engine_tb;
       if (near_ring_edge($realtime)) #0.7;
       ring_reset_rise();
       release_flits((kind == TRIAL_IDLE_WRITE) ? ADDRESS_CONTROL : ADDRESS_STATUS, 32'hFFFF_FFFC, first, second,
-                    first_busy);
+                    first_refusal);
       wait_finished(after);
 
       // never carried out
@@ -1732,20 +1718,20 @@ module dfa_engine_tb;
       string outcome;
       int    allowed;
       bit    late;
-      bit    first_busy;
+      int    first_refusal;
       int    carried;
       int    skipped;
       int    open;
       int    silent;
       int    after_end;
-      int    busy;
+      int    refused;
       summary   = "";
       silent    = 0;
       carried   = 0;
       skipped   = 0;
       open      = 0;
       after_end = 0;
-      busy      = 0;
+      refused   = 0;
       if (widths.size() == 0) widths.push_back(-1);
       for (int n = 0; n < indices.size() * widths.size(); n++) begin
         real offset;
@@ -1762,35 +1748,35 @@ module dfa_engine_tb;
           push_traffic(8'hFF, 60, alphabet, 30, 2);
         end
         if (kind >= TRIAL_IDLE_WRITE) begin
-          ring_reset_idle_trial(kind, lead, offset, width, first_busy);
+          ring_reset_idle_trial(kind, lead, offset, width, first_refusal);
           outcome = "not carried out";
           allowed = TAKE_NEVER;
           late    = 1'b0;
         end else begin
-          ring_reset_trial(kind, lead, offset, width, outcome, allowed, late, first_busy);
+          ring_reset_trial(kind, lead, offset, width, outcome, allowed, late, first_refusal);
         end
         if (outcome == "carried out") carried++;
         if (outcome == "not carried out") skipped++;
         if (allowed == TAKE_OPEN) open++;
         if (outcome == "no answer") silent++;
         if (late) after_end++;
-        if (first_busy) busy++;
+        if (first_refusal == 3) refused++;
         if (n > 0) summary = {summary, ", "};
-        summary = $sformatf("%s%0.1f/%0.1f %s%s", summary, offset, width, (outcome == "carried out") ? "c" :
-                            (outcome == "not carried out") ? "n" : (outcome == "no answer") ? "-" : "a",
-                            first_busy ? "b" : "");
+        summary = $sformatf("%s%0.1f/%0.1f %s", summary, offset, width, (outcome == "carried out") ? "c" :
+                            (outcome == "not carried out") ? "n" : (outcome == "no answer") ? "-" : "a");
       end
       if (kind == TRIAL_READ)
-        $display("ring reset sweep, %s, offset/width (ns): %s; no answer in %0d of %0d, first flit busy %0d",
-                 group_text(kind, lead), summary, silent, indices.size() * widths.size(), busy);
+        $display("ring reset sweep, %s, offset/width (ns): %s; no answer in %0d of %0d, first flit error 3 in %0d",
+                 group_text(kind, lead), summary, silent, indices.size() * widths.size(), refused);
       else if (kind >= TRIAL_IDLE_WRITE)
-        $display("ring reset sweep, %s, offset/width (ns): %s; not carried out and no answer in %0d of %0d",
-                 group_text(kind, lead), summary, skipped, indices.size() * widths.size());
+        $display("ring reset sweep, %s, offset/width (ns): %s; not carried out and no answer in %0d of %0d, %s",
+                 group_text(kind, lead), summary, skipped, indices.size() * widths.size(),
+                 $sformatf("first flit error 3 in %0d", refused));
       else
         $display("ring reset sweep, %s, offset/width (ns): %s; carried out %0d, not carried out %0d, %s",
                  group_text(kind, lead), summary, carried, skipped,
-                 $sformatf("either allowed in %0d, carried out after the reset end %0d, first flit busy %0d", open,
-                           after_end, busy));
+                 $sformatf("either allowed in %0d, carried out after the reset end %0d, first flit error 3 in %0d",
+                           open, after_end, refused));
     endtask
 
     // Every group runs in mid-traffic: payload words, match_ready in a pattern or at random, and
@@ -4067,14 +4053,14 @@ module dfa_engine_tb;
       int    lead;
       int    allowed;
       bit    late;
-      bit    first_busy;
+      int    first_refusal;
       string outcome;
       push_traffic(8'hFF, 80, "az", 40, 2);
       core_cycles(60);
       lead = int'($floor(offset / 10.0));
-      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed, late, first_busy);
-      $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s%s", offset, outcome,
-               first_busy ? ", first flit busy" : "");
+      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed, late, first_refusal);
+      $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s, first flit error %0d", offset, outcome,
+               first_refusal);
     endtask
 
     task automatic snapshot_ring_resets();
@@ -4403,7 +4389,6 @@ module dfa_engine_tb;
     core_reset_time      = 0.0;
     ring_fall_edge       = 0;
     ring_taking_from     = NEVER;
-    ring_fall_command    = 1'b0;
     ring_low_pulse       = 1'b0;
     ring_quiet           = 1'b0;
     foreach (core_edge_time[i]) core_edge_time[i] = 0.0;
