@@ -595,7 +595,7 @@ module dfa_engine_tb;
       // ring reset since the flit was taken
       if (outputs_judged && observed.valid) fail("ring_out_valid high across a ring reset");
       if (has_command) begin
-        lose_command(command, slot - 1 >= ring_taking_from && slot - 1 <= ring_fall_edge);
+        lose_command(command, slot - 1 >= ring_taking_from && slot - 1 < ring_fall_edge);
         abandoned.push_back(command);
       end
     end else if (!outputs_judged) begin
@@ -692,8 +692,8 @@ module dfa_engine_tb;
   // ----------------------------------------------------------------
   // Command outcomes
   // ----------------------------------------------------------------
-  // A lost write that the node had taken, or may have taken from a flit ahead of a ring reset,
-  // leaves bypass unsettled until the next CONTROL write or read
+  // A lost write that the node had taken, or may have taken from a flit before the last rising
+  // edge ahead of a ring reset, leaves bypass unsettled until the next CONTROL write or read
   task automatic lose_command(ring_command command, bit maybe_taken = 1'b0);
     if (enable_set_pending == command.id && !command.taken) enable_set_pending = 0;
     if (bypass_pending == command.id) begin
@@ -1512,12 +1512,11 @@ module dfa_engine_tb;
       return TAKE_NEVER;
     endfunction
 
-    // The command of the last rising edge before a fall in the low phase can still be taken by the
-    // core side once it has seen the reset end, so either outcome is allowed for it
+    // The node never takes the command of the last rising edge before the fall, in either phase.
+    // The interface lets a fall within the setup time of a rising edge count as one just after it,
+    // which no trial needs, since every offset keeps 0.1 ns or more from the edges.
     function automatic int take_class(int flit_edge, realtime fall);
-      if (flit_edge > ring_fall_edge) return TAKE_NEVER;
-      if (flit_edge == ring_fall_edge)
-        return (fall - ring_edge_time[flit_edge] > ring_high) ? TAKE_OPEN : TAKE_NEVER;
+      if (flit_edge >= ring_fall_edge) return TAKE_NEVER;
       return core_take_class(flit_edge, fall);
     endfunction
 
@@ -1554,7 +1553,7 @@ module dfa_engine_tb;
     // write only shows that a flit refused after the fall does nothing. ring_reset_idle_trial covers
     // a free node.
     task automatic ring_reset_trial(int kind, int lead, real offset, real width, output string outcome,
-                                    output int allowed, output bit late, output int first_refusal);
+                                    output int allowed, output int first_refusal);
       dfa_reference::counter_set_t earlier;
       dfa_reference::counter_set_t later;
       dfa_reference::counter_set_t live;
@@ -1564,7 +1563,6 @@ module dfa_engine_tb;
       ring_command                 second;
       bit                          after_sent;
       int                          flit_edge;
-      int                          timing;
       realtime                     fall;
       bit                          carried;
       bit                          skipped;
@@ -1604,8 +1602,6 @@ module dfa_engine_tb;
       if (after_sent) wait_finished(after);
       wait_finished(swept);
       allowed = take_class(flit_edge, fall);
-      timing  = core_take_class(flit_edge, fall);
-      late    = 1'b0;
       if (kind == TRIAL_READ) begin
         outcome     = "no answer";
         trial_label = "";
@@ -1632,9 +1628,11 @@ module dfa_engine_tb;
         if (carried) reference.take_clearing(later);
       end
       outcome = carried ? "carried out" : "not carried out";
-      late    = carried && lead == 0 && ring_low_pulse && timing == TAKE_NEVER;
-      if (carried && lead == 0 && allowed == TAKE_NEVER)
-        fail("abandoned command carried out, though its flit came at the last rising edge before a fall in the high phase");
+      if (carried && lead == 0 && ring_low_pulse)
+        fail({"abandoned command carried out after the core side saw the reset end, though its flit came at the ",
+              "last rising edge before a pulse that fell and rose within one low phase"});
+      if (carried && lead == 0)
+        fail("abandoned command carried out, though its flit came at the last rising edge before the fall");
       if (carried && allowed == TAKE_NEVER)
         fail("abandoned command carried out, though the core side saw the ring reset before its request arrived");
       if (!carried && allowed == TAKE_SURE)
@@ -1717,21 +1715,18 @@ module dfa_engine_tb;
       string summary;
       string outcome;
       int    allowed;
-      bit    late;
       int    first_refusal;
       int    carried;
       int    skipped;
       int    open;
       int    silent;
-      int    after_end;
       int    refused;
-      summary   = "";
-      silent    = 0;
-      carried   = 0;
-      skipped   = 0;
-      open      = 0;
-      after_end = 0;
-      refused   = 0;
+      summary = "";
+      silent  = 0;
+      carried = 0;
+      skipped = 0;
+      open    = 0;
+      refused = 0;
       if (widths.size() == 0) widths.push_back(-1);
       for (int n = 0; n < indices.size() * widths.size(); n++) begin
         real offset;
@@ -1751,15 +1746,13 @@ module dfa_engine_tb;
           ring_reset_idle_trial(kind, lead, offset, width, first_refusal);
           outcome = "not carried out";
           allowed = TAKE_NEVER;
-          late    = 1'b0;
         end else begin
-          ring_reset_trial(kind, lead, offset, width, outcome, allowed, late, first_refusal);
+          ring_reset_trial(kind, lead, offset, width, outcome, allowed, first_refusal);
         end
         if (outcome == "carried out") carried++;
         if (outcome == "not carried out") skipped++;
         if (allowed == TAKE_OPEN) open++;
         if (outcome == "no answer") silent++;
-        if (late) after_end++;
         if (first_refusal == 3) refused++;
         if (n > 0) summary = {summary, ", "};
         summary = $sformatf("%s%0.1f/%0.1f %s", summary, offset, width, (outcome == "carried out") ? "c" :
@@ -1775,8 +1768,7 @@ module dfa_engine_tb;
       else
         $display("ring reset sweep, %s, offset/width (ns): %s; carried out %0d, not carried out %0d, %s",
                  group_text(kind, lead), summary, carried, skipped,
-                 $sformatf("either allowed in %0d, carried out after the reset end %0d, first flit error 3 in %0d",
-                           open, after_end, refused));
+                 $sformatf("either allowed in %0d, first flit error 3 in %0d", open, refused));
     endtask
 
     // Every group runs in mid-traffic: payload words, match_ready in a pattern or at random, and
@@ -4052,13 +4044,12 @@ module dfa_engine_tb;
     task automatic abandon_snapshot(real offset);
       int    lead;
       int    allowed;
-      bit    late;
       int    first_refusal;
       string outcome;
       push_traffic(8'hFF, 80, "az", 40, 2);
       core_cycles(60);
       lead = int'($floor(offset / 10.0));
-      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed, late, first_refusal);
+      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed, first_refusal);
       $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s, first flit error %0d", offset, outcome,
                first_refusal);
     endtask
