@@ -253,15 +253,9 @@ undefined, and the host must load every table again before it sets enable
 (interface specification, section 7.2). A ring reset alone abandons a
 command in progress without an answer and leaves payload and match traffic
 running (section 7.3). Neither port takes or offers a transfer while the
-logic behind it is in reset.
-
-A ``ring_rst_n`` pulse that falls and rises within one low phase of
-``ring_clk`` behaves differently in release 3.0 (interface specification,
-sections 7.3 and 8.1). The command in the flit taken at the rising edge
-before the fall can still be carried out, about 8 ns after the fall and
-with no answer, and the command in the first flit after the release can
-get error 1, which the master answers by sending it again. A pulse of at
-least one ``ring_clk`` period avoids both.
+logic behind it is in reset. A pulse on either reset port must last at
+least 0.2 ns, and ``core_clk`` must run through a ring reset until the
+first command after it is taken (sections 7.1 and 7.3).
 
 7. Ring
 =======

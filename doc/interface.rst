@@ -113,8 +113,9 @@ A transfer on the payload port happens at a rising edge of ``core_clk`` at
 which ``payload_valid`` and ``payload_ready`` are both high, and likewise on
 the match port with ``match_valid`` and ``match_ready``. The ring has no back
 pressure: a flit is taken at every rising edge of ``ring_clk`` at which
-``ring_in_valid`` is high. Each phase of ``ring_clk``, high and low, must
-last at least 4 ns, because the ring side also works on the falling edge.
+``ring_in_valid`` is high. The period of ``ring_clk`` is 10 ns, and each
+phase, high and low, must last at least 4 ns, because the ring side also
+works on the falling edge.
 
 4. Payload and match ports
 ==========================
@@ -203,6 +204,11 @@ Responses and errors leave unchanged. A write or read with ``hop`` equal to
 zero is for this node: it is consumed, and its slot leaves empty unless an
 immediate error fills it.
 
+The ring outputs are valid at rising edges of ``ring_clk`` only, as the
+next node samples them. ``ring_out_valid`` can pulse for a few tens of
+picoseconds after the edge at which a ring reset is released inside the
+engine.
+
 5.3 Commands for this node
 --------------------------
 
@@ -233,7 +239,8 @@ leaves by forwarding or by an immediate error. The core side takes a few core
 cycles and each crossing two ring cycles, so a command is done within ten
 ring cycles when the core clock runs.
 
-Every command for this node gets at most one answer. A read gets exactly one.
+Every command for this node gets at most one answer. A read gets exactly
+one, unless a ring reset abandons it (section 7.3).
 
 6. Registers and tables
 =======================
@@ -401,8 +408,16 @@ epoch flush adds its own cycles.
 -------------------------
 
 Each reset is asserted asynchronously at its port and released inside the
-engine two rising edges of its own clock after the port rises. From the
-moment a reset is asserted, its domain's valid and ready outputs are low.
+engine two rising edges of its own clock after the port rises. A rise
+within the recovery time of a rising edge can count as a rise just after
+that edge, and every edge count after the release then grows by one. From
+the moment a reset is asserted, its domain's valid and ready outputs are
+low. A pulse on either reset port must last at least 0.2 ns, about four
+times the least clear pulse of the synchronizer flops at SS, because a
+narrower pulse can be seen by one side of the command crossing and not by
+the other. Both resets must be asserted after power-up, ``ring_rst_n`` for
+at least one rising edge of ``ring_clk``, since the node's command state
+is unknown until then.
 
 7.2 Core reset alone
 --------------------
@@ -433,9 +448,15 @@ traffic go on, and the tables, the enable and bypass bits and the counters
 keep their values. The first flit taken after a ring reset is the one at the
 third rising ``ring_clk`` edge after ``ring_rst_n`` rises. A command for this
 node in that flit is checked as section 5.3 states, and the abandoned
-command never makes it busy. A pulse on ``ring_rst_n`` of any width, at any
-point of the ``ring_clk`` period, is seen by the node and by the core side's
-crossing logic.
+command never makes the node busy. A pulse on ``ring_rst_n`` of any width
+allowed by section 7.1, at any point of the ``ring_clk`` period, is seen by
+the node and by the core side's crossing logic. A flit that is on
+``ring_out`` when ``ring_rst_n`` falls is cut short, and whether the next
+node takes it is not defined. These statements hold while ``core_clk``
+runs, from the fall of ``ring_rst_n`` until the first command after the
+release is taken, because the core side arms again only once it has seen
+the node's request low. Otherwise the node can stay busy until the next
+ring reset.
 
 8. Requests that meet
 =====================
@@ -462,6 +483,9 @@ a clearing snapshot in a cycle in        the events open the next interval
 which counters count                     (section 6.1), two matches count 2
 a clearing snapshot caught by a core     error 2 or no answer; counters and
 reset                                    COUNTERS read 0 after the reset
+a command caught by a core reset and     error 2, its normal answer, or no
+then by a ring reset                     answer when the ring reset comes
+                                         before the answer leaves
 a clearing snapshot abandoned by a       carried out in full or not at all,
 ring reset                               with no answer (section 8.1)
 bypass writes against traffic, a fill,   section 6.4
@@ -489,21 +513,22 @@ before it sees the ring reset, which is two or three core clock edges after
 first synchronizer flop). A command in a flit taken before ``ring_rst_n``
 falls can be carried out, except the one in the flit taken at the last
 rising ``ring_clk`` edge before the fall, and no command in a flit taken
-after the fall is carried out. A fall within the setup time of a rising edge
-(tens of picoseconds) can count as a fall just after that edge. An abandoned
-clearing snapshot is therefore either carried out in full, with its copies
-and the restart at one copying edge, or not at all. Carried out, COUNTERS
-hold its copies until the next SNAPSHOT write, and the next interval starts
-at its copying edge. Not carried out, COUNTERS keep the previous copies and
-the counters keep counting from the clearing snapshot before it. In both
-cases the sum rule of section 6.1 holds over the snapshots that were carried
-out. The host can tell the two cases apart only by COUNTERS: copies that
-differ from those it read last show that the snapshot was carried out, while
-equal copies leave it undecided. A host that must keep an exact series
-therefore reads a register of the node after each clearing snapshot, and
-asserts ``ring_rst_n`` only once that read has returned a response. The node
-holds one command at a time, so the response shows that the snapshot was
-done. A busy error (error 1) shows nothing, and the read is sent again.
+after the fall is carried out. A fall less than 1.2 ns before a rising edge,
+the delay at SS of the reset into the node's command state with its hold
+padding, can count as a fall just after that edge. An abandoned clearing
+snapshot is therefore either carried out in full, with its copies and the
+restart at one copying edge, or not at all. Carried out, COUNTERS hold its
+copies until the next SNAPSHOT write, and the next interval starts at its
+copying edge. Not carried out, COUNTERS keep the previous copies and the
+counters keep counting from the clearing snapshot before it. In both cases
+the sum rule of section 6.1 holds over the snapshots that were carried out.
+The host can tell the two cases apart only by COUNTERS: copies that differ
+from those it read last show that the snapshot was carried out, while equal
+copies leave it undecided. A host that must keep an exact series therefore
+reads a register of the node after each clearing snapshot, and asserts
+``ring_rst_n`` only once that read has returned a response. The node holds
+one command at a time, so the response shows that the snapshot was done. A
+busy error (error 1) shows nothing, and the read is sent again.
 
 The first flit taken after a ring reset (section 7.3) may carry a clearing
 snapshot, which is carried out as any other.
@@ -533,8 +558,9 @@ register whose input depends on memory read data captures an unknown
 value. These include the subset walk registers, the reach row and the
 accumulator, the lookup's third stage, and the insert unit's candidate
 and compare registers. Pattern generation must treat the read data as X
-sources and mask what they reach. Both resets must be pulsed after ``scan_mode``
-falls.
+sources and mask what they reach. Both resets must be held low while
+``scan_mode`` falls, or pulsed after it falls. In the second case
+``ring_out`` carries scanned values until ``ring_rst_n`` falls.
 
 In capture each clock gate follows its functional enable, so a gated
 register captures only when the enable computed from the scanned state is

@@ -73,6 +73,8 @@ macro power               3 mW for each 256x256 macro, 1.5 mW for each other
 approved list             no instance off the list in the routed database,
                           tie, tap, filler, clock-tree, hold and repair cells
                           included
+cell area                 at most 7,540 um\ :sup:`2` of standard cells
+                          (goal)
 SLVT share                at most 25% of instances
 instances                 at most 96,000 (twice the estimate)
 hit throughput            at least 6.8 Gb/s (``hit_gbps``)
@@ -701,21 +703,27 @@ and ignores requests. Once it sees the end of the ring reset, it arms again
 only after it has seen ``request`` low, so a request that the node raised
 before it cleared is never executed after the reset. The node clears its
 command state at the first rising ``ring_clk`` edge after ``ring_rst_n``
-falls (section 10.4). The resulting port timing is given in the interface
+falls, or at the edge after it when the fall comes less than the delay of
+the reset into the command state before that edge (section 10.4). A ring
+reset clears neither synchronizer of the ring side, so the node sees the
+core state and the acknowledge as they are from the first flit after the
+release. The resulting port timing is given in the interface
 specification (dfa_engine interface, section 7).
 
 8.3 Command crossing
 --------------------
 
 Commands cross from the ring domain to the core domain by a four-phase
-handshake. The ring side holds the command (read flag, address, write
-data) in registers and raises ``request``. ``request`` reaches the core
-through a ``sync_bit``. The core executes the command in one cycle, holds
-the answer (valid flag, error flag, data) in one register and raises
-``acknowledge``, which returns through a ``sync_bit``. The ring side then
-takes the answer, queues it if there is one, and drops ``request``. The
-core drops ``acknowledge`` when it sees ``request`` low, and the node is
-free when the synchronized acknowledge has fallen and the answer has left.
+handshake. The ring side holds the command (read flag, address, write data)
+in registers and raises ``request``. ``request`` reaches the core through a
+``sync_bit``. The core executes the command in one cycle, holds the answer
+(valid flag, error flag, data) in one register and raises ``acknowledge``,
+which returns through a ``sync_bit``. The ring side then takes the answer,
+queues it if there is one, and drops ``request``. It takes an answer only
+while it holds ``request``, so an acknowledge that reaches it after a ring
+reset has cleared ``request`` is ignored. The core drops ``acknowledge``
+when it sees ``request`` low, and the node is free when the synchronized
+acknowledge has fallen and the answer has left.
 
 The command and answer fields cross without synchronizers. They are stable
 from before the level that qualifies them is raised until after it has
@@ -1110,7 +1118,8 @@ uncertainty under its 5 ns budget (section 10.2).
 
 Every ring-domain register of release 2.1 stays on the rising edge and
 keeps its function. Its next-state logic reads other ring-domain
-registers only through copies taken on the falling edge. A copy taken at
+registers only through copies taken on the falling edge, except on the
+nine same-edge paths listed below. A copy taken at
 the falling edge k + 1/2 holds the value of edge k, so each register
 computes at edge k + 1 the same function of the values of edge k as
 before, and the ring ports behave as interface sections 5 and 7 state. A
@@ -1136,18 +1145,18 @@ total                                      110
 ``request`` and the command registers cross to the core side, which times
 them by the crossing's maximum delay (section 8.1).
 
-Nine same-edge paths are left, none with more than one gate. Six are
-hops inside synchronizers: the stage to output hop of the three
-``reset_sync`` instances of the ring domain (ring reset, ring port reset
-and the core reset as the ring side sees it), of the two ``sync_bit``
-instances, and the core reset release into the core-running synchronizer.
-They keep one edge, because their edge counts are the reset and crossing
-timing stated at the ports (interface section 7), and three of them have an
-asynchronous clear, which no falling-edge flop of the approved list has.
-The other three run from the synchronized ring reset into the command state
-(``held``, ``request`` and ``pending``), described below. At about 17
-buffers each the nine need about 150, a tenth of release 2.1's register
-share.
+Nine same-edge paths are left. Six are hops inside synchronizers, with no
+logic: the stage to output hop of the three ``reset_sync`` instances of the
+ring domain (ring reset, ring port reset and the core reset as the ring side
+sees it), of the two ``sync_bit`` instances, and the core reset release into
+the core-running synchronizer. They keep one edge, because their edge counts
+are the reset and crossing timing stated at the ports (interface section 7),
+and three of them have an asynchronous clear, which no falling-edge flop of
+the approved list has. The other three run from the synchronized ring reset
+through the ``scan_mode`` gate of ``reset_sync`` and the clear term into the
+command state (``held``, ``request`` and ``pending``), described below. At
+about 17 buffers each the nine need about 150, a tenth of release 2.1's
+register share.
 
 A path from a rising to a falling edge has half the period for setup. At
 SS it leaves 5,000 - 300 - 95 - 30 - 10 = 4,565 ps derated, about 4,350
@@ -1186,10 +1195,21 @@ release has been decided, so the core side carries out no command after it
 has seen the ring reset, whatever the width of the pulse. Its acknowledge
 falls while it sees the reset and is low at the node two edges later, so
 the first flit after the release, taken at the third rising edge after
-``ring_rst_n`` rises and decided at the fourth, finds the node free. The
-direct term is inactive from the second rising edge after the release, one
-edge before that flit is taken, and changes no other cycle of the ring
-ports.
+``ring_rst_n`` rises and decided at the fourth, finds the node free. Like
+the copy, the direct term is still active at the second rising edge after
+``ring_rst_n`` rises, where the synchronized reset is released and the
+same-edge path keeps its old value. Both are inactive from the third edge,
+which takes the first flit, so the direct term changes the ring ports in
+no cycle. A ring reset clears neither ``sync_bit`` instance of the ring
+side nor any copy, so the node sees the core state and the acknowledge as
+they are.
+
+In func the copy term of the command state is implied by the direct term,
+because the synchronized reset rises only just after a rising edge, so a
+mutant that removes the copy term is equivalent at RTL. The copy term is
+kept for capture, where ``scan_mode`` holds the synchronized reset high
+and the scanned copy still clears the command state, and for the release
+edge.
 
 Release 3.0 cleared the command state through the copy alone. After a
 pulse that fell and rose within one low phase, the node took the command
@@ -1284,12 +1304,14 @@ on the routed database.
 ========
 
 The block has full scan in eight chains of equal length within one flop.
-Each flop outside the reset synchronizers becomes its scan twin, an SDFH
-on the rising edge or, for the 110 copies of the ring domain (section
-10.4), an SDFL on the falling edge. Both have only a QN output, so the
-chains invert. The flops are swapped in after
-the floorplan and stitched by location after a first global placement. The
-RTL therefore drives ``scan_out`` low and leaves ``scan_in`` unread.
+Each flop outside the reset synchronizers becomes its scan twin, an SDFH on
+the rising edge or, for the 110 copies of the ring domain (section 10.4), an
+SDFL on the falling edge. Both have only a QN output, so the chains invert.
+The flops are swapped in after the floorplan and stitched by location after
+a first global placement. The RTL therefore drives ``scan_out`` low and
+leaves ``scan_in`` unread. The synchronized resets are held high in test
+mode, so scan cannot test the inputs that they drive, the direct clear of
+the node's command state among them (section 10.4).
 
 All chains shift on ``core_clk``. In test mode the ring-domain flops take
 ``core_clk`` through the clock mux, which the clock tree balances against
@@ -1411,20 +1433,23 @@ run                                covers
 
 The ring reset sweep drops ``ring_rst_n`` at offsets next to each edge of
 ``ring_clk`` and between, for 0.4 to 45 ns, in mid-traffic, with a CONTROL
-write, a read or a clearing snapshot for this node one to three flits
-before the fall, and with a command in the first flit after the fall while
-the node is free. Each trial checks that ``ring_out_valid`` falls at once
-and stays low until the first flit after the release leaves, that the
-abandoned command gets no answer and is carried out in full or not at all
-as interface section 8.1 allows, that payload and match traffic go on,
-and that the first flit after the release is taken and answered and the
-next one served (interface section 7.3). The core reset sweep drops
-``core_rst_n`` at offsets across the ``ring_clk`` period for 0.4 to 45 ns,
-with a command for this node one to five flits before the fall, and checks
-error 2 or the normal answer, exactly one answer for a read, CONTROL and
-COUNTERS at 0 after the reset, the first command not refused at the fourth
-rising edge after release, forwarding throughout and ``payload_ready`` low
-at once. Runs 26 and 27 give the sizes and the outcomes seen.
+write, a read or a clearing snapshot for this node one to three flits before
+the fall, and with a command in the first flit after the fall while the node
+is free. Each trial checks that ``ring_out_valid`` falls at once and stays
+low until the first flit after the release leaves, that the abandoned
+command gets no answer and is carried out in full or not at all as interface
+section 8.1 allows, that the command in the flit taken at the last rising
+edge before the fall is never carried out, in either phase, that payload and
+match traffic go on, and that the first flit after the release gets the
+answer that interface section 5.3 gives (error 3 for its read of SNAPSHOT),
+never error 1, and the next one is served (interface section 7.3). The core
+reset sweep drops ``core_rst_n`` at offsets across the ``ring_clk`` period
+for 0.4 to 45 ns, with a command for this node one to five flits before the
+fall, and checks error 2 or the normal answer, exactly one answer for a
+read, CONTROL and COUNTERS at 0 after the reset, the first command not
+refused at the fourth rising edge after release, forwarding throughout and
+``payload_ready`` low at once. Runs 26 and 27 give the sizes and the
+outcomes seen.
 
 The workload run is the one named ``test=workload``. The two figures are
 defined as follows.
