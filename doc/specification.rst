@@ -902,29 +902,35 @@ design is therefore the first physical risk of the block. The limits hold
 for all core_clk sinks, SRAM clock pins included, at SS and at FF, in
 every mode.
 
-Every SRAM input must hold 50 ps after the clock, and most are written
-from registers with no logic between. Each SRAM clock pin therefore has a
-driver of its own (BUFx8_ASAP7_75t_L) at the pin, fed from the nearest
-rib ahead of the taps and their delay chains, and the clock tree stage
-delays it in steps of BUFx2_ASAP7_75t_L to 65 ps at SS, estimated, before
-the latest register tap. One cache bank, fed from the hit region's rib,
-is reached later than that aim. The skew over every sink then runs from
-the earliest SRAM to the latest register. In release 1.1 (run 10) it is
-70.9 ps at SS (249.1 to 320.1 ps) and 59.4 ps at FF (167.1 to 226.5 ps),
-in release 2.0 (run 17) 78.2 ps at SS (254.3 to 332.5 ps) and 52.8 ps
-at FF (174.8 to 227.6 ps), 1.8 ps within the limit at SS, and in release
-3.0 (run 25) 72.0 ps at SS (246.1 to 318.0 ps) and 55.8 ps at FF (169.3
-to 225.2 ps). The skew of release 2.0 came from the tree stage's estimate,
-which prices the spine on the trunk's wide rule about a fifth over its
-extraction, so that the taps near the pin took delay chains against the
-far ribs and came last once routed, and from delay buffers whose delay
-took a tap past the aim. The spare keep-outs moved no tap by more than
-about 1 um. A spine driven from its middle and a balance that takes such
-a buffer back recovered 4 to 6 ps on the netlists of releases 2.0 and
-2.1, but on release 3.0's netlist they gave 1.1 ps more skew and 30 ps
-less setup slack, and were not kept (run 23).
-Moving the SRAM clock earlier shortens the time of every path into an
-SRAM and lengthens that of every path out of it.
+Every SRAM input must hold 50 ps after the clock, and most are written from
+registers with no logic between. Each SRAM clock pin therefore has a driver
+of its own (BUFx8_ASAP7_75t_L) at the pin, fed from the nearest rib ahead of
+the taps and their delay chains, and the clock tree stage delays it in steps
+of BUFx2_ASAP7_75t_L to 60 ps at SS, estimated, before the latest register
+tap. One cache bank, fed from the hit region's rib, is reached later than
+that aim. The skew over every sink then runs from the earliest SRAM to the
+latest register. In release 1.1 (run 10) it is 70.9 ps at SS (249.1 to 320.1
+ps) and 59.4 ps at FF (167.1 to 226.5 ps), in release 2.0 (run 17) 78.2 ps
+at SS (254.3 to 332.5 ps) and 52.8 ps at FF (174.8 to 227.6 ps), 1.8 ps
+within the limit at SS, and in release 3.0 (run 25) 72.0 ps at SS (246.1 to
+318.0 ps) and 55.8 ps at FF (169.3 to 225.2 ps). The skew of release 2.0
+came from the tree stage's estimate, which prices the spine on the trunk's
+wide rule about a fifth over its extraction, so that the taps near the pin
+took delay chains against the far ribs and came last once routed, and from
+delay buffers whose delay took a tap past the aim. The spare keep-outs moved
+no tap by more than about 1 um. A spine driven from its middle and a balance
+that takes such a buffer back recovered 4 to 6 ps on the netlists of
+releases 2.0 and 2.1, but on release 3.0's netlist they gave 1.1 ps more
+skew and 30 ps less setup slack, and were not kept (run 23). On release
+4.0's netlist the lead of 65 ps gave 85.2 ps at SS (251.2 to 336.4 ps), over
+the limit. The estimate put the taps of column 6 about 30 ps later than
+their routed arrival, the taps of column 0 took three delay buffers each to
+match them and came last once routed. A lead of 60 ps gives 74.3 ps at SS
+(261.0 to 335.3 ps) and 55.0 ps at FF with the hold padding of release 3.0,
+and a lead of 55 ps gave 67.3 ps with 230 more hold buffers, 13 under the
+budget, so the lead is 60 ps from release 4.0 (run 32). Moving the SRAM
+clock earlier shortens the time of every path into an SRAM and lengthens
+that of every path out of it.
 
 ``ring_clk`` enters on the north edge beside the ring inputs and reaches
 only the ring slave's ring side, which lies close by.

@@ -267,7 +267,7 @@ set ring_root_cell     BUFx16f_ASAP7_75t_L
 # latest register tap, within half a delay buffer. The lead is the hold
 # that the SRAM inputs gain, and the skew over every sink bounds it.
 set sram_clock_cell    BUFx8_ASAP7_75t_L
-set sram_clock_lead    [setting_from_env SRAM_CLOCK_LEAD 65]
+set sram_clock_lead    [setting_from_env SRAM_CLOCK_LEAD 60]
 
 # The SRAM drivers are delayed in finer steps than the taps, a first
 # guess of the delay of each at SS in ps
