@@ -513,9 +513,9 @@ before it sees the ring reset, which is two or three core clock edges after
 first synchronizer flop). A command in a flit taken before ``ring_rst_n``
 falls can be carried out, except the one in the flit taken at the last
 rising ``ring_clk`` edge before the fall, and no command in a flit taken
-after the fall is carried out. A fall less than 1.2 ns before a rising edge,
-the delay at SS of the reset into the node's command state with its hold
-padding, can count as a fall just after that edge. An abandoned clearing
+after the fall is carried out. A fall less than 1.1 ns before a rising edge
+can count as a fall just after that edge, since the reset reaches the node's
+command state through hold padding (1.02 ns at SS). An abandoned clearing
 snapshot is therefore either carried out in full, with its copies and the
 restart at one copying edge, or not at all. Carried out, COUNTERS hold its
 copies until the next SNAPSHOT write, and the next interval starts at its

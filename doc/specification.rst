@@ -1068,32 +1068,35 @@ dropped for paths between registers, because ``scan_en`` holds every
 scan flop on D (section 12). The ring's scan paths would otherwise take
 the 300 ps uncertainty as well, about 1,800 buffers in run 06.
 
-The padding of releases 1.1 (run 10), 2.0 (run 17) and 3.0 (run 22, the
-first layout of the ring domain on both edges) is listed below. The
-budget of the layout settings is run 22's total with a margin of 250
-buffers (about 9%), which covers the spread of the SRAM and port classes
-between layouts of one netlist. Hold repair stops just past it, and a
-stage that would pass it fails.
+The padding of releases 1.1 (run 10), 2.0 (run 17), 3.0 (run 22, the
+first layout of the ring domain on both edges) and 4.0 (run 32) is listed
+below. The budget of the layout settings is run 22's total with a margin
+of 250 buffers (about 9%), which covers the spread of the SRAM and port
+classes between layouts of one netlist. Hold repair stops just past it,
+and a stage that would pass it fails. Release 4.0 stays within it with the
+reset into the command state included (13 buffers, section 10.4).
 
-=============================  ========  ==========  ======  ======
-class                          run 07    run 10      run 17  run 22
-=============================  ========  ==========  ======  ======
-ring registers                 n/a       n/a         1,472   91
-ring ports                     3,702     3,204       1,672   1,654
-SRAM inputs                    2,592     1,294       878     624
-scan paths                     878       202         204     164
-core ports                     264       233         263     222
-core registers and crossings   69        69          55      98
-total                          7,505     5,002       4,544   2,853
-budget                                               5,600   3,100
-=============================  ========  ==========  ======  ======
+=============================  ========  ==========  ======  ======  ======
+class                          run 07    run 10      run 17  run 22  run 32
+=============================  ========  ==========  ======  ======  ======
+ring registers                 n/a       n/a         1,472   91      105
+of which reset into command                                          13
+state
+ring ports                     3,702     3,204       1,672   1,654   1,709
+SRAM inputs                    2,592     1,294       878     624     615
+scan paths                     878       202         204     164     155
+core ports                     264       233         263     222     215
+core registers and crossings   69        69          55      98      59
+total                          7,505     5,002       4,544   2,853   2,858
+budget                                               5,600   3,100   3,100
+=============================  ========  ==========  ======  ======  ======
 
 Runs 07 and 10 give the ring registers and ports together, in the ports'
 row. Run 17's rows are those of the later breakdown of the same database
 by the report's present classes (run 21).
 
-Runs 10, 17 and 22 also hold 415, 408 and 495 lockup latches, which are
-not counted as padding.
+Runs 10, 17, 22 and 32 also hold 415, 408, 495 and 407 lockup latches,
+which are not counted as padding.
 
 10.4 Ring domain on both edges
 ------------------------------
@@ -1225,15 +1228,29 @@ about 8 ns after the fall, and its lingering acknowledge made the first
 flit after the release get error 1 (design review V1, run 26). The direct
 term removes that case.
 
-The direct term costs three same-edge paths from ``u_ring_reset_sync``,
-each padded for the 300 ps of hold uncertainty like the synchronizer hops
-(about 17 buffers each, about 51 buffers or 5.2 um\ :sup:`2`), and one
-gate in each of the three next-state functions (about 0.3 um\ :sup:`2`).
-That takes the cell area of release 3.0 (7,487.6 um\ :sup:`2`) to about
-7,493 um\ :sup:`2`, under the goal of 7,540 um\ :sup:`2`. The hold padding
-report counts these paths as their own group, reset into command state.
-The paths carry no timing exception. In shift and capture ``scan_mode``
-holds the synchronized reset high, so the term is constant there.
+The direct term adds three same-edge paths from ``u_ring_reset_sync``,
+padded for the 300 ps of hold uncertainty like the synchronizer hops, and
+one gate in each of the three next-state functions. The estimate before
+the change was about 17 buffers a path (51 buffers, 5.2 um\ :sup:`2`) and
+0.3 um\ :sup:`2` of gates against the goal of 7,540 um\ :sup:`2`. The
+three paths share the output of their clear gate, and the layout pads
+them there with 13 buffers in all (run 32). The hold padding report counts
+these paths as their own group, reset into command state. The paths carry
+no timing exception. In shift and capture ``scan_mode`` holds the
+synchronized reset high, so the term is constant there.
+
+The padding lengthens the fall of the reset into the command state, so a
+fall that comes less than that delay before a rising edge counts as a fall
+just after it, and the node can then take the command of the flit before
+the fall at that edge and clear it at the next. The core side must see
+such a request before it can see the end of the reset, which is at least
+two core periods (2,352 ps) after ``ring_rst_n`` rises, or it would arm and
+carry the command out after it has seen the reset. At SS the fall reaches
+the command state 1.02 ns after ``ring_rst_n`` falls, setup included (62
+ps to the synchronizer, 107 ps through its clear and 832 ps through the
+clear gate and its padding), and ``request`` reaches the core side's
+synchronizer 251 ps after its edge, setup included. The sum, 1.27 ns, is
+1.08 ns under the bound (run 32).
 
 The copies are scan flops clocked on the falling edge (SDFL). In shift a
 chain must never pass from a rising-edge flop to a falling-edge one,
@@ -1776,28 +1793,35 @@ and clock tree held against this release (design review, S6).
 15.9 Endpoints under the detour budget
 --------------------------------------
 
-The routed database of release 3.0 (runs 22 and 25) has 40 core-domain
-endpoints with less setup slack at SS than the 196 ps budget, by the
-repair stage's timer (``reports/6_spare_budget.rpt``). They are grouped
-below by unit and path, with the reason each stays.
+The routed database of release 4.0 (run 32) has 46 core-domain endpoints
+with less setup slack at SS than the 196 ps budget, by the repair stage's
+timer (``reports/6_spare_budget.rpt``), against 40 in release 3.0 (runs 22
+and 25). They are grouped below by unit and path, with the reason each
+stays.
 
 ==============  =====  ==================================  =============================
 unit            count  endpoints (slack, ps)               reason
 ==============  =====  ==================================  =============================
-``u_lookup``    16     cache bank address and enable       L1 class map read, set XOR
-                       pins (155.1 to 194.7)               and bank select into the
+``u_lookup``    18     cache bank address and enable       L1 class map read, set XOR
+                       pins (118.6 to 195.6)               and bank select into the
                                                            macro setup, inside the
                                                            four-cycle hit recurrence
-``u_lookup``    3      ``l1_byte`` (185.9 to 195.6)        L0 arbiter, whose grant
+``u_lookup``    2      ``l1_byte`` (190.1 and 190.5)       L0 arbiter, whose grant
                                                            selects the head byte
-``u_insert``    7      state store address pins (178.8     bucket to store, macro to
-                       to 194.0)                           macro
-``u_insert``    1      ``equal_q`` (149.8)                 256-bit compare of the store
+``u_insert``    18     state store address and enable      bucket to store, macro to
+                       pins (149.4 to 181.7)               macro
+``u_insert``    1      ``store_bank_q`` (177.1)            bucket to store, the
+                                                           candidate's bank
+``u_insert``    1      ``equal_q`` (142.6)                 256-bit compare of the store
                                                            output
-``u_unpacker``  13     FIFO levels, ``available``, entry   L0 pop in the grant's cycle
-                       gate enables and                    and the payload handshake
-                       ``payload_ready_reg`` (169.0 to
-                       194.3)
+``u_subset``    2      follow memory address pins (184.1   walk, whose find-first drives
+                       and 191.5)                          the follow address
+``u_match``     2      ``read_pointer`` (163.7 and         ``match_ready`` through its
+                       169.9)                              530 ps input budget
+``u_unpacker``  1      ``payload_ready_reg`` (183.5)       L0 pop in the grant's cycle
+                                                           and the payload handshake
+port            1      ``scan_out[7]`` (191.6)             the chain's last flop into
+                                                           the port's output budget
 ==============  =====  ==================================  =============================
 
 Each stays because it lies on a path of section 10.5 whose stage count the
@@ -1807,8 +1831,8 @@ one of them needs logic changes as well as metal. The event counters of
 ``ring_control``, which led release 2.1's worst setup paths at +110.5 ps,
 were lifted in the RTL: each counter's sums come from the count alone,
 and the late event bits only select one. No counter endpoint is under the
-budget in release 3.0. The ring domain is outside the scope of a metal
-fix (section 15.1).
+budget in release 3.0 or 4.0. The ring domain is outside the scope of a
+metal fix (section 15.1).
 
 16. Releases
 ============
