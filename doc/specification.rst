@@ -1558,7 +1558,14 @@ the cell area goal included, with every own check passing (run 25).
 Release 3.1 (commit 1bd13bd) keeps that database and adds the testbench
 of section 16.5. Its clean checkout rebuilt the same routed DEF and GDS
 and gave SIGNOFF PASS with the new testbench, with every own check
-passing (run 28). Section 16 gives the earlier releases.
+passing (run 28). Release 4.0 is a new base stepping on the same outline,
+pins, macro places, power grid, chains, clock plan and spare plan. It
+clears the ring node's command state directly from the synchronized ring
+reset (section 10.4), drops two RTL branches that no input reaches, and
+leads the SRAM clocks by 60 ps where release 3.0 led by 65 (section 9.5).
+Its clean checkout gave SIGNOFF PASS in func, shift and capture at SS and
+FF, the cell area goal included, with every own check passing (run 33).
+Section 16 gives the earlier releases.
 
 15. Spare cells
 ===============
@@ -2125,5 +2132,47 @@ section  change                                         reason
          stops lookups one or two entries early         run 27
 =======  =============================================  ======================
 
-The ring reset case of design review V1 and the two branches of V4, which
-no port reaches, are left to the next stepping.
+Release 3.1 left the ring reset case of design review V1 and the two
+branches of V4, which no port reaches, to the next stepping, release 4.0.
+
+16.6 Release 4.0, the direct reset clear
+----------------------------------------
+
+Release 4.0 is a new base stepping. Its changes and their reasons are
+listed below.
+
+========================================  ==========================================
+change                                    reason
+========================================  ==========================================
+``held``, ``request`` and ``pending``     a short ring reset let the node take the
+clear with the synchronized ring reset    command of the flit before the fall
+as well as its copy (section 10.4)        (design review V1, run 26), reviewed as
+                                          N1 to N17 (run 29)
+zero field of a fill into way 1 while     no input reaches them (design review V4,
+way 0 is invalid, and the counter step    run 27)
+of 3, dropped
+one walk of the ring domain for the       three loops of their own beside the
+chain stitch, the lockup insertion and    chain tracer's walk (run 31)
+the padding report
+SRAM clock lead 60 ps (section 9.5)       85.2 ps of skew at SS with 65 ps on the
+                                          new netlist (run 32)
+========================================  ==========================================
+
+The interface changed as listed below.
+
+=======  =============================================  ======================
+section  change                                         reason
+=======  =============================================  ======================
+7.3      the first flit after a release is checked as   design review V1, N4,
+         section 5.3 states, with no exception, and     N8, N10
+         the statements need a running ``core_clk``
+8.1      the command of the flit taken at the last      design review V1, N2
+         rising edge before a fall is never carried
+         out, and a fall less than 1.1 ns before an
+         edge can count as after it
+3, 5.2,  the ring clock period, sampling at rising      design review N7, N8,
+5.3,     edges, the abandoned read, the rise in the     N11, N13, N15, N16,
+7.1, 8,  recovery window, the least pulse width, the    N17
+9        power-up reset, both resets on one command,
+         leaving test mode
+=======  =============================================  ======================
