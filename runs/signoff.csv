@@ -1,19 +1,19 @@
 name,figure,value
 dfa_engine,bench_hit_gbps,6.802
 dfa_engine,bench_miss_slack_cycles,7
-dfa_engine,cell_area_um2,7487.59
+dfa_engine,cell_area_um2,7434.31
 dfa_engine,core_area_um2,42044.2
 dfa_engine,die_area_um2,43306.2
 dfa_engine,excepted_endpoints,11133
 dfa_engine,exceptions,13
-dfa_engine,hold_slack_ns,0.005017
+dfa_engine,hold_slack_ns,0.002516
 dfa_engine,max_delays_ns,1.176
 dfa_engine,period_ns,1.176
-dfa_engine,power_mw,51.4948
-dfa_engine,setup_slack_ns,0.163597
-dfa_engine,synth_cells,29349
-dfa_engine,timed_endpoints,73423
-dfa_engine,wire_length_um,463830
+dfa_engine,power_mw,51.3965
+dfa_engine,setup_slack_ns,0.138901
+dfa_engine,synth_cells,29344
+dfa_engine,timed_endpoints,73159
+dfa_engine,wire_length_um,442640
 dfa_engine-eco,bench_hit_gbps,6.802
 dfa_engine-eco,bench_miss_slack_cycles,7
 dfa_engine-eco,cell_area_um2,7520.74
