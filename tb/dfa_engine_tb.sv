@@ -1842,6 +1842,91 @@ module dfa_engine_tb;
       check_counters();
     endtask
 
+    // ----------------------------------------------------------------
+    // Abandoned reads
+    // ----------------------------------------------------------------
+    // A read of a COUNTERS copy sits in the flit of edge k - lead, and every flit from edge
+    // k - lead + 1 to k + 1 passes on to another node. The request rises at edge k - lead + 1 and
+    // the acknowledge comes back through two ring edges, so the answer is ready at edge
+    // k - lead + 4, and from a lead of 4 on it waits for an empty slot when the ring reset falls.
+    // The read gets no answer, before or after the release, and the flits after the release are
+    // checked as in ring_reset_trial. No other command of the trial reads a COUNTERS copy, so an
+    // answer for the read fails by name.
+    task automatic abandoned_read_trial(int lead, real offset, real width, output int first_refusal);
+      ring_command swept;
+      ring_command first;
+      ring_command second;
+      int          flit_edge;
+
+      ring_settle();
+      flit_edge   = ring_edge + 3;
+      trial_label = $sformatf("ring reset, read at ring edge k-%0d behind passing flits, %s %0.1f ns for %0.1f ns",
+                              lead, "reset falling at k +", offset, width);
+      swept = direct(flit_edge, KIND_READ, ADDRESS_COUNTERS + 16'(lead % COUNTERS), 0);
+      for (int e = 1; e <= lead + 1; e++) direct_passthrough(flit_edge + e);
+
+      // The rise is kept even 0.1 ns before a rising edge, so that a short pulse stays inside its
+      // phase. The simulator has no delays and counts that edge exactly.
+      while (ring_edge < flit_edge + lead - 1) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(offset);
+      ring_reset_fall();
+      #(width);
+      ring_reset_rise();
+      release_flits(ADDRESS_STATUS, 32'hFFFF_FFFE, first, second, first_refusal);
+      expect_response(second, {31'd0, reference.enable}, 32'h1);
+
+      // empty slots for a leftover answer
+      ring_cycles(ANSWER_LIMIT);
+      trial_label = "";
+    endtask
+
+    // Offsets and widths in turn, with the leads rotating
+    task automatic abandoned_read_group(string title, int leads [$], real offsets [$], real widths [$],
+                                        string alphabet);
+      string summary;
+      int    trials;
+      int    refused;
+      summary = "";
+      refused = 0;
+      trials  = offsets.size() * widths.size();
+      for (int n = 0; n < trials; n++) begin
+        int  lead;
+        real offset;
+        real width;
+        int  first_refusal;
+        lead   = leads[n % leads.size()];
+        offset = offsets[n / widths.size()];
+        width  = widths[n % widths.size()];
+        if (word_queue.size() < 40) push_traffic(8'hFF, 60, alphabet, 30, 2);
+        abandoned_read_trial(lead, offset, width, first_refusal);
+        if (first_refusal == 3) refused++;
+        if (n > 0) summary = {summary, ", "};
+        summary = $sformatf("%sk-%0d %0.1f/%0.1f -", summary, lead, offset, width);
+      end
+      $display("ring reset, %s, flit offset/width (ns): %s; no answer in %0d of %0d, first flit error 3 in %0d",
+               title, summary, trials, trials, refused);
+    endtask
+
+    // Two timelines next to the sweep. In the first the read's answer waits behind passing flits
+    // from four to eight flits before the fall. In the second the core side has carried the read
+    // out and raised acknowledge when a 0.4 ns pulse falls about 8 ns after the deciding edge, so
+    // the core side drops it only after the next rising edge, and the node still sees it high at
+    // the third rising edge after the release, one edge before the first flit is decided.
+    task automatic abandoned_reads(string alphabet);
+      passthrough_percent = 30;
+      match_mode          = READY_PATTERN;
+      match_pattern       = 4'b0110;
+      abandoned_read_group("read at ring edge k-4 to k-8 with its answer waiting behind passing flits",
+                           '{4, 5, 6, 7, 8}, '{0.1, 5.1, 9.5}, '{0.4, 17.2, 45.0}, alphabet);
+      abandoned_read_group("read at ring edge k-1 carried out before a pulse 8 ns after its deciding edge k",
+                           '{1}, '{7.8, 8.0, 8.2}, '{0.4}, alphabet);
+      wait_sent();
+      match_mode          = READY_ALWAYS;
+      passthrough_percent = 0;
+      check_counters();
+    endtask
+
     // A core reset falls a given time after rising ring edge k, with a command for this node in
     // the flit of edge k - lead and passing flits while the ring side sees the reset. The command
     // bookkeeping takes error 2 from a caught command, a response from a read only, and requires
@@ -3749,6 +3834,11 @@ module dfa_engine_tb;
       ring_reset_catch_write();
       wait_sent();
       check_counters();
+
+      // reads abandoned after the core side has answered them
+      push_traffic(8'hFF, 200, "abx", 40, 2);
+      core_cycles(100);
+      abandoned_reads("abx");
     endtask
 
     task automatic run_errors();
