@@ -2040,6 +2040,143 @@ module dfa_engine_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Both resets
+    // ----------------------------------------------------------------
+    function automatic string both_text(bit ring_first, int lead, real offset, real gap, real core_width,
+                                        real ring_width);
+      string order;
+      if (ring_first) order = $sformatf("ring_rst_n falling at k + %0.1f ns, core_rst_n %0.1f ns into it", offset,
+                                        gap);
+      else order = $sformatf("core_rst_n falling at k + %0.1f ns, ring_rst_n %0.1f ns after it", offset, gap);
+      return $sformatf("both resets, read at ring edge k-%0d behind passing flits, %s, %s %0.1f ns, %s %0.1f ns", lead,
+                       order, "core_rst_n low for", core_width, "ring_rst_n for", ring_width);
+    endfunction
+
+    // A read of a COUNTERS copy sits in the flit of edge k - lead, and every flit behind it passes
+    // on to another node until the ring reset falls, so neither its answer nor the error 2 of the
+    // core reset finds an empty slot before that. In the first order core_rst_n falls a given time
+    // after rising edge k and ring_rst_n falls gap ns later. In the second ring_rst_n falls first
+    // and core_rst_n falls gap ns into its pulse. The read gets no answer. After both releases a
+    // command is refused with error 2 up to the fourth rising edge after core_rst_n rises, the
+    // first command that is not refused is served, and the node is never busy for it.
+    task automatic both_resets_trial(bit ring_first, int lead, real offset, real gap, real core_width,
+                                     real ring_width, output string outcome, output bit core_later);
+      ring_command swept;
+      ring_command refused [$];
+      ring_command served;
+      realtime     start;
+      real         moments [4];
+      bit          done [4];
+      int          flit_edge;
+      int          last_passing;
+      int          core_rise;
+      int          first_served;
+
+      ring_settle();
+      flit_edge   = ring_edge + 3;
+      trial_label = both_text(ring_first, lead, offset, gap, core_width, ring_width);
+      swept = direct(flit_edge, KIND_READ, ADDRESS_COUNTERS + 16'(lead % COUNTERS), 0);
+      last_passing = flit_edge + lead + 1;
+      if (!ring_first) last_passing += int'($floor((offset + gap) / 10.0));
+      for (int e = flit_edge + 1; e <= last_passing; e++) direct_passthrough(e);
+
+      // core fall, core rise, ring fall and ring rise, taken in time order
+      if (ring_first) moments = '{gap, gap + core_width, 0.0, ring_width};
+      else moments = '{0.0, core_width, gap, gap + ring_width};
+      done = '{default: 1'b0};
+      while (ring_edge < flit_edge + lead - 1) @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(offset);
+      start = $realtime;
+      repeat (4) begin
+        int next;
+        next = -1;
+        foreach (moments[i]) if (!done[i] && (next < 0 || moments[i] < moments[next])) next = i;
+        if ($realtime < start + moments[next]) #(start + moments[next] - $realtime);
+        done[next] = 1'b1;
+        case (next)
+          0:       core_reset_fall();
+          1:       core_reset_rise();
+          2:       ring_reset_fall();
+          default: ring_reset_rise();
+        endcase
+      end
+
+      // Flits are placed from the second edge on, because the next one may already be driven
+      core_rise    = core_rise_edge[core_rise_edge.size() - 1];
+      core_later   = core_rise + 4 > ring_first_take;
+      first_served = core_later ? core_rise + 4 : ring_first_take;
+      if (ring_first_take - 1 >= ring_edge + 2) direct_passthrough(ring_first_take - 1);
+      for (int e = (ring_first_take > ring_edge + 2) ? ring_first_take : ring_edge + 2; e < first_served; e++)
+        refused.push_back(direct(e, KIND_READ, ADDRESS_STATUS, 0));
+      served = direct(first_served, KIND_READ, ADDRESS_CONTROL, 0);
+      foreach (refused[i]) expect_refusal(refused[i], 2);
+      expect_response(served, 32'h0, 32'hFFFF_FFFF);
+
+      wait_finished(swept);
+      if (swept.refused) outcome = $sformatf("error %0d in its own slot", swept.refusal);
+      else if (!swept.answered) outcome = "no answer";
+      else if (swept.answer_kind == KIND_RESPONSE) outcome = "response";
+      else outcome = $sformatf("error %0d", swept.answer_data);
+
+      // empty slots for a leftover answer
+      ring_cycles(ANSWER_LIMIT);
+      trial_label = "";
+    endtask
+
+    // Each order on its own line. The core reset leaves the engine disabled, so the trials run
+    // without payload traffic, and the tables are loaded again after them.
+    task automatic both_resets(dfa_reference::nfa_image image);
+      bit    orders [$];
+      int    leads [$];
+      real   offsets [$];
+      real   gaps [$];
+      real   core_widths [$];
+      real   ring_widths [$];
+      string summary [2];
+      string titles [2];
+      int    core_bound [2];
+      int    ring_bound [2];
+      orders      = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+      leads       = '{1, 2, 3, 4, 5, 2, 1, 3, 2, 4};
+      offsets     = '{2.5, 7.5, 0.3, 9.7, 5.1, 4.9, 5.1, 9.7, 0.1, 2.5};
+      gaps        = '{25.0, 35.0, 45.0, 45.0, 25.0, 35.0, 10.0, 5.0, 30.0, 12.0};
+      core_widths = '{0.4, 60.0, 31.0, 59.0, 45.0, 0.4, 0.4, 58.0, 31.0, 9.0};
+      ring_widths = '{0.4, 0.4, 17.2, 17.2, 45.0, 17.2, 45.0, 17.2, 45.0, 17.2};
+      foreach (summary[o]) begin
+        summary[o]    = "";
+        core_bound[o] = 0;
+        ring_bound[o] = 0;
+      end
+      passthrough_percent = 25;
+      foreach (orders[n]) begin
+        string outcome;
+        bit    core_later;
+        int    o;
+        o = orders[n];
+        both_resets_trial(o, leads[n], offsets[n], gaps[n], core_widths[n], ring_widths[n], outcome, core_later);
+        if (core_later) core_bound[o]++;
+        else ring_bound[o]++;
+        if (summary[o] != "") summary[o] = {summary[o], ", "};
+        summary[o] = $sformatf("%sk-%0d %0.1f/%0.1f/%0.1f/%0.1f %s", summary[o], leads[n], offsets[n], gaps[n],
+                               core_widths[n], ring_widths[n], outcome);
+      end
+      titles = '{"core_rst_n first and ring_rst_n falling before its error 2 leaves",
+                 "ring_rst_n first and core_rst_n falling during it"};
+      foreach (summary[o])
+        $display("both resets, %s, flit offset/gap/core width/ring width (ns): %s; %s %0d, %s %0d", titles[o],
+                 summary[o], "first command served at the fourth edge after core_rst_n rose in", core_bound[o],
+                 "at the third after ring_rst_n rose in", ring_bound[o]);
+      passthrough_percent = 0;
+
+      // traffic again
+      bring_up(image);
+      push_traffic(8'h3F, 40, "az", 20, 2);
+      wait_sent();
+      check_counters();
+    endtask
+
+    // ----------------------------------------------------------------
     // Test mode
     // ----------------------------------------------------------------
     // The select changes while both clocks are low, so that the ring clock mux makes no edge
@@ -3797,6 +3934,9 @@ module dfa_engine_tb;
       wait_sent();
       check_counters();
       core_reset_sweep(1'b0);
+
+      // a core reset and a ring reset on one command, in both orders
+      both_resets(search_image('{"z"}));
     endtask
 
     task automatic run_core_reset_window();
