@@ -748,7 +748,8 @@ The findings and their fixes are listed in the table below.
        at the fall is cut short.
      - low
      - Interface sections 5.3 and 7.3 state both.
-     - none
+     - ``ring_reset`` (reads four to eight flits before the fall on a full
+       ring, answer waiting), run 30
    * - N9
      - An acknowledge that the core side raised before it saw the reset can
        still be high at the node at the third edge after the release.
@@ -756,8 +757,8 @@ The findings and their fixes are listed in the table below.
        request is high, so the abandoned read could have been answered.
      - low
      - Section 8.3 states the rule, which the RTL already follows.
-     - ``ring_reset`` (reads one and two flits before the fall, carried out
-       before the fall)
+     - ``ring_reset`` (a read carried out before a 0.4 ns pulse 7.8 to 8.2
+       ns after its deciding edge), run 30
    * - N10
      - The core side arms again only after it has seen ``request`` low, so
        every statement on the ring reset holds only while ``core_clk``
@@ -785,7 +786,7 @@ The findings and their fixes are listed in the table below.
      - low
      - Interface section 8 lists it: error 2, its normal answer, or no
        answer.
-     - none
+     - ``core_reset`` (both resets on one read, in either order), run 30
    * - N14
      - ``ring_out_valid`` can pulse for a few tens of picoseconds after the
        release edge, when the port reset releases at the edge at which the

@@ -436,7 +436,8 @@ two ``ring_clk`` edges after ``core_rst_n`` falls, and sees its end four
 edges after ``core_rst_n`` rises: the first command for this node that is
 not refused is one taken at the fourth rising ``ring_clk`` edge after
 ``core_rst_n`` rises. A command taken earlier whose answer has not left when
-the ring side sees the reset is answered by error 2. A pulse on
+the ring side sees the reset is answered by error 2, unless a ring reset
+abandons it first (section 8). A pulse on
 ``core_rst_n`` of any width is seen.
 
 7.3 Ring reset alone
@@ -484,8 +485,11 @@ which counters count                     (section 6.1), two matches count 2
 a clearing snapshot caught by a core     error 2 or no answer; counters and
 reset                                    COUNTERS read 0 after the reset
 a command caught by a core reset and     error 2, its normal answer, or no
-then by a ring reset                     answer when the ring reset comes
-                                         before the answer leaves
+then by a ring reset, or the other way   answer when the ring reset comes
+round                                    before the answer leaves; the first
+                                         command served after both is the
+                                         later of the two firsts of sections
+                                         7.2 and 7.3
 a clearing snapshot abandoned by a       carried out in full or not at all,
 ring reset                               with no answer (section 8.1)
 bypass writes against traffic, a fill,   section 6.4
