@@ -437,8 +437,8 @@ edges after ``core_rst_n`` rises: the first command for this node that is
 not refused is one taken at the fourth rising ``ring_clk`` edge after
 ``core_rst_n`` rises. A command taken earlier whose answer has not left when
 the ring side sees the reset is answered by error 2, unless a ring reset
-abandons it first (section 8). A pulse on
-``core_rst_n`` of any width is seen.
+abandons it first (section 8). A pulse on ``core_rst_n`` of any width
+allowed by section 7.1 is seen.
 
 7.3 Ring reset alone
 --------------------
