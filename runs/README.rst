@@ -46,6 +46,10 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``26_reset_sweeps``       ebcf166  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``27_mutant_survivors``   ebcf166  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``28_release``            1bd13bd  sign-off   +163.6  0        +5.0  0         0    7488      39225
+``29_clear_review``       1970db9  review     n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``30_reset_clear``        be02234  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``31_ring_walk``          2568c37  tree       n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``32_layout``             fe06b37  sign-off   +138.9  0        +2.5  0         0    7434      40435
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -90,3 +94,12 @@ Runs 26 and 27 changed the testbench of release 3.1 and ran its checks
 on the RTL of release 3.0 (bench, coverage and mutants), with no new
 layout. Run 28 rebuilt the release 3.0 database from release 3.1's
 commit and signed it off with the new testbench.
+
+From run 29 on the design is the new base stepping of release 4.0. Run 29
+chose and reviewed the direct reset clear of the ring node before the RTL
+changed, and run 30 ran the testbench on both RTLs, with coverage and the
+mutant draws. Run 31 rebuilt placement and the clock tree of release
+3.1's netlist with one walk of the ring domain and compared the chains
+and latches, so it has no figures of its own. Run 32 is the layout of
+release 4.0, signed off with ``--record``, so the rows of ``dfa_engine``
+in ``runs/signoff.csv`` are release 4.0's.

@@ -1,5 +1,5 @@
 .. ==================================================================
-.. 29_reset_clear_review.rst
+.. 29_clear_review.rst
 .. Direct reset clear of the ring node, chosen and reviewed
 .. ==================================================================
 
