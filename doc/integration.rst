@@ -13,12 +13,12 @@ dfa_engine integration notes
 ``dfa_engine`` is a hard block for the inspection array, which places
 sixteen of them. It is built on ASAP7 with the yield-approved cell list and
 signs off at 850 MHz on ``core_clk`` and 100 MHz on ``ring_clk``. The
-figures in these notes come from the release 3.1 run (runs/28), whose
-database is that of release 3.0, unless a section names another run. ``make handoff`` writes every view named here to
+figures in these notes come from release 4.0 (runs/32 and 33), unless a
+section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
-Each release holds the database listed below. Releases 2.0 and 3.0 are
-new base steppings, so every layer is new in each. Its outline, pins, macro places, power
+Each release holds the database listed below. Releases 2.0, 3.0 and 4.0
+are new base steppings, so every layer is new in each. Its outline, pins, macro places, power
 grid and clocking are those of release 1.1, and a top built on release
 1.1 or 1.2 keeps its floorplan and pin connections, but takes the new
 views, since the cell places, the clock tree and the timing arcs differ.
@@ -42,6 +42,9 @@ release  database                      change
 3.1      ``build/layout/6_final``      release 3.0's database, with the
                                        testbench's reset sweeps and the
                                        interface corrected (runs/26 to 28)
+4.0      ``build/layout/6_final``      the ring node cleared at the first
+                                       edge after a ring reset again, SRAM
+                                       clocks led by 60 ps (runs/29 to 33)
 =======  ============================  ========================================
 
 Release 3.0 keeps the outline, the pins, the macro places, the power grid
@@ -52,9 +55,13 @@ takes the new views. Two rules are new at the ports: each phase of
 ``ring_clk`` must last at least 4 ns (section 3), and the tester changes
 ``scan_in`` and ``scan_en`` only while ``core_clk`` is low (section 8).
 Release 3.1 is the same database with the testbench that found the short
-ring reset case, and the interface states that case. ``make handoff``
-writes the views of the release 3.1 database with its sign-off report and
-own checks.
+ring reset case. Release 4.0 keeps the outline, pins, macro places, power
+grid and chains of release 3.0 and behaves at every port as release 2.1
+did after a short ring reset, so the host needs no workaround for it. Its
+new port rules are a least reset pulse of 0.2 ns, a running ``core_clk``
+through a ring reset, and a ring reset after power-up (interface
+specification, sections 7.1 and 7.3). ``make handoff`` writes the views of
+the release 4.0 database with its sign-off report and own checks.
 
 =====================  ===========================================================
 view                   file
@@ -139,14 +146,14 @@ pin that the clock reaches in the mode.
 =========  =======  ======  =========  ==================
 clock      mode     corner  mean       range
 =========  =======  ======  =========  ==================
-core_clk   func     SS      273.9      246.1 to 318.0
-core_clk   func     FF      192.5      169.3 to 225.2
-core_clk   shift    SS      273.9      246.1 to 318.0
-core_clk   shift    FF      192.5      169.3 to 225.2
-core_clk   capture  SS      273.9      246.1 to 318.0
-core_clk   capture  FF      192.5      169.3 to 225.2
-ring_clk   func     SS      133.9      (ring registers)
-ring_clk   func     FF      76.2       (ring registers)
+core_clk   func     SS      283.4      261.0 to 335.3
+core_clk   func     FF      197.7      176.7 to 231.7
+core_clk   shift    SS      283.4      261.0 to 335.3
+core_clk   shift    FF      197.7      176.7 to 231.7
+core_clk   capture  SS      283.4      261.0 to 335.3
+core_clk   capture  FF      197.7      176.7 to 231.7
+ring_clk   func     SS      142.8      (ring registers)
+ring_clk   func     FF      81.1       (ring registers)
 =========  =======  ======  =========  ==================
 
 The top balances its own tree to the mean arrival of each clock. The
@@ -186,15 +193,15 @@ with the netlist and its SPEF, or leaves them to the block's sign-off.
 In a chain of engines each side of the ring covers the ring clock's full
 300 ps of hold uncertainty under its budget, so the wire between two
 engines needs no padding of its own. The figures below are from ``make
-ring_ports`` on the release 3.0 database. Times count from the
+ring_ports`` on the release 4.0 database. Times count from the
 ``ring_clk`` edge at the block's pin.
 
 =======================================  ==============================
 item                                     value
 =======================================  ==============================
-earliest change at ``ring_out``, FF      384.3 ps after the edge
-latest change at ``ring_out``, SS        1,149.5 ps after the edge
-hold slack of ``ring_in``, FF, for a     +5.6 ps
+earliest change at ``ring_out``, FF      391.2 ps after the edge
+latest change at ``ring_out``, SS        1,183.7 ps after the edge
+hold slack of ``ring_in``, FF, for a     +15.5 ps
 change at the mean clock arrival
 =======================================  ==============================
 
@@ -377,11 +384,11 @@ A metal-only fix keeps to the rules below.
    two loads from a BUFx2 of the cluster. The first leg also delays
    the other loads of the tapped driver. The repair stage's report
    ``6_spare_budget.rpt`` lists the endpoints with less slack, where a
-   fix needs more than metal (40 in release 3.0, specification section
+   fix needs more than metal (46 in release 4.0, specification section
    15.9).
 5. A spare flop takes its clock from a leaf net of its own clock, ungated
    or gated by the enable of the registers it joins, never from a trunk
-   net. The skew at SS is 72.0 ps against 80, so a fix register near the
+   net. The skew at SS is 74.3 ps against 80, so a fix register near the
    latest sinks may take an earlier leaf, and the clock check of the fixed
    database decides. Registers of the ring domain are outside the scope
    of a metal fix, since they need more hold padding than a cluster
@@ -402,7 +409,7 @@ A metal-only fix keeps to the rules below.
 9.1 Release 2.1 fix
 -------------------
 
-Release 3.0 carries the bypass in its RTL, and every spare is free again.
+Releases 3.0 to 4.0 carry the bypass in their RTL, and every spare is free.
 The fix of release 2.1 used the ten spares listed below. The reach is the
 Manhattan distance from the spare to the farthest pin of the nets that it
 serves (run 20).
