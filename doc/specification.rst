@@ -1538,34 +1538,33 @@ RTL freeze is declared on the RTL of commit a82d63d, and the outline is
 fixed as section 9.1 gives it. From then on an RTL change needs a reason
 from a report, a review or a failing test. Release 2.0 is a new base
 stepping. It takes the clearing snapshot of release 1.2 into the RTL
-(``ring_control.sv``, section 8.3), since the new stepping takes every
-layer again and the change was released as an ECO, and it adds the spare
-cells of section 15. The outline, the pins, the macro places, the power
-grid and the clocking of release 1.1 stay. Release 2.0 (commit 6bf0f3b)
-was rebuilt from a clean checkout and gave SIGNOFF PASS in func, shift and
-capture at SS and FF, with every own check passing, the spare check among
-them (run 17). Release 2.1 (commit 0a64f34) adds the cache bypass bit
-as a metal-only fix on that database (section 16.3). Its clean checkout
-rebuilt release 2.0's database and gave SIGNOFF PASS on both databases,
-the fix's frozen layout and goals included, with every own check passing
-on each (run 20). Release 3.0 (commit de8880f) is a new base stepping on
-the same outline, pins, macro places, power grid and clocking. It takes
-the bypass into the RTL, runs the ring domain's register paths between
-opposite edges (section 10.4), takes the event counters' late inputs out
-of their carry chains and re-derives the spare plan (section 15.3). Its
-clean checkout gave SIGNOFF PASS in func, shift and capture at SS and FF,
-the cell area goal included, with every own check passing (run 25).
-Release 3.1 (commit 1bd13bd) keeps that database and adds the testbench
-of section 16.5. Its clean checkout rebuilt the same routed DEF and GDS
-and gave SIGNOFF PASS with the new testbench, with every own check
-passing (run 28). Release 4.0 is a new base stepping on the same outline,
-pins, macro places, power grid, chains, clock plan and spare plan. It
-clears the ring node's command state directly from the synchronized ring
-reset (section 10.4), drops two RTL branches that no input reaches, and
-leads the SRAM clocks by 60 ps where release 3.0 led by 65 (section 9.5).
-Its clean checkout gave SIGNOFF PASS in func, shift and capture at SS and
-FF, the cell area goal included, with every own check passing (run 33).
-Section 16 gives the earlier releases.
+(``ring_control.sv``, section 8.3), since the new stepping takes every layer
+again and the change was released as an ECO, and it adds the spare cells of
+section 15. The outline, the pins, the macro places, the power grid and the
+clocking of release 1.1 stay. Release 2.0 (commit 6bf0f3b) was rebuilt from
+a clean checkout and gave SIGNOFF PASS in func, shift and capture at SS and
+FF, with every own check passing, the spare check among them (run 17).
+Release 2.1 (commit 0a64f34) adds the cache bypass bit as a metal-only fix
+on that database (section 16.3). Its clean checkout rebuilt release 2.0's
+database and gave SIGNOFF PASS on both databases, the fix's frozen layout
+and goals included, with every own check passing on each (run 20). Release
+3.0 (commit de8880f) is a new base stepping on the same outline, pins, macro
+places, power grid and clocking. It takes the bypass into the RTL, runs the
+ring domain's register paths between opposite edges (section 10.4), takes
+the event counters' late inputs out of their carry chains and re-derives the
+spare plan (section 15.3). Its clean checkout gave SIGNOFF PASS in func,
+shift and capture at SS and FF, the cell area goal included, with every own
+check passing (run 25). Release 3.1 (commit 1bd13bd) keeps that database and
+adds the testbench of section 16.5. Its clean checkout rebuilt the same
+routed DEF and GDS and gave SIGNOFF PASS with the new testbench, with every
+own check passing (run 28). Release 4.0 (commit 76223b8) is a new base
+stepping on the same outline, pins, macro places, power grid, chains, clock
+plan and spare plan. It clears the ring node's command state directly from
+the synchronized ring reset (section 10.4), drops two RTL branches that no
+input reaches, and leads the SRAM clocks by 60 ps where release 3.0 led by
+65 (section 9.5). Its clean checkout gave SIGNOFF PASS in func, shift and
+capture at SS and FF, the cell area goal included, with every own check
+passing (run 33). Section 16 gives the earlier releases.
 
 15. Spare cells
 ===============

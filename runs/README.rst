@@ -50,6 +50,7 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``30_reset_clear``        be02234  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``31_ring_walk``          2568c37  tree       n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``32_layout``             fe06b37  sign-off   +138.9  0        +2.5  0         0    7434      40435
+``33_release``            76223b8  sign-off   +138.9  0        +2.5  0         0    7434      40435
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -102,4 +103,5 @@ mutant draws. Run 31 rebuilt placement and the clock tree of release
 3.1's netlist with one walk of the ring domain and compared the chains
 and latches, so it has no figures of its own. Run 32 is the layout of
 release 4.0, signed off with ``--record``, so the rows of ``dfa_engine``
-in ``runs/signoff.csv`` are release 4.0's.
+in ``runs/signoff.csv`` are release 4.0's. Run 33 rebuilt it from the
+release commit byte for byte and signed it off.
