@@ -5,15 +5,31 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
+
+# Speed grade: each has its own sign-off configuration, functional
+# constraints and build folder, on the same RTL, bench and flow
+GRADE        ?= 850mhz
+ifeq ($(GRADE),850mhz)
 BUILD        := build
-STAMPS       := $(BUILD)/stamps
 CONFIG       := signoff/dfa_engine.toml
+FUNC_SDC     := constraints/func.sdc
+else ifeq ($(GRADE),1ghz)
+BUILD        := build/1ghz
+CONFIG       := signoff/dfa_engine_1ghz.toml
+FUNC_SDC     := constraints/func_1ghz.sdc
+else
+$(error GRADE is 850mhz or 1ghz, not $(GRADE))
+endif
+FUNC_SDC_INPUTS := $(sort $(FUNC_SDC) constraints/func.sdc constraints/common.sdc)
+STAMPS       := $(BUILD)/stamps
 
 .PHONY: all help FORCE
 all: place
 
 help:
 	@echo "make ci          checks run on every landing"
+	@echo "GRADE=1ghz       any target for the 1 GHz grade, in build/1ghz (default GRADE=850mhz, in build)"
+	@echo "make bench_checks  lock, design and bench checks of the grade's configuration"
 	@echo "make synth       synthesis to build/synth/dfa_engine.v"
 	@echo "make floorplan   floorplan, macros, pins, grid and scan flops"
 	@echo "make place       placement with scan chains and reports"
@@ -36,6 +52,7 @@ help:
 	@echo "make fix_masks   layers of the fixed GDS that differ from the base GDS"
 	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
 	@echo "make ring_ports  earliest and latest changes at the ring ports"
+	@echo "make endpoint_classes  failing setup endpoints by class (CLASS_STAGE=3_place, 4_1_tree or 4_cts; CLASS_ROUTE=1)"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -113,6 +130,22 @@ check_spares: place flow/check_spares.tcl
 spare_tests: place
 	$(MAKE) -C tests/spares test LAYOUT_TOOL=$(LAYOUT_TOOL)
 
+# Failing setup endpoints of a stage by class, at the slow corner.
+# CLASS_ROUTE=1 times the stage's database after a global route.
+CLASS_STAGE  ?= 4_cts
+CLASS_ROUTE  ?= 0
+CLASS_NAME   := $(CLASS_STAGE)$(if $(filter 1,$(CLASS_ROUTE)),_global)
+
+.PHONY: endpoint_classes
+endpoint_classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb scripts/endpoint_classes.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) CLASS_DB=$(abspath $(LAYOUT_DIR))/$(CLASS_STAGE).odb \
+	    CLASS_TREE=$(if $(filter 2_% 3_%,$(CLASS_STAGE)),0,1) \
+	    CLASS_ROUTE=$(CLASS_ROUTE) CLASS_REPORT=$(abspath $(LAYOUT_DIR))/reports/$(CLASS_NAME)_classes.rpt \
+	    $(LAYOUT_TOOL) -exit scripts/endpoint_classes.tcl > $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log; exit 1; }
+	@grep -A15 '^endpoint_classes:' $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
@@ -123,6 +156,11 @@ lock:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# The grade's checks that need no layout, run in CI for each grade
+.PHONY: bench_checks
+bench_checks:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 early: place
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff_early

@@ -37,7 +37,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # without reference to a clock. Bound the wire to them by one core
 # period and leave out the hold check, which has no meaning for an
 # asynchronous assertion.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+if {[info exists ::core_period]} {
+    set reset_bound $::core_period
+} else {
+    set reset_bound 1176
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # ------------------------------------------------------------------

@@ -7,7 +7,11 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The 850 MHz grade, unless a grade's own file has set the period
+if {![info exists ::core_period]} {
+    set ::core_period 1176
+}
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -41,7 +45,8 @@ set core_outputs [get_ports {payload_ready match_valid match_record[*]}]
 set_input_delay  {*}$core_edge -max 530 $core_inputs
 set_input_delay  {*}$core_edge -min 0   $core_inputs
 
-# 40% of the period is 470.4 ps, so 471 covers both the port budget and that share
+# 40% of the period is at most 470.4 ps, so 471 covers both the port
+# budget and that share in either grade
 set_output_delay {*}$core_edge -max 471 $core_outputs
 set_output_delay {*}$core_edge -min 0   $core_outputs
 
@@ -83,11 +88,11 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # qualifies them has been synchronized. Bound each path by one core
 # period so held data settles before its flag arrives, and drop hold,
 # which has no meaning between unrelated clocks.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The same crossing in the other direction, with the same bound
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # ------------------------------------------------------------------

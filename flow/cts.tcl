@@ -720,6 +720,9 @@ report_worst_slack -min -digits 1
 source $flow_dir/scan_lockup.tcl
 estimate_parasitics -placement
 
+# The tree before timing repair, for the failing endpoints by class
+write_db $results_dir/4_1_tree.odb
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
