@@ -9,9 +9,9 @@ SYNTH_SCRIPT      ?= tools/synth.tcl
 SYNTH_FLAVOURS    ?= LVT RVT
 SYNTH_THREADS     ?= 8
 LAYOUT_THREADS    ?= 8
-APPROVED_DIR      ?= build/approved
-LAYOUT_DIR        ?= build/layout
-SYNTH_NETLIST     ?= build/synth/dfa_engine.v
+APPROVED_DIR      ?= $(BUILD)/approved
+LAYOUT_DIR        ?= $(BUILD)/layout
+SYNTH_NETLIST     ?= $(BUILD)/synth/dfa_engine.v
 
 ECO_SYNTH_DIR     := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dfa_engine.v
@@ -41,7 +41,7 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha $(ECO_SRC)/applied
 	@mkdir -p $(ECO_SYNTH_DIR)
 	cd $(ECO_SRC) && $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT)) \
 	    approved $(abspath $(APPROVED_DIR)) \
-	    sdc      constraints/func.sdc \
+	    sdc      $(FUNC_SDC) \
 	    netlist  $(abspath $@) \
 	    reports  $(abspath $(ECO_SYNTH_DIR)) \
 	    flavours "$(SYNTH_FLAVOURS)" \
@@ -67,7 +67,7 @@ $(ECO_PATCH_FILE): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) flow/eco_cones.py
 
 ECO_LAYOUT_ENV := NUM_CORES=$(LAYOUT_THREADS) \
                   APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
-                  SDC_FILE=$(abspath constraints/func.sdc) \
+                  SDC_FILE=$(abspath $(FUNC_SDC)) \
                   RESULTS_DIR=$(abspath $(FUNCTIONAL_DIR)) \
                   ECO_BASE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
                   ECO_PATCH=$(abspath $(ECO_PATCH_FILE))
@@ -91,7 +91,7 @@ $(FUNCTIONAL_DIR)/6_final.odb: $(STAMPS)/functional_eco.sha
 
 FIX_ENV := NUM_CORES=$(LAYOUT_THREADS) \
            APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
-           SDC_FILE=$(abspath constraints/func.sdc) \
+           SDC_FILE=$(abspath $(FUNC_SDC)) \
            RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) \
            FIX_BASE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
            SPARE_FIX=$(abspath $(SPARE_FIX))

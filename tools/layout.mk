@@ -5,11 +5,11 @@
 
 LAYOUT_TOOL     ?= laypnr
 OPEN_TOOL       ?= openroad
-LAYOUT_DIR      ?= build/layout
+LAYOUT_DIR      ?= $(BUILD)/layout
 LAYOUT_THREADS  ?= 8
-APPROVED_DIR    ?= build/approved
-SYNTH_NETLIST   ?= build/synth/dfa_engine.v
-LAYOUT_SDC      ?= constraints/func.sdc
+APPROVED_DIR    ?= $(BUILD)/approved
+SYNTH_NETLIST   ?= $(BUILD)/synth/dfa_engine.v
+LAYOUT_SDC      ?= $(FUNC_SDC)
 
 # Every stage runs with the same thread count, so results repeat
 LAYOUT_ENV      := NUM_CORES=$(LAYOUT_THREADS) \
@@ -24,7 +24,7 @@ STAGE_OPENING   := flow/open_stage.tcl flow/settings.tcl flow/timing.tcl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt \
                     $(STAGE_OPENING) flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macro_roles.tcl
-PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/common.sdc \
+PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                     $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
                     flow/spares.tcl
 
@@ -63,13 +63,13 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 # Clock tree and routing
 # ------------------------------------------------------------------
 
-CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) constraints/common.sdc \
+CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
                 flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/scan_lockup.tcl
-ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) constraints/common.sdc \
+ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
                 flow/route.tcl
-REPAIR_INPUTS := $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) constraints/common.sdc \
+REPAIR_INPUTS := $(LAYOUT_DIR)/5_route.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                  constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
                  flow/repair.tcl flow/final_database.tcl
 
@@ -144,14 +144,14 @@ ring_ports: $(LAYOUT_DIR)/6_final.odb scripts/ring_ports.tcl
 # ------------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own
-HANDOFF_DIR  ?= build/handoff
+HANDOFF_DIR  ?= $(BUILD)/handoff
 
 .PHONY: handoff_views
 handoff_views: $(HANDOFF_DIR)/dfa_engine_slow.lib $(HANDOFF_DIR)/dfa_engine_fast.lib \
                $(HANDOFF_DIR)/dfa_engine.lef
 
-HANDOFF_INPUTS := $(LAYOUT_DIR)/6_final.odb $(STAGE_OPENING) flow/handoff.tcl $(LAYOUT_SDC) \
-                  constraints/common.sdc constraints/shift.sdc constraints/capture.sdc
+HANDOFF_INPUTS := $(LAYOUT_DIR)/6_final.odb $(STAGE_OPENING) flow/handoff.tcl \
+                  $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) constraints/shift.sdc constraints/capture.sdc
 
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR)

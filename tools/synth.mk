@@ -5,14 +5,14 @@
 
 SYNTH_TOOL      ?= gatesyn
 SYNTH_SCRIPT    ?= tools/synth.tcl
-APPROVED_DIR    ?= build/approved
-SYNTH_DIR       ?= build/synth
+APPROVED_DIR    ?= $(BUILD)/approved
+SYNTH_DIR       ?= $(BUILD)/synth
 SYNTH_NETLIST   ?= $(SYNTH_DIR)/dfa_engine.v
-SYNTH_SDC       ?= constraints/func.sdc
+SYNTH_SDC       ?= $(FUNC_SDC)
 SYNTH_FLAVOURS  ?= LVT RVT
 SYNTH_THREADS   ?= 8
 
-SYNTH_INPUTS    := $(wildcard rtl/*.sv) $(SYNTH_SDC) constraints/common.sdc \
+SYNTH_INPUTS    := $(wildcard rtl/*.sv) $(sort $(SYNTH_SDC) $(FUNC_SDC_INPUTS)) \
                    $(SYNTH_SCRIPT) $(APPROVED_DIR)/approved_cells.txt
 
 .PHONY: synth
