@@ -8,7 +8,8 @@
 # built clock tree propagated, else with ideal clocks. Wires are
 # estimated from placement, or with CLASS_ROUTE=1 from a global route
 # made here as the routing stage makes it. The functional constraints
-# of the grade are read at the slow corner.
+# of the grade are read at the slow corner. CLASS_SLACK (ps) takes the
+# endpoints under that slack in place of the failing ones.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow open_stage.tcl]
 
@@ -22,6 +23,7 @@ set layout [setting_from_env CLASS_DB ""]
 set tree   [setting_from_env CLASS_TREE 0]
 set report [setting_from_env CLASS_REPORT ""]
 set route  [setting_from_env CLASS_ROUTE 0]
+set limit  [setting_from_env CLASS_SLACK 0]
 
 if {![file isfile $layout]} {
     give_up "no layout database in CLASS_DB ($layout)"
@@ -54,16 +56,20 @@ set bank_pins  {^u_lookup\.g_bank\[[0-9]\]\.u_bank\.u_macro/(addr_in|ce_in)}
 set store_pins {^u_insert\.g_store\[[0-9]\]\.u_store\.u_macro/(addr_in|ce_in)}
 
 set classes [list \
+    ring_scan_in     {start {^scan_in} clock ring_clk} \
     ring_domain      {clock ring_clk} \
     match_ready      {start {^match_ready$}} \
     ports            {start {^(payload_|scan_)}} \
     ports            {end {^(payload_ready|match_|scan_out)}} \
+    l0_pick          {start {^u_unpacker\.g_context} end {^u_lookup\.l1_}} \
     l1_hit_loop      [list start {^u_(lookup|unpacker)\.} exclude {fill} end $bank_pins] \
     cache_compare    {start {^u_lookup\.g_bank\[[0-9]\]\.u_bank\.u_macro/}} \
     bucket_to_store  [list start {^u_insert\.(bucket_q|u_bucket\.u_macro/)} end $store_pins] \
     bucket_to_store  {start {^u_insert\.(bucket_q|u_bucket\.u_macro/)} end {^u_insert\.store_bank_q}} \
     bucket_other     {start {^u_insert\.(bucket_q|u_bucket\.u_macro/)}} \
     store_compare    {start {^u_insert\.g_store\[[0-9]\]\.u_store\.u_macro/}} \
+    walk             {start {^u_subset\.remaining_q}} \
+    allocator        {start {^u_insert\.allocator_q}} \
     sram_inputs      {end {\.u_macro/}} \
     sram_outputs     {start {\.u_macro/}} \
     core_registers   {} \
@@ -72,7 +78,7 @@ set classes [list \
 proc path_class {start end clocks} {
     foreach {name rule} $::classes {
         set taken 1
-        dict for {key pattern} $rule {
+        foreach {key pattern} $rule {
             switch -- $key {
                 clock   { set taken [expr {$taken && [lsearch -exact $clocks $pattern] >= 0}] }
                 start   { set taken [expr {$taken && [regexp $pattern $start]}] }
@@ -88,11 +94,11 @@ proc path_class {start end clocks} {
 }
 
 # ------------------------------------------------------------------
-# Failing endpoints
+# Endpoints under the slack limit
 # ------------------------------------------------------------------
 
 set failing [find_timing_paths -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
 
 set order {}
 foreach {name rule} $classes {
@@ -127,7 +133,7 @@ foreach path_end $failing {
 
 set mode [expr {$tree ? "propagated clocks" : "ideal clocks"}]
 set wires [expr {$route ? "global route" : "placement"}]
-set table [list "endpoint_classes: [file tail $layout], slow corner, func, $mode, wires from $wires" \
+set table [list "endpoint_classes: [file tail $layout], slow corner, func, $mode, wires from $wires, slack under $limit ps" \
     [format "%-16s %8s %10s %6s" class wns tns count]]
 foreach name $order {
     set wns [dict get $worst $name]
