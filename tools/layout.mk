@@ -11,6 +11,9 @@ APPROVED_DIR    ?= $(BUILD)/approved
 SYNTH_NETLIST   ?= $(BUILD)/synth/dfa_engine.v
 LAYOUT_SDC      ?= $(FUNC_SDC)
 
+# Sourced by a script to estimate wires from the extraction rules
+ESTIMATE_HOOK   ?= $(abspath tools/estimate_rules.tcl)
+
 # Every stage runs with the same thread count, so results repeat
 LAYOUT_ENV      := NUM_CORES=$(LAYOUT_THREADS) \
                    APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
