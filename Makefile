@@ -52,6 +52,7 @@ help:
 	@echo "make fix_masks   layers of the fixed GDS that differ from the base GDS"
 	@echo "make hold_padding  hold buffers by class at the clock tree and repair stages"
 	@echo "make ring_ports  earliest and latest changes at the ring ports"
+	@echo "make tap_arrivals  clock arrival at each trunk buffer (TAP_STAGE=4_cts or 6_final; TAP_RULES=1)"
 	@echo "make endpoint_classes  failing setup endpoints by class (CLASS_STAGE=3_place, 4_1_tree or 4_cts; CLASS_ROUTE=1)"
 	@echo "make model       cache protocol models (outside CI)"
 
@@ -147,6 +148,24 @@ endpoint_classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb scripts/endpoint_classes.tcl
 	    $(LAYOUT_TOOL) -exit scripts/endpoint_classes.tcl > $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log; exit 1; }
 	@grep -A19 '^endpoint_classes:' $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log
+
+# Clock arrival at each trunk buffer: as the tree stage estimates it
+# (TAP_STAGE=4_cts), also from the extraction rules (TAP_RULES=1), or
+# extracted by sign-off (TAP_STAGE=6_final, after make signoff)
+TAP_STAGE    ?= 4_cts
+TAP_RULES    ?= 0
+TAP_SPEF     := $(if $(filter 6_final,$(TAP_STAGE)),$(abspath $(BUILD))/signoff/parasitics/SS.spef)
+TAP_NAME     := $(TAP_STAGE)$(if $(filter 1,$(TAP_RULES)),_rules)
+
+.PHONY: tap_arrivals
+tap_arrivals: $(LAYOUT_DIR)/$(TAP_STAGE).odb scripts/tap_arrivals.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) TAP_DB=$(abspath $(LAYOUT_DIR))/$(TAP_STAGE).odb TAP_SPEF=$(TAP_SPEF) \
+	    TAP_HOOK=$(if $(filter 1,$(TAP_RULES)),$(ESTIMATE_HOOK)) \
+	    TAP_REPORT=$(abspath $(LAYOUT_DIR))/reports/$(TAP_NAME)_taps.rpt \
+	    $(LAYOUT_TOOL) -exit scripts/tap_arrivals.tcl > $(LAYOUT_DIR)/$(TAP_NAME)_taps.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(TAP_NAME)_taps.log; exit 1; }
+	@sed -n '/^tap_arrivals: /,$$p' $(LAYOUT_DIR)/$(TAP_NAME)_taps.log
 
 # ------------------------------------------------------------------
 # Sign-off
