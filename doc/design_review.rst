@@ -39,7 +39,10 @@ found the cases V1 to V4, which have the same form. The direct clear of
 the node's command state in release 4.0 (specification, sections 8.2 and
 10.4) was reviewed against the requirements, the specification and the
 interface alone before the RTL changed, working each ring reset case edge
-by edge at both least phases, and added N1 to N17. Each finding below gives
+by edge at both least phases, and added N1 to N17. The plan of the 1 GHz
+grade and its limits were reviewed against the requirements, the 850 MHz
+limits, the timing budget and release 4.0's layout figures, and added G1
+to G6. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -815,3 +818,61 @@ The findings and their fixes are listed in the table below.
      - low
      - Interface section 3 gives the 10 ns period.
      - none
+   * - G1
+     - L1 of the hit loop (``l1_byte`` into a cache bank address) has
+       +138.9 ps at 1.176 ns, so about -37 ps at 1.000 ns by sign-off and
+       down to -57 ps by the layout's timer, and no stage can be added to
+       the four-cycle loop.
+     - serious
+     - Specification section 17 names the stage and the levers. The trial
+       layout measured it before any change: synthesized and repaired at
+       1.000 ns, L1 has +58.6 ps at global route, so no RTL change is
+       planned. The class map read at the FIFO head is specified in reserve
+       (section 17.5).
+     - run 34, then the grade's sign-off ``slack``
+   * - G2
+     - The bucket to store address and the 256-bit compare fail by about 27
+       and 33 ps at 1.000 ns, and an added stage changes both grades' RTL
+       and spends miss slack in both.
+     - moderate
+     - Section 17.3 plans timing repair at global route. In the trial the
+       bucket to store address misses by 6.8 ps at global route and the
+       compare passes. The stage is held in reserve (section 17.5), paid
+       from the 7 cycles of miss slack in both grades.
+     - run 34, then ``miss`` (``miss_slack_cycles``) and sign-off ``slack``
+       of both grades
+   * - G3
+     - ``match_ready`` into the match FIFO's read pointer uses about 412 ps
+       of the 400 ps that the 530 ps input budget leaves at 1.000 ns.
+     - moderate
+     - Sections 10.2 and 17.4 state the budget, and the limit stays. The
+       trial missed by 13.3 ps before the tree stage's repair and passes
+       after it.
+     - run 34, then the grade's sign-off ``ports`` and ``slack``
+   * - G4
+     - A spare detour budget of a sixth of the period is 167 ps at
+       1.000 ns, under the measured 185 to 194 ps of a fix, so endpoints
+       between the two would pass the screen and fail a fix.
+     - low
+     - The budget is the measured 194 ps in both grades (section 15.3), in
+       the settings from release 4.1.
+     - the repair stage's budget report, run 36, and the grade's spare
+       check
+   * - G5
+     - The grade's limits drop the cell-area goal, so a return of release
+       2.1's ring padding would pass unnoticed.
+     - low
+     - The grade's sizing is its cost and is reported against the 850 MHz
+       grade, which keeps its goal on the same RTL (section 17.7).
+     - run 34 (130 um\ :sup:`2` more design area at the tree stage), the
+       grade's run record
+   * - G6
+     - The bench cannot run at 1.000 ns. Its ring edges fall at
+       3.37 + 10k ns, each 0.13 ns before a core edge, so the loop on
+       ``core_gap < 0.3`` in ``ring_reset_catch_write`` never ends and the
+       ``ring_reset`` run hangs with simulated time stopped.
+     - serious
+     - The bench runs at any core period from 1.000 to 1.176 ns, with a
+       ring clock that drifts against the core clock and phase waits that
+       fail by name after a stated bound.
+     - run 35, ``ring_reset`` at 1.000 ns and the grade's bench check

@@ -86,6 +86,23 @@ A is the number of positions in the context's current set before the byte,
 and M is the miss latency as defined in the interface specification
 (dfa_engine interface, section 4.4).
 
+The 1 GHz grade (section 17) is built from the same RTL on the same
+outline, pins and pin places. Its limits differ from those above in the
+rows below, and every other row holds for both grades.
+
+========================  ====================================================
+item                      limit of the 1 GHz grade
+========================  ====================================================
+core clock                1 GHz (1.000 ns) in func at SS, 0.63 V, 100 C; shift
+                          and capture at 100 MHz as above
+macro power               3.53 mW for each 256x256 macro, 1.77 mW for each
+                          other, scaled with the clock
+hit throughput            at least 7.99 Gb/s (``hit_gbps``)
+die area                  at most 43,306.3 um\ :sup:`2`, the outline of the
+                          850 MHz grade
+cell area                 no goal, reported against the 850 MHz grade
+========================  ====================================================
+
 3. Architecture
 ===============
 
@@ -930,7 +947,8 @@ match them and came last once routed. A lead of 60 ps gives 74.3 ps at SS
 and a lead of 55 ps gave 67.3 ps with 230 more hold buffers, 13 under the
 budget, so the lead is 60 ps from release 4.0 (run 32). Moving the SRAM
 clock earlier shortens the time of every path into an SRAM and lengthens
-that of every path out of it.
+that of every path out of it. Section 17.6 measures the estimate's error
+tap by tap and plans its removal.
 
 ``ring_clk`` enters on the north edge beside the ring inputs and reaches
 only the ring slave's ring side, which lies close by.
@@ -1006,6 +1024,29 @@ A flop-to-flop stage thus has about 960 ps, some 25 to 30 gate levels at
 SS. A path from one macro to another, such as the bucket to the store
 address, has 1,176 - 35 - 240 - 50 - 10 = 841 ps derated, about 800 ps.
 
+In the 1 GHz grade (section 17) the same items leave the budgets below.
+Every path loses the 176 ps by which the period shrinks.
+
+=================================  ============  =========  =========  =========
+item (ps)                          flop to flop  SRAM to    flop to    SRAM to
+                                                 flop       SRAM       SRAM
+=================================  ============  =========  =========  =========
+period                             1,000         1,000      1,000      1,000
+setup uncertainty                  -35           -35        -35        -35
+clock to output, derated           -95           -240       -95        -240
+setup at the capture pin           -30           -30        -50        -50
+clock derate on unshared branches  -10           -10        -10        -10
+left, derated                      830           685        810        665
+left at library delay (/ 1.05)     about 790     about 650  about 770  about 635
+=================================  ============  =========  =========  =========
+
+Both budgets assume the clock tree of release 4.0 as sign-off measured it
+at SS after routing (run 33): insertion delay 335.3 ps, skew 74.3 ps over
+every sink, the mean register arrival 283.4 ps, the SRAM clocks 60 ps
+ahead of the latest register tap (section 9.5), and about 100 ps of
+unshared branch on each side of a register path. A tree with more skew
+takes it from every path that its latest and earliest sinks bound.
+
 10.2 Port paths
 ---------------
 
@@ -1016,6 +1057,20 @@ match port has 1,176 - 530 - 35 - 30 - 5 = 576 ps derated, about 550 ps,
 from the pin to its register. An output path has 1,176 - 470 - 35 - 95 - 5
 = 571 ps derated, also about 550 ps. The ring ports have 5 ns of the 10 ns
 period, which leaves more than 4.5 ns on each side.
+
+The port delays stay in picoseconds in the 1 GHz grade, since the paths
+outside the block do not shrink with its clock. The port paths then have
+the budgets below, from the mean clock arrival at the port registers.
+
+=============================  =========================================
+path                           budget at 1.000 ns, derated
+=============================  =========================================
+payload or match input         1,000 - 530 - 35 - 30 - 5 = 400 ps
+payload or match output        1,000 - 470 - 35 - 95 - 5 = 395 ps
+``match_ready`` to the read    400 ps, through the load enable of the
+pointer                        match FIFO's read pointer (section 17.4)
+ring ports                     as for 850 MHz
+=============================  =========================================
 
 10.3 Hold
 ---------
@@ -1653,12 +1708,15 @@ of its buffer tree that carries it, and a spare stage that drives more
 than two loads is a BUFx2 of the cluster.
 
 The budget follows from the slowest measured fix with the 5% derate,
-184.9 x 1.05 = 194 ps, rounded to a sixth of the period.
+184.9 x 1.05 = 194 ps. It is a measured delay, not a share of the period,
+so it holds for both grades. Releases 3.0 and 4.0 rounded it to a sixth
+of the 850 MHz period (196 ps), and a sixth of 1,000 ps (167 ps) would
+pass endpoints that a fix then misses (design review, G4).
 
 ==============================================  ============================
 item                                            value
 ==============================================  ============================
-detour budget                                   1,176 / 6 = 196 ps at SS
+detour budget                                   194 ps at SS, both grades
 reach of a leg                                  55 um (cluster distance
                                                 plus the net's span)
 stages of a fix                                 a gate and an inverter, or
@@ -2175,3 +2233,256 @@ section  change                                         reason
 9        power-up reset, both resets on one command,
          leaving test mode
 =======  =============================================  ======================
+
+17. The 1 GHz grade
+===================
+
+17.1 Grade
+----------
+
+The 1 GHz grade, ``dfa_engine_1ghz``, is built from the RTL and testbench
+of the 850 MHz grade on the outline, pin sides, pin order and pin places of
+release 4.0, so that either grade takes the same place in the inspection
+array. Only the core clock in func changes, to 1.000 ns with the same
+uncertainties (section 2). The port budgets stay in picoseconds, the
+memories' power is scaled with the clock, and shift and capture run at
+100 MHz in both grades. The hit rate is one byte per cycle, 8.0 Gb/s at
+1 GHz, and the miss bound stays in cycles.
+
+Each grade is synthesized and laid out at its own period, so their
+netlists differ. The make setting ``GRADE=1ghz`` builds the grade in
+``build/1ghz`` with its own sign-off configuration
+(``signoff/dfa_engine_1ghz.toml``), design file (``design_1ghz.json``, in
+which every bench run carries its ring period) and functional constraints
+(``constraints/func_1ghz.sdc``, which sets the period and reads the
+850 MHz file). Every other script, setting and constraint is shared. The
+grade is planned and not yet laid out. Sections 10.1 and 10.2 give its
+budget.
+
+17.2 Trial layout
+-----------------
+
+Release 4.0's RTL was laid out at 1.000 ns with release 4.0's scripts, the
+clock the only change (run 34): synthesis, floorplan, placement, and the
+clock tree stage with its timing repair. A global route of the tree
+stage's database was timed as well. The routing stage stopped after its
+global route, since the setup slack there (-148.0 ps) lay beyond the 50 ps
+from which it starts detailed routing. The table below compares the trial
+with release 4.0 at the same stages.
+
+==========================================  ==============  ==============
+figure                                      release 4.0     trial
+                                            (1.176 ns)      (1.000 ns)
+==========================================  ==============  ==============
+synthesized cells                           29,354          29,502
+synthesized area, macros included (um2)     20,883.5        20,920.8
+instances after the tree stage              40,161          41,569
+SLVT share after the tree stage             2.1%            4.2%
+hold buffers after the tree stage           2,590           2,669
+design area after the tree stage (um2)      23,740          23,870
+insertion delay and skew at SS, the tree    435.7, 97.8 ps  440.4, 106.1 ps
+stage's estimate
+==========================================  ==============  ==============
+
+The tree stage's estimate of the clock reads about 100 ps more insertion
+delay and 23 ps more skew than release 4.0's routed tree (335.3 and
+74.3 ps), and the trial's tree lies within 5 ps of insertion and 8 ps of
+skew of release 4.0's at the same stage.
+
+The failing setup endpoints at SS in func are listed below by class, as
+worst slack in ps and count, by the layout's timer. The global route is
+the one that the routing stage makes. A dash is a class with no failing
+endpoint.
+
+===============================  ============  ============  ===========  ============
+class                            placed,       tree, before  tree, after  global route
+                                 ideal clocks  repair        repair
+===============================  ============  ============  ===========  ============
+``scan_in`` into the ring        \-            -150.3 (8)    -31.4 (8)    -147.6 (8)
+domain's chain heads
+other ring-domain paths          \-            -14.5 (2)     \-           \-
+``match_ready`` to the read      \-            -13.3 (2)     \-           \-
+pointer
+payload and match ports          \-            \-            \-           \-
+L0 pick into ``l1_byte``         \-            -10.5 (3)     \-           \-
+L1 of the hit loop               \-            \-            \-           \-
+cache compare (L2)               \-            \-            \-           \-
+bucket to store address          -182.2 (19)   -252.1 (19)   \-           -6.8 (3)
+other bucket paths               -86.9 (99)    -119.1 (111)  \-           \-
+256-bit compare                  \-            \-            \-           \-
+walk                             \-            -83.2 (108)   \-           -27.4 (1)
+allocator into the valid gates   \-            -230.1 (78)   \-           \-
+other SRAM inputs                \-            \-            \-           -53.0 (6)
+other SRAM outputs               \-            \-            \-           \-
+other core register paths        \-            -16.2 (50)    \-           \-
+all                              118           381           8            18
+===============================  ============  ============  ===========  ============
+
+Synthesis at 1.000 ns and the tree stage's repair close most of what the
+shorter period takes. At the global route, L1 of the hit loop has 58.6 ps
+of slack, the L0 pick 20.7 ps, and the cache compare, the 256-bit compare
+and ``match_ready`` more than 60 ps. Release 4.0's own netlist, timed at
+its global route with the 176 ps taken away, gives the figures of the
+design review (G1 to G3): L1 -56.7 ps, ``match_ready`` -17.3 ps, bucket to
+store -100.3 ps and the walk -73.5 ps. The trial paid for the difference
+with 130 um\ :sup:`2` more design area, twice the SLVT share and 79 more
+hold buffers at the tree stage.
+
+17.3 Failing classes and planned fixes
+--------------------------------------
+
+The classes that fail at the trial's global route are listed below with
+their cause and the planned fix. The fixes are made in the grade's closure,
+and those in shared constraints or scripts move the 850 MHz grade too, which
+is then laid out and signed off again.
+
+================================  ===========  ===================================  ===================================
+class                             global       cause                                planned fix
+                                  route
+================================  ===========  ===================================  ===================================
+``scan_in`` into the ring         -147.6 ps,   In func, ``scan_in`` is timed from   Time ``scan_in`` in func from the
+domain's chain heads              8            the falling edge of ``core_clk``     rising edge at 40% of the period,
+                                               with 471 ps of input delay, and the  as ``scan_en`` and ``scan_mode``
+                                               ring crossing's bound of one core    are. The falling-edge reference
+                                               period then leaves nothing for the   serves shift and capture, where
+                                               200 um from the west edge to the     the chain heads take ``core_clk``.
+                                               chain heads. Func never reads SI.    About 500 ps return at 1 GHz.
+table words into the store        -53.0 ps,    A BUFx2 drives 32.5 fF across the    Timing repair from the global
+write data                        6            die to the far store (268 ps of      route's parasitics in the routing
+                                               slew). The tree stage repaired it    stage, ahead of its setup reach
+                                               on placement wires, which the        check, with SLVT open to logic as
+                                               global route lengthened.             in the tree stage.
+walk into the follow address      -27.4 ps,    An AND5x1 in L drives 12.8 fF at     The same repair. The walk is a
+                                  1            the end of the one-cycle walk loop.  one-cycle loop, so no stage.
+bucket to store address           -6.8 ps,     The bucket valid read (256 entries)  The same repair. A stage is held
+                                  3            and four signature compares before   in reserve (section 17.5).
+                                               the candidate select.
+================================  ===========  ===================================  ===================================
+
+The tree stage's repair closed every class before global routing except
+``scan_in``, so its placement estimate of long wires is the common cause
+of the three core classes. The repair at global route is the lever that
+the flow lacks, and sizing and SLVT in logic cells (4.2% used of 25%) are
+what it spends.
+
+17.4 Hit loop and ports
+-----------------------
+
+No RTL change is planned for the hit loop. At the trial's global route L1
+has 58.6 ps of slack and the cache compare more than 60 ps, and the layout's
+timer read 20 ps below sign-off on L1 in release 4.0 (design review, G1).
+The class stays the first to check after routing, and section 17.5 gives
+the change held in reserve for it.
+
+``match_ready`` loads the match FIFO's read pointer directly (dfa_engine
+interface, section 4), so its path has the 400 ps of section 10.2 from the
+pin. It failed by 13.3 ps before the tree stage's repair and has more than
+60 ps after it. The payload and match output registers meet their 395 ps at
+every stage of the trial. The limit stays, and sign-off's ``ports`` and
+``slack`` checks of the grade decide.
+
+17.5 Changes held in reserve
+----------------------------
+
+Two RTL changes are specified for the case in which the grade's routed
+sign-off still misses L1 of the hit loop or the bucket to store address
+after the fixes of section 17.3. Neither is in the RTL. Both keep one byte
+per cycle on hits, the issue rule of section 4.3 and the ports cycle for
+cycle, and the RTL, and so the change, is shared by both grades.
+
+The first takes the class map read off the hit loop. Each context FIFO
+keeps the class of its head byte in a 6-bit register, ``head_class``,
+loaded by one of two reads of the class map.
+
+- The write read maps byte 0 of the word that the skid buffer writes into
+  a FIFO that holds no byte after the pops of that cycle, and loads that
+  FIFO's ``head_class`` at the write edge. Byte 0 is then the head.
+- The pop read maps the head byte of the context that L0 popped in the
+  cycle before, where its FIFO still holds a byte, and loads that
+  ``head_class`` at the end of L1.
+- The two never load one register in the same cycle. The pop read needs a
+  byte left in the FIFO, the write read a FIFO with none, and a context
+  popped in cycle t is not popped again before t + 4.
+- L0 pops ``head_class`` with the start and end flags into the L1 register,
+  and L1 forms the set from the key id and that class. L1 reads no map.
+- A context picked in cycle t is eligible again at t + 4, and its
+  ``head_class`` is loaded at the end of t + 1. A word written into an
+  empty FIFO at edge e makes the context eligible from e, and its
+  ``head_class`` is loaded at e. No pick meets a class that is not its
+  head byte's.
+- A class map write is taken only while the engine is disabled and idle
+  (section 6), when the skid buffer and every FIFO are empty, and
+  ``payload_ready`` stays low while the engine is disabled. A word taken in
+  the cycle of the write enters the skid buffer at that edge and is mapped
+  with the new map when it drains. No queued byte can hold a class of the
+  old map.
+- Bytes reach L1 in the cycles in which they do now, so picks, pops,
+  ``payload_ready``, records and the miss path, which takes the class from
+  L3, keep their cycles.
+
+It costs one more 256-entry read of 6 bits and 48 flops, estimated at 100
+to 150 um\ :sup:`2` from the cells of the present read. Release 4.0 leaves
+105.7 um\ :sup:`2` under the 850 MHz grade's cell-area goal (7,434.3 of
+7,540), so the change needs area given back elsewhere before that grade
+could take it.
+
+The second registers the candidate id between the signature compare and
+the store address, which adds one cycle to step 6 of section 5.6. An
+uncontended miss then takes M = 10 + W cycles and keeps 6 + (A - W) >= 6
+cycles of slack in both grades, and one of the six stages that section 5.6
+allows outside the walk loop is spent.
+
+17.6 Clock tree spine estimate
+------------------------------
+
+Since release 3.0 the SRAM clock lead has been chosen per netlist, because
+the tree stage's estimate puts the far taps late (section 9.5). The trunk
+buffers' arrivals on release 4.0's layout (run 34, ``make tap_arrivals``)
+locate the error. The table below gives how much later than sign-off's SS
+extraction the estimate puts each group, first as the tree stage balances
+(the platform's resistance and capacitance per layer, without the trunk's
+wide rule), then with the estimate taken from the extraction rules that
+sign-off extracts with.
+
+=============================  ====================  ====================
+buffers                        as balanced (ps)      from the extraction
+                                                     rules (ps)
+=============================  ====================  ====================
+root                           0.5                   0.1
+ribs 0 to 7                    8.6 to 20.0           1.6 to 5.6
+taps of column 0               13.1 to 14.0          3.9 to 4.6
+taps of columns 1 and 2        18.2 to 21.2          3.6 to 5.0
+taps of columns 3 to 7         22.3 to 26.3          3.3 to 7.6
+ring tap                       18.5                  4.8
+SRAM drivers                   13.0 to 26.0          3.7 to 7.5
+spread over the register taps  13.2                  4.3
+=============================  ====================  ====================
+
+The error grows along the spine, which the estimate prices about a fifth
+above extraction, so the near column is balanced against far columns that
+are in fact earlier. Its taps took delay buffers and came last once routed.
+The cause is the estimate, not the trunk. The planned fix makes the tree
+stage estimate from the extraction rules before it balances, through a
+layout hook (``tools/``), so that the balance sees arrivals within 8 ps of
+extraction and a spread of 4.3 ps instead of 13.2 ps. The SRAM lead is then
+set once for both grades, and the lead trials of runs 23 and 32 are not
+repeated. The fix changes the 850 MHz tree too.
+
+17.7 Spare cells and cell area
+------------------------------
+
+The detour budget of a spare fix stays 194 ps at SS in both grades
+(section 15.3), the measured slowest fix with its derate. The grade keeps
+no cell-area goal. Its sizing for the shorter period is its cost, and its
+cell area is reported against the 850 MHz grade, which keeps its goal of
+7,540 um\ :sup:`2` on the same RTL. The trial's tree stage had 130 um\
+:sup:`2` more design area than release 4.0's.
+
+17.8 Closure
+------------
+
+The grade's closure makes the fixes of sections 17.3 and 17.6 in both
+grades, lays out both, and signs both off with every own check. It reports
+the classes of section 17.2 again after routing, takes a reserve change of
+section 17.5 only where sign-off still misses its class, and shows the miss
+slack of both grades if the second is taken.

@@ -193,7 +193,7 @@ set spare_prefix       spare_
 set spare_tie_master   TIELOx1_ASAP7_75t_R
 
 # Setup slack in ps at SS that a fix through a cluster may take
-set spare_detour_budget 196
+set spare_detour_budget 194
 
 # Spares that a metal fix has wired in, by name, none in this stepping
 set spare_used         {}
