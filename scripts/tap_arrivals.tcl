@@ -83,6 +83,38 @@ foreach name [lsort -dictionary $buffers] {
         [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}] $arrival]
 }
 
+# Every sink of core_clk alone, register clock pins and SRAM clock pins alike
+set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
+foreach pin [get_pins -quiet */u_macro/clk] {
+    lappend sinks $pin
+}
+set earliest {}
+set latest {}
+set counted 0
+foreach pin $sinks {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$clocks ne "core_clk"} {
+        continue
+    }
+    incr counted
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        continue
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival [get_full_name $pin]]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name $pin]]
+    }
+}
+if {$latest eq ""} {
+    give_up "no core_clk sink has an arrival"
+}
+lappend lines [format "sinks %d, earliest %.1f ps at %s, latest %.1f ps at %s, skew %.1f ps" \
+    $counted [lindex $earliest 0] [lindex $earliest 1] \
+    [lindex $latest 0] [lindex $latest 1] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+
 foreach line $lines {
     puts $line
 }
