@@ -42,7 +42,10 @@ interface alone before the RTL changed, working each ring reset case edge
 by edge at both least phases, and added N1 to N17. The plan of the 1 GHz
 grade and its limits were reviewed against the requirements, the 850 MHz
 limits, the timing budget and release 4.0's layout figures, and added G1
-to G6. Each finding below gives
+to G6. The grade's plan in the specification (sections 2, 10, 15.3 and
+17), with the two changes held in reserve, was then reviewed against the
+requirements, the specification and the interface alone, working the
+reserve changes cycle by cycle, and added H1 to H16. Each finding below gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -876,3 +879,149 @@ The findings and their fixes are listed in the table below.
        ring clock that drifts against the core clock and phase waits that
        fail by name after a stated bound.
      - run 35, ``ring_reset`` at 1.000 ns and the grade's bench check
+   * - H1
+     - The trial's tree stage estimate (440.4 ps, 106.1 ps), scaled by the
+       offsets between release 4.0's estimate and its routed tree, projects
+       340.0 ps of insertion delay and 82.6 ps of skew, over the limit,
+       and no layout of the grade has routed its clock.
+     - moderate
+     - Specification section 17.2 gives the projection beside the one from
+       the extraction rules (336.5 ps, 67.0 ps), which foretold release
+       4.0's routed tree within 6.2 and 0.3 ps, and names the skew the
+       grade's first physical risk. The closure routes the clock first
+       and derives the budgets from it (17.8).
+     - run 34, then the grade's clock check after routing
+   * - H2
+     - The spine figures are given at the trunk buffers, while skew is
+       measured at the sinks, and the SRAM lead trades hold against setup
+       into the SRAMs, which differ between the grades.
+     - moderate
+     - ``tap_arrivals`` gives the sinks too. As balanced the estimate reads
+       the SRAM clocks 24 ps late and the skew 10 ps low, and from the
+       extraction rules within 6.2 ps of insertion and 0.3 ps of skew
+       (section 17.6). The lead is checked on each grade's netlist against
+       its hold padding and its setup into the SRAMs.
+     - run 34, then ``make tap_arrivals`` and the clock check on both
+       grades' layouts
+   * - H3
+     - Section 17.6 named run 34 as the source of the spine figures, which
+       come from release 4.0's routed database, and its 26.3 ps did not
+       match section 9.5's 30 ps.
+     - low
+     - Section 17.6 names run 33's build and sign-off's SS extraction, and
+       explains that 9.5's figure was taken at the registers against the
+       layout's own extraction.
+     - run 34
+   * - H4
+     - The budgets of section 10.1 left out the SRAM clock lead, which
+       takes 22 ps from a path into an SRAM from the mean register arrival
+       and up to 74.3 ps from the latest tap.
+     - moderate
+     - Both tables of section 10.1 carry the lead as a row (+22 ps out of
+       an SRAM, -22 ps into one) with the worst case stated.
+     - sign-off ``slack`` of both grades on the SRAM address classes
+   * - H5
+     - The plan did not say that the grade's bench runs use the 1.000 ns
+       core clock, without which ``hit_gbps`` cannot reach 7.99 Gb/s and
+       the reset sweeps test the wrong ratio of periods.
+     - moderate
+     - Section 17.1 states that the sign-off command gives every run of the
+       grade ``+period_ns=1.0`` and that each run has a ring period of its
+       own. The bench takes its times from the periods that run.
+     - run 35, the grade's bench check
+   * - H6
+     - The interface gave only 850 MHz figures, and the reset fall window
+       of section 8.1 and the bound of specification 10.4 (two core
+       periods) hold release 4.0's layout and period alone.
+     - moderate
+     - Interface section 3 lists both grades' clocks, hit rates and bypass
+       rates, 6.4 and 9 name both, and 8.1 and specification 10.4 give the
+       grade's bound of 2,000 ps with its margin to be measured on its own
+       layout.
+     - the grade's closure (reset paths on its layout, ``ring_reset`` at
+       1.000 ns)
+   * - H7
+     - The write read of the head-class change took its condition from the
+       FIFO after the cycle's pops, which brings the L0 grant into 48 load
+       enables for nothing, since the pop read loads the same class a cycle
+       later.
+     - moderate
+     - The write read fires only on a FIFO whose registered level is 0, and
+       the pop read maps the FIFO as it stands after the pop edge. Both
+       reads join the paths to watch if the change is taken (section
+       17.5).
+     - a directed case of one byte popped while a word is written, and the
+       mutant draw, if the change is taken
+   * - H8
+     - The head-class change costs 100 to 150 um\ :sup:`2` against the
+       105.7 um\ :sup:`2` left under the 850 MHz grade's goal, and the plan
+       both shared it and deferred it.
+     - moderate
+     - Section 17.5 takes the change only if the 850 MHz grade, laid out
+       with the shared fixes, leaves its synthesized cost under the goal. A
+       per-grade parameter is ruled out because the bench sets none.
+     - the 850 MHz grade's cell area after the shared fixes
+   * - H9
+     - The miss-path stage delays every miss record by one cycle, so it
+       does not keep the ports cycle for cycle, and sections 4.5, 5.6 and
+       13.2 and the bench's cycle-aimed cases would no longer hold.
+     - moderate
+     - Section 17.5 states the delay, lists the sections, the model and
+       the directed cases that change with the stage, and asks for
+       coverage points on the re-aimed cases.
+     - ``miss`` (``miss_slack_cycles`` 6), ``snapshot_bypass`` and
+       ``flush``, if the stage is taken
+   * - H10
+     - The pipeline model of section 13.3 was not updated for either
+       reserve change.
+     - low
+     - Section 17.5 lists the model among what changes with each.
+     - ``make model``, if a change is taken
+   * - H11
+     - The reason given for timing ``scan_in`` from the rising edge in func
+       (as ``scan_en`` and ``scan_mode``) does not hold, though the timing
+       meets the rule.
+     - low
+     - Section 17.3 gives the input delay for each grade (400 and 471 ps)
+       and keeps the falling edge for shift and capture.
+     - sign-off ``sdc`` and ``slack`` of both grades
+   * - H12
+     - Section 17.5 described a word taken in the cycle of a class map
+       write, which cannot happen while the engine is disabled.
+     - low
+     - The sentence gives the case that does occur, the first word after
+       enabling, mapped by the write read with the loaded map.
+     - ``reload``
+   * - H13
+     - The detour budget read 196 ps in sections 15.9 and 16.4, and the
+       grade's endpoints under 194 ps were not reported.
+     - low
+     - Section 15.9 gives release 4.1's endpoints under 194 ps. Section
+       17.7 states that most hit-path classes of the grade fall under the
+       budget and that its closure lists them by unit.
+     - the repair stage's budget report, run 36
+   * - H14
+     - The plan gave no IR drop projection for the grade, whose power
+       rises by 1.176 on the same grid.
+     - low
+     - Section 17.7 projects 0.96% and 0.65% from release 4.0's 0.82% and
+       0.55%.
+     - the grade's sign-off ``ir``
+   * - H15
+     - The estimate change was placed in a hook under ``tools/``, while
+       layout settings belong in the stage's script.
+     - low
+     - Section 17.6 puts it in the tree stage's script as OpenROAD's
+       ``set_layer_rc`` where that gives the same arrivals, and sources the
+       hook, which holds the router's own command, only otherwise.
+     - the grade's closure
+   * - H16
+     - Figures: the skew difference was 8.3 ps against "within 8 ps", the
+       stop at global route read -148.0 ps beside a class table of
+       -147.6 ps, and the rule on input paths was cited from interface
+       section 4.
+     - low
+     - Section 17.2 gives both global route figures and the clock figures
+       anew, and section 17.4 cites interface section 3. The die area limit
+       is the locked 43,306.3 um\ :sup:`2` against the die's 43,306.2.
+     - none

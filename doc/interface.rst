@@ -75,6 +75,16 @@ bits       field     meaning
 3. Ports
 ========
 
+The block comes in two speed grades with the same ports, outline and pin
+places. They differ only in the core clock, as listed below.
+
+=========  ============  ===========  ==================================
+grade      ``core_clk``  hit rate     bypassed engine, one context
+=========  ============  ===========  ==================================
+850 MHz    1.176 ns      6.8 Gb/s     8 x 850.3 / (16 + A) Mb/s
+1 GHz      1.000 ns      8.0 Gb/s     8 x 1,000 / (16 + A) Mb/s
+=========  ============  ===========  ==================================
+
 All ports are listed below. Every output is driven from a register, at most
 followed by an AND with its domain's reset. Every input reaches its first
 register through no more logic than that register's load enable. No
@@ -83,7 +93,7 @@ combinational path runs from an input to an output.
 ========================  =====  ========  =====================================
 port                      dir    clock     meaning
 ========================  =====  ========  =====================================
-``core_clk``              in               core clock, 850 MHz
+``core_clk``              in               core clock, 850 MHz or 1 GHz
 ``core_rst_n``            in               core reset, active low, asynchronous
 ``ring_clk``              in               ring clock, 100 MHz, asynchronous
 ``ring_rst_n``            in               ring reset, active low, asynchronous
@@ -176,7 +186,8 @@ is 16 + A - M.
 
 A context issues at most one lookup every four cycles, and the engine issues
 at most one lookup each cycle. Four or more busy contexts on a warm cache
-sustain one byte per cycle, 6.8 Gb/s at 1.176 ns.
+sustain one byte per cycle, 6.8 Gb/s at 1.176 ns and 8.0 Gb/s at
+1.000 ns.
 
 5. Ring
 =======
@@ -397,7 +408,8 @@ A is the number of NFA positions active in its current set, and the next
 miss starts when it ends, so a bypassed engine with one busy context takes
 at least one byte every 16 + A cycles. At 850.3 MHz that is at least
 8 x 850.3 / (16 + A) Mb/s, for example 283 Mb/s at A = 8 and 25 Mb/s at
-A = 256, against 6.80 Gb/s on a warm cache. Misses of several busy
+A = 256, against 6.80 Gb/s on a warm cache. The 1 GHz grade takes
+8 x 1,000 / (16 + A) Mb/s, 333 Mb/s at A = 8. Misses of several busy
 contexts queue and are served in turn, with the same spacing, and an
 epoch flush adds its own cycles.
 
@@ -519,7 +531,9 @@ falls can be carried out, except the one in the flit taken at the last
 rising ``ring_clk`` edge before the fall, and no command in a flit taken
 after the fall is carried out. A fall less than 1.1 ns before a rising edge
 can count as a fall just after that edge, since the reset reaches the node's
-command state through hold padding (1.02 ns at SS). An abandoned clearing
+command state through hold padding (1.02 ns at SS in the 850 MHz grade).
+The 1 GHz grade's figure comes from its own layout, which is not yet
+made. An abandoned clearing
 snapshot is therefore either carried out in full, with its copies and the
 restart at one copying edge, or not at all. Carried out, COUNTERS hold its
 copies until the next SNAPSHOT write, and the next interval starts at its
@@ -584,5 +598,5 @@ between leaf clusters of the clock tree, a lockup latch that is open while
 ``core_clk`` is low may sit between two flops. It adds no shift cycle.
 
 Shift and capture are signed off at 100 MHz. Capture at the operating
-frequency (launch and capture at 850 MHz) is not constrained and was not
-run.
+frequency (launch and capture at 850 MHz or 1 GHz) is not constrained and
+was not run.

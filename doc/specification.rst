@@ -1016,13 +1016,19 @@ setup uncertainty                  -35           -35          -35
 clock to output, derated           -95           -240         -95
 setup at the capture pin           -30           -30          -50
 clock derate on unshared branches  -10           -10          -10
-left, derated                      1,006         861          986
-left at library delay (/ 1.05)     about 960     about 820    about 940
+SRAM clock lead                    0             +22          -22
+left, derated                      1,006         883          964
+left at library delay (/ 1.05)     about 960     about 840    about 920
 =================================  ============  ===========  ===========
 
-A flop-to-flop stage thus has about 960 ps, some 25 to 30 gate levels at
-SS. A path from one macro to another, such as the bucket to the store
-address, has 1,176 - 35 - 240 - 50 - 10 = 841 ps derated, about 800 ps.
+The SRAM clocks arrive ahead of the registers (section 9.5). The row
+counts that lead from the mean register arrival, 283.4 ps at SS in release
+4.0 against 261.0 ps at the earliest SRAM. A path from the latest register
+tap (335.3 ps) into the earliest SRAM loses 74.3 ps instead of 22 ps, and
+one out of an SRAM gains as much. A flop-to-flop stage thus has about
+960 ps, some 25 to 30 gate levels at SS. A path from one macro to another,
+such as the bucket to the store address, has 1,176 - 35 - 240 - 50 - 10 =
+841 ps derated, about 800 ps, since both ends lead alike.
 
 In the 1 GHz grade (section 17) the same items leave the budgets below.
 Every path loses the 176 ps by which the period shrinks.
@@ -1036,8 +1042,9 @@ setup uncertainty                  -35           -35        -35        -35
 clock to output, derated           -95           -240       -95        -240
 setup at the capture pin           -30           -30        -50        -50
 clock derate on unshared branches  -10           -10        -10        -10
-left, derated                      830           685        810        665
-left at library delay (/ 1.05)     about 790     about 650  about 770  about 635
+SRAM clock lead                    0             +22        -22        0
+left, derated                      830           707        788        665
+left at library delay (/ 1.05)     about 790     about 675  about 750  about 635
 =================================  ============  =========  =========  =========
 
 Both budgets assume the clock tree of release 4.0 as sign-off measured it
@@ -1045,7 +1052,8 @@ at SS after routing (run 33): insertion delay 335.3 ps, skew 74.3 ps over
 every sink, the mean register arrival 283.4 ps, the SRAM clocks 60 ps
 ahead of the latest register tap (section 9.5), and about 100 ps of
 unshared branch on each side of a register path. A tree with more skew
-takes it from every path that its latest and earliest sinks bound.
+takes it from every path that its latest and earliest sinks bound. The
+1 GHz grade's closure derives its budgets again from its own routed tree.
 
 10.2 Port paths
 ---------------
@@ -1305,7 +1313,10 @@ the command state 1.02 ns after ``ring_rst_n`` falls, setup included (62
 ps to the synchronizer, 107 ps through its clear and 832 ps through the
 clear gate and its padding), and ``request`` reaches the core side's
 synchronizer 251 ps after its edge, setup included. The sum, 1.27 ns, is
-1.08 ns under the bound (run 32).
+1.08 ns under the bound (run 32). In the 1 GHz grade the bound is two
+periods of 1,000 ps, so release 4.0's sum would be 0.73 ns under it. The
+grade pads the path on its own layout, and its closure measures the sum
+again.
 
 The copies are scan flops clocked on the falling edge (SDFL). In shift a
 chain must never pass from a rising-edge flop to a falling-edge one,
@@ -2252,8 +2263,10 @@ memories' power is scaled with the clock, and shift and capture run at
 Each grade is synthesized and laid out at its own period, so their
 netlists differ. The make setting ``GRADE=1ghz`` builds the grade in
 ``build/1ghz`` with its own sign-off configuration
-(``signoff/dfa_engine_1ghz.toml``), design file (``design_1ghz.json``, in
-which every bench run carries its ring period) and functional constraints
+(``signoff/dfa_engine_1ghz.toml``), design file (``design_1ghz.json``,
+whose core clock of 1.000 ns the sign-off command gives every bench run as
+``+period_ns=1.0``, each run with a ring period of its own near 10 ns, see
+section 13.2) and functional constraints
 (``constraints/func_1ghz.sdc``, which sets the period and reads the
 850 MHz file). Every other script, setting and constraint is shared. The
 grade is planned and not yet laid out. Sections 10.1 and 10.2 give its
@@ -2266,8 +2279,9 @@ Release 4.0's RTL was laid out at 1.000 ns with release 4.0's scripts, the
 clock the only change (run 34): synthesis, floorplan, placement, and the
 clock tree stage with its timing repair. A global route of the tree
 stage's database was timed as well. The routing stage stopped after its
-global route, since the setup slack there (-148.0 ps) lay beyond the 50 ps
-from which it starts detailed routing. The table below compares the trial
+global route, since the setup slack there (-148.0 ps by its own timing,
+-147.6 ps by the class table's global route of the same database) lay
+beyond the 50 ps from which it starts detailed routing. The table below compares the trial
 with release 4.0 at the same stages.
 
 ==========================================  ==============  ==============
@@ -2284,10 +2298,16 @@ insertion delay and skew at SS, the tree    435.7, 97.8 ps  440.4, 106.1 ps
 stage's estimate
 ==========================================  ==============  ==============
 
-The tree stage's estimate of the clock reads about 100 ps more insertion
-delay and 23 ps more skew than release 4.0's routed tree (335.3 and
-74.3 ps), and the trial's tree lies within 5 ps of insertion and 8 ps of
-skew of release 4.0's at the same stage.
+The clock check at the tree stage estimates wires with the platform's
+resistance and capacitance and reads about 100 ps more insertion delay
+and 23 ps more skew than release 4.0's routed tree (335.3 and 74.3 ps).
+Taken from the extraction rules (section 17.6), the estimate of release
+4.0's tree stage gives 341.5 ps and 75.3 ps at the sinks, within 6.2 ps and
+0.3 ps of its routed figures, and that of the trial gives 336.5 ps and
+67.0 ps. Scaled by the first estimate's offsets instead, the trial's tree
+would come to 340.0 ps and 82.6 ps, over the limit (design review, H1). The
+trial's clock is not routed, so its skew stays the grade's first physical
+risk.
 
 The failing setup endpoints at SS in func are listed below by class, as
 worst slack in ps and count, by the layout's timer. The global route is
@@ -2341,12 +2361,13 @@ class                             global       cause                            
                                   route
 ================================  ===========  ===================================  ===================================
 ``scan_in`` into the ring         -147.6 ps,   In func, ``scan_in`` is timed from   Time ``scan_in`` in func from the
-domain's chain heads              8            the falling edge of ``core_clk``     rising edge at 40% of the period,
-                                               with 471 ps of input delay, and the  as ``scan_en`` and ``scan_mode``
-                                               ring crossing's bound of one core    are. The falling-edge reference
-                                               period then leaves nothing for the   serves shift and capture, where
-                                               200 um from the west edge to the     the chain heads take ``core_clk``.
-                                               chain heads. Func never reads SI.    About 500 ps return at 1 GHz.
+domain's chain heads              8            the falling edge of ``core_clk``     rising edge with 40% of the
+                                               with 471 ps of input delay, and the  period (400 ps at 1 GHz, 471 ps at
+                                               ring crossing's bound of one core    850 MHz). The falling-edge
+                                               period then leaves nothing for the   reference stays in shift and
+                                               200 um from the west edge to the     capture, where the chain heads
+                                               chain heads. Func never reads SI.    take ``core_clk``. About 570 ps
+                                                                                    return at 1 GHz.
 table words into the store        -53.0 ps,    A BUFx2 drives 32.5 fF across the    Timing repair from the global
 write data                        6            die to the far store (268 ps of      route's parasitics in the routing
                                                slew). The tree stage repaired it    stage, ahead of its setup reach
@@ -2375,7 +2396,7 @@ The class stays the first to check after routing, and section 17.5 gives
 the change held in reserve for it.
 
 ``match_ready`` loads the match FIFO's read pointer directly (dfa_engine
-interface, section 4), so its path has the 400 ps of section 10.2 from the
+interface, section 3), so its path has the 400 ps of section 10.2 from the
 pin. It failed by 13.3 ps before the tree stage's repair and has more than
 60 ps after it. The payload and match output registers meet their 395 ps at
 every stage of the trial. The limit stays, and sign-off's ``ports`` and
@@ -2387,22 +2408,27 @@ every stage of the trial. The limit stays, and sign-off's ``ports`` and
 Two RTL changes are specified for the case in which the grade's routed
 sign-off still misses L1 of the hit loop or the bucket to store address
 after the fixes of section 17.3. Neither is in the RTL. Both keep one byte
-per cycle on hits, the issue rule of section 4.3 and the ports cycle for
-cycle, and the RTL, and so the change, is shared by both grades.
+per cycle on hits and the issue rule of section 4.3, and the RTL, and so
+the change, is shared by both grades. The first keeps the ports cycle for
+cycle and the second does not.
 
 The first takes the class map read off the hit loop. Each context FIFO
 keeps the class of its head byte in a 6-bit register, ``head_class``,
 loaded by one of two reads of the class map.
 
 - The write read maps byte 0 of the word that the skid buffer writes into
-  a FIFO that holds no byte after the pops of that cycle, and loads that
-  FIFO's ``head_class`` at the write edge. Byte 0 is then the head.
+  a FIFO that held no byte at the start of the cycle (its registered level
+  is 0), and loads that FIFO's ``head_class`` at the write edge. Byte 0 is
+  then the head. The condition takes no term from the L0 grant.
 - The pop read maps the head byte of the context that L0 popped in the
-  cycle before, where its FIFO still holds a byte, and loads that
-  ``head_class`` at the end of L1.
+  cycle before, as the FIFO stands after the edge that ended that cycle,
+  a word written at that edge included, where the FIFO holds a byte. It
+  loads that ``head_class`` at the end of L1. A context whose last byte
+  was popped while a word was written into its FIFO thus gets the class of
+  byte 0 of that word from the pop read.
 - The two never load one register in the same cycle. The pop read needs a
-  byte left in the FIFO, the write read a FIFO with none, and a context
-  popped in cycle t is not popped again before t + 4.
+  byte in the FIFO at the start of its cycle, the write read a FIFO with
+  none, and a context popped in cycle t is not popped again before t + 4.
 - L0 pops ``head_class`` with the start and end flags into the L1 register,
   and L1 forms the set from the key id and that class. L1 reads no map.
 - A context picked in cycle t is eligible again at t + 4, and its
@@ -2412,10 +2438,9 @@ loaded by one of two reads of the class map.
   head byte's.
 - A class map write is taken only while the engine is disabled and idle
   (section 6), when the skid buffer and every FIFO are empty, and
-  ``payload_ready`` stays low while the engine is disabled. A word taken in
-  the cycle of the write enters the skid buffer at that edge and is mapped
-  with the new map when it drains. No queued byte can hold a class of the
-  old map.
+  ``payload_ready`` stays low while the engine is disabled. The first word
+  after the engine is enabled again is mapped by the write read with the
+  loaded map. No queued byte can hold a class of the old map.
 - Bytes reach L1 in the cycles in which they do now, so picks, pops,
   ``payload_ready``, records and the miss path, which takes the class from
   L3, keep their cycles.
@@ -2423,26 +2448,39 @@ loaded by one of two reads of the class map.
 It costs one more 256-entry read of 6 bits and 48 flops, estimated at 100
 to 150 um\ :sup:`2` from the cells of the present read. Release 4.0 leaves
 105.7 um\ :sup:`2` under the 850 MHz grade's cell-area goal (7,434.3 of
-7,540), so the change needs area given back elsewhere before that grade
-could take it.
+7,540), and the shared fixes of sections 17.3 and 17.6 move that margin
+first. The change is therefore taken only if the 850 MHz grade, laid out
+with those fixes, leaves at least the change's synthesized cost under its
+goal. The bench cannot set a parameter, so a per-grade switch in the RTL
+is not an option. The pop read's path (read pointer, the L1 context's head
+byte, the map, ``head_class``) and the write read's (skid buffer byte 0,
+the map, ``head_class``) join the paths of section 10.5 if it is taken.
 
 The second registers the candidate id between the signature compare and
 the store address, which adds one cycle to step 6 of section 5.6. An
 uncontended miss then takes M = 10 + W cycles and keeps 6 + (A - W) >= 6
 cycles of slack in both grades, and one of the six stages that section 5.6
-allows outside the walk loop is spent.
+allows outside the walk loop is spent. Every miss result and miss record
+then comes one cycle later, within the interface's bound, so the context
+resumes a cycle later and ``payload_ready`` and the stall count move under
+misses. Sections 4.5, 5.6 and 13.2 and the pipeline model of section 13.3
+change with it, and the bench's directed cases that aim at a miss's cycle
+(the two-record copying cycle of the clearing snapshot, the flush between
+two bytes of one word) are aimed again, with coverage points that show
+they still reach their cycle. If the first change is taken, the pipeline
+model takes ``head_class`` as well.
 
 17.6 Clock tree spine estimate
 ------------------------------
 
 Since release 3.0 the SRAM clock lead has been chosen per netlist, because
 the tree stage's estimate puts the far taps late (section 9.5). The trunk
-buffers' arrivals on release 4.0's layout (run 34, ``make tap_arrivals``)
-locate the error. The table below gives how much later than sign-off's SS
-extraction the estimate puts each group, first as the tree stage balances
-(the platform's resistance and capacitance per layer, without the trunk's
-wide rule), then with the estimate taken from the extraction rules that
-sign-off extracts with.
+buffers' arrivals on release 4.0's database (run 33's clean-checkout build
+of runs 32 and 33, measured in run 34 with ``scripts/tap_arrivals.tcl``)
+locate the error. The tree stage's database was timed as the stage
+balances, and again with the estimate taken from the extraction rules,
+and the routed database with sign-off's SS parasitics. The table below
+gives how much later than that extraction each estimate puts each group.
 
 =============================  ====================  ====================
 buffers                        as balanced (ps)      from the extraction
@@ -2461,28 +2499,61 @@ spread over the register taps  13.2                  4.3
 The error grows along the spine, which the estimate prices about a fifth
 above extraction, so the near column is balanced against far columns that
 are in fact earlier. Its taps took delay buffers and came last once routed.
-The cause is the estimate, not the trunk. The planned fix makes the tree
-stage estimate from the extraction rules before it balances, through a
-layout hook (``tools/``), so that the balance sees arrivals within 8 ps of
-extraction and a spread of 4.3 ps instead of 13.2 ps. The SRAM lead is then
-set once for both grades, and the lead trials of runs 23 and 32 are not
-repeated. The fix changes the 850 MHz tree too.
+The cause is the estimate, not the trunk. Section 9.5's 30 ps for column 6
+was measured at its registers against the layout's own extraction in run
+32, and the table gives the taps' inputs against sign-off's.
+
+At the sinks the same three timings give the figures below, over the
+10,128 sinks of ``core_clk`` at SS.
+
+=============================  ==============  ==========  ==========
+timing                         insertion (ps)  earliest    skew (ps)
+                                               SRAM (ps)
+=============================  ==============  ==========  ==========
+as balanced                    349.5           284.5       65.0
+from the extraction rules      341.5           266.3       75.3
+sign-off's extraction          335.3           260.3       75.0
+=============================  ==============  ==========  ==========
+
+As balanced, the estimate puts the SRAM clocks 24 ps late and reads the
+skew 10 ps low, so the lead that the balance aims at is not the lead that
+routing gives. From the extraction rules it comes within 6.2 ps of the
+insertion delay and 0.3 ps of the skew. The planned fix makes the tree
+stage estimate from the extraction rules before it balances. Where
+OpenROAD's ``set_layer_rc`` with values taken from the rules gives the
+same arrivals, the setting goes into the tree stage's script, and otherwise
+the layout hook ``tools/estimate_rules.tcl`` (the router's own command) is
+sourced there. The lead is then checked on each grade's netlist against
+its SRAM hold padding and its setup into the SRAMs, and the lead trials
+of runs 23 and 32 give way to a check of one layout. The fix changes the
+850 MHz tree too.
 
 17.7 Spare cells and cell area
 ------------------------------
 
 The detour budget of a spare fix stays 194 ps at SS in both grades
-(section 15.3), the measured slowest fix with its derate. The grade keeps
+(section 15.3), the measured slowest fix with its derate. At 1 GHz the hit
+loop, the L0 pick, the cache compare and ``match_ready`` all have less
+slack than that in the trial, so a metal fix of the grade reaches fewer
+endpoints than section 15.1 gives for 850 MHz. The grade's closure lists
+its endpoints under the budget by unit, as section 15.9 does. The grade keeps
 no cell-area goal. Its sizing for the shorter period is its cost, and its
 cell area is reported against the 850 MHz grade, which keeps its goal of
 7,540 um\ :sup:`2` on the same RTL. The trial's tree stage had 130 um\
 :sup:`2` more design area than release 4.0's.
 
+The grid is shared. Release 4.0's static drop is 0.82% on VDD and 0.55% on
+VSS at 850 MHz (run 33). With every power scaled by 1,000 / 850.3 = 1.176,
+the grade's would be about 0.96% and 0.65%, under the 2% limit, and its
+own sign-off measures it with the activity of its workload run.
+
 17.8 Closure
 ------------
 
 The grade's closure makes the fixes of sections 17.3 and 17.6 in both
-grades, lays out both, and signs both off with every own check. It reports
-the classes of section 17.2 again after routing, takes a reserve change of
-section 17.5 only where sign-off still misses its class, and shows the miss
-slack of both grades if the second is taken.
+grades, routes the grade's clock and checks its skew first, lays out both,
+and signs both off with every own check. It reports the classes of
+section 17.2 again after routing, derives the grade's budgets from its own
+tree, measures the reset fall window of section 10.4 on its layout, takes a
+reserve change of section 17.5 only where sign-off still misses its class,
+and shows the miss slack of both grades if the second is taken.
