@@ -181,6 +181,7 @@ module dfa_engine_tb;
   string       test_name;
   int unsigned seed;
   real         core_period;
+  real         ring_period;
   real         ring_high;
   real         watchdog_ns;
   bit          bench_running;
@@ -281,24 +282,39 @@ module dfa_engine_tb;
   // ----------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------
-  initial begin
+  // The simulator rounds every delay to 1 ps, so each period is kept as it runs
+  function automatic real whole_ps(real value);
+    return $rtoi(value * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  task automatic read_periods();
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.176;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period)) ring_period = 10.0;
+    if (!$value$plusargs("ring_high_ns=%f", ring_high)) ring_high = 5.0;
+    core_period = 2.0 * whole_ps(core_period / 2.0);
+    ring_period = whole_ps(ring_period);
+    ring_high   = whole_ps(ring_high);
+  endtask
+
+  initial begin
+    read_periods();
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
     end
   end
 
-  // Ring edges rise 3.37 ns into every 10 ns, so they drift against the core edges. The high
-  // phase may be set anywhere from 4 to 6 ns, the least phase that the ring side must meet.
+  // The first ring edge rises at 3.37 ns. A ring period that is no whole number of core periods
+  // lets the ring edges drift against the core edges. Each phase lasts at least 4 ns, the least
+  // that the ring side must meet.
   initial begin
-    if (!$value$plusargs("ring_high_ns=%f", ring_high)) ring_high = 5.0;
+    read_periods();
     #3.37;
     forever begin
       ring_clk = 1'b1;
       #(ring_high);
       ring_clk = 1'b0;
-      #(10.0 - ring_high);
+      #(ring_period - ring_high);
     end
   end
 
@@ -972,19 +988,24 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Resets
     // ----------------------------------------------------------------
+    // time since the last rising ring edge
+    function automatic real ring_since_rise(realtime moment);
+      return moment - 3.37 - ring_period * $floor((moment - 3.37) / ring_period);
+    endfunction
+
     // time since the last ring edge, rising or falling
     function automatic real ring_phase(realtime moment);
       real since_rise;
-      since_rise = moment - 3.37 - 10.0 * $floor((moment - 3.37) / 10.0);
+      since_rise = ring_since_rise(moment);
       return (since_rise < ring_high) ? since_rise : since_rise - ring_high;
     endfunction
 
     // within 0.3 ns of a ring edge, rising or falling
     function automatic bit near_ring_edge(realtime moment);
       real since_rise;
-      since_rise = moment - 3.37 - 10.0 * $floor((moment - 3.37) / 10.0);
+      since_rise = ring_since_rise(moment);
       return ring_phase(moment) < 0.3 || (since_rise < ring_high && ring_high - since_rise < 0.3) ||
-             10.0 - since_rise < 0.3;
+             ring_period - since_rise < 0.3;
     endfunction
 
     // A reset edge is kept clear of both ring edges, so that its ring edge count is exact, and of the
@@ -1394,7 +1415,7 @@ module dfa_engine_tb;
     function automatic real core_gap(int edge_number);
       real moment;
       real phase;
-      moment = ring_edge_time[ring_edge] + 10.0 * (edge_number - ring_edge);
+      moment = ring_edge_time[ring_edge] + ring_period * (edge_number - ring_edge);
       phase  = moment - core_period / 2.0;
       phase  = phase - core_period * $floor(phase / core_period);
       return core_period - phase;
@@ -2077,7 +2098,7 @@ module dfa_engine_tb;
       trial_label = both_text(ring_first, lead, offset, gap, core_width, ring_width);
       swept = direct(flit_edge, KIND_READ, ADDRESS_COUNTERS + 16'(lead % COUNTERS), 0);
       last_passing = flit_edge + lead + 1;
-      if (!ring_first) last_passing += int'($floor((offset + gap) / 10.0));
+      if (!ring_first) last_passing += int'($floor((offset + gap) / ring_period));
       for (int e = flit_edge + 1; e <= last_passing; e++) direct_passthrough(e);
 
       // core fall, core rise, ring fall and ring rise, taken in time order
@@ -2181,7 +2202,7 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // The select changes while both clocks are low, so that the ring clock mux makes no edge
     task automatic set_test_mode(bit value);
-      do @(negedge core_clk); while (ring_clk || ring_phase($realtime) > 9.5 - ring_high);
+      do @(negedge core_clk); while (ring_clk || ring_phase($realtime) > ring_period - 0.5 - ring_high);
       scan_mode = value;
     endtask
 
@@ -2391,14 +2412,15 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Snapshot replays
     // ----------------------------------------------------------------
-    // 147 ring periods are exactly 1,250 core periods, so ring edges that far apart meet the core
-    // clock at the same phase, and a trial started on one replays the last cycle for cycle
+    // Ring edges that are a whole number of core periods apart meet the core clock at the same
+    // phase, and a trial started on one replays the last cycle for cycle. At 10 ns and 1.176 ns
+    // that takes 147 ring periods (1,250 core periods).
     function automatic int phase_period();
       int core_ps;
       int a;
       int b;
       core_ps = 2 * int'(core_period * 500.0);
-      a = 10000;
+      a = int'(ring_period * 1000.0);
       b = core_ps;
       while (b != 0) begin
         int r;
@@ -2879,7 +2901,7 @@ module dfa_engine_tb;
       expect_all_misses(delta, "bypass throughput traffic");
 
       bound    = MISS_BASE + count;
-      cycles   = real'(k2 - k1) * 10.0 / core_period;
+      cycles   = real'(k2 - k1) * ring_period / core_period;
       per_byte = cycles / real'(last[COUNT_BYTES] - first[COUNT_BYTES]);
       $display("bypass throughput, A %0d in %0s: %0d bytes in %0.0f cycles, %0.2f cycles a byte (bound %0d), %0.0f Mb/s (bound %0.0f Mb/s), records of back-to-back misses at most %0d cycles apart",
                count, one_bank ? "one follow bank" : "all four banks", last[COUNT_BYTES] - first[COUNT_BYTES],
@@ -3299,7 +3321,7 @@ module dfa_engine_tb;
       wait_records();
       ring_settle();
       core_reset_pulse(0.3, 4.0);
-      watchdog_ns = $realtime + 400000.0;
+      watchdog_ns = $realtime + 40000.0 * ring_period;
       run_bypass();
     endtask
 
@@ -3377,7 +3399,7 @@ module dfa_engine_tb;
       ring_read(ADDRESS_COUNTERS + 16'(COUNT_BYTES), bytes_after);
       ring_read(ADDRESS_COUNTERS + 16'(COUNT_MISSES), misses_after);
       topping = 1'b0;
-      gbps = real'(bytes_after - bytes_before) * 8.0 / (real'(k2 - k1) * 10.0);
+      gbps = real'(bytes_after - bytes_before) * 8.0 / (real'(k2 - k1) * ring_period);
       $display("FIGURE hit_gbps %0.3f", gbps);
       $display("window: %0d bytes and %0d misses in %0d ring cycles", bytes_after - bytes_before,
                misses_after - misses_before, k2 - k1);
@@ -4278,8 +4300,8 @@ module dfa_engine_tb;
       string outcome;
       push_traffic(8'hFF, 80, "az", 40, 2);
       core_cycles(60);
-      lead = int'($floor(offset / 10.0));
-      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - 10.0 * lead, 9.0, outcome, allowed, first_refusal);
+      lead = int'($floor(offset / ring_period));
+      ring_reset_trial(TRIAL_SNAPSHOT, lead, offset - ring_period * lead, 9.0, outcome, allowed, first_refusal);
       $display("clearing snapshot abandoned %0.1f ns after its ring edge: %s, first flit error %0d", offset, outcome,
                first_refusal);
     endtask
@@ -4563,8 +4585,7 @@ module dfa_engine_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.176;
-    if (!$value$plusargs("ring_high_ns=%f", ring_high)) ring_high = 5.0;
+    read_periods();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
@@ -4572,7 +4593,7 @@ module dfa_engine_tb;
 
     // Every variable is set here, because gate-level runs start them random
     reference            = new();
-    watchdog_ns          = 400000.0;
+    watchdog_ns          = 40000.0 * ring_period;
     outputs_judged       = 1'b0;
     trial_label          = "";
     bus_word             = '{0, 0, 0, 0, 0};
@@ -4629,9 +4650,10 @@ module dfa_engine_tb;
     gap_watch            = 1'b0;
     record_gap_most      = 0;
     bench_running        = 1'b1;
-    $display("test %s, seed %0d, core period %0.3f ns, ring_clk high for %0.1f ns of 10 ns", test_name, seed,
-             core_period, ring_high);
-    if (ring_high < 4.0 || ring_high > 6.0) fail("each ring_clk phase must last at least 4 ns");
+    $display("test %s, seed %0d, core period %0.3f ns, ring_clk high for %0.1f ns of %0g ns", test_name, seed,
+             core_period, ring_high, ring_period);
+    if (ring_period < 10.0) fail($sformatf("ring_clk period %0g ns, below the 10 ns of the interface", ring_period));
+    if (ring_high < 4.0 || ring_high > ring_period - 4.0) fail("each ring_clk phase must last at least 4 ns");
 
     sequences = new();
     sequences.power_on_reset();
