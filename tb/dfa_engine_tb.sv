@@ -81,6 +81,9 @@ module dfa_engine_tb;
   // Types
   // ----------------------------------------------------------------
   localparam int NEVER        = 32'h4000_0000;
+  localparam int GAP_SEARCH   = 500;
+  localparam int MOMENT_TRIES = 64;
+  localparam int PHASE_LIMIT  = 400;
   localparam int HIT_LATENCY  = 6;
   localparam int MISS_BASE    = 16;
   localparam int ANSWER_LIMIT = 11;
@@ -1009,10 +1012,14 @@ module dfa_engine_tb;
     endfunction
 
     // A reset edge is kept clear of both ring edges, so that its ring edge count is exact, and of the
-    // core falling edge, where the bench samples.
+    // core falling edge, where the bench samples. A core period of up to 1.176 ns finds such a
+    // moment within one ring period.
     task automatic wait_reset_moment(real core_phase);
       if (core_phase > 0.45 && core_phase < 0.55) core_phase = 0.45;
-      forever begin
+      for (int tries = 0; ; tries++) begin
+        if (tries == MOMENT_TRIES)
+          fail($sformatf("no rising core_clk edge in %0d met a moment %0.2f core periods later that lies 0.3 to 3.5 ns after a ring edge (core period %0.3f ns, ring period %0g ns)",
+                         MOMENT_TRIES, core_phase, core_period, ring_period));
         @(posedge core_clk);
         if (ring_phase($realtime + core_phase * core_period) > 0.3 &&
             ring_phase($realtime + core_phase * core_period) < 3.5) break;
@@ -1423,7 +1430,7 @@ module dfa_engine_tb;
 
     // The core samples the request and the ring reset at the same edge, so it ignores the request.
     // The request is gone long before the core sees the reset end, and the write is never carried
-    // out.
+    // out. Where the clocks keep a fixed phase, the gap that the trial needs may never come.
     task automatic ring_reset_catch_write();
       ring_command dropped;
       ring_command control;
@@ -1431,7 +1438,12 @@ module dfa_engine_tb;
       int          core_before;
       ring_settle();
       flit_edge = ring_edge + 3;
-      while (core_gap(flit_edge + 1) < 0.3 || core_gap(flit_edge + 1) > core_period - 0.1) flit_edge++;
+      while (core_gap(flit_edge + 1) < 0.3 || core_gap(flit_edge + 1) > core_period - 0.1) begin
+        flit_edge++;
+        if (flit_edge > ring_edge + GAP_SEARCH)
+          fail($sformatf("no ring edge in the next %0d leaves 0.3 ns to %0.3f ns before the next rising core_clk edge, for the write caught by a ring reset (core period %0.3f ns, ring period %0g ns)",
+                         GAP_SEARCH, core_period - 0.1, core_period, ring_period));
+      end
       dropped = direct(flit_edge, KIND_WRITE, ADDRESS_CONTROL, 32'h0);
       while (ring_edge < flit_edge) @(negedge ring_clk);
       @(posedge ring_clk);
@@ -2414,7 +2426,8 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Ring edges that are a whole number of core periods apart meet the core clock at the same
     // phase, and a trial started on one replays the last cycle for cycle. At 10 ns and 1.176 ns
-    // that takes 147 ring periods (1,250 core periods).
+    // that takes 147 ring periods (1,250 core periods). Periods whose ps counts share only a small
+    // factor repeat too seldom for a replay.
     function automatic int phase_period();
       int core_ps;
       int a;
@@ -2431,12 +2444,15 @@ module dfa_engine_tb;
       return core_ps / a;
     endfunction
 
-    function automatic int aligned_edge(int earliest);
+    task automatic aligned_edge(int earliest, output int aligned);
       int period;
       period = phase_period();
+      if (period > PHASE_LIMIT)
+        fail($sformatf("ring edges meet core_clk at one phase only every %0d ring periods, more than the %0d that a replay waits (core period %0.3f ns, ring period %0g ns)",
+                       period, PHASE_LIMIT, core_period, ring_period));
       if (phase_edge == 0) phase_edge = earliest;
-      return phase_edge + period * ((earliest - phase_edge + period - 1) / period);
-    endfunction
+      aligned = phase_edge + period * ((earliest - phase_edge + period - 1) / period);
+    endtask
 
     // Context 0 walks a and b histories that no other context reaches, so nearly every byte it
     // sends misses, while contexts 1 to 3 hit on runs of a. Every a is accepted.
@@ -2492,7 +2508,7 @@ module dfa_engine_tb;
       ring_settle();
 
       // traffic and snapshot
-      base     = aligned_edge(ring_edge + 3);
+      aligned_edge(ring_edge + 3, base);
       snapshot = direct(base + lead, KIND_WRITE, ADDRESS_SNAPSHOT, {31'($urandom), clearing});
       while (ring_edge < base) @(negedge ring_clk);
       repeat (delay) @(posedge core_clk);
@@ -3082,7 +3098,7 @@ module dfa_engine_tb;
       push_word(1, 64'(8'h80 + key_class + 1), 1, 1'b1, 1'b1);
       ring_settle();
 
-      base  = aligned_edge(ring_edge + 3);
+      aligned_edge(ring_edge + 3, base);
       clear = direct(base + BYPASS_LEAD, KIND_WRITE, ADDRESS_CONTROL, 32'h1);
       while (ring_edge < base) @(negedge ring_clk);
       repeat (delay) @(posedge core_clk);
