@@ -89,12 +89,12 @@ module dfa_engine_tb;
   localparam int ANSWER_LIMIT = 11;
   localparam int TURN_LIMIT   = 32;
   localparam int SWEEP_WORDS  = 5;
-  localparam int SWEEP_LEAD   = 9;
+  localparam int SWEEP_CYCLES = 76;
   localparam int SWEEP_TRIALS = 16;
   localparam int FLUSH_WORDS  = 70;
-  localparam int FLUSH_LEAD   = 925;
+  localparam int FLUSH_CYCLES = 7866;
   localparam int BYPASS_LEAD  = 4;
-  localparam int BYPASS_FIRST = 8;
+  localparam int BYPASS_AHEAD = 26;
   localparam int BYPASS_SWEEP = 20;
 
   localparam int READY_ALWAYS  = 0;
@@ -2424,6 +2424,11 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Snapshot replays
     // ----------------------------------------------------------------
+    // ring edges nearest to a number of core cycles
+    function automatic int ring_lead(int cycles);
+      return int'(real'(cycles) * core_period / ring_period);
+    endfunction
+
     // Ring edges that are a whole number of core periods apart meet the core clock at the same
     // phase, and a trial started on one replays the last cycle for cycle. At 10 ns and 1.176 ns
     // that takes 147 ring periods (1,250 core periods). Periods whose ps counts share only a small
@@ -3118,12 +3123,15 @@ module dfa_engine_tb;
       end
     endtask
 
+    // The first release comes BYPASS_AHEAD core edges ahead of the clear's ring edge
     task automatic bypass_fill_sweep();
       bit    written [BYPASS_SWEEP][2];
+      int    first;
       int    spacing;
       int    spacing_most;
       int    changes [2];
       string pattern [2];
+      first = int'($floor(BYPASS_LEAD * ring_period / core_period)) - BYPASS_AHEAD;
       restart_with(fresh_key_image(), 1'b0);
       probe(7, 8'h80 + 62, 1'b1, 1'b1);
       changes = '{0, 0};
@@ -3131,7 +3139,7 @@ module dfa_engine_tb;
       spacing_most = 0;
       for (int d = 0; d < BYPASS_SWEEP; d++) begin
         bit outcome [2];
-        bypass_fill_trial(BYPASS_FIRST + d, 1 + 2 * d, outcome, spacing);
+        bypass_fill_trial(first + d, 1 + 2 * d, outcome, spacing);
         written[d] = outcome;
         if (spacing > spacing_most) spacing_most = spacing;
         if (spacing < 1 || spacing > MISS_BASE + 1)
@@ -3145,7 +3153,7 @@ module dfa_engine_tb;
         end
       end
       $display("bypass cleared across two misses at offsets %0d to %0d, fills written (w): earlier miss %s, later miss %s, records at most %0d cycles apart",
-               BYPASS_FIRST, BYPASS_FIRST + BYPASS_SWEEP - 1, pattern[0], pattern[1], spacing_most);
+               first, first + BYPASS_SWEEP - 1, pattern[0], pattern[1], spacing_most);
       for (int k = 0; k < 2; k++) begin
         if (changes[k] > 1 || written[0][k])
           fail($sformatf("bypass sweep: fill outcomes of the %s miss (%s) do not change once, from suppressed to written",
@@ -4258,7 +4266,8 @@ module dfa_engine_tb;
       dfa_reference::counter_set_t plain_rest;
       int                          chosen;
       make_sweep_history();
-      for (int d = 0; d < SWEEP_TRIALS; d++) replay_trial(SWEEP_LEAD, d, 1'b1, 1'b0, copies[d], rest[d]);
+      for (int d = 0; d < SWEEP_TRIALS; d++)
+        replay_trial(ring_lead(SWEEP_CYCLES), d, 1'b1, 1'b0, copies[d], rest[d]);
 
       // same traffic in every trial
       for (int d = 1; d < SWEEP_TRIALS; d++) begin
@@ -4284,7 +4293,7 @@ module dfa_engine_tb;
                copies_text(copies[chosen]), copies_text(rest[chosen]));
 
       // plain snapshot at the same edge
-      replay_trial(SWEEP_LEAD, chosen, 1'b0, 1'b0, plain_copies, plain_rest);
+      replay_trial(ring_lead(SWEEP_CYCLES), chosen, 1'b0, 1'b0, plain_copies, plain_rest);
       if (plain_copies != copies[chosen])
         fail($sformatf("plain snapshot of sweep trial %0d copied %s, the clearing one %s", chosen,
                        copies_text(plain_copies), copies_text(copies[chosen])));
@@ -4503,7 +4512,8 @@ module dfa_engine_tb;
 
     // The flush is counted after the copying edge at lead low and before it at lead high, with
     // the traffic released at the aligned edge. Released d core edges later, the copying edge
-    // falls d cycles earlier in the traffic, and 9 edges cover a ring period.
+    // falls d cycles earlier in the traffic, and a ring period is covered once d reaches the
+    // ring period in core periods, rounded up.
     task automatic snapshot_flush();
       dfa_reference::counter_set_t copies;
       dfa_reference::counter_set_t later;
@@ -4515,7 +4525,7 @@ module dfa_engine_tb;
       make_flush_history();
 
       // ring edges
-      low = FLUSH_LEAD;
+      low = ring_lead(FLUSH_CYCLES);
       flush_trial(low, 0, copies);
       while (copies[COUNT_FLUSHES] == flush_totals[COUNT_FLUSHES]) begin
         low -= 16;
@@ -4538,7 +4548,7 @@ module dfa_engine_tb;
 
       // core edges
       late  = 0;
-      early = 9;
+      early = int'($ceil(ring_period / core_period));
       while (early - late > 1) begin
         int middle;
         middle = (late + early) / 2;
