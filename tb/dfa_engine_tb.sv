@@ -1489,13 +1489,25 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Reset sweeps
     // ----------------------------------------------------------------
-    // Offsets from the rising ring edge before the fall, next to each ring edge and between. At
-    // whole tenths of a nanosecond a fall never meets a core edge.
+    // Offsets from the rising ring edge before the fall, next to each ring edge and between. The
+    // last two are taken back from the next rising edge. A fall at whole tenths of a nanosecond
+    // from a rising ring edge never meets a core edge at 1.176 ns and 10 ns, nor at 1 ns with a
+    // ring period whose ps count is a multiple of 4.
     function automatic real sweep_offset(int index);
-      real anchors [10];
+      real anchors [8];
+      if (index % 10 == 8) return ring_period - 0.3;
+      if (index % 10 == 9) return ring_period - 0.1;
       anchors = '{0.1, 0.3, ring_high / 2.0, ring_high - 0.3, ring_high - 0.1, ring_high + 0.1, ring_high + 0.3,
-                  5.0 + ring_high / 2.0, 9.7, 9.9};
+                  ring_high + (ring_period - ring_high) / 2.0};
       return $floor(anchors[index % 10] * 10.0 + 0.5) / 10.0;
+    endfunction
+
+    // tenths where the time has no finer part
+    function automatic string ns_text(real value);
+      real finer;
+      finer = value * 10.0 - $floor(value * 10.0 + 0.5);
+      if (finer < 1.0e-6 && finer > -1.0e-6) return $sformatf("%0.1f", value);
+      return $sformatf("%0.3f", value);
     endfunction
 
     // from several ring periods down to under a core period
@@ -1520,7 +1532,7 @@ module dfa_engine_tb;
     endfunction
 
     function automatic string trial_text(int kind, int lead, real offset, real width);
-      return $sformatf("%s, reset falling at k + %0.1f ns for %0.1f ns", group_text(kind, lead), offset, width);
+      return $sformatf("%s, reset falling at k + %s ns for %0.1f ns", group_text(kind, lead), ns_text(offset), width);
     endfunction
 
     // first rising core edge after a moment, among the last 512
@@ -1788,7 +1800,7 @@ module dfa_engine_tb;
         if (outcome == "no answer") silent++;
         if (first_refusal == 3) refused++;
         if (n > 0) summary = {summary, ", "};
-        summary = $sformatf("%s%0.1f/%0.1f %s", summary, offset, width, (outcome == "carried out") ? "c" :
+        summary = $sformatf("%s%s/%0.1f %s", summary, ns_text(offset), width, (outcome == "carried out") ? "c" :
                             (outcome == "not carried out") ? "n" : (outcome == "no answer") ? "-" : "a");
       end
       if (kind == TRIAL_READ)
@@ -2057,7 +2069,7 @@ module dfa_engine_tb;
         width  = sweep_width(n + n / 6);
         core_reset_trial(kinds[n], leads[n], offset, width, outcome);
         if (summary[kinds[n]] != "") summary[kinds[n]] = {summary[kinds[n]], ", "};
-        summary[kinds[n]] = $sformatf("%sk-%0d +%0.1f/%0.1f %s", summary[kinds[n]], leads[n], offset, width,
+        summary[kinds[n]] = $sformatf("%sk-%0d +%s/%0.1f %s", summary[kinds[n]], leads[n], ns_text(offset), width,
                                       outcome);
       end
       foreach (summary[k])
