@@ -991,42 +991,6 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Resets
     // ----------------------------------------------------------------
-    // time since the last rising ring edge
-    function automatic real ring_since_rise(realtime moment);
-      return moment - 3.37 - ring_period * $floor((moment - 3.37) / ring_period);
-    endfunction
-
-    // time since the last ring edge, rising or falling
-    function automatic real ring_phase(realtime moment);
-      real since_rise;
-      since_rise = ring_since_rise(moment);
-      return (since_rise < ring_high) ? since_rise : since_rise - ring_high;
-    endfunction
-
-    // within 0.3 ns of a ring edge, rising or falling
-    function automatic bit near_ring_edge(realtime moment);
-      real since_rise;
-      since_rise = ring_since_rise(moment);
-      return ring_phase(moment) < 0.3 || (since_rise < ring_high && ring_high - since_rise < 0.3) ||
-             ring_period - since_rise < 0.3;
-    endfunction
-
-    // A reset edge is kept clear of both ring edges, so that its ring edge count is exact, and of the
-    // core falling edge, where the bench samples. A core period of up to 1.176 ns finds such a
-    // moment within one ring period.
-    task automatic wait_reset_moment(real core_phase);
-      if (core_phase > 0.45 && core_phase < 0.55) core_phase = 0.45;
-      for (int tries = 0; ; tries++) begin
-        if (tries == MOMENT_TRIES)
-          fail($sformatf("no rising core_clk edge in %0d met a moment %0.2f core periods later that lies 0.3 to 3.5 ns after a ring edge (core period %0.3f ns, ring period %0g ns)",
-                         MOMENT_TRIES, core_phase, core_period, ring_period));
-        @(posedge core_clk);
-        if (ring_phase($realtime + core_phase * core_period) > 0.3 &&
-            ring_phase($realtime + core_phase * core_period) < 3.5) break;
-      end
-      #(core_phase * core_period);
-    endtask
-
     task automatic note_core_reset_fall();
       reference.core_reset();
       stall_count   = 0;
@@ -1418,16 +1382,6 @@ module dfa_engine_tb;
       expect_response(first, {31'd0, reference.enable}, 32'h1);
     endtask
 
-    // time from a coming ring edge to the next rising core edge
-    function automatic real core_gap(int edge_number);
-      real moment;
-      real phase;
-      moment = ring_edge_time[ring_edge] + ring_period * (edge_number - ring_edge);
-      phase  = moment - core_period / 2.0;
-      phase  = phase - core_period * $floor(phase / core_period);
-      return core_period - phase;
-    endfunction
-
     // The core samples the request and the ring reset at the same edge, so it ignores the request.
     // The request is gone long before the core sees the reset end, and the write is never carried
     // out. Where the clocks keep a fixed phase, the gap that the trial needs may never come.
@@ -1533,14 +1487,6 @@ module dfa_engine_tb;
 
     function automatic string trial_text(int kind, int lead, real offset, real width);
       return $sformatf("%s, reset falling at k + %s ns for %0.1f ns", group_text(kind, lead), ns_text(offset), width);
-    endfunction
-
-    // first rising core edge after a moment, among the last 512
-    function automatic int core_edge_after(realtime moment);
-      int index;
-      index = core_edge;
-      while (index > 1 && index > core_edge - 511 && core_edge_time[(index - 1) % 512] > moment) index--;
-      return (core_edge_time[index % 512] > moment) ? index : index + 1;
     endfunction
 
     // The node raises request at the ring edge after the flit's, and the core side takes the
@@ -2436,11 +2382,6 @@ module dfa_engine_tb;
     // ----------------------------------------------------------------
     // Snapshot replays
     // ----------------------------------------------------------------
-    // ring edges nearest to a number of core cycles
-    function automatic int ring_lead(int cycles);
-      return int'(real'(cycles) * core_period / ring_period);
-    endfunction
-
     // Ring edges that are a whole number of core periods apart meet the core clock at the same
     // phase, and a trial started on one replays the last cycle for cycle. At 10 ns and 1.176 ns
     // that takes 147 ring periods (1,250 core periods). Periods whose ps counts share only a small
@@ -4278,8 +4219,7 @@ module dfa_engine_tb;
       dfa_reference::counter_set_t plain_rest;
       int                          chosen;
       make_sweep_history();
-      for (int d = 0; d < SWEEP_TRIALS; d++)
-        replay_trial(ring_lead(SWEEP_CYCLES), d, 1'b1, 1'b0, copies[d], rest[d]);
+      for (int d = 0; d < SWEEP_TRIALS; d++) replay_trial(ring_lead(SWEEP_CYCLES), d, 1'b1, 1'b0, copies[d], rest[d]);
 
       // same traffic in every trial
       for (int d = 1; d < SWEEP_TRIALS; d++) begin
@@ -4613,6 +4553,68 @@ module dfa_engine_tb;
       $display("BENCH PASS");
       $finish;
     endtask
+
+    // ----------------------------------------------------------------
+    // Clock phases
+    // ----------------------------------------------------------------
+    // time since the last rising ring edge
+    function automatic real ring_since_rise(realtime moment);
+      return moment - 3.37 - ring_period * $floor((moment - 3.37) / ring_period);
+    endfunction
+
+    // time since the last ring edge, rising or falling
+    function automatic real ring_phase(realtime moment);
+      real since_rise;
+      since_rise = ring_since_rise(moment);
+      return (since_rise < ring_high) ? since_rise : since_rise - ring_high;
+    endfunction
+
+    // within 0.3 ns of a ring edge, rising or falling
+    function automatic bit near_ring_edge(realtime moment);
+      real since_rise;
+      since_rise = ring_since_rise(moment);
+      return ring_phase(moment) < 0.3 || (since_rise < ring_high && ring_high - since_rise < 0.3) ||
+             ring_period - since_rise < 0.3;
+    endfunction
+
+    // A reset edge is kept clear of both ring edges, so that its ring edge count is exact, and of the
+    // core falling edge, where the bench samples. A core period of up to 1.176 ns finds such a
+    // moment within one ring period.
+    task automatic wait_reset_moment(real core_phase);
+      if (core_phase > 0.45 && core_phase < 0.55) core_phase = 0.45;
+      for (int tries = 0; ; tries++) begin
+        if (tries == MOMENT_TRIES)
+          fail($sformatf("no rising core_clk edge in %0d met a moment %0.2f core periods later that lies 0.3 to 3.5 ns after a ring edge (core period %0.3f ns, ring period %0g ns)",
+                         MOMENT_TRIES, core_phase, core_period, ring_period));
+        @(posedge core_clk);
+        if (ring_phase($realtime + core_phase * core_period) > 0.3 &&
+            ring_phase($realtime + core_phase * core_period) < 3.5) break;
+      end
+      #(core_phase * core_period);
+    endtask
+
+    // time from a coming ring edge to the next rising core edge
+    function automatic real core_gap(int edge_number);
+      real moment;
+      real phase;
+      moment = ring_edge_time[ring_edge] + ring_period * (edge_number - ring_edge);
+      phase  = moment - core_period / 2.0;
+      phase  = phase - core_period * $floor(phase / core_period);
+      return core_period - phase;
+    endfunction
+
+    // first rising core edge after a moment, among the last 512
+    function automatic int core_edge_after(realtime moment);
+      int index;
+      index = core_edge;
+      while (index > 1 && index > core_edge - 511 && core_edge_time[(index - 1) % 512] > moment) index--;
+      return (core_edge_time[index % 512] > moment) ? index : index + 1;
+    endfunction
+
+    // ring edges nearest to a number of core cycles
+    function automatic int ring_lead(int cycles);
+      return int'(real'(cycles) * core_period / ring_period);
+    endfunction
 
   endclass
 
