@@ -123,9 +123,9 @@ A transfer on the payload port happens at a rising edge of ``core_clk`` at
 which ``payload_valid`` and ``payload_ready`` are both high, and likewise on
 the match port with ``match_valid`` and ``match_ready``. The ring has no back
 pressure: a flit is taken at every rising edge of ``ring_clk`` at which
-``ring_in_valid`` is high. The period of ``ring_clk`` is 10 ns, and each
-phase, high and low, must last at least 4 ns, because the ring side also
-works on the falling edge.
+``ring_in_valid`` is high. The period of ``ring_clk`` is at least 10 ns,
+with no fixed relation to ``core_clk``, and each phase, high and low, must
+last at least 4 ns, because the ring side also works on the falling edge.
 
 4. Payload and match ports
 ==========================

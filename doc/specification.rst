@@ -1540,11 +1540,25 @@ refused at the fourth rising edge after release, forwarding throughout and
 ``payload_ready`` low at once. Runs 26 and 27 give the sizes and the
 outcomes seen.
 
+Every run takes the core period from ``+period_ns``, which the sign-off
+command appends from the design file (1.176 ns, or 1.000 ns in the 1 GHz
+grade), and the ring period from ``+ring_period_ns`` (10 ns by default).
+The first ring edge rises at 3.37 ns. At 1.176 ns and 10 ns the ring
+edges step 8 ps across the core period and meet it at one phase every 147
+ring periods. The 1 GHz grade gives each run a ring period of its own from
+10.004 to 10.092 ns, a whole number of 4 ps, so that the ring drifts against
+the 1 ns core clock at a different rate in each run and no ring edge meets a
+core edge. Every time that depends on a period takes the one that runs, and
+every search for a clock phase that a fixed phase could starve fails by
+name after a stated bound (run 35).
+
 The workload run is the one named ``test=workload``. The two figures are
 defined as follows.
 
-- ``hit_gbps`` is bytes x 8 / (cycles x period in ns) over the steady window
-  of the workload run. Its limit is 6.8.
+- ``hit_gbps`` is bytes x 8 / (window in ns) over a steady window of
+  whole ring periods in the workload run, with the ring period that runs.
+  Its limit is 6.8, and 7.99 in the 1 GHz grade, where one byte per cycle
+  reads 7.999 to 8.001 as the window's phase moves.
 - ``miss_slack_cycles`` is the least value of 16 + A - M over the
   uncontended misses of the miss run. Its limit is 0, and section 5.6 gives
   at least 7 less any stages added.
