@@ -373,5 +373,9 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------
 
-.PHONY: ci
-ci: function place early equiv scan_sim reset_sim checks
+.PHONY: ci ci_grades
+ci: function place early equiv scan_sim reset_sim checks ci_grades
+
+# The 1 GHz grade's lock, design and bench checks, which need no layout
+ci_grades:
+	$(MAKE) GRADE=1ghz bench_checks
