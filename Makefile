@@ -278,7 +278,7 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 # removed, the sign-off report, the own checks' results, and a manifest of
 # the commit, the run and a checksum of each file. A missing or empty item
 # fails the target.
-HANDOFF_RUN   ?= 33_release
+HANDOFF_RUN   ?= 36_release
 HANDOFF_FILES := dfa_engine.odb dfa_engine.def dfa_engine.gds dfa_engine.lef \
                  dfa_engine_slow.lib dfa_engine_fast.lib dfa_engine.v \
                  dfa_engine_slow.spef dfa_engine_fast.spef \
