@@ -13,9 +13,19 @@ def   = "build/1ghz/layout/6_final.def"
 gds   = "build/1ghz/layout/6_final.gds"
 
 # ------------------------------------------------------------------
-# Functional mode
+# Modes
 # ------------------------------------------------------------------
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/func_1ghz.sdc"]
+
+# Test modes at the shift rate in either grade. The first mode is the
+# one whose period power and the run record take, so func comes first.
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]

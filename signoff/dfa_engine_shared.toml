@@ -4,18 +4,6 @@
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
-# Test modes, at the shift rate in either grade
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
 
