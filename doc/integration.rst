@@ -45,6 +45,10 @@ release  database                      change
 4.0      ``build/layout/6_final``      the ring node cleared at the first
                                        edge after a ring reset again, SRAM
                                        clocks led by 60 ps (runs/29 to 33)
+4.1      ``build/layout/6_final``      release 4.0's database, with the
+                                       testbench at either core period and
+                                       the 1 GHz grade's configuration
+                                       (runs/34 to 36)
 =======  ============================  ========================================
 
 Release 3.0 keeps the outline, the pins, the macro places, the power grid
@@ -60,8 +64,16 @@ grid and chains of release 3.0 and behaves at every port as release 2.1
 did after a short ring reset, so the host needs no workaround for it. Its
 new port rules are a least reset pulse of 0.2 ns, a running ``core_clk``
 through a ring reset, and a ring reset after power-up (interface
-specification, sections 7.1 and 7.3). ``make handoff`` writes the views of
-the release 4.0 database with its sign-off report and own checks.
+specification, sections 7.1 and 7.3). Release 4.1 is release 4.0's
+database, rebuilt byte for byte, and ``make handoff`` writes its views with
+the sign-off report and own checks of release 4.1.
+
+A 1 GHz grade of the block is planned on the same RTL, outline, pin sides,
+pin order and pin places, so that either grade takes the same place in the
+array. Its port delays are those of the 850 MHz grade in picoseconds, and
+its hit rate is 8.0 Gb/s (interface specification, section 3). It is not
+yet laid out, and release 4.1 has no views of it. Its reset fall window
+and ring port times will come from its own layout.
 
 =====================  ===========================================================
 view                   file
@@ -378,13 +390,13 @@ A metal-only fix keeps to the rules below.
    change, and the fillers stay. A changed net is routed again whole, so
    a fix connects to no net that has wires on M6 or above.
 4. The detour through a cluster, both wire legs and the spare gates, may
-   take at most 196 ps of setup slack at SS, which legs of up to 55 um
+   take at most 194 ps of setup slack at SS, which legs of up to 55 um
    and two spare stages allow (specification, section 15.3). Take a
    signal at the shallowest point of its buffer tree, and drive more than
    two loads from a BUFx2 of the cluster. The first leg also delays
    the other loads of the tapped driver. The repair stage's report
    ``6_spare_budget.rpt`` lists the endpoints with less slack, where a
-   fix needs more than metal (46 in release 4.0, specification section
+   fix needs more than metal (45 in release 4.1, specification section
    15.9).
 5. A spare flop takes its clock from a leaf net of its own clock, ungated
    or gated by the enable of the registers it joins, never from a trunk

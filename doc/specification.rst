@@ -1644,7 +1644,13 @@ the synchronized ring reset (section 10.4), drops two RTL branches that no
 input reaches, and leads the SRAM clocks by 60 ps where release 3.0 led by
 65 (section 9.5). Its clean checkout gave SIGNOFF PASS in func, shift and
 capture at SS and FF, the cell area goal included, with every own check
-passing (run 33). Section 16 gives the earlier releases.
+passing (run 33). Release 4.1 (commit 1259958) keeps release 4.0's RTL and
+database. It makes the testbench run at either core period, adds the
+configuration of the 1 GHz grade and plans the grade (section 17). Its
+clean checkout rebuilt release 4.0's routed DEF and GDS byte for byte and
+gave SIGNOFF PASS with every own check passing, and the grade's lock,
+design and bench checks passed on the same commit (run 36). Section 16
+gives the earlier releases.
 
 15. Spare cells
 ===============
@@ -1882,17 +1888,18 @@ and clock tree held against this release (design review, S6).
 15.9 Endpoints under the detour budget
 --------------------------------------
 
-The routed database of release 4.0 (run 32) has 46 core-domain endpoints
-with less setup slack at SS than the 196 ps budget, by the repair stage's
-timer (``reports/6_spare_budget.rpt``), against 40 in release 3.0 (runs 22
-and 25). They are grouped below by unit and path, with the reason each
-stays.
+The routed database of releases 4.0 and 4.1 (runs 32 and 36) has 44
+core-domain endpoints and one port with less setup slack at SS than the
+194 ps budget, by the repair stage's timer
+(``reports/6_spare_budget.rpt``). Against the 196 ps of releases 3.0 and
+4.0 it had 46 in all, and release 3.0 had 40 (runs 22 and 25). They are
+grouped below by unit and path, with the reason each stays.
 
 ==============  =====  ==================================  =============================
 unit            count  endpoints (slack, ps)               reason
 ==============  =====  ==================================  =============================
-``u_lookup``    18     cache bank address and enable       L1 class map read, set XOR
-                       pins (118.6 to 195.6)               and bank select into the
+``u_lookup``    17     cache bank address and enable       L1 class map read, set XOR
+                       pins (118.6 to 180.6)               and bank select into the
                                                            macro setup, inside the
                                                            four-cycle hit recurrence
 ``u_lookup``    2      ``l1_byte`` (190.1 and 190.5)       L0 arbiter, whose grant
@@ -2258,6 +2265,32 @@ section  change                                         reason
 9        power-up reset, both resets on one command,
          leaving test mode
 =======  =============================================  ======================
+
+16.7 Release 4.1, the testbench at either period
+------------------------------------------------
+
+Release 4.1 keeps release 4.0's RTL and routed database. Its changes and
+their reasons are listed below.
+
+========================================  ==========================================
+change                                    reason
+========================================  ==========================================
+testbench at any core period from 1.000   the bench hung at 1.000 ns with its ring
+to 1.176 ns, with a ring period of its    edges at a fixed phase (design review G6,
+own in each run and bounded phase         run 35)
+searches
+the 1 GHz grade's configuration, built    a second speed grade on the same RTL,
+by ``make GRADE=1ghz`` with the shared    outline and pins (section 17)
+scripts and constraints
+spare detour budget 194 ps                the measured fix, not a share of the
+                                          period (design review G4)
+the tree stage keeps its database before  the failing endpoints by class before
+timing repair                             repair (run 34)
+========================================  ==========================================
+
+The interface changed in section 3 (both grades' clocks and rates, and a
+ring period of at least 10 ns), 4.4, 6.4, 8.1 and 9 (the 1 GHz grade's
+figures), for design review H6 and run 35.
 
 17. The 1 GHz grade
 ===================

@@ -142,6 +142,11 @@ spread of 13.2 ps over the taps. From the extraction rules it is later by
 0.1, 1.6 to 5.6 and 3.3 to 7.6 ps, a spread of 4.3 ps. Along the spine to
 rib 7 the estimate gives 123.7 ps against 104.3 ps extracted, 19% more.
 
+The global route of the trial counted 1,508 congested edges, 1,438 of
+them on M6, against 32 for release 4.0, with 0.6% of the die over what
+detailed routing can fill (113% at the tightest, near 130, 39 um). The
+tree stage's repair buffered long nets that release 4.0 did not need to.
+
 5. Not run
 ==========
 

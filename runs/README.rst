@@ -51,6 +51,9 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``31_ring_walk``          2568c37  tree       n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``32_layout``             fe06b37  sign-off   +138.9  0        +2.5  0         0    7434      40435
 ``33_release``            76223b8  sign-off   +138.9  0        +2.5  0         0    7434      40435
+``34_grade_trial``        08a5911  global     -148.0  -1130    -66   1508      n/a  n/a       41569
+``35_bench_periods``      3d080d0  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
+``36_release``            1259958  sign-off   +138.9  0        +2.5  0         0    7434      40435
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -105,3 +108,13 @@ and latches, so it has no figures of its own. Run 32 is the layout of
 release 4.0, signed off with ``--record``, so the rows of ``dfa_engine``
 in ``runs/signoff.csv`` are release 4.0's. Run 33 rebuilt it from the
 release commit byte for byte and signed it off.
+
+Run 34 is the trial layout of the 1 GHz grade at 1.000 ns on release 4.0's
+RTL and scripts, which stopped at global route. Its figures are the
+routing stage's own timer at global route, the overflow column holds the
+global route's congestion count (32 for release 4.0), and the instances
+are those after the tree stage. Run 35 changed the testbench and ran its
+checks at both core periods, with no new layout. Run 36 rebuilt release
+4.0's database from the commit of release 4.1 byte for byte and signed it
+off, so the rows of ``dfa_engine`` in ``runs/signoff.csv`` stay those of
+run 32. The 1 GHz grade has no rows there, since it has no layout.
