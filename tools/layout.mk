@@ -19,7 +19,8 @@ LAYOUT_ENV      := NUM_CORES=$(LAYOUT_THREADS) \
                    APPROVED_DIR=$(abspath $(APPROVED_DIR)) \
                    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
                    SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-                   RESULTS_DIR=$(abspath $(LAYOUT_DIR))
+                   RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
+                   ESTIMATE_HOOK=$(ESTIMATE_HOOK)
 
 # Every stage opens with these scripts
 STAGE_OPENING   := flow/open_stage.tcl flow/settings.tcl flow/timing.tcl
@@ -68,7 +69,8 @@ check_floorplan: $(LAYOUT_DIR)/3_place.odb flow/check_floorplan.tcl
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
-                flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/scan_lockup.tcl
+                flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl flow/scan_lockup.tcl \
+                $(ESTIMATE_HOOK)
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                 constraints/shift.sdc constraints/capture.sdc $(STAGE_OPENING) \
                 flow/route.tcl
