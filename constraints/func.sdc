@@ -57,10 +57,13 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_edge -max 471 $scan_inputs
 set_input_delay  {*}$core_edge -min 0   $scan_inputs
 
-# The chains start with falling-edge flops, so scan_in changes while
-# core_clk is low
-set_input_delay  {*}$core_edge -clock_fall -max 471 [get_ports scan_in[*]]
-set_input_delay  {*}$core_edge -clock_fall -min 0   [get_ports scan_in[*]]
+# Operation never reads SI, so scan_in takes the tester's 40% of the
+# period from the rising edge. From the falling edge, as in the test
+# modes, the one-period bound of the ring crossing left no time for the
+# wire to the ring domain's chain heads at 1 GHz.
+set scan_in_delay [expr {int(ceil(0.4 * $::core_period))}]
+set_input_delay  {*}$core_edge -max $scan_in_delay [get_ports scan_in[*]]
+set_input_delay  {*}$core_edge -min 0              [get_ports scan_in[*]]
 set_output_delay {*}$core_edge -max 471 $scan_outputs
 set_output_delay {*}$core_edge -min 0   $scan_outputs
 

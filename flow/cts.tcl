@@ -563,6 +563,10 @@ proc tap_sinks {net} {
     return $pins
 }
 
+proc sram_clock_lead {sram_step} {
+    expr {$::clock_skew_aim - $::estimate_error - $sram_step / 2.0}
+}
+
 proc tap_latest {pins} {
     set latest 0.0
     foreach pin $pins {
@@ -573,6 +577,12 @@ proc tap_latest {pins} {
     }
     return $latest
 }
+
+# The platform's wire RC priced the spine about a fifth above extraction,
+# so the far taps read late and the near ones took delay buffers that
+# made them last once routed. Estimates from the extraction rules came
+# within 7 ps of sign-off at every trunk buffer.
+estimate_from_rules
 
 if {$clock_trunk} {
     set tap_pins {}
@@ -625,7 +635,7 @@ if {$clock_trunk} {
             }
             puts [format "cts: round %d, SRAMs reached from %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" \
                 $round [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
-                [expr {$target - $sram_clock_lead}] $sram_step]
+                [expr {$target - [sram_clock_lead $sram_step]}] $sram_step]
         }
         if {$round == 2} {
             set gains {}
@@ -655,7 +665,7 @@ if {$clock_trunk} {
             set short $step
             set cell  $balance_cell
             if {[dict exists $sram_sinks $name]} {
-                set aim   [expr {$target - $sram_clock_lead}]
+                set aim   [expr {$target - [sram_clock_lead $sram_step]}]
                 set short [expr {$sram_step / 2.0}]
                 set cell  $sram_delay_cell
             }

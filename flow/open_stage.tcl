@@ -68,3 +68,18 @@ proc read_stage {database constraints} {
     }
     uplevel #0 [list source $::rc_file]
 }
+
+# ------------------------------------------------------------------
+# Wire estimates
+# ------------------------------------------------------------------
+
+# Estimates from here on price wires by the extraction rules, through a
+# script of the layout tool. The platform's wire RC read the clock
+# spine about a fifth late on placement wires, and the ribs up to four
+# times late on global routes.
+proc estimate_from_rules {} {
+    if {$::estimate_hook eq "" || ![file isfile $::estimate_hook]} {
+        error "$::stage_name: no wire estimate from the extraction rules (ESTIMATE_HOOK '$::estimate_hook')"
+    }
+    uplevel #0 [list source $::estimate_hook]
+}

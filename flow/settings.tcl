@@ -263,16 +263,22 @@ set test_clock_mux     u_ring_clock_mux.u_cell
 set ring_tap_cell      BUFx16f_ASAP7_75t_L
 set ring_root_cell     BUFx16f_ASAP7_75t_L
 
-# SRAM clock drivers on the ribs, and their lead in ps at SS before the
-# latest register tap, within half a delay buffer. The lead is the hold
-# that the SRAM inputs gain, and the skew over every sink bounds it.
+# SRAM clock drivers on the ribs. The SRAM clocks lead the latest
+# register by the skew aim less the estimate's error and half an SRAM
+# delay step, which puts the earliest SRAM as far ahead as the skew
+# allows. The lead is the hold that the SRAM inputs gain.
 set sram_clock_cell    BUFx8_ASAP7_75t_L
-set sram_clock_lead    [setting_from_env SRAM_CLOCK_LEAD 60]
+set clock_skew_aim     75
+set estimate_error     7
 
 # The SRAM drivers are delayed in finer steps than the taps, a first
 # guess of the delay of each at SS in ps
 set sram_delay_cell    BUFx2_ASAP7_75t_L
 set sram_delay_step    12
+
+# Wires are estimated from the extraction rules while the taps are
+# balanced, by a script of the layout tool
+set estimate_hook      [setting_from_env ESTIMATE_HOOK ""]
 
 # The widths that the technology allows on M6 and M7 are 0.032, 0.16,
 # 0.288 and up; trunk wires take 0.16 with four times the spacing
@@ -334,10 +340,8 @@ set slvt_share_limit   0.25
 # Routing
 # ------------------------------------------------------------------
 
-# Setup slack in ps at global route below which detailed routing is
-# not started. Global routing prices a trunk rib at up to 250 ps, where
-# extraction after detailed routing finds about 55, so paths between
-# ribs read up to 70 ps worse here than on the routed database.
+# Setup slack in ps at global route, after its repair, below which
+# detailed routing is not started
 set route_setup_reach  50
 # Margins in ps of the repair on the routed database, which is timed
 # with extracted wires

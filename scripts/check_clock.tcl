@@ -7,7 +7,8 @@
 #   CLOCK_DEF=LAYOUT.def CLOCK_MODE=func|shift|capture CLOCK_CORNER=slow|fast \
 #       openroad -exit scripts/check_clock.tcl
 # CLOCK_MAX_LATENCY and CLOCK_MAX_SKEW (ps) may replace the
-# specification's 350 and 80 ps. In shift and capture core_clk also
+# specification's 350 and 80 ps. SDC_FILE names the grade's functional
+# constraints. In shift and capture core_clk also
 # reaches the ring domain through the test clock mux, and its registers
 # count as sinks.
 
@@ -23,7 +24,8 @@ proc give_up {message} {
 set layout      [setting_from_env CLOCK_DEF ""]
 set corner      [setting_from_env CLOCK_CORNER slow]
 set mode        [setting_from_env CLOCK_MODE func]
-set constraints $project_dir/constraints/$mode.sdc
+set constraints [dict get [list func $sdc_file shift $shift_sdc_file capture $capture_sdc_file] \
+    [expr {$mode in {func shift capture} ? $mode : "func"}]]
 set max_latency [setting_from_env CLOCK_MAX_LATENCY 350]
 set max_skew    [setting_from_env CLOCK_MAX_SKEW 80]
 set clock_name  core_clk
