@@ -44,7 +44,8 @@ help:
 	@echo "make checks      the project's own checks and their failing cases"
 	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
 	@echo "make gds         GDS of the routed design"
-	@echo "make signoff     full rebuild to GDS, the sign-off command and the own checks"
+	@echo "make signoff     both grades: full rebuild to GDS, the sign-off command and the own checks"
+	@echo "make grade_signoff  the same for one grade (GRADE=...); SIGNOFF_ARGS=--record renews its figures"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, constraints and spare list in build/handoff"
 	@echo "make final_picture  picture of the routed layout"
 	@echo "make spare_picture  picture of the routed layout with the spare clusters marked"
@@ -308,6 +309,7 @@ handoff: gds $(APPROVED)
 	cd $(HANDOFF_DIR) && { \
 	  echo "# dfa_engine hand-off, written by make handoff"; \
 	  echo "commit    $$commit"; \
+	  echo "grade     $(GRADE)"; \
 	  echo "run       $(HANDOFF_RUN)"; \
 	  echo "verdict   $$(tail -1 signoff_report.txt)"; \
 	  echo "spares    $$(grep -c ' used$$' spare_cells.txt) used, $$(grep -c ' free$$' spare_cells.txt) free, $$(grep -c ' tie$$' spare_cells.txt) tie cells"; \
@@ -324,11 +326,24 @@ handoff: gds $(APPROVED)
 # own checks of the routed design. A failed own check whose key stands in
 # signoff/pending is reported and does not stop the target.
 OWN_CHECKS   := scan_shift reset_unknown approved_cells clock_tree floorplan spares
+# --record renews the grade's rows of runs/signoff.csv
+SIGNOFF_ARGS ?=
 
-.PHONY: signoff $(addprefix final_,$(OWN_CHECKS))
-signoff: gds
+# Both grades, one after the other, each with its own time. A grade's
+# own sign-off is make GRADE=... grade_signoff.
+.PHONY: signoff grade_signoff $(addprefix final_,$(OWN_CHECKS))
+signoff:
+	@status=0; rm -f build/signoff_times.txt; \
+	for grade in 850mhz 1ghz; do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory GRADE=$$grade grade_signoff || status=1; \
+	  echo "grade $$grade: $$(( ($$(date +%s) - start + 30) / 60 )) minutes" | tee -a build/signoff_times.txt; \
+	done; \
+	exit $$status
+
+grade_signoff: gds
 	@status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff | tee $(BUILD)/signoff_report.txt || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff | tee $(BUILD)/signoff_report.txt || status=1; \
 	rm -f $(BUILD)/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory final_$$check > $(BUILD)/final_$$check.log 2>&1; then \
@@ -376,6 +391,8 @@ model:
 .PHONY: ci ci_grades
 ci: function place early equiv scan_sim reset_sim checks ci_grades
 
-# The 1 GHz grade's lock, design and bench checks, which need no layout
+# The 1 GHz grade's lock, design and bench checks, and its placement
+# with the early sign-off
 ci_grades:
 	$(MAKE) GRADE=1ghz bench_checks
+	$(MAKE) GRADE=1ghz early
