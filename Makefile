@@ -268,6 +268,16 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.odb flow/picture.tcl
 	    $(OPEN_TOOL) -exit flow/picture.tcl \
 	    > $(LAYOUT_DIR)/6_final_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_picture.log; exit 1; }
 
+# Congested gcells of the routing stage's global route over the macros.
+# doc/images/dfa_engine_1ghz_congestion.png is a copy of the 1 GHz
+# grade's picture.
+.PHONY: congestion_picture
+congestion_picture: $(LAYOUT_DIR)/5_global_congestion.png
+
+$(LAYOUT_DIR)/5_global_congestion.png: $(LAYOUT_DIR)/5_route.odb scripts/congestion_picture.py
+	$(PYTHON_EXE) scripts/congestion_picture.py $(LAYOUT_DIR)/4_cts.def \
+	    $(LAYOUT_DIR)/reports/5_global_congestion.rpt $@
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
