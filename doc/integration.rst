@@ -68,12 +68,34 @@ specification, sections 7.1 and 7.3). Release 4.1 is release 4.0's
 database, rebuilt byte for byte, and ``make handoff`` writes its views with
 the sign-off report and own checks of release 4.1.
 
-A 1 GHz grade of the block is planned on the same RTL, outline, pin sides,
+A 1 GHz grade of the block is built on the same RTL, outline, pin sides,
 pin order and pin places, so that either grade takes the same place in the
 array. Its port delays are those of the 850 MHz grade in picoseconds, and
-its hit rate is 8.0 Gb/s (interface specification, section 3). It is not
-yet laid out, and release 4.1 has no views of it. Its reset fall window
-and ring port times will come from its own layout.
+its hit rate is 8.0 Gb/s (interface specification, section 3). Its first
+layout is signed off on the working stepping (runs/37), which also lays
+out the 850 MHz grade again, and neither has hand-off views until release
+5.0. The grades differ as below, and ``make GRADE=1ghz handoff`` writes
+the 1 GHz views into ``build/1ghz/handoff`` with the grade named in the
+manifest.
+
+==============================  ==================  ==================
+item                            850 MHz             1 GHz
+==============================  ==================  ==================
+core_clk in func                1.176 ns            1.000 ns
+flop-to-flop budget, derated    1,006 ps            830 ps
+memory power assumed            3.0 and 1.5 mW      3.53 and 1.77 mW
+block power (runs 39 and 37)    51.4 mW             60.9 mW
+hold at FF (sign-off)           +7.5 ps             +8.5 ps
+endpoints under the 194 ps      84                  740
+spare detour budget
+==============================  ==================  ==================
+
+The netlists differ, since synthesis and repair size for each period, so
+a metal fix is mapped on each grade's own database. At 1 GHz most
+endpoints of the hit path and the miss path have less setup slack than a
+fix through a spare cluster takes, so a fix there needs logic changes as
+well. The reset fall window and ring port times of the 1 GHz grade were
+not measured on its layout.
 
 =====================  ===========================================================
 view                   file

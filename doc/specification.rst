@@ -2604,3 +2604,44 @@ section 17.2 again after routing, derives the grade's budgets from its own
 tree, measures the reset fall window of section 10.4 on its layout, takes a
 reserve change of section 17.5 only where sign-off still misses its class,
 and shows the miss slack of both grades if the second is taken.
+
+17.9 Closure so far
+-------------------
+
+The shared fixes of sections 17.3 and 17.6 are in the flow (run 37). The
+tree stage balances its taps and SRAM clocks on wires estimated from the
+extraction rules, and the routing stage estimates its global route from
+the same rules, repairs setup there with SLVT open to logic cells, and
+routes the changed nets again before its guard. Priced by the platform's
+wire RC, the global route had put the trunk ribs up to 150 ps late, which
+is what failed the table words, the walk and the bucket to store address
+at the trial's global route. From the rules the trunk came within 3 ps of
+the routed database, and those classes passed there with no repair.
+``scan_in`` in func is timed from the rising edge with 40% of the period.
+
+The SRAM clock lead now follows from one rule instead of trials. The SRAM
+clocks aim at the latest register's arrival less the skew aim of 75 ps,
+less the estimate's error of 7 ps (section 17.6), less half the measured
+delay of an SRAM delay buffer, since the balance stops within half a
+buffer of its aim. The earliest SRAM then stands at most 68 ps before the
+latest register as estimated. The table below gives what the rule gave
+on each grade's layout.
+
+=======================================  =============  =============
+figure                                   850 MHz        1 GHz
+=======================================  =============  =============
+lead aimed at, last round (ps)           65.3           64.9
+skew at SS by the clock check (ps)       73.8           74.3
+insertion at SS by the clock check (ps)  325.8          330.8
+hold buffers after the repair stage      2,570          2,766
+hold at FF by sign-off (ps)              +7.5           +8.5
+=======================================  =============  =============
+
+The 1 GHz grade's first layout gave ``SIGNOFF PASS`` in func, shift and
+capture at SS and FF, with +58.9 ps of setup, +8.5 ps of hold, a cell area
+of 7,438.8 um\ :sup:`2`, 60.9 mW and 0.96% of static drop, both estimates
+that rest on the memories' typical views. No reserve change of section
+17.5 is needed. Its global route still has 1,055 congested edges over
+store 0, because placement puts about 700 miss-path registers on the far
+side of that macro in the 1 GHz netlist (run 38). A placement region that
+keeps them east of store 0 is the next change.

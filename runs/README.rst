@@ -54,6 +54,9 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``34_grade_trial``        08a5911  global     -148.0  -1130    -66   1508      n/a  n/a       41569
 ``35_bench_periods``      3d080d0  RTL        n/a     n/a      n/a   n/a       n/a  n/a       n/a
 ``36_release``            1259958  sign-off   +138.9  0        +2.5  0         0    7434      40435
+``37_grade_layout``       109f23e  sign-off   +58.9   0        +8.5  1055      0    7439      39444
+``38_congestion``         08a5911  global     n/a     n/a      n/a   1508      n/a  n/a       n/a
+``39_base_stepping``      109f23e  sign-off   +121.8  0        +7.5  49        0    7360      39496
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -118,3 +121,16 @@ checks at both core periods, with no new layout. Run 36 rebuilt release
 4.0's database from the commit of release 4.1 byte for byte and signed it
 off, so the rows of ``dfa_engine`` in ``runs/signoff.csv`` stay those of
 run 32. The 1 GHz grade has no rows there, since it has no layout.
+
+Run 37 made the shared fixes of the grade's closure (wire estimates from
+the extraction rules in the tree stage and at global route, setup repair
+at global route, ``scan_in`` in func from the rising edge, the SRAM clock
+lead from the skew aim) and laid out both grades. Its row is the 1 GHz
+grade's first routed sign-off, recorded with ``--record``, so the rows of
+``dfa_engine_1ghz`` in ``runs/signoff.csv`` are run 37's, with the
+global route's congestion count in the overflow column. Run 38 found the
+cause of the grade's congestion on the trial's database, so its figures
+are the trial's. Run 39 laid out the 850 MHz grade again with run 37's flow
+and signed it off with ``--record``, so the rows of ``dfa_engine`` in
+``runs/signoff.csv`` are run 39's, a new base stepping that no release
+holds yet.
