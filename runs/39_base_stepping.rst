@@ -31,7 +31,10 @@ The folder was emptied and the run started again.
     SIGNOFF PASS dfa_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: bench_hit_gbps=6.802 bench_miss_slack_cycles=7 synth_cells=29344 die_area_um2=43306 core_area_um2=42044 cell_area_um2=7360.2 wire_length_um=4.495e+05 power_mw=51.387 period_ns=1.176 setup_slack_ns=0.12179 hold_slack_ns=0.007524
 
-The record check compared nothing, since ``--record`` rewrote the rows.
+The six own checks (scan_shift, reset_unknown, approved_cells,
+clock_tree, floorplan, spares) passed. The run took 34.2 minutes, GDS
+included. The record check compared nothing, since ``--record`` rewrote
+the rows.
 The table below sets the run against release 4.0 (run 32).
 
 =================================  ============  ============
