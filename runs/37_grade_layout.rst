@@ -119,12 +119,36 @@ the requirement of the same pin order and places. The fix, not made here,
 places every pin from a committed list written from release 4.0's routed
 database, in both grades.
 
-5. Not done
+5. Spine estimate against sign-off
+==================================
+
+After both grades' sign-off runs, ``make tap_arrivals`` timed each tree
+stage database as it balances (``TAP_STAGE=4_cts TAP_RULES=1``) and each
+routed database with sign-off's SS parasitics (``TAP_STAGE=6_final``).
+The table gives how much later the estimate is, in ps, by group of
+trunk buffers, and the skew over the 10,128 sinks of ``core_clk``.
+
+=============================  ============  ============
+buffers                        850 MHz       1 GHz
+=============================  ============  ============
+root                           0.1           0.1
+ribs                           2.5 to 7.5    2.1 to 7.0
+register taps                  2.5 to 10.0   -2.3 to 9.4
+ring tap                       6.8           6.3
+SRAM drivers                   2.6 to 9.3    4.1 to 8.3
+skew, estimate and sign-off    72.3, 73.8    69.5, 74.3
+=============================  ============  ============
+
+The ribs come within 7.5 ps, but some register taps and SRAM drivers are
+up to 10.0 ps late, against the 7 ps that the lead rule allows for the
+estimate. The skew stayed within 75 ps in both grades.
+
+6. Not done
 ===========
 
 The global route of the 1 GHz grade still has 1,055 congested edges, 980
 of them on M6 over store 0, and detailed routing was started with them
 (it ended with no violation). Run 38 gives the cause. The classes of
 specification section 17.2 were not tabled again on the routed database,
-and ``make tap_arrivals`` was not run on either grade's sign-off
-parasitics.
+and the 7 ps error that the lead rule assumes is exceeded at some taps
+(section 5).

@@ -65,5 +65,5 @@ an SRAM.
 ===========
 
 The stepping has no clean-checkout rebuild, no ``--release`` run and no
-hand-off views, and ``make tap_arrivals`` was not run on its sign-off
-parasitics.
+hand-off views. Its spine estimate against sign-off is in run 37,
+section 5.
