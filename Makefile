@@ -119,8 +119,22 @@ checks: check_cells_tests floorplan_tests check_placed_cells check_floorplan \
 check_cells_tests: $(APPROVED)
 	$(MAKE) -C tests/check_cells test
 
-floorplan_tests: place
+floorplan_tests: place pin_list_test
 	$(MAKE) -C tests/floorplan test
+
+# The floorplan stage stops on a pin list that moves a pin off its side
+PIN_CASE_DIR := $(BUILD)/layout_scratch/pin_list_case
+.PHONY: pin_list_test
+pin_list_test: $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt
+	@rm -rf $(PIN_CASE_DIR); mkdir -p $(PIN_CASE_DIR)
+	awk -f tests/cases/pin_list_off_side.awk flow/pin_places.txt > $(PIN_CASE_DIR)/pin_places.txt
+	@! cmp -s flow/pin_places.txt $(PIN_CASE_DIR)/pin_places.txt || { echo "the case moved no pin"; exit 1; }
+	@! $(LAYOUT_ENV) RESULTS_DIR=$(abspath $(PIN_CASE_DIR)) PIN_LIST=$(abspath $(PIN_CASE_DIR))/pin_places.txt \
+	    $(LAYOUT_TOOL) -exit flow/floorplan.tcl > $(PIN_CASE_DIR)/floorplan.log 2>&1 \
+	    || { echo "FAIL  pin_list: the floorplan took a pin off its side"; exit 1; }
+	@grep -q 'pin payload_valid lies off its right span' $(PIN_CASE_DIR)/floorplan.log \
+	    || { tail -5 $(PIN_CASE_DIR)/floorplan.log; echo "FAIL  pin_list: no message on the moved pin"; exit 1; }
+	@echo "pass  pin_list (the floorplan stops on a pin off its side)"
 
 check_placed_cells: place
 	tclsh scripts/check_cells.tcl -approved $(APPROVED) $(LAYOUT_DIR)/3_place.def

@@ -252,17 +252,67 @@ if {$ring_high - $ring_low < $ring_need} {
 set scan_high [expr {$west_stack_low - $halo_y}]
 set scan_low  [expr {$core_ly + $halo_y}]
 
-set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $north_pins -region top:[format %.3f-%.3f $ring_low $ring_high]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f-%.3f $ring_low $ring_high]
-set_io_pin_constraint -pin_names $clock_pins -region bottom:[format %.3f-%.3f 1.0 $clock_pin_reach]
-set_io_pin_constraint -pin_names $scan_pins  -region left:[format %.3f-%.3f $scan_low $scan_high]
-set_io_pin_constraint -pin_names $scan_pins  -group -order
+# Every grade places its pins from one list, written from release 4.0's
+# routed database, so that the grades share pin order and pin places
+# whatever their netlists. Each pin is then held to its side.
+set pin_list_file $pin_list
+set listed {}
+set handle [open $pin_list_file r]
+foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 6} {
+        close $handle
+        error "floorplan: unparsed line in $pin_list_file: $line"
+    }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        close $handle
+        error "floorplan: $pin_list_file names $name, which is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+        -pin_size [list $width $height] -placed_status
+    lappend listed $name
+}
+close $handle
+foreach name $sided {
+    if {$name ni $listed} {
+        error "floorplan: port $name is not in $pin_list_file"
+    }
+}
 
-place_pins \
-    -hor_layers       $pin_layer_horizontal \
-    -ver_layers       $pin_layer_vertical \
-    -corner_avoidance 1.0
+# Side and span of each group, in um
+set die [$block getDieArea]
+set die_lx [expr {[$die xMin] / double($dbu)}]
+set die_ly [expr {[$die yMin] / double($dbu)}]
+set die_ux [expr {[$die xMax] / double($dbu)}]
+set die_uy [expr {[$die yMax] / double($dbu)}]
+set pin_sides [list \
+    $east_pins  right  $die_ly    $die_uy \
+    $north_pins top    $ring_low  $ring_high \
+    $south_pins bottom $ring_low  $ring_high \
+    $clock_pins bottom 1.0        $clock_pin_reach \
+    $scan_pins  left   $scan_low  $scan_high]
+foreach {names side low high} $pin_sides {
+    foreach name $names {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set lx [expr {[$box xMin] / double($dbu)}]
+        set ly [expr {[$box yMin] / double($dbu)}]
+        set ux [expr {[$box xMax] / double($dbu)}]
+        set uy [expr {[$box yMax] / double($dbu)}]
+        switch -- $side {
+            right  { set edge [expr {$ux == $die_ux}]; set along [list $ly $uy] }
+            left   { set edge [expr {$lx == $die_lx}]; set along [list $ly $uy] }
+            top    { set edge [expr {$uy == $die_uy}]; set along [list $lx $ux] }
+            bottom { set edge [expr {$ly == $die_ly}]; set along [list $lx $ux] }
+        }
+        lassign $along from to
+        if {!$edge || $from < $low || $to > $high} {
+            error [format "floorplan: pin %s lies off its %s span %.3f-%.3f um" $name $side $low $high]
+        }
+    }
+}
 
 # ------------------------------------------------------------------
 # Reports and results

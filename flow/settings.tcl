@@ -97,12 +97,13 @@ set macro_stack_gap   0.960
 # Pins
 # ------------------------------------------------------------------
 
-set pin_layer_horizontal  M4
-set pin_layer_vertical    M5
 set ring_pin_x            200.0
 set ring_pin_reach        15.0
 set ring_gap_columns      {W4 W5}
 set clock_pin_reach       8.0
+
+# Signal pin places of both grades, written by scripts/pin_list.py
+set pin_list              [setting_from_env PIN_LIST $flow_dir/pin_places.txt]
 
 # ------------------------------------------------------------------
 # Routing layers
