@@ -27,7 +27,7 @@ STAGE_OPENING   := flow/open_stage.tcl flow/settings.tcl flow/timing.tcl
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(APPROVED_DIR)/approved_cells.txt \
                     $(STAGE_OPENING) flow/floorplan.tcl flow/scan_replace.tcl \
-                    flow/macro_roles.tcl
+                    flow/macro_roles.tcl flow/pin_places.txt
 PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(sort $(LAYOUT_SDC) $(FUNC_SDC_INPUTS)) \
                     $(STAGE_OPENING) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
                     flow/spares.tcl
