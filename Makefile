@@ -55,6 +55,7 @@ help:
 	@echo "make ring_ports  earliest and latest changes at the ring ports"
 	@echo "make tap_arrivals  clock arrival at each trunk buffer (TAP_STAGE=4_cts or 6_final; TAP_RULES=1)"
 	@echo "make endpoint_classes  failing setup endpoints by class (CLASS_STAGE=3_place, 4_1_tree or 4_cts; CLASS_ROUTE=1)"
+	@echo "make unit_share  instances, area and SLVT by unit, endpoints under UNIT_BUDGET (after make signoff)"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -181,6 +182,21 @@ tap_arrivals: $(LAYOUT_DIR)/$(TAP_STAGE).odb scripts/tap_arrivals.tcl
 	    $(LAYOUT_TOOL) -exit scripts/tap_arrivals.tcl > $(LAYOUT_DIR)/$(TAP_NAME)_taps.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(TAP_NAME)_taps.log; exit 1; }
 	@sed -n '/^tap_arrivals: /,$$p' $(LAYOUT_DIR)/$(TAP_NAME)_taps.log
+
+# Instances, area and SLVT share by unit of the routed database, and its
+# core_clk endpoints under the detour budget (ps) at SS, after make signoff
+SIGNOFF_SPEF := $(abspath $(BUILD))/signoff/parasitics
+UNIT_BUDGET  ?= 194
+
+.PHONY: unit_share
+unit_share: $(LAYOUT_DIR)/6_final.odb scripts/unit_share.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) UNIT_DB=$(abspath $(LAYOUT_DIR))/6_final.odb UNIT_SPEF=$(SIGNOFF_SPEF)/SS.spef \
+	    UNIT_BUDGET=$(UNIT_BUDGET) UNIT_REPAIR=$(abspath $(LAYOUT_DIR))/reports/6_spare_budget.rpt \
+	    UNIT_REPORT=$(abspath $(LAYOUT_DIR))/reports/unit_share.rpt \
+	    $(LAYOUT_TOOL) -exit scripts/unit_share.tcl > $(LAYOUT_DIR)/unit_share.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/unit_share.log; exit 1; }
+	@sed -n '/^unit_share: /,$$p' $(LAYOUT_DIR)/unit_share.log
 
 # ------------------------------------------------------------------
 # Sign-off
