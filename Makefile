@@ -56,6 +56,7 @@ help:
 	@echo "make tap_arrivals  clock arrival at each trunk buffer (TAP_STAGE=4_cts or 6_final; TAP_RULES=1)"
 	@echo "make endpoint_classes  failing setup endpoints by class (CLASS_STAGE=3_place, 4_1_tree or 4_cts; CLASS_ROUTE=1)"
 	@echo "make unit_share  instances, area and SLVT by unit, endpoints under UNIT_BUDGET (after make signoff)"
+	@echo "make reset_window  ring reset fall window of the command state at SS and FF (after make signoff)"
 	@echo "make model       cache protocol models (outside CI)"
 
 # ------------------------------------------------------------------
@@ -197,6 +198,18 @@ unit_share: $(LAYOUT_DIR)/6_final.odb scripts/unit_share.tcl
 	    $(LAYOUT_TOOL) -exit scripts/unit_share.tcl > $(LAYOUT_DIR)/unit_share.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/unit_share.log; exit 1; }
 	@sed -n '/^unit_share: /,$$p' $(LAYOUT_DIR)/unit_share.log
+
+# Window of a ring reset fall around a ring_clk edge within which the
+# command state may clear at that edge or the next, at SS and FF
+.PHONY: reset_window
+reset_window: $(LAYOUT_DIR)/6_final.odb scripts/reset_window.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) WINDOW_DB=$(abspath $(LAYOUT_DIR))/6_final.odb \
+	    WINDOW_SLOW_SPEF=$(SIGNOFF_SPEF)/SS.spef WINDOW_FAST_SPEF=$(SIGNOFF_SPEF)/FF.spef \
+	    WINDOW_REPORT=$(abspath $(LAYOUT_DIR))/reports/reset_window.rpt \
+	    $(LAYOUT_TOOL) -exit scripts/reset_window.tcl > $(LAYOUT_DIR)/reset_window.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reset_window.log; exit 1; }
+	@sed -n '/^reset_window: /,$$p' $(LAYOUT_DIR)/reset_window.log
 
 # ------------------------------------------------------------------
 # Sign-off
