@@ -319,11 +319,17 @@ set repair_max_fanout  24
 set repair_max_wire    100
 set hold_margin        [setting_from_env HOLD_MARGIN 5]
 
-# Hold padding budget of the block, derived in the specification: the
-# measured padding with the ring domain on both edges and a margin of 250
-# buffers. Repair stops just past it, and a stage whose padding passes it
-# fails.
-set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET 3100]
+# Hold padding budget of each grade, derived in the specification: the
+# measured padding of a reference layout and a margin of 250 buffers.
+# Repair stops just past it, and a stage whose padding passes it fails.
+# The 1 GHz grade pads its SRAM inputs more, because its reach and bucket
+# writers sit on early leaves of the tree.
+set hold_buffer_budgets {func.sdc 3100 func_1ghz.sdc 3565}
+if {![dict exists $hold_buffer_budgets [file tail $sdc_file]]} {
+    error "settings: no hold padding budget for [file tail $sdc_file]"
+}
+set hold_buffer_budget [setting_from_env HOLD_BUFFER_BUDGET \
+    [dict get $hold_buffer_budgets [file tail $sdc_file]]]
 set hold_dont_use      {*_ASAP7_75t_SL *_ASAP7_75t_SRAM BUF*}
 
 # Setup repair may take SLVT for logic, never the SRAM threshold flavour,
