@@ -17,7 +17,7 @@ their own at 4 threads. Both reproduced the stage's figures exactly
 595,201 and 535,359 um). ``make congestion_picture`` draws the gcells over
 capacity from the stage's report (``scripts/congestion_picture.py``).
 The trial's picture is ``doc/images/dfa_engine_1ghz_congestion_trial.png``
-and that of run 37 ``doc/images/dfa_engine_1ghz_congestion.png``.
+and that of run 37 ``doc/images/dfa_engine_1ghz_congestion_run37.png``.
 
 2. Where
 ========
