@@ -150,18 +150,20 @@ spare_tests: place
 
 # Failing setup endpoints of a stage by class, at the slow corner.
 # CLASS_ROUTE=1 times the stage's database after a global route, and
-# CLASS_SLACK (ps) takes the endpoints under that slack instead.
+# CLASS_SLACK (ps) takes the endpoints under that slack instead, and
+# CLASS_SPEF times the stage with those extracted parasitics.
 CLASS_STAGE  ?= 4_cts
 CLASS_ROUTE  ?= 0
 CLASS_SLACK  ?= 0
-CLASS_NAME   := $(CLASS_STAGE)$(if $(filter 1,$(CLASS_ROUTE)),_global)
+CLASS_SPEF   ?=
+CLASS_NAME   := $(CLASS_STAGE)$(if $(filter 1,$(CLASS_ROUTE)),_global)$(if $(CLASS_SPEF),_extracted)
 
 .PHONY: endpoint_classes
 endpoint_classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb scripts/endpoint_classes.tcl
 	@mkdir -p $(LAYOUT_DIR)/reports
 	$(LAYOUT_ENV) CLASS_DB=$(abspath $(LAYOUT_DIR))/$(CLASS_STAGE).odb \
 	    CLASS_TREE=$(if $(filter 2_% 3_%,$(CLASS_STAGE)),0,1) \
-	    CLASS_ROUTE=$(CLASS_ROUTE) CLASS_SLACK=$(CLASS_SLACK) CLASS_REPORT=$(abspath $(LAYOUT_DIR))/reports/$(CLASS_NAME)_classes.rpt \
+	    CLASS_ROUTE=$(CLASS_ROUTE) CLASS_SLACK=$(CLASS_SLACK) CLASS_SPEF=$(if $(CLASS_SPEF),$(abspath $(CLASS_SPEF))) CLASS_REPORT=$(abspath $(LAYOUT_DIR))/reports/$(CLASS_NAME)_classes.rpt \
 	    $(LAYOUT_TOOL) -exit scripts/endpoint_classes.tcl > $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log; exit 1; }
 	@grep -A19 '^endpoint_classes:' $(LAYOUT_DIR)/$(CLASS_NAME)_classes.log

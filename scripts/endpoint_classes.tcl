@@ -9,7 +9,8 @@
 # estimated from placement, or with CLASS_ROUTE=1 from a global route
 # made here as the routing stage makes it. The functional constraints
 # of the grade are read at the slow corner. CLASS_SLACK (ps) takes the
-# endpoints under that slack in place of the failing ones.
+# endpoints under that slack in place of the failing ones. CLASS_SPEF
+# times a routed database with extracted wires instead.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow open_stage.tcl]
 
@@ -24,6 +25,7 @@ set tree   [setting_from_env CLASS_TREE 0]
 set report [setting_from_env CLASS_REPORT ""]
 set route  [setting_from_env CLASS_ROUTE 0]
 set limit  [setting_from_env CLASS_SLACK 0]
+set spef   [setting_from_env CLASS_SPEF ""]
 
 if {![file isfile $layout]} {
     give_up "no layout database in CLASS_DB ($layout)"
@@ -36,7 +38,12 @@ if {$tree} {
 }
 read_stage $layout sdc
 
-if {$route} {
+if {$spef ne ""} {
+    if {![file isfile $spef]} {
+        give_up "no parasitics in CLASS_SPEF ($spef)"
+    }
+    read_spef $spef
+} elseif {$route} {
     set_routing_layers -signal $signal_layers -clock $trunk_layers
     set_global_routing_layer_adjustment $signal_layers $layer_adjust
     global_route
@@ -132,7 +139,7 @@ foreach path_end $failing {
 }
 
 set mode [expr {$tree ? "propagated clocks" : "ideal clocks"}]
-set wires [expr {$route ? "global route" : "placement"}]
+set wires [expr {$spef ne "" ? "extraction" : ($route ? "global route" : "placement")}]
 set table [list "endpoint_classes: [file tail $layout], slow corner, func, $mode, wires from $wires, slack under $limit ps" \
     [format "%-16s %8s %10s %6s" class wns tns count]]
 foreach name $order {
