@@ -47,6 +47,7 @@ help:
 	@echo "make signoff     both grades: full rebuild to GDS, the sign-off command and the own checks"
 	@echo "make grade_signoff  the same for one grade (GRADE=...); SIGNOFF_ARGS=--record renews its figures"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, constraints and spare list in build/handoff"
+	@echo "make lef_pins    both grades' hand-off LEF views compared, outline and pins"
 	@echo "make final_picture  picture of the routed layout"
 	@echo "make spare_picture  picture of the routed layout with the spare clusters marked"
 	@echo "make fix_picture  picture of the fixed layout with the used spares marked"
@@ -372,6 +373,11 @@ handoff: gds $(APPROVED)
 	  sha256sum $(HANDOFF_FILES); \
 	} > manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
+
+# Both grades' abstract views keep one outline and one set of pins
+.PHONY: lef_pins
+lef_pins:
+	python3 scripts/lef_pins.py build/handoff/dfa_engine.lef build/1ghz/handoff/dfa_engine.lef
 
 # ------------------------------------------------------------------
 # Full sign-off
