@@ -621,8 +621,12 @@ if {$clock_trunk} {
             dict set latest [$ring_tap_net getName] $ring_latest
             puts [format "cts: round %d, ring domain reached at %.1f ps in shift, %d registers" \
                 $round $ring_latest [llength $ring_pins]]
+            # A ring domain reached last in shift sets the aim of every
+            # tap and SRAM clock, so that the skew holds in shift too
             if {$round == 1 && $ring_latest > $target} {
-                puts "cts: the ring domain is reached after the latest register tap"
+                puts [format "cts: the ring domain is reached after the latest register tap, aim %.1f ps" \
+                    $ring_latest]
+                set target $ring_latest
             }
         }
         # The SRAM drivers aim at a lead before the latest tap, and come

@@ -74,6 +74,7 @@ if {$latch_master eq "NULL"} {
     error "scan_lockup: $scan_lockup_cell not in the libraries"
 }
 set count 0
+set moved 0
 foreach link $links {
     lassign $link launch capture slack
     set name "scan_lockup_$count"
@@ -85,9 +86,18 @@ foreach link $links {
     $si disconnect
     $si connect $output
     [$latch findITerm Q] connect $output
+    # On a long link the latch joins the launching flop's clock net far
+    # from its leaf, and would be the latest sink, so it sits by that flop
     set box [$capture getBBox]
+    set launch_box [$launch getBBox]
+    set length [expr {(abs([$box xMin] - [$launch_box xMin]) + abs([$box yMin] - [$launch_box yMin]))
+        / double([$block getDbUnitsPerMicron])}]
+    if {$length > $scan_lockup_link_reach} {
+        set box $launch_box
+        incr moved
+    }
     $latch setLocation [$box xMin] [$box yMin]
     $latch setPlacementStatus PLACED
     incr count
 }
-puts "scan_lockup: $count lockup latches on scan links below $scan_lockup_slack ps of hold"
+puts "scan_lockup: $count lockup latches on scan links below $scan_lockup_slack ps of hold, $moved of them by the launching flop"

@@ -176,6 +176,8 @@ set scan_reorder_tolerance 10
 # FF before repair below which a scan link between core flops takes one
 set scan_lockup_cell       DLLx1_ASAP7_75t_R
 set scan_lockup_slack      [setting_from_env SCAN_LOCKUP_SLACK 10]
+# A latch on a link longer than this (um) sits by the launching flop
+set scan_lockup_link_reach 30.0
 
 # ------------------------------------------------------------------
 # Spare cells
