@@ -91,6 +91,9 @@ foreach pin [get_pins -quiet */u_macro/clk] {
 set earliest {}
 set latest {}
 set counted 0
+set register_sum 0.0
+set register_count 0
+set sram_times {}
 foreach pin $sinks {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {$clocks ne "core_clk"} {
@@ -100,6 +103,12 @@ foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
         continue
+    }
+    if {[string match *.u_macro/clk [get_full_name $pin]]} {
+        lappend sram_times $arrival
+    } else {
+        set register_sum [expr {$register_sum + $arrival}]
+        incr register_count
     }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
         set earliest [list $arrival [get_full_name $pin]]
@@ -114,6 +123,11 @@ if {$latest eq ""} {
 lappend lines [format "sinks %d, earliest %.1f ps at %s, latest %.1f ps at %s, skew %.1f ps" \
     $counted [lindex $earliest 0] [lindex $earliest 1] \
     [lindex $latest 0] [lindex $latest 1] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+if {$register_count > 0 && [llength $sram_times] > 0} {
+    lappend lines [format "registers %d, mean arrival %.1f ps; SRAM clocks %d, from %.1f to %.1f ps" \
+        $register_count [expr {$register_sum / $register_count}] [llength $sram_times] \
+        [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+}
 
 foreach line $lines {
     puts $line
