@@ -123,16 +123,12 @@ next step, and is not made in this run.
 =========
 
 The 1 GHz grade was laid out again with the frozen pins and its own
-budget (commit 0a488a1) in 2.6 minutes at 8 threads. Its global route has
+budget (commit 0a488a1) in 2.6 minutes at 8 threads. Its global route had
 312 congested edges, 59 of them on the trunk rib that crosses store 0 and
 most of the rest on store write data that the table-word buffers west of
-store 0 send to both stores (``doc/images/dfa_engine_1ghz_congestion.png``;
-``doc/images/dfa_engine_1ghz_congestion_trial.png`` is the trial's). It was
-routed in detail from there with 0 violations, so the rule that detailed
-routing starts from a global route without overflow is still not met. A
-first ``--only slack,electrical`` run on it gave::
-
-    PASS  slack        63 of 63 items passed, 281 s
-    figures: period_ns=1 setup_slack_ns=0.00255 hold_slack_ns=0.007129
-
-Setup at SS is +2.6 ps, against +58.9 ps in run 37. Run 41 signs it off.
+store 0 send to both stores. It was routed in detail from there with 0
+violations, so the rule that detailed routing starts from a global route
+without overflow was still not met. Sign-off passed on it with +2.6 ps of
+setup at SS (against +58.9 ps in run 37), but the project's clock check
+failed at SS with 89.3 ps of skew. Run 41 finds the cause and lays the
+grade out again.
