@@ -288,7 +288,8 @@ $(ECO_LAYOUT_DIR)/reports/fix_masks.rpt: $(GDS_FILE) $(ECO_GDS_FILE) flow/mask_d
 # Picture of the routed layout
 # ------------------------------------------------------------------
 
-# doc/images/dfa_engine_routed.png is a copy of this picture
+# doc/images/dfa_engine_routed.png (850 MHz) and
+# doc/images/dfa_engine_1ghz_routed.png are copies of this picture
 .PHONY: final_picture
 final_picture: $(LAYOUT_DIR)/6_final.png
 

@@ -17,8 +17,8 @@ figures in these notes come from release 4.0 (runs/32 and 33), unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
-Each release holds the database listed below. Releases 2.0, 3.0 and 4.0
-are new base steppings, so every layer is new in each. Its outline, pins, macro places, power
+Each release holds the database listed below. Releases 2.0, 3.0, 4.0 and
+5.0 are new base steppings, so every layer is new in each. Its outline, pins, macro places, power
 grid and clocking are those of release 1.1, and a top built on release
 1.1 or 1.2 keeps its floorplan and pin connections, but takes the new
 views, since the cell places, the clock tree and the timing arcs differ.
@@ -49,6 +49,8 @@ release  database                      change
                                        testbench at either core period and
                                        the 1 GHz grade's configuration
                                        (runs/34 to 36)
+5.0      ``6_final`` of each grade     both grades as new base steppings on
+                                       one set of pins (runs/37 to 42)
 =======  ============================  ========================================
 
 Release 3.0 keeps the outline, the pins, the macro places, the power grid
@@ -68,34 +70,47 @@ specification, sections 7.1 and 7.3). Release 4.1 is release 4.0's
 database, rebuilt byte for byte, and ``make handoff`` writes its views with
 the sign-off report and own checks of release 4.1.
 
-A 1 GHz grade of the block is built on the same RTL, outline, pin sides,
-pin order and pin places, so that either grade takes the same place in the
-array. Its port delays are those of the 850 MHz grade in picoseconds, and
-its hit rate is 8.0 Gb/s (interface specification, section 3). Its first
-layout is signed off on the working stepping (runs/37), which also lays
-out the 850 MHz grade again, and neither has hand-off views until release
-5.0. The grades differ as below, and ``make GRADE=1ghz handoff`` writes
-the 1 GHz views into ``build/1ghz/handoff`` with the grade named in the
-manifest.
+Release 5.0 holds both speed grades, built on the same RTL, outline, pin
+order and pin places, so that either grade takes the same place in the
+array: the hand-off LEF views of the two grades are equal in size and in
+every pin's layer and shape (``make lef_pins``, runs/42). Both are new
+base steppings, so a top built on release 4.x keeps its floorplan and pin
+connections and takes the new views. The 1 GHz grade's port delays are
+those of the 850 MHz grade in picoseconds, and its hit rate is 8.0 Gb/s
+(interface specification, section 3). ``make handoff`` writes the 850 MHz
+views into ``build/handoff`` and ``make GRADE=1ghz handoff`` the 1 GHz
+views into ``build/1ghz/handoff``, each manifest naming its grade. The
+grades differ as below (runs/41 and 42).
 
-==============================  ==================  ==================
-item                            850 MHz             1 GHz
-==============================  ==================  ==================
-core_clk in func                1.176 ns            1.000 ns
-flop-to-flop budget, derated    1,006 ps            830 ps
-memory power assumed            3.0 and 1.5 mW      3.53 and 1.77 mW
-block power (runs 39 and 37)    51.4 mW             60.9 mW
-hold at FF (sign-off)           +7.5 ps             +8.5 ps
-endpoints under the 194 ps      84                  740
-spare detour budget
-==============================  ==================  ==================
+==================================  ==================  ==================
+item                                850 MHz             1 GHz
+==================================  ==================  ==================
+core_clk in func                    1.176 ns            1.000 ns
+flop-to-flop budget, derated        1,006 ps            830 ps
+flop-to-SRAM, SRAM-to-flop budget   931, 916 ps         760, 735 ps
+clock insertion, skew at SS         325.1, 74.0 ps      344.3, 68.4 ps
+memory power assumed                3.0 and 1.5 mW      3.53 and 1.77 mW
+block power (estimate)              51.4 mW             60.4 mW
+static IR drop (estimate)           0.82%               0.96%
+setup at SS, hold at FF             +140.8, +8.1 ps     +40.4, +6.2 ps
+hold buffers                        2,554               3,366
+ring reset fall window before a     0.90 to 0.28 ns     1.18 to 0.28 ns
+rising edge of ``ring_clk``
+endpoints under the 194 ps spare    250                 1,767
+detour budget
+==================================  ==================  ==================
 
 The netlists differ, since synthesis and repair size for each period, so
-a metal fix is mapped on each grade's own database. At 1 GHz most
-endpoints of the hit path and the miss path have less setup slack than a
-fix through a spare cluster takes, so a fix there needs logic changes as
-well. The reset fall window and ring port times of the 1 GHz grade were
-not measured on its layout.
+a metal fix is mapped on each grade's own database and its own spare
+list. The spares stand in the same 42 clusters in both grades. A metal
+fix on either grade meets the 194 ps detour budget of section 9 on every
+endpoint outside the lists above, which specification section 17.10
+gives by unit. At 1 GHz they include most of ``u_insert``'s bucket valid
+bits and store data and ``u_unpacker``'s FIFO entries, so a fix there
+needs logic changes as well. A fall of ``ring_rst_n`` inside the window
+above can clear the command state at that edge or at the next. The core
+side still takes no command after it has seen the reset, with about 1.1
+ns (850 MHz) and 0.61 ns (1 GHz) to spare.
 
 =====================  ===========================================================
 view                   file

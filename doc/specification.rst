@@ -1053,7 +1053,8 @@ every sink, the mean register arrival 283.4 ps, the SRAM clocks 60 ps
 ahead of the latest register tap (section 9.5), and about 100 ps of
 unshared branch on each side of a register path. A tree with more skew
 takes it from every path that its latest and earliest sinks bound. The
-1 GHz grade's closure derives its budgets again from its own routed tree.
+1 GHz grade's closure derives its budgets again from its own routed tree,
+and section 17.10 gives them with the SRAM lead of release 5.0's trees.
 
 10.2 Port paths
 ---------------
@@ -1137,7 +1138,9 @@ below. The budget of the layout settings is run 22's total with a margin
 of 250 buffers (about 9%), which covers the spread of the SRAM and port
 classes between layouts of one netlist. Hold repair stops just past it,
 and a stage that would pass it fails. Release 4.0 stays within it with the
-reset into the command state included (13 buffers, section 10.4).
+reset into the command state included (13 buffers, section 10.4). From
+release 5.0 each grade has its own budget by the same rule, 3,100 at
+850 MHz and 3,565 at 1 GHz (section 17.10).
 
 =============================  ========  ==========  ======  ======  ======
 class                          run 07    run 10      run 17  run 22  run 32
@@ -2292,6 +2295,34 @@ The interface changed in section 3 (both grades' clocks and rates, and a
 ring period of at least 10 ns), 4.4, 6.4, 8.1 and 9 (the 1 GHz grade's
 figures), for design review H6 and run 35.
 
+16.8 Release 5.0, both grades
+-----------------------------
+
+Release 5.0 (commit fa081a3) keeps the RTL and testbench of release 4.1
+and signs off both grades, each laid out again as a new base stepping.
+Its changes and their reasons are listed below.
+
+========================================  ==========================================
+change                                    reason
+========================================  ==========================================
+the tree stage estimates wires from the   the platform's RC put the trunk ribs up to
+extraction rules, the routing stage too,  150 ps late at global route (section 17.6,
+and repairs setup at global route         run 37)
+``scan_in`` in func from the rising edge  the falling-edge reference left no time
+at 40% of the period                      for the wire to the chain heads (section
+                                          17.3)
+SRAM clock lead from one rule             no trials of lead values (section 17.9)
+pins placed from release 4.0's list       one pin order and place for both grades
+                                          (run 40)
+lockup latch by the launching flop on a   a latch at the end of a long leaf wire
+link over 30 um, and the ring domain's    and the ring domain in shift set the
+arrival in shift in the tree's aim        1 GHz skew over its limit (run 41)
+hold padding budget by grade              the 1 GHz SRAM inputs pad about 950
+                                          buffers (section 17.10)
+========================================  ==========================================
+
+The interface is unchanged.
+
 17. The 1 GHz grade
 ===================
 
@@ -2643,5 +2674,109 @@ of 7,438.8 um\ :sup:`2`, 60.9 mW and 0.96% of static drop, both estimates
 that rest on the memories' typical views. No reserve change of section
 17.5 is needed. Its global route still has 1,055 congested edges over
 store 0, because placement puts about 700 miss-path registers on the far
-side of that macro in the 1 GHz netlist (run 38). A placement region that
-keeps them east of store 0 is the next change.
+side of that macro in the 1 GHz netlist (run 38). Section 17.10 gives what
+release 5.0 changed and what stays open.
+
+17.10 Release 5.0
+-----------------
+
+Release 5.0 signs off both grades from one RTL on one outline. Its
+layouts differ from those of section 17.9 in four ways, each shared by
+both grades (runs 40 and 41).
+
+- Both grades place their signal pins from one list, written from
+  release 4.0's routed DEF, so their pins match release 4.0's in order,
+  layer and place. The floorplan stage holds each pin to its side.
+- A lockup latch on a scan link longer than 30 um sits by its launching
+  flop, whose clock net it joins, so that no latch hangs at the end of a
+  long leaf wire.
+- When the ring domain, reached through the test clock mux in shift, is
+  later than the latest register tap, it sets the aim of every tap and
+  SRAM clock.
+- Each grade has its own hold padding budget, a reference layout's
+  padding and 250 buffers (section 10.3): 3,100 at 850 MHz and 3,565 at
+  1 GHz.
+
+Placement regions for the miss-path registers west of store 0 were tried
+and dropped (run 40). A region keeps all other cells out of its box, and
+none moved the walk and compare logic that reads both stores. The 1 GHz
+global route keeps 954 congested edges, most over store 0 and the reach
+row, and is routed from there with no violation.
+
+The routed trees give the figures below at SS with sign-off's
+extraction (run 41).
+
+======================================  ===========  ===========
+figure (ps)                             850 MHz      1 GHz
+======================================  ===========  ===========
+insertion delay, every mode             325.1        344.3
+skew, every mode                        74.0         68.4
+mean register arrival                   306.4        325.5
+SRAM clocks                             251.1-274.0  275.9-290.6
+mean register arrival less the          55.3         49.6
+earliest SRAM clock
+======================================  ===========  ===========
+
+The budgets of section 10.1 then change in their SRAM clock lead. The
+1 GHz grade's budgets from its own tree are below, with the other items
+of section 10.1 unchanged.
+
+=================================  ============  =========  =========  =========
+item (ps)                          flop to flop  SRAM to    flop to    SRAM to
+                                                 flop       SRAM       SRAM
+=================================  ============  =========  =========  =========
+period                             1,000         1,000      1,000      1,000
+setup uncertainty                  -35           -35        -35        -35
+clock to output, derated           -95           -240       -95        -240
+setup at the capture pin           -30           -30        -50        -50
+clock derate on unshared branches  -10           -10        -10        -10
+SRAM clock lead                    0             +50        -50        0
+left, derated                      830           735        760        665
+=================================  ============  =========  =========  =========
+
+A path from the latest register (344.3 ps) into the earliest SRAM loses
+68.4 ps instead of 50 ps, and one out of that SRAM gains as much. At
+850 MHz the same lead is 55 ps, so a flop-to-SRAM path has 931 ps derated
+and an SRAM-to-flop path 916 ps. The port budgets of section 10.2 count
+from the mean register arrival and keep their figures. The lead rule of
+section 17.9 was checked once on each layout against the SRAM inputs'
+padding and the setup into the SRAMs.
+
+=============================================  ===========  ===========
+figure                                         850 MHz      1 GHz
+=============================================  ===========  ===========
+SRAM inputs padded at the tree stage           342          926
+their hold buffers                             198          951
+worst setup into an SRAM input, sign-off's     +232.0       +80.7
+extraction (ps)
+=============================================  ===========  ===========
+
+At 1 GHz the writers of the reach row and the bucket sit on early leaves,
+and the SRAM clocks aim 65 ps ahead of the latest register. With the
+SRAMs' 50 ps hold time a writer clocked before its SRAM is padded, which
+is what the grade's larger budget covers. Aiming each SRAM clock at its
+own writers would remove most of that padding, and is not made.
+
+The classes of section 17.2, tabled again on the 1 GHz routed database by
+the layout's timer with sign-off's parasitics, all pass. L1 of the hit
+loop has +66.3 ps (+69.2 ps with the router's extraction), the bucket to
+store address +86.2 ps, the walk +99.7 ps, and ``scan_in`` into the ring
+domain's chain heads +30.0 ps. Sign-off's worst setup is +40.4 ps on
+``scan_in[1]``, and its five worst ``core_clk`` paths, down to +57.9 ps,
+hold no path of L1. No change of section 17.5 is taken.
+
+The ring reset fall window of section 10.4, measured at 1 GHz with
+sign-off's parasitics, runs from 1,180.5 ps before a rising edge of
+``ring_clk`` (``request``, at SS) to 278.8 ps before it (FF). The repair
+stage placed two more buffers on the reset into ``request`` than at
+850 MHz, whose window runs from 895.2 to 277.4 ps. With 179.3 ps from
+``request`` to the core side's synchronizer, the sum of design review N2
+is about 1.39 ns, 0.61 ns inside two core periods of 2,000 ps.
+
+SLVT is 1.8% of the 1 GHz instances and 1.6% of the 850 MHz ones, at most
+2.9% in a unit (``u_lookup`` at 1 GHz). The endpoints under the 194 ps
+detour budget at SS are 1,767 at 1 GHz (923 in ``u_insert``, 548 in
+``u_unpacker``, 117 in ``u_subset``, 93 in ``u_lookup``, 49 in
+``u_ring``, 33 in ``u_match`` and 4 ports) and 250 at 850 MHz (187 in
+``u_insert``, 56 in ``u_lookup``, 4 in ``u_subset``, 3 in
+``u_unpacker``), by ``make unit_share`` with sign-off's parasitics.

@@ -57,6 +57,11 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``37_grade_layout``       109f23e  sign-off   +58.9   0        +8.5  1055      0    7439      39444
 ``38_congestion``         08a5911  global     n/a     n/a      n/a   1508      n/a  n/a       n/a
 ``39_base_stepping``      109f23e  sign-off   +121.8  0        +7.5  49        0    7360      39496
+``40_pins_and_regions``   0a488a1  sign-off   +2.6    0        +7.1  312       0    7468      40255
+``41_clock_and_signoff``  fa081a3  sign-off   +40.4   0        +6.2  954       0    7504      40212
+``41_clock_and_signoff``  fa081a3  sign-off   +140.8  0        +8.1  47        0    7363      39483
+``42_release``            fa081a3  sign-off   +40.4   0        +6.2  954       0    7504      40212
+``42_release``            fa081a3  sign-off   +140.8  0        +8.1  47        0    7363      39483
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -134,3 +139,13 @@ are the trial's. Run 39 laid out the 850 MHz grade again with run 37's flow
 and signed it off with ``--record``, so the rows of ``dfa_engine`` in
 ``runs/signoff.csv`` are run 39's, a new base stepping that no release
 holds yet.
+
+Run 40 placed both grades' pins from release 4.0's list, tried placement
+regions at the placement stage (no row, the figures are in its record),
+and signed off a 1 GHz layout whose clock check then failed. Runs 41 and
+42 have two rows each, the 1 GHz grade first and the 850 MHz grade
+second. Run 41 fixed the clock tree and signed off both grades with
+``--record``, so the rows of ``runs/signoff.csv`` are run 41's. Run 42
+rebuilt both from a clean checkout of release 5.0, with the same DEF and
+GDS, and ran the release checks and the hand-off. The overflow column of
+runs 37 to 42 holds the global route's congestion count.
