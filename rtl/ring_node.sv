@@ -196,9 +196,8 @@ module ring_node
   end
 
   // A command caught by a core reset is answered with error 2, which
-  // replaces any answer that has not left yet, and the node is free at
-  // once. A command taken while that error still waits leaves its own
-  // slot empty, so the error goes out in that slot.
+  // replaces any answer that has not left yet. The node stays busy until
+  // that error has left, so it never lands in a later command's slot.
   assign abort   = held_copy & ~core_running_copy & (request_copy | pending_copy);
   assign capture = held_copy & request_copy & core_running_copy & acknowledge_copy;
   assign send    = ~forward & ~reject & (pending_copy | abort);
@@ -218,7 +217,7 @@ module ring_node
       request <= 1'b0;
       pending <= 1'b0;
     end else begin
-      held    <= take | (held_copy & ~abort & (request_next | pending_next | acknowledge_copy));
+      held    <= take | (held_copy & (request_next | pending_next | acknowledge_copy));
       request <= request_next;
       pending <= pending_next;
     end

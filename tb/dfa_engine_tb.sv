@@ -635,14 +635,21 @@ module dfa_engine_tb;
         allowed = immediate_allowed(command, slot - 1);
         refusal = observed.valid && observed.kind == KIND_ERROR && observed.hop == 4'd0 &&
                   observed.address == command.address && observed.data >= 1 && observed.data <= 3;
+        // A host reads any error in the own slot as a refusal, so a late answer must never leave there
         if (refusal && allowed[observed.data[1:0]]) begin
           refuse_command(command, observed.data);
           explained = 1'b1;
-        end else if (refusal && !(allowed[0] && answer_waiting(observed, slot))) begin
+        end else if (refusal && answer_owner(observed, slot) >= 0) begin
+          fail($sformatf("error %0d of %s left in the own slot of %s, which reads as its refusal: %s", observed.data,
+                         command_text(outstanding[answer_owner(observed, slot)]), command_text(command),
+                         refusal_text(command, observed.data, slot - 1, allowed)));
+        end else if (refusal) begin
           fail(refusal_text(command, observed.data, slot - 1, allowed));
         end else if (!allowed[0]) begin
           fail($sformatf("%s answered in its own slot by %s, allowed errors %b", command_text(command),
                          flit_text(observed), allowed));
+        end else if (observed.valid) begin
+          fail($sformatf("%s taken, but its own slot carried %s", command_text(command), flit_text(observed)));
         end else begin
           accept_command(command, slot - 1);
         end
@@ -800,9 +807,9 @@ module dfa_engine_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit answer_waiting(flit_t observed, int slot);
-    foreach (outstanding[i]) if (answer_fits(outstanding[i], observed, slot)) return 1'b1;
-    return 1'b0;
+  function automatic int answer_owner(flit_t observed, int slot);
+    foreach (outstanding[i]) if (answer_fits(outstanding[i], observed, slot)) return i;
+    return -1;
   endfunction
 
   task automatic late_answer(flit_t observed, int slot);
@@ -961,6 +968,17 @@ module dfa_engine_tb;
       value.valid   = 1'b1;
       value.kind    = KIND_WRITE;
       value.hop     = 4'd3;
+      value.address = 16'($urandom);
+      value.data    = $urandom;
+      directed_flit[flit_edge] = value;
+    endfunction
+
+    // A flit for another node, of any kind
+    function automatic void direct_foreign(int flit_edge);
+      flit_t value;
+      value.valid   = 1'b1;
+      value.kind    = 2'($urandom_range(3));
+      value.hop     = (value.kind <= KIND_READ) ? 4'($urandom_range(15, 1)) : 4'($urandom_range(15));
       value.address = 16'($urandom);
       value.data    = $urandom;
       directed_flit[flit_edge] = value;
@@ -1354,10 +1372,13 @@ module dfa_engine_tb;
       core_reset_end(width);
     endtask
 
-    // The ring refuses commands up to the fourth ring edge after the release and serves the next
+    // The ring refuses commands with error 2 up to the fourth ring edge after the release. The
+    // command there is served, or refused as busy while a caught command's error 2 still waits
+    // for an empty slot, and then a read sent again is served.
     task automatic core_reset_end(real width);
       ring_command early;
       ring_command first;
+      ring_command owed;
       int          rise;
       #(width);
       core_reset_rise();
@@ -1365,6 +1386,16 @@ module dfa_engine_tb;
       early = direct(rise + 3, KIND_READ, ADDRESS_STATUS, 0);
       first = direct(rise + 4, KIND_READ, ADDRESS_STATUS, 0);
       expect_refusal(early, 2);
+      wait_finished(first);
+      if (first.refused && first.refusal == 1) begin
+        owed = node_command;
+        wait_finished(owed);
+        if (!owed.reset_caught || !owed.answered || owed.answer_kind != KIND_ERROR ||
+            owed.answer_data != ERROR_CORE_RESET || owed.answer_slot <= rise + 5)
+          fail($sformatf("%s refused as busy at the fourth ring edge after a core reset, but %s owed no %s",
+                         command_text(first), command_text(owed), "error 2 past its slot"));
+        first = post(KIND_READ, ADDRESS_STATUS, 0);
+      end
       expect_response(first, 32'h2, 32'hFFFF_FFFF);
     endtask
 
@@ -1438,6 +1469,58 @@ module dfa_engine_tb;
       ring_cycles(10);
       control = post(KIND_READ, ADDRESS_CONTROL, 0);
       expect_response(control, 32'h0, 32'hFFFF_FFFF);
+    endtask
+
+    // A read caught by a core reset while every slot leaves full owes its error 2 until the first
+    // empty slot. The node is still busy at the fourth ring edge after the release, so a CONTROL
+    // write there must get error 1 in its own slot and must not be carried out.
+    task automatic core_reset_full_ring();
+      ring_command caught;
+      ring_command write;
+      int          flit_edge;
+      int          last_full;
+      bit [31:0]   expected;
+      string       slot_text;
+      ring_settle();
+      flit_edge   = ring_edge + 3;
+      last_full   = flit_edge + 9;
+      trial_label = {"read caught by a core reset with every slot full, then a CONTROL write at the fourth ring edge ",
+                     "after the release"};
+      caught = direct(flit_edge, KIND_READ, ADDRESS_CONTROL, 0);
+      for (int e = flit_edge + 1; e <= last_full; e++) direct_foreign(e);
+      write = direct(flit_edge + 6, KIND_WRITE, ADDRESS_CONTROL, 32'h2);
+
+      // pulse between edges k + 2 and k + 3
+      while (ring_edge < flit_edge + 2) @(negedge ring_clk);
+      wait_reset_moment(0.3);
+      core_reset_fall();
+      #0.2;
+      core_reset_rise();
+      if (core_fall_edge[core_fall_edge.size() - 1] != flit_edge + 2 ||
+          core_rise_edge[core_rise_edge.size() - 1] != flit_edge + 2)
+        fail("core reset pulse left its ring cycle");
+
+      // the write's effect agrees with its own slot
+      wait_finished(write);
+      wait_finished(caught);
+      slot_text = write.refused ? $sformatf("error %0d", write.refusal) : "nothing";
+      expected  = write.refused ? 32'h0 : {30'd0, write.data[1:0]};
+      check_control(expected, $sformatf("%s with %s in its own slot", command_text(write), slot_text));
+
+      $display("read caught by a core reset with every slot full: CONTROL write got %s, error 2 left at ring edge %0d",
+               slot_text, caught.answer_slot);
+
+      // answers in their slots
+      if (!write.refused || write.refusal != 1)
+        fail($sformatf("%s: expected error 1 while error 2 of %s waits, got %s", command_text(write),
+                       command_text(caught), slot_text));
+      if (!caught.answered || caught.answer_kind != KIND_ERROR || caught.answer_data != ERROR_CORE_RESET)
+        fail($sformatf("%s: expected late error 2, got answer %0d/%0d", command_text(caught), caught.answer_kind,
+                       caught.answer_data));
+      if (caught.answer_slot != last_full + 2)
+        fail($sformatf("%s: error 2 left at ring edge %0d, not in the first empty slot at ring edge %0d",
+                       command_text(caught), caught.answer_slot, last_full + 2));
+      trial_label = "";
     endtask
 
     // ----------------------------------------------------------------
@@ -3928,6 +4011,7 @@ module dfa_engine_tb;
 
       // an enable write caught by a short core reset
       core_reset_catch_write();
+      core_reset_full_ring();
       bring_up(image);
       push_traffic(8'h3F, 100, "abxz", 30, 2);
       wait_sent();
