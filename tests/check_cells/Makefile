@@ -9,7 +9,9 @@ APPROVED := $(ROOT)/build/approved/approved_cells.txt
 # case        input                                  expected exit
 CASES    := off_list:tests/cases/check_cells_off_list.v:1 \
             slvt_heavy:tests/cases/check_cells_slvt_heavy.v:1 \
-            clean:tests/cases/check_cells_clean.def:0
+            clean:tests/cases/check_cells_clean.def:0 \
+            slvt_clock:tests/cases/check_cells_slvt_clock.def:1 \
+            slvt_traced:tests/cases/check_cells_slvt_traced.def:1
 
 .PHONY: test
 test: $(APPROVED)
