@@ -84,6 +84,8 @@ $(FUNCTIONAL_DIR)/6_final.odb: $(STAMPS)/functional_eco.sha
 	$(ECO_LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/functional_eco.tcl \
 	    > $(FUNCTIONAL_DIR)/functional_eco.log 2>&1 || { tail -20 $(FUNCTIONAL_DIR)/functional_eco.log; exit 1; }
 	@grep '^functional_eco:' $(FUNCTIONAL_DIR)/functional_eco.log
+	tclsh scripts/check_cells.tcl -approved $(APPROVED_DIR)/approved_cells.txt $(FUNCTIONAL_DIR)/6_final.def \
+	    || { rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------
 # Metal-only fix through the spare cells
@@ -109,3 +111,5 @@ $(ECO_LAYOUT_DIR)/6_final.odb: $(STAMPS)/spare_fix.sha
 	$(FIX_ENV) $(LAYOUT_TOOL) -exit flow/spare_fix.tcl \
 	    > $(ECO_LAYOUT_DIR)/spare_fix.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/spare_fix.log; exit 1; }
 	@grep '^spare_fix:' $(ECO_LAYOUT_DIR)/spare_fix.log
+	tclsh scripts/check_cells.tcl -approved $(APPROVED_DIR)/approved_cells.txt $(ECO_LAYOUT_DIR)/6_final.def \
+	    || { rm -f $@; exit 1; }
