@@ -441,6 +441,22 @@ if {!$clock_trunk} {
         }
         lassign [clear_of_macros {*}[centroid $ring_loads]] mux_x mux_y
         place_inst -name [$mux_inst getName] -location [list $mux_x $mux_y] -status PLACED
+
+        # The ring side's synchronizer of the core reset has a tied input,
+        # so the placer draws it toward the core_rst_n pin in the south-west
+        # corner, and its leaf then made the ring domain the last sink in
+        # shift, which set the aim of the whole tree. Only its reset input
+        # crosses, so it may sit beside the mux.
+        foreach item $ring_loads {
+            set inst [[lindex $item 0] getInst]
+            lassign [inst_center $inst] sync_x sync_y
+            set distance [expr {abs($sync_x - $mux_x) + abs($sync_y - $mux_y)}]
+            if {[string match DFFASR* [[$inst getMaster] getName]] && $distance > $ring_sync_reach} {
+                place_inst -name [$inst getName] -location [list $mux_x $mux_y] -status PLACED
+                puts [format "cts: reset synchronizer %s moved %.1f um to the test clock mux" \
+                    [$inst getName] $distance]
+            }
+        }
         lassign [clear_of_macros $mux_x $spine_y] ring_tap_x ring_tap_y
         set ring_tap clock_trunk_tap_ring
         place_inst -name $ring_tap -cell $ring_tap_cell -location [list $ring_tap_x $ring_tap_y] -status PLACED

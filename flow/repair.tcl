@@ -48,9 +48,9 @@ global_route -start_incremental
 # serves hold padding alone.
 lassign [clock_tree_objects] clock_cells clock_nets
 set_dont_touch $clock_nets
+set_dont_touch $clock_cells
 set_dont_use $sram_vt_cells
 repair_design -max_wire_length $repair_max_wire
-set_dont_touch $clock_cells
 
 set_dont_use $hold_dont_use
 unset_dont_use $hold_pad_cell

@@ -266,6 +266,10 @@ set test_clock_mux     u_ring_clock_mux.u_cell
 set ring_tap_cell      BUFx16f_ASAP7_75t_L
 set ring_root_cell     BUFx16f_ASAP7_75t_L
 
+# A ring-domain reset synchronizer farther than this from the test clock
+# mux (um) moves beside it
+set ring_sync_reach    80.0
+
 # SRAM clock drivers on the ribs. The SRAM clocks lead the latest
 # register by the skew aim less the estimate's error and half an SRAM
 # delay step, which puts the earliest SRAM as far ahead as the skew
