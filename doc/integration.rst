@@ -310,8 +310,9 @@ undefined, and the host must load every table again before it sets enable
 command in progress without an answer and leaves payload and match traffic
 running (section 7.3). Neither port takes or offers a transfer while the
 logic behind it is in reset. A pulse on either reset port must last at
-least 0.2 ns, and ``core_clk`` must run through a ring reset until the
-first command after it is taken (sections 7.1 and 7.3).
+least 0.2 ns. ``core_clk`` must run through a ring reset until the first
+command after it is taken, and through a core reset until the first command
+after it is done (sections 7.1 to 7.3).
 
 7. Ring
 =======

@@ -156,7 +156,8 @@ for it, and while it waits no other word is taken, whatever its context.
 ----------------------
 
 The engine holds up to eight records in a store behind the one offered at
-the port. A byte is looked up only while the free entries of that store are
+the port. ``match_valid`` and ``match_record`` hold until the record is
+taken. A byte is looked up only while the free entries of that store are
 at least the lookups under way plus two, so while ``match_ready`` is low the
 lookups stop with one or two entries still free, the context buffers fill
 and ``payload_ready`` falls. No record is lost or repeated.
@@ -203,7 +204,8 @@ kind  name      meaning
 0     write     write ``data`` to ``address`` of the node ``hop`` nodes on
 1     read      read ``address`` of the node ``hop`` nodes on
 2     response  read data of a node, in ``data``
-3     error     a refused command, with its reason in ``data``
+3     error     a refused command, with its reason in ``data``, as the error
+                number of section 5.3
 ====  ========  ==============================================================
 
 5.2 Forwarding
@@ -241,17 +243,21 @@ order  condition                                  answer
 7      any other write                            carried out, no answer
 =====  =========================================  ===========================
 
-Errors 1 to 3 are immediate. They leave in the command's own slot, after edge
-k + 1, with ``hop`` 0 and the command's address. Other commands are taken
-and the node is busy until the command is done. A late answer (a response or
-error 4 or 5) carries ``hop`` 0 and the command's address, and leaves in the
-first empty slot after it is ready. An empty slot is an edge at which no flit
-leaves by forwarding or by an immediate error. The core side takes a few core
-cycles and each crossing two ring cycles, so a command is done within ten
-ring cycles when the core clock runs.
+The errors of rules 1 to 3 are immediate. They leave in the command's own
+slot, after edge k + 1, with ``hop`` 0 and the command's address. Other
+commands are taken, and the node is busy until the command is done. A late
+answer (a response, error 4 or 5, or the error 2 of a command caught by a
+core reset, section 7.2) carries ``hop`` 0 and the command's address, and
+leaves in the first empty slot after it is ready. A command with a late
+answer is not done before that answer has left. An empty slot is an edge at
+which no flit leaves by forwarding or by an immediate error. The core side
+takes a few core cycles and each crossing two ring cycles, so when the core
+clock runs, a command taken at edge k is done by edge k + 10: its answer has
+left and the node takes a command at edge k + 11, unless no slot was empty.
 
 Every command for this node gets at most one answer. A read gets exactly
-one, unless a ring reset abandons it (section 7.3).
+one while the core clock runs, unless a ring reset abandons it (section
+7.3).
 
 6. Registers and tables
 =======================
@@ -267,12 +273,13 @@ address            name        access  content
 =================  ==========  ======  =======================================
 0x0000             CONTROL     RW      bit 0 enable, bit 1 bypass; other
                                        bits read 0
-0x0001             STATUS      RO      bit 0 enable, bit 1 idle
+0x0001             STATUS      RO      bit 0 enable, bit 1 idle, other bits
+                                       read 0
 0x0002             SNAPSHOT    WO      copies the six counters; bit 0 = 1
                                        also restarts them from zero
 0x0010 to 0x0015   COUNTERS    RO      copies taken by the last SNAPSHOT write
 0x0100 to 0x01FF   CLASS_MAP   WO      class of byte (address - 0x100), bits
-                                       5:0
+                                       5:0, bits 31:6 ignored
 0x0200 to 0x0207   ACCEPT      WO      accept mask, word w = bits 32w+31:32w
 0x0208 to 0x020F   START_SET   WO      start set, word w at 0x0208 + w
 0x1000 + 8s + w    FOLLOW      WO      follow[s] word w, s < ``NFA_STATES``
@@ -290,7 +297,9 @@ address     counter   counts
 0x0013      flushes   epoch flushes of the cache
 0x0014      matches   match records made
 0x0015      stalls    core cycles with ``payload_valid`` high and
-                      ``payload_ready`` low, counted one cycle late
+                      ``payload_ready`` low, counted one cycle late, and
+                      after a core reset from the cycle that starts at the
+                      release edge (section 7.1)
 ==========  ========  ========================================================
 
 Every write to SNAPSHOT copies the six counters into COUNTERS at one core
@@ -442,15 +451,25 @@ reset, because a reset that lands between two edges can corrupt a memory
 write in progress. The host must load every table again before it sets
 enable. Records not yet taken are lost.
 
-The ring keeps forwarding. A command for this node gets error 2 while the
-core is in reset as the ring side sees it. The ring side sees the core reset
-two ``ring_clk`` edges after ``core_rst_n`` falls, and sees its end four
-edges after ``core_rst_n`` rises: the first command for this node that is
-not refused is one taken at the fourth rising ``ring_clk`` edge after
-``core_rst_n`` rises. A command taken earlier whose answer has not left when
-the ring side sees the reset is answered by error 2, unless a ring reset
-abandons it first (section 8). A pulse on ``core_rst_n`` of any width
-allowed by section 7.1 is seen.
+The ring keeps forwarding. The ring side sees the core reset two
+``ring_clk`` edges after ``core_rst_n`` falls, and sees its end four edges
+after ``core_rst_n`` rises. A command taken at the second ``ring_clk`` edge
+after ``core_rst_n`` falls, or later, gets error 2 in its own slot. One
+taken at the first edge gets error 2 as a late answer, unless rule 2 or 3
+of section 5.3 refuses it. Both edges are one later when the fall lands
+within the setup time of the first. A command taken earlier whose answer
+has not left when the ring side sees the reset is answered by error 2 as
+well, unless a ring reset abandons it first (section 8). This error 2
+replaces any answer not yet sent, and the node is busy until it has left.
+The first command for this node that is not refused with error 2 is one
+taken at the fourth rising ``ring_clk`` edge after ``core_rst_n`` rises.
+Such a command gets error 1 (busy) while the node still owes an earlier
+command its error 2, which leaves in the first empty slot. A pulse on
+``core_rst_n`` of any width allowed by section 7.1 is seen. These statements
+hold while ``core_clk`` runs from the fall of ``core_rst_n`` until the first
+command after the release is done, because the core side arms only once it
+has seen the ring side's view of the reset and its end with no request
+pending. Otherwise the node can stay busy until the next core reset.
 
 7.3 Ring reset alone
 --------------------
@@ -529,13 +548,13 @@ before it sees the ring reset, which is two or three core clock edges after
 first synchronizer flop). A command in a flit taken before ``ring_rst_n``
 falls can be carried out, except the one in the flit taken at the last
 rising ``ring_clk`` edge before the fall, and no command in a flit taken
-after the fall is carried out. A fall less than 1.1 ns before a rising edge
-can count as a fall just after that edge, since the reset reaches the node's
-command state through hold padding (1.02 ns at SS in the 850 MHz grade).
-The 1 GHz grade's figure comes from its own layout, which is not yet
-made. An abandoned clearing
-snapshot is therefore either carried out in full, with its copies and the
-restart at one copying edge, or not at all. Carried out, COUNTERS hold its
+after the fall is carried out. A fall less than 0.90 ns (850 MHz grade) or
+1.18 ns (1 GHz grade) before a rising edge can count as a fall just after
+that edge, since the reset reaches the node's command state through hold
+padding. Each figure is the SS end of the fall window of the command state,
+measured on its grade's routed layout. An abandoned clearing snapshot is
+therefore either carried out in full, with its copies and the restart at
+one copying edge, or not at all. Carried out, COUNTERS hold its
 copies until the next SNAPSHOT write, and the next interval starts at its
 copying edge. Not carried out, COUNTERS keep the previous copies and the
 counters keep counting from the clearing snapshot before it. In both cases

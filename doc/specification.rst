@@ -714,17 +714,20 @@ instance                                  clock  output and use
 The ring side sees a core reset two ring edges after ``core_rst_n`` falls
 and its end four edges after it rises (two in ``reset_sync`` and two in
 ``sync_bit``). While it sees the core in reset it refuses commands for this
-node, and it answers a command that it holds with error 2 and frees the
-node. The core side, while it sees the ring in reset, drops its acknowledge
-and ignores requests. Once it sees the end of the ring reset, it arms again
-only after it has seen ``request`` low, so a request that the node raised
-before it cleared is never executed after the reset. The node clears its
-command state at the first rising ``ring_clk`` edge after ``ring_rst_n``
-falls, or at the edge after it when the fall comes less than the delay of
-the reset into the command state before that edge (section 10.4). A ring
-reset clears neither synchronizer of the ring side, so the node sees the
-core state and the acknowledge as they are from the first flit after the
-release. The resulting port timing is given in the interface
+node, and it answers a command that it holds with error 2, which replaces
+any answer not yet sent and waits for the first empty slot. The node is
+freed only once that error has left and the synchronized acknowledge has
+fallen (section 8.3), so the error never leaves in the slot of a later
+command. The core side, while it sees the ring in reset, drops its
+acknowledge and ignores requests. Once it sees the end of the ring reset,
+it arms again only after it has seen ``request`` low, so a request that the
+node raised before it cleared is never executed after the reset. The node
+clears its command state at the first rising ``ring_clk`` edge after
+``ring_rst_n`` falls, or at the edge after it when the fall comes less than
+the delay of the reset into the command state before that edge (section
+10.4). A ring reset clears neither synchronizer of the ring side, so the
+node sees the core state and the acknowledge as they are from the first
+flit after the release. The resulting port timing is given in the interface
 specification (dfa_engine interface, section 7).
 
 8.3 Command crossing
@@ -752,9 +755,10 @@ the command, so the clear is qualified as the other loads are.
 
 After a core reset the core side executes no request until the ring side's
 view of the core reset, echoed back through one more ``sync_bit``, has
-shown the reset and then its end, with no request pending. A request that
-the ring side raised before it saw the reset has already been answered with
-error 2, and this rule keeps the core from executing it as well.
+shown the reset and then its end, with no request pending. The ring side
+drops a request that it raised before it saw the reset and answers its
+command with error 2, and this rule keeps the core from executing it as
+well.
 
 8.4 Modes
 ---------
@@ -957,14 +961,19 @@ In shift the ring-domain registers take ``core_clk`` through the test
 clock mux, and the insertion and skew limits hold over them too. The clock
 tree stage places the mux at the centre of the ring-domain registers and
 feeds it from a tap of its own on the trunk's spine, which is reached
-before the register taps. The ring domain's tree has one level of leaf
-buffers under its root, and the tap is balanced in shift against the
-register taps. The ring registers are then clocked at most 323.2 ps after
-the pin at SS, 9 ps after the latest core register (314.2 ps), and the
-skew over all sinks in shift is 64.6 ps (run 07). Fed from a register
-tap, as in run 06, they came at about 454 ps. In releases 1.1 and 2.0 the
-latest sink in shift and capture is a core register (320.1 ps in run 10,
-332.5 ps in run 17).
+before the register taps. A ring-domain reset synchronizer placed more
+than 80 um from the mux moves beside it, because only its reset input
+crosses and a far leaf would make the ring domain the latest sink in
+shift. The ring side's synchronizer of the core reset is the one that
+moves, since its tied input lets the placer draw it toward the
+``core_rst_n`` pin (190 um at 850 MHz and 243 um at 1 GHz in run 43). The
+ring domain's tree has one level of leaf buffers under its root, and the
+tap is balanced in shift against the register taps. The ring registers are
+then clocked at most 323.2 ps after the pin at SS, 9 ps after the latest
+core register (314.2 ps), and the skew over all sinks in shift is 64.6 ps
+(run 07). Fed from a register tap, as in run 06, they came at about 454
+ps. In releases 1.1 and 2.0 the latest sink in shift and capture is a core
+register (320.1 ps in run 10, 332.5 ps in run 17).
 
 9.6 Power grid
 --------------
@@ -1390,7 +1399,11 @@ drives a clock net. Flops and clock gates are RVT or LVT. SLVT is used for
 logic on critical paths only. It may make up at most 25% of the
 standard-cell instances other than fillers, decaps and taps, which is
 stricter than a share of all instances. A project script checks both rules
-on the routed database.
+on the routed database of the layout, of a functional ECO and of a
+metal-only fix. It traces the clock network from ``core_clk``, ``ring_clk``
+and every clock net through combinational cells and clock gates to the
+flops, latches and macros, and names every SLVT instance that drives or
+takes a net of it.
 
 12. Test
 ========
@@ -1503,8 +1516,11 @@ run                                covers
                                    shift in test mode followed by both resets and
                                    a full reload, and a class map written in full
 ``core_reset``                     a core reset alone in mid-traffic, a ring read
-                                   caught in the crossing, an access in the first
-                                   cycle after release, and the core reset sweep
+                                   caught in the crossing, a read caught with
+                                   every slot full and a CONTROL write at the
+                                   fourth edge after release, an access in the
+                                   first cycle after release, and the core reset
+                                   sweep
 ``ring_reset``                     the ring reset sweep, then a write caught in
                                    its crossing
 ``errors``                         errors 1 to 5, flow start and end, words
@@ -1539,9 +1555,12 @@ reset sweep drops ``core_rst_n`` at offsets across the ``ring_clk`` period
 for 0.4 to 45 ns, with a command for this node one to five flits before the
 fall, and checks error 2 or the normal answer, exactly one answer for a
 read, CONTROL and COUNTERS at 0 after the reset, the first command not
-refused at the fourth rising edge after release, forwarding throughout and
-``payload_ready`` low at once. Runs 26 and 27 give the sizes and the
-outcomes seen.
+refused with error 2 at the fourth rising edge after release (error 1 only
+while a caught command's error 2 still waits, and then a read sent again is
+served), forwarding throughout and ``payload_ready`` low at once. Runs 26
+and 27 give the sizes and the outcomes seen. In every run a flit in the own
+slot of a command that the node takes fails the bench, because a host reads
+it as that command's refusal.
 
 Every run takes the core period from ``+period_ns``, which the sign-off
 command appends from the design file (1.176 ns, or 1.000 ns in the 1 GHz
@@ -2347,8 +2366,8 @@ whose core clock of 1.000 ns the sign-off command gives every bench run as
 section 13.2) and functional constraints
 (``constraints/func_1ghz.sdc``, which sets the period and reads the
 850 MHz file). Every other script, setting and constraint is shared. The
-grade is planned and not yet laid out. Sections 10.1 and 10.2 give its
-budget.
+grade is laid out and signed off (section 17.10). Sections 10.1 and 10.2
+give its budget.
 
 17.2 Trial layout
 -----------------
