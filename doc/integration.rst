@@ -17,8 +17,8 @@ figures in these notes come from release 4.0 (runs/32 and 33), unless a
 section names another run. ``make handoff`` writes every view named here to
 ``build/handoff`` with a manifest of checksums.
 
-Each release holds the database listed below. Releases 2.0, 3.0, 4.0 and
-5.0 are new base steppings, so every layer is new in each. Its outline, pins, macro places, power
+Each release holds the database listed below. Releases 2.0, 3.0, 4.0, 5.0
+and 6.0 are new base steppings, so every layer is new in each. Its outline, pins, macro places, power
 grid and clocking are those of release 1.1, and a top built on release
 1.1 or 1.2 keeps its floorplan and pin connections, but takes the new
 views, since the cell places, the clock tree and the timing arcs differ.
@@ -51,6 +51,9 @@ release  database                      change
                                        (runs/34 to 36)
 5.0      ``6_final`` of each grade     both grades as new base steppings on
                                        one set of pins (runs/37 to 42)
+6.0      ``6_final`` of each grade     the ring node busy until a core
+                                       reset's error 2 has left, both grades
+                                       laid out again (runs/43, 44)
 =======  ============================  ========================================
 
 Release 3.0 keeps the outline, the pins, the macro places, the power grid
@@ -70,33 +73,38 @@ specification, sections 7.1 and 7.3). Release 4.1 is release 4.0's
 database, rebuilt byte for byte, and ``make handoff`` writes its views with
 the sign-off report and own checks of release 4.1.
 
-Release 5.0 holds both speed grades, built on the same RTL, outline, pin
+Release 6.0 holds both speed grades, built on the same RTL, outline, pin
 order and pin places, so that either grade takes the same place in the
 array: the hand-off LEF views of the two grades are equal in size and in
-every pin's layer and shape (``make lef_pins``, runs/42). Both are new
-base steppings, so a top built on release 4.x keeps its floorplan and pin
-connections and takes the new views. The 1 GHz grade's port delays are
+every pin's layer and shape (``make lef_pins``, runs/44). Both are new
+base steppings, so a top built on release 4.x or 5.0 keeps its floorplan
+and pin connections and takes the new views. One behaviour at the ring
+port differs from release 5.0: after a core reset that caught a command,
+the node stays busy until that command's error 2 has left, so a command
+at the fourth ring edge after the release gets error 1 while the error
+waits (interface specification, section 7.2). A host that sees error 1
+there sends the command again. The 1 GHz grade's port delays are
 those of the 850 MHz grade in picoseconds, and its hit rate is 8.0 Gb/s
 (interface specification, section 3). ``make handoff`` writes the 850 MHz
 views into ``build/handoff`` and ``make GRADE=1ghz handoff`` the 1 GHz
 views into ``build/1ghz/handoff``, each manifest naming its grade. The
-grades differ as below (runs/41 and 42).
+grades differ as below.
 
 ==================================  ==================  ==================
 item                                850 MHz             1 GHz
 ==================================  ==================  ==================
 core_clk in func                    1.176 ns            1.000 ns
 flop-to-flop budget, derated        1,006 ps            830 ps
-flop-to-SRAM, SRAM-to-flop budget   931, 916 ps         760, 735 ps
-clock insertion, skew at SS         325.1, 74.0 ps      344.3, 68.4 ps
+flop-to-SRAM, SRAM-to-flop budget   936, 911 ps         758, 737 ps
+clock insertion, skew at SS         330.3, 65.0 ps      326.4, 77.0 ps
 memory power assumed                3.0 and 1.5 mW      3.53 and 1.77 mW
-block power (estimate)              51.4 mW             60.4 mW
+block power (estimate)              51.3 mW             60.4 mW
 static IR drop (estimate)           0.82%               0.96%
-setup at SS, hold at FF             +140.8, +8.1 ps     +40.4, +6.2 ps
-hold buffers                        2,554               3,366
-ring reset fall window before a     0.90 to 0.28 ns     1.18 to 0.28 ns
+setup at SS, hold at FF             +46.0, +7.1 ps      +47.1, +5.0 ps
+hold buffers                        3,071               2,514
+ring reset fall window before a     0.87 to 0.26 ns     0.99 to 0.28 ns
 rising edge of ``ring_clk``
-endpoints under the 194 ps spare    250                 1,767
+endpoints under the 194 ps spare    469                 1,057
 detour budget
 ==================================  ==================  ==================
 
@@ -104,13 +112,13 @@ The netlists differ, since synthesis and repair size for each period, so
 a metal fix is mapped on each grade's own database and its own spare
 list. The spares stand in the same 42 clusters in both grades. A metal
 fix on either grade meets the 194 ps detour budget of section 9 on every
-endpoint outside the lists above, which specification section 17.10
-gives by unit. At 1 GHz they include most of ``u_insert``'s bucket valid
-bits and store data and ``u_unpacker``'s FIFO entries, so a fix there
-needs logic changes as well. A fall of ``ring_rst_n`` inside the window
+endpoint outside the lists above, which specification section 17.11
+gives by unit. At 1 GHz they include ``u_unpacker``'s FIFO entries and
+``u_subset``'s accumulator, and at 850 MHz that accumulator too, so a fix
+there needs logic changes as well. A fall of ``ring_rst_n`` inside the window
 above can clear the command state at that edge or at the next. The core
 side still takes no command after it has seen the reset, with about 1.1
-ns (850 MHz) and 0.61 ns (1 GHz) to spare.
+ns (850 MHz) and 0.66 ns (1 GHz) to spare.
 
 =====================  ===========================================================
 view                   file

@@ -548,8 +548,8 @@ before it sees the ring reset, which is two or three core clock edges after
 first synchronizer flop). A command in a flit taken before ``ring_rst_n``
 falls can be carried out, except the one in the flit taken at the last
 rising ``ring_clk`` edge before the fall, and no command in a flit taken
-after the fall is carried out. A fall less than 0.90 ns (850 MHz grade) or
-1.18 ns (1 GHz grade) before a rising edge can count as a fall just after
+after the fall is carried out. A fall less than 0.87 ns (850 MHz grade) or
+0.99 ns (1 GHz grade) before a rising edge can count as a fall just after
 that edge, since the reset reaches the node's command state through hold
 padding. Each figure is the SS end of the fall window of the command state,
 measured on its grade's routed layout. An abandoned clearing snapshot is

@@ -1063,7 +1063,8 @@ ahead of the latest register tap (section 9.5), and about 100 ps of
 unshared branch on each side of a register path. A tree with more skew
 takes it from every path that its latest and earliest sinks bound. The
 1 GHz grade's closure derives its budgets again from its own routed tree,
-and section 17.10 gives them with the SRAM lead of release 5.0's trees.
+and sections 17.10 and 17.11 give them with the SRAM leads of releases
+5.0 and 6.0.
 
 10.2 Port paths
 ---------------
@@ -1149,7 +1150,8 @@ classes between layouts of one netlist. Hold repair stops just past it,
 and a stage that would pass it fails. Release 4.0 stays within it with the
 reset into the command state included (13 buffers, section 10.4). From
 release 5.0 each grade has its own budget by the same rule, 3,100 at
-850 MHz and 3,565 at 1 GHz (section 17.10).
+850 MHz and 3,565 at 1 GHz (section 17.10). Release 6.0 uses 3,071 and
+2,514 of them (section 17.11).
 
 =============================  ========  ==========  ======  ======  ======
 class                          run 07    run 10      run 17  run 22  run 32
@@ -2342,6 +2344,33 @@ hold padding budget by grade              the 1 GHz SRAM inputs pad about 950
 
 The interface is unchanged.
 
+16.9 Release 6.0, the ring node busy after a core reset
+-------------------------------------------------------
+
+Release 6.0 (commit 887f624) mends the ring node and lays out both grades
+again as new base steppings. Its changes and their reasons are listed
+below.
+
+========================================  ==========================================
+change                                    reason
+========================================  ==========================================
+``held`` stays set while a caught         the error could leave in the own slot of
+command's error 2 waits (section 8.2)     the next command, which was carried out
+                                          (run 43)
+a flit in the own slot of a command       the testbench let a late answer fill that
+taken fails every bench run               slot (section 13.2)
+the cell check traces the clock network   an SLVT buffer on a clock net passed it
+and fails on any SLVT instance in it      (section 11)
+the repair stage holds the clock cells    its repair could size a tree cell after
+before its first repair                   the tree stage's swap to LVT
+a far ring-domain reset synchronizer      its leaf made the ring domain the last
+moves beside the test clock mux           sink in shift (section 9.5, run 43)
+========================================  ==========================================
+
+The interface changes in one case: a command at the fourth ring edge
+after a core reset's release gets error 1 while the error 2 of a command
+that the reset caught still waits (interface specification, section 7.2).
+
 17. The 1 GHz grade
 ===================
 
@@ -2366,7 +2395,7 @@ whose core clock of 1.000 ns the sign-off command gives every bench run as
 section 13.2) and functional constraints
 (``constraints/func_1ghz.sdc``, which sets the period and reads the
 850 MHz file). Every other script, setting and constraint is shared. The
-grade is laid out and signed off (section 17.10). Sections 10.1 and 10.2
+grade is laid out and signed off (sections 17.10 and 17.11). Sections 10.1 and 10.2
 give its budget.
 
 17.2 Trial layout
@@ -2799,3 +2828,69 @@ detour budget at SS are 1,767 at 1 GHz (923 in ``u_insert``, 548 in
 ``u_ring``, 33 in ``u_match`` and 4 ports) and 250 at 850 MHz (187 in
 ``u_insert``, 56 in ``u_lookup``, 4 in ``u_subset``, 3 in
 ``u_unpacker``), by ``make unit_share`` with sign-off's parasitics.
+
+17.11 Release 6.0
+-----------------
+
+Release 6.0 lays out both grades again on the mended ring node, with the
+flow of release 5.0 and two changes: the repair stage holds the clock
+cells from its first repair, and the tree stage moves a ring-domain reset
+synchronizer farther than 80 um from the test clock mux beside it
+(section 9.5). The first layout of the new netlist, without the move,
+reached the ring domain in shift at 354.4 ps by the tree stage's
+estimate, set the aim of every tap from it and overran the 850 MHz hold
+budget (3,105 buffers). The routed trees then give the figures below at
+SS with sign-off's extraction (run 43).
+
+======================================  ===========  ===========
+figure (ps)                             850 MHz      1 GHz
+======================================  ===========  ===========
+insertion delay, every mode             330.3        326.4
+skew, every mode                        65.0         77.0
+mean register arrival                   314.8        300.9
+SRAM clocks                             265.3-282.8  249.4-260.4
+mean register arrival less the          49.5         51.5
+earliest SRAM clock
+======================================  ===========  ===========
+
+With these leads in the rows of section 10.1, a flop-to-SRAM path has
+936 ps derated at 850 MHz and 758 ps at 1 GHz, and an SRAM-to-flop path
+911 and 737 ps. The port budgets of section 10.2 count from the mean
+register arrival and keep their figures. The 1 GHz skew is 2 ps past the
+75 ps aim and inside the 80 ps limit.
+
+The hold padding of the SRAM inputs follows the places of their writers.
+At the tree stage the 850 MHz grade pads 1,143 SRAM inputs with 820
+buffers and the 1 GHz grade 296 with 237 (``make hold_padding``), and the
+repair stages end at 3,071 and 2,514 buffers, against budgets of 3,100
+and 3,565 (section 10.3). Aiming each SRAM clock at its own writers would
+remove most of that padding, and is not made.
+
+The global route of the routing stage ends with 39 congested edges at
+850 MHz and 43 at 1 GHz, at the pin fields of the follow memories in
+column W2 and where the reach row meets store 0, and is routed from there
+with no violation. The classes of section 17.2 on the 1 GHz routed
+database, by the layout's timer with sign-off's parasitics, all pass: L1
+of the hit loop +86.0 ps, the bucket to store address +142.2 ps, the walk
++45.8 ps and ``scan_in`` into the ring domain's chain heads +106.7 ps.
+Sign-off's worst setup is +47.1 ps, on the walk into follow 2. No change
+of section 17.5 is taken. At 850 MHz the worst setup is +46.0 ps, on the
+bucket to store 1 address.
+
+The ring reset fall window of section 10.4 runs from 863.8 to 268.0 ps
+before a rising edge of ``ring_clk`` at 850 MHz and from 983.8 to
+284.8 ps at 1 GHz (``make reset_window``, ``held`` at SS and ``pending``
+at FF). ``request`` changes 194.3 ps (850 MHz) and 206.4 ps (1 GHz) after
+its clock pin and reaches the core side's synchronizer, by the layout's
+timer with sign-off's SS parasitics. With the mean ring-domain clock
+arrival (154.3 and 146.6 ps), the sum of design review N2 is about
+1.21 ns and 1.34 ns, 1.14 ns inside two core periods of 2,352 ps and
+0.66 ns inside 2,000 ps.
+
+SLVT is 1.3% of the 850 MHz instances and 2.4% of the 1 GHz ones, at most
+3.6% in a unit (``u_ring`` at 850 MHz). The endpoints under the 194 ps
+detour budget at SS, by ``make unit_share`` with sign-off's parasitics,
+are 469 at 850 MHz (253 in ``u_subset``, 94 in ``u_insert``, 80 in
+``u_lookup``, 41 in ``u_unpacker`` and 1 in ``u_ring``) and 1,057 at
+1 GHz (491 in ``u_unpacker``, 221 in ``u_subset``, 190 in ``u_insert``,
+96 in ``u_lookup``, 33 in ``u_ring``, 21 in ``u_match`` and 5 ports).

@@ -150,6 +150,13 @@ ring tap        -8.0             -4.7
 SRAM drivers    -10.0 to -4.2    -7.2 to -4.0
 ==============  ===============  ===============
 
+``request`` changes and reaches the core side's synchronizer 194.3 ps
+(850 MHz) and 206.4 ps (1 GHz) after its clock pin, by the layout's timer
+(``report_checks -unconstrained``) with sign-off's SS parasitics. With the
+window and the mean ring-domain clock arrival (154.3 and 146.6 ps), the
+sum of design review N2 is about 1.21 and 1.34 ns, inside two core
+periods (2,352 and 2,000 ps) by about 1.14 and 0.66 ns.
+
 Mutants: 29 of 30 and 18 of 20 caught in both grades, with the same three
 survivors as before. Coverage 100% of lines and branches. The testbench
 runs summed 29.9 s (850 MHz) and 31.4 s (1 GHz) of simulation.
@@ -157,9 +164,6 @@ runs summed 29.9 s (850 MHz) and 31.4 s (1 GHz) of simulation.
 6. Not checked
 ==============
 
-- The delay from ``request`` to the core side's synchronizer, which the
-  sum of design review N2 adds to the window, was not measured again. The
-  1 GHz window is 202.8 ps shorter than release 5.0's.
 - The estimate of the tree stage reads up to 10.4 ps late at an 850 MHz
   tap, beyond the 7 ps that the SRAM lead rule allows for it.
 - In the four-state simulator ``snapshot_bypass`` fails at its bypass

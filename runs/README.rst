@@ -64,6 +64,8 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``42_release``            fa081a3  sign-off   +140.8  0        +8.1  47        0    7363      39483
 ``43_ring_node_busy``     2fccbe5  sign-off   +47.1   0        +5.0  43        0    7411      39087
 ``43_ring_node_busy``     2fccbe5  sign-off   +46.0   0        +7.1  39        0    7445      40442
+``44_release``            887f624  sign-off   +47.1   0        +5.0  43        0    7411      39087
+``44_release``            887f624  sign-off   +46.0   0        +7.1  39        0    7445      40442
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -145,11 +147,12 @@ holds yet.
 Run 40 placed both grades' pins from release 4.0's list, tried placement
 regions at the placement stage (no row, the figures are in its record),
 and signed off a 1 GHz layout whose clock check then failed. Runs 41 to
-43 have two rows each, the 1 GHz grade first and the 850 MHz grade
+44 have two rows each, the 1 GHz grade first and the 850 MHz grade
 second. Run 41 fixed the clock tree and signed off both grades with
 ``--record``. Run 42 rebuilt both from a clean checkout of release 5.0,
 with the same DEF and GDS, and ran the release checks and the hand-off.
 Run 43 laid out both grades again after the ring node fix and signed them
 off with ``--record``, so the rows of ``runs/signoff.csv`` are run 43's.
-The overflow column of runs 37 to 43 holds the global route's congestion
-count.
+Run 44 rebuilt both from a clean checkout of release 6.0, with the same
+DEF and GDS, and ran the release checks and the hand-off. The overflow
+column of runs 37 to 44 holds the global route's congestion count.
