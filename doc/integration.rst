@@ -320,7 +320,8 @@ running (section 7.3). Neither port takes or offers a transfer while the
 logic behind it is in reset. A pulse on either reset port must last at
 least 0.2 ns. ``core_clk`` must run through a ring reset until the first
 command after it is taken, and through a core reset until the first command
-after it is done (sections 7.1 to 7.3).
+after it that is not refused with error 1, 2 or 3 is done; a refused command
+does not count (sections 7.1 to 7.3).
 
 7. Ring
 =======

@@ -467,9 +467,12 @@ Such a command gets error 1 (busy) while the node still owes an earlier
 command its error 2, which leaves in the first empty slot. A pulse on
 ``core_rst_n`` of any width allowed by section 7.1 is seen. These statements
 hold while ``core_clk`` runs from the fall of ``core_rst_n`` until the first
-command after the release is done, because the core side arms only once it
-has seen the ring side's view of the reset and its end with no request
-pending. Otherwise the node can stay busy until the next core reset.
+command after the release that the node does not refuse with error 1, 2 or
+3 is done. A command refused with error 1, 2 or 3 is answered by the ring
+side alone and does not count: the core side arms only once it has seen the
+ring side's view of the reset and its end with no request pending, and a
+refused command can leave before it has. Otherwise the node can stay busy
+until the next core reset.
 
 7.3 Ring reset alone
 --------------------
