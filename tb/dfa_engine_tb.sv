@@ -3159,10 +3159,17 @@ module dfa_engine_tb;
       end
     endtask
 
+    function automatic bit start_key_cached(int key_class);
+      int key;
+      key = reference.intern(reference.start_set) * dfa_reference::CLASS_COUNT + key_class;
+      return reference.epoch_keys.exists(key);
+    endfunction
+
     // The first release comes BYPASS_AHEAD core edges ahead of the clear's ring edge
     task automatic bypass_fill_sweep();
       bit    written [BYPASS_SWEEP][2];
       int    first;
+      int    key_class;
       int    spacing;
       int    spacing_most;
       int    changes [2];
@@ -3173,9 +3180,18 @@ module dfa_engine_tb;
       changes = '{0, 0};
       pattern = '{"", ""};
       spacing_most = 0;
+      key_class = 1;
       for (int d = 0; d < BYPASS_SWEEP; d++) begin
         bit outcome [2];
-        bypass_fill_trial(first + d, 1 + 2 * d, outcome, spacing);
+
+        // Words still queued from the refused writes run on this image, and a random byte among
+        // them can fill a key of the sweep. Such keys would hit whatever bypass did, so they are
+        // skipped.
+        while (key_class < 61 && (start_key_cached(key_class) || start_key_cached(key_class + 1)))
+          key_class++;
+        if (key_class >= 61) fail($sformatf("bypass sweep offset %0d: no two fresh keys left", d));
+        bypass_fill_trial(first + d, key_class, outcome, spacing);
+        key_class += 2;
         written[d] = outcome;
         if (spacing > spacing_most) spacing_most = spacing;
         if (spacing < 1 || spacing > MISS_BASE + 1)
