@@ -1564,6 +1564,12 @@ and 27 give the sizes and the outcomes seen. In every run a flit in the own
 slot of a command that the node takes fails the bench, because a host reads
 it as that command's refusal.
 
+The bypass sweep of ``snapshot_bypass`` judges each fill by whether a
+later lookup of its key hits, so each trial takes the next two classes
+whose keys the reference model has not seen filled in the epoch. Words
+left queued by the refused enable writes run on the sweep's table image,
+and a random byte among them can fill a key before its trial.
+
 Every run takes the core period from ``+period_ns``, which the sign-off
 command appends from the design file (1.176 ns, or 1.000 ns in the 1 GHz
 grade), and the ring period from ``+ring_period_ns`` (10 ns by default).
