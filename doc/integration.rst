@@ -54,6 +54,9 @@ release  database                      change
 6.0      ``6_final`` of each grade     the ring node busy until a core
                                        reset's error 2 has left, both grades
                                        laid out again (runs/43, 44)
+6.1      ``6_final`` of each grade     release 6.0's databases, with the
+                                       testbench's bypass sweep mended
+                                       (runs/46)
 =======  ============================  ========================================
 
 Release 3.0 keeps the outline, the pins, the macro places, the power grid
@@ -72,6 +75,11 @@ through a ring reset, and a ring reset after power-up (interface
 specification, sections 7.1 and 7.3). Release 4.1 is release 4.0's
 database, rebuilt byte for byte, and ``make handoff`` writes its views with
 the sign-off report and own checks of release 4.1.
+
+Release 6.1 is release 6.0's two databases, rebuilt byte for byte, and
+its views are those of release 6.0 apart from the manifests. A top built
+on release 6.0 takes nothing new. The ``core_clk`` rule through a core
+reset now counts only a command that the node does not refuse (section 6).
 
 Release 6.0 holds both speed grades, built on the same RTL, outline, pin
 order and pin places, so that either grade takes the same place in the

@@ -2377,6 +2377,29 @@ The interface changes in one case: a command at the fourth ring edge
 after a core reset's release gets error 1 while the error 2 of a command
 that the reset caught still waits (interface specification, section 7.2).
 
+16.10 Release 6.1, the bypass sweep's keys
+------------------------------------------
+
+Release 6.1 (commit 2d1b04a) keeps release 6.0's RTL and both grades'
+routed databases, byte for byte. Its changes and their reasons are listed
+below.
+
+========================================  ==========================================
+change                                    reason
+========================================  ==========================================
+each trial of the bypass sweep takes two  left-over traffic could fill a key first,
+classes whose keys are not filled in the  and the sweep then failed with no fault in
+epoch (section 13.2)                      the design, in the four-state simulator
+                                          and at some ring periods
+========================================  ==========================================
+
+The interface changes in its words only: ``core_clk`` must run through a
+core reset until the first command after the release that the node does
+not refuse with error 1, 2 or 3 is done, because a refused command is
+answered by the ring side alone (interface specification, section 7.2).
+A trial floorplan with the reach macro in W2 was laid out and not taken
+(runs/45).
+
 17. The 1 GHz grade
 ===================
 

@@ -68,6 +68,8 @@ record                    commit   stage      WNS     TNS      hold  overflow  D
 ``44_release``            887f624  sign-off   +46.0   0        +7.1  39        0    7445      40442
 ``45_reach_column``       2d1b04a  slack      +10.2   0        +2.0  8         n/a  n/a       n/a
 ``45_reach_column``       2d1b04a  slack      +106.9  0        +3.5  5         n/a  n/a       n/a
+``46_release``            2d1b04a  sign-off   +47.1   0        +5.0  43        0    7411      39087
+``46_release``            2d1b04a  sign-off   +46.0   0        +7.1  39        0    7445      40442
 ========================  =======  =========  ======  =======  ====  ========  ===  ========  =========
 
 From run 05 on, slacks are the sign-off command's over every mode at SS
@@ -160,5 +162,7 @@ DEF and GDS, and ran the release checks and the hand-off. Run 45 laid
 out trial floorplans from release 6.0's netlists with the layout scripts
 of commit 2d1b04a and the column settings given in its record, and its
 rows are the trial that was measured with ``--only slack,electrical``;
-it was not taken. The overflow column of runs 37 to 45 holds the global
+it was not taken. Run 46 rebuilt both grades from a clean checkout of
+release 6.1, with release 6.0's DEF and GDS, and ran the release checks
+and the hand-off. The overflow column of runs 37 to 46 holds the global
 route's congestion count.
