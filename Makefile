@@ -12,10 +12,12 @@ GRADE        ?= 850mhz
 ifeq ($(GRADE),850mhz)
 BUILD        := build
 CONFIG       := signoff/dfa_engine.toml
+DESIGN_FILE  := design.json
 FUNC_SDC     := constraints/func.sdc
 else ifeq ($(GRADE),1ghz)
 BUILD        := build/1ghz
 CONFIG       := signoff/dfa_engine_1ghz.toml
+DESIGN_FILE  := design_1ghz.json
 FUNC_SDC     := constraints/func_1ghz.sdc
 else
 $(error GRADE is 850mhz or 1ghz, not $(GRADE))
