@@ -111,3 +111,32 @@ reset_case: $(SIM_RTL) tests/reset/reset_tb.sv tests/cases/reset_$(RESET_CASE).a
 
 reset_sim_tests:
 	$(MAKE) -C tests/reset test
+
+# ------------------------------------------------------------------
+# Testbench in four states
+# ------------------------------------------------------------------
+
+BENCH_DIR       ?= $(BUILD)/bench_sim
+DESIGN_FILE     ?= design.json
+BENCH_FILES     ?= tb/dfa_reference.sv tb/dfa_engine_tb.sv
+
+.PHONY: bench_sim
+
+# Every run of the design file's bench at the grade's core period, from
+# unknown registers. Status of each run as for the scan run.
+bench_sim: $(SIM_RTL) $(BENCH_FILES) $(DESIGN_FILE) scripts/bench_runs.py
+	@mkdir -p $(BENCH_DIR); rm -f $(BENCH_DIR)/run*.log
+	@python3 scripts/bench_runs.py $(DESIGN_FILE) > $(BENCH_DIR)/runs.txt
+	@failed=0; run=0; \
+	while read -r period arguments; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	  $(SIM_TOOL) sim $(SIM_OPTIONS) $(wildcard sim/*.sv) $(SIM_RTL) $(BENCH_FILES) --top dfa_engine_tb \
+	      $$arguments +period_ns=$$period > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then status=0; \
+	  elif grep -q 'BENCH FAIL' $$log; then status=1; else status=2; fi; \
+	  echo "bench_sim: $$arguments: status $$status"; \
+	  [ $$status -eq 0 ] || { grep -m1 'BENCH FAIL' $$log; failed=$$((failed + 1)); }; \
+	done < $(BENCH_DIR)/runs.txt; \
+	[ $$run -gt 0 ] || { echo "bench_sim: no run in $(DESIGN_FILE)"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "bench_sim: $$failed of $$run runs failed, logs in $(BENCH_DIR)"; exit 1; }; \
+	echo "bench_sim: PASS, $$run runs"
