@@ -43,6 +43,7 @@ help:
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make scan_sim    scan shift simulation through every chain"
 	@echo "make reset_sim   four-state reset simulation of the control outputs"
+	@echo "make bench_sim   every bench run of the grade in the four-state simulator"
 	@echo "make checks      the project's own checks and their failing cases"
 	@echo "make route       clock tree, routing and fill to build/layout/6_final.odb"
 	@echo "make gds         GDS of the routed design"
@@ -453,10 +454,11 @@ model:
 # ------------------------------------------------------------------
 
 .PHONY: ci ci_grades
-ci: function place early equiv scan_sim reset_sim checks ci_grades
+ci: function bench_sim place early equiv scan_sim reset_sim checks ci_grades
 
 # The 1 GHz grade's lock, design and bench checks, and its placement
 # with the early sign-off
 ci_grades:
 	$(MAKE) GRADE=1ghz bench_checks
+	$(MAKE) GRADE=1ghz bench_sim
 	$(MAKE) GRADE=1ghz early
