@@ -114,9 +114,26 @@ sign-off reports differ. The manifests begin::
     lef_pins: size 294.300 x 147.150 um, 243 pins, signal pins by side: east 109, north 57, south 57, west 18
     lef_pins: the views have the same outline and pins
 
-4. CI
+4. Four-state bench runs
+========================
+
+``make bench_sim`` runs every bench run of the grade's design file in the
+four-state simulator at the grade's core period, with the pass rule of
+the scan and reset runs. The twelve runs of each grade pass, in 12 and
+13 s. With the testbench of commit a2b5b14 the target fails::
+
+    bench_sim: +test=snapshot_bypass: status 1
+    BENCH FAIL bypass sweep offset 12: the earlier fill was written and the later one not (test snapshot_bypass, 276539.928 ns)
+    bench_sim: 1 of 12 runs failed, logs in /var/cache/bench4/old_case
+
+CI runs it for both grades from commit c5e1ccd on. The sign-off command
+and the release checks run the bench in Verilator only, as before.
+
+5. CI
 =====
 
 ``.ci/run`` with an empty home passed on a clean clone of commit 35084a9,
 whose code is that of 2d1b04a, in 11.2 minutes, beside the 850 MHz part
-of the rebuild of section 2. Later commits change documents only.
+of the rebuild of section 2, and on a clean clone of commit c5e1ccd, with
+the four-state bench runs, in 10.2 minutes. Later commits change
+documents only.
